@@ -158,7 +158,10 @@ Product
     P[i][k] = sat18( ( sum over j of Gn[i][j] * B[j][k] + 2^14 ) >>> 15 )
 
 per real and imaginary part, where ``Gn[i][j]`` for ``i > j`` is the
-conjugate of the stored ``Gn[j][i]``. ``P`` is Q15 with two more integer
+conjugate of the stored ``Gn[j][i]``. Note that the conjugate of an
+imaginary part of -32768 is +32768, which 16 bits cannot hold: the product
+takes it exactly, for example by subtracting the product with the stored
+value. ``P`` is Q15 with two more integer
 bits (18 bits), and ``sat18`` clamps to -131072 to 131071.
 
 QR by CORDIC
@@ -200,7 +203,11 @@ may overlap in time in any way. The results are:
 * ``r[k] = M[k][k].re`` for ``k = 0 .. 3``, 20-bit unsigned (clamped at
   ``2^20 - 1``; it is never negative), the eigenvalue estimates in Q17;
 * ``Q[p][k] = conj(U[k][p])``, rounded to Q15 as
-  ``sat16((u + 2) >>> 2)`` per part, the new basis.
+  ``sat16((u + 2) >>> 2)`` per part, the new basis. The imaginary part is
+  negated before it is rounded: ``sat16((-U.im + 2) >>> 2)``.
+
+No 22-bit word overflows: every column norm stays below 4, which the CORDIC
+gain takes to about 2^20.7 at most.
 
 The eigenvalue of group ``g`` in Gram units is ``r[k] * 2^(sh - 2)``.
 
@@ -256,7 +263,7 @@ beyond the end of ``X``)::
 
     L(X) = 1024 * e + T[m],   T[m] = round(1024 * log2(1 + m / 256))
 
-``T`` rises from 0 to 1018, so ``L`` never falls as ``X`` rises, and every
+``T`` rises from 0 to 1021, so ``L`` never falls as ``X`` rises, and every
 ``C[n]`` is a non-negative number below ``2^24``. The rank is the ``n`` with
 the largest ``C[n]``; a tie goes to the lower rank.
 
@@ -269,7 +276,8 @@ For each group, sorted layer ``i`` (original column ``k``) and port ``p``::
     t     = ( r[k] * q2 * 2^(sh + 14) ) >>> 30
     e[p][i] += t                              (48 bits, over the groups)
 
-The energy of port ``p`` in the chosen subspace of rank ``n`` is
+``Q`` here is the QR's own result, before the phase alignment of a
+write-back, which changes no ``q2``. The energy of port ``p`` in the chosen subspace of rank ``n`` is
 ``E[p] = sum over i < n of e[p][i]``. The SRS resource mask has the ``n``
 ports with the largest ``E[p]`` set; a tie goes to the lower port.
 
