@@ -24,9 +24,10 @@ module psu_lane (
 );
 
   localparam int LANDING = 4;
-  localparam logic [1:0] DIAGONAL = 2'd0;
-  localparam logic [1:0] OFF_DIAGONAL = 2'd1;
-  localparam logic [1:0] PRODUCT = 2'd2;
+  localparam logic [1:0] NONE = 2'd0;
+  localparam logic [1:0] DIAGONAL = 2'd1;
+  localparam logic [1:0] OFF_DIAGONAL = 2'd2;
+  localparam logic [1:0] PRODUCT = 2'd3;
 
   // schedule
   logic         active;
@@ -42,34 +43,36 @@ module psu_lane (
   logic [127:0] beam_word;
   logic [511:0] anchor_low;
   logic [511:0] anchor_high;
-  logic [31:0]  basis [16];
+  logic [1:0]   basis_row;
   logic [31:0]  basis_entry;
 
   // Gram sums, above the diagonal replaced in place by the normalized Gn
   logic signed [39:0] diagonal [4];
   logic signed [39:0] off_re [6];
   logic signed [39:0] off_im [6];
-  logic signed [5:0]  shift;
   logic [5:0]         shift_amount;
+  logic               normalizing;
+  logic signed [39:0] off_sum_re;
+  logic signed [39:0] off_sum_im;
 
   // MAC issue and landing
   logic               issue_valid;
   logic [1:0]         issue_kind;
+  logic [1:0]         issue_code;
   logic               issue_first;
   logic [1:0]         issue_row;
   logic               issue_last;
   logic [31:0]        operand_a;
   logic [31:0]        operand_b;
   logic               conjugate;
-  logic               land_valid [LANDING];
-  logic [1:0]         land_kind [LANDING];
+  logic [1:0]         land_code [LANDING];
   logic               land_first [LANDING];
   logic [1:0]         land_row [LANDING];
   logic               land_last [LANDING];
   logic signed [32:0] product_re;
   logic signed [32:0] product_im;
-  logic               landing;
   logic               landing_first;
+  logic [1:0]         landing_code;
 
   // QR and result
   logic               qr_done;
@@ -78,7 +81,6 @@ module psu_lane (
   logic               qr_idle;
   logic [5:0]         qr_index;
   logic [1:0]         qr_tag;
-  logic [5:0]         qr_shift;
 
   // count the 384 cycles of a group
   always_ff @(posedge clk) begin
@@ -129,22 +131,18 @@ module psu_lane (
     end
   end
 
-  // Interpolate B into a 16-word ring in cycles 304 to 319; it turns once a cycle until 383.
+  // Interpolate B[j][k] in the cycle that the product reads it, with k = cycle[1:0].
+  // Blending the anchors in place at the upper load would save 512 registers, but its 16
+  // interpolators cost more cells than those registers.
+  assign basis_row = (cycle[5:4] == 2'd0) ? cycle[3:2]
+                   : (cycle[5:4] - 2'd1 < cycle[3:2]) ? cycle[5:4] - 2'd1 : cycle[5:4];
+
   psu_interp u_interp (
-    .low    (anchor_low[128*cycle[1:0] + 32*cycle[3:2] +: 32]),
-    .high   (anchor_high[128*cycle[1:0] + 32*cycle[3:2] +: 32]),
+    .low    (anchor_low[128*cycle[1:0] + 32*basis_row +: 32]),
+    .high   (anchor_high[128*cycle[1:0] + 32*basis_row +: 32]),
     .weight (group_frac),
     .entry  (basis_entry)
   );
-
-  always_ff @(posedge clk) begin
-    if (active && cycle >= 9'd304) begin
-      for (int position = 0; position < 15; position++) begin
-        basis[position] <= basis[position+1];
-      end
-      basis[15] <= (cycle < 9'd320) ? basis_entry : basis[0];
-    end
-  end
 
   // select the MAC operands
   always_comb begin
@@ -154,9 +152,8 @@ module psu_lane (
     logic [1:0] row;
     logic [1:0] inner;
     logic [2:0] pair;
-    logic [1:0] tap;
 
-    issue_valid = active;
+    issue_valid = active && !group_idle;
     issue_first = 1'b0;
     issue_row   = 2'd0;
     issue_last  = 1'b0;
@@ -167,7 +164,6 @@ module psu_lane (
     row         = cycle[3:2];
     inner       = 2'd0;
     pair        = 3'd0;
-    tap         = 2'd0;
 
     if (cycle < 9'd320) begin
 
@@ -192,12 +188,11 @@ module psu_lane (
       issue_first = round == 2'd0;
       issue_row   = row;
       issue_last  = cycle == 9'd383;
+      inner       = basis_row;
       if (round == 2'd0) begin
-        inner     = row;
         conjugate = 1'b0;
         operand_a = {16'd0, normalize(diagonal[row], shift_amount)};
       end else begin
-        inner = (round - 2'd1 < row) ? round - 2'd1 : round;
         if (row < inner) begin
           pair      = pair_index(row, inner);
           conjugate = 1'b0;
@@ -208,10 +203,15 @@ module psu_lane (
         operand_a = {off_im[pair][15:0], off_re[pair][15:0]};
       end
 
-      // B[inner][k] sits at tap (inner - row) mod 4 of the turning ring
-      tap       = inner - row;
-      operand_b = basis[{tap, 2'b00}];
+      operand_b = basis_entry;
     end
+
+    // An idle group feeds zeros, so that the multipliers hold still on stale operands.
+    if (!issue_valid) begin
+      operand_a = 32'd0;
+      operand_b = 32'd0;
+    end
+    issue_code = issue_valid ? issue_kind : NONE;
   end
 
   psu_cmac u_cmac (
@@ -227,35 +227,33 @@ module psu_lane (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int stage = 0; stage < LANDING; stage++) begin
-        land_valid[stage] <= 1'b0;
+        land_code[stage] <= NONE;
       end
     end else begin
-      land_valid[0] <= issue_valid;
+      land_code[0] <= issue_code;
       for (int stage = 1; stage < LANDING; stage++) begin
-        land_valid[stage] <= land_valid[stage-1];
+        land_code[stage] <= land_code[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    land_kind[0]  <= issue_kind;
     land_first[0] <= issue_first;
     land_row[0]   <= issue_row;
     land_last[0]  <= issue_last;
     for (int stage = 1; stage < LANDING; stage++) begin
-      land_kind[stage]  <= land_kind[stage-1];
       land_first[stage] <= land_first[stage-1];
       land_row[stage]   <= land_row[stage-1];
       land_last[stage]  <= land_last[stage-1];
     end
   end
 
-  assign landing       = land_valid[LANDING-1];
+  assign landing_code  = land_code[LANDING-1];
   assign landing_first = land_first[LANDING-1];
 
   // accumulate the diagonal
   always_ff @(posedge clk) begin
-    if (landing && land_kind[LANDING-1] == DIAGONAL) begin
+    if (landing_code == DIAGONAL) begin
       for (int position = 0; position < 3; position++) begin
         diagonal[position] <= diagonal[position+1];
       end
@@ -266,51 +264,53 @@ module psu_lane (
   // find the shift in cycle 318, from the diagonal alone
   always_ff @(posedge clk) begin
     logic [39:0] any;
-    int          top;
+    logic [5:0]  top;
 
-    if (active && cycle == 9'd318) begin
+    if (active && !group_idle && cycle == 9'd318) begin
       any = diagonal[0] | diagonal[1] | diagonal[2] | diagonal[3];
-      top = 14;
+      top = 6'd14;
       for (int position = 0; position < 40; position++) begin
         if (any[position]) begin
-          top = position;
+          top = 6'(position);
         end
       end
-      shift        <= 6'(top - 14);
-      shift_amount <= 6'(top);
+      shift_amount <= top;
     end
   end
 
-  // accumulate above the diagonal, then turn the ring once more in cycles 324 to 329 to normalize
+  // Accumulate above the diagonal, then turn the ring once more in cycles 324 to 329 to normalize.
+  // Only bits 15:0 are read after the normalization, so bits 39:16 take the sum in both cases and
+  // need no multiplexer.
+  assign normalizing = active && !group_idle && cycle >= 9'd324 && cycle <= 9'd329;
+  assign off_sum_re  = (landing_first ? 40'sd0 : off_re[0]) + 40'(product_re);
+  assign off_sum_im  = (landing_first ? 40'sd0 : off_im[0]) + 40'(product_im);
+
   always_ff @(posedge clk) begin
-    if (landing && land_kind[LANDING-1] == OFF_DIAGONAL) begin
+    if (landing_code == OFF_DIAGONAL || normalizing) begin
       for (int position = 0; position < 5; position++) begin
         off_re[position] <= off_re[position+1];
         off_im[position] <= off_im[position+1];
       end
-      off_re[5] <= (landing_first ? 40'sd0 : off_re[0]) + 40'(product_re);
-      off_im[5] <= (landing_first ? 40'sd0 : off_im[0]) + 40'(product_im);
-    end else if (active && cycle >= 9'd324 && cycle <= 9'd329) begin
-      for (int position = 0; position < 5; position++) begin
-        off_re[position] <= off_re[position+1];
-        off_im[position] <= off_im[position+1];
-      end
-      off_re[5] <= 40'(normalize(off_re[0], shift_amount));
-      off_im[5] <= 40'(normalize(off_im[0], shift_amount));
+      off_re[5][39:16] <= off_sum_re[39:16];
+      off_im[5][39:16] <= off_sum_im[39:16];
+      off_re[5][15:0]  <= normalizing ? normalize(off_re[0], shift_amount) : off_sum_re[15:0];
+      off_im[5][15:0]  <= normalizing ? normalize(off_im[0], shift_amount) : off_sum_im[15:0];
     end
   end
 
-  // QR, fed by the product sums
+  // Start the QR for an idle group too. It then runs its steps without data, so that the result
+  // slot comes at the usual time.
   psu_qr u_qr (
     .clk              (clk),
     .rst              (rst),
     .phase_clear      (active && cycle == 9'd323),
-    .accumulate       (landing && land_kind[LANDING-1] == PRODUCT),
+    .quiet            (qr_idle),
+    .accumulate       (landing_code == PRODUCT),
     .accumulate_first (landing_first),
     .accumulate_row   (land_row[LANDING-1]),
     .product_re       (product_re),
     .product_im       (product_im),
-    .start            (landing && land_kind[LANDING-1] == PRODUCT && land_last[LANDING-1]),
+    .start            (land_last[LANDING-1]),
     .done             (qr_done),
     .result_r         (qr_r),
     .result_q         (qr_q)
@@ -322,7 +322,6 @@ module psu_lane (
       qr_idle  <= group_idle;
       qr_index <= group_index;
       qr_tag   <= group_tag;
-      qr_shift <= shift;
     end
   end
 
@@ -337,12 +336,16 @@ module psu_lane (
     end
   end
 
+  // The shift of a group is replaced in cycle 318 of a later group, after its QR is done. An idle
+  // result leaves the data as it was.
   always_ff @(posedge clk) begin
     if (qr_done) begin
       res_idle  <= qr_idle;
       res_index <= qr_index;
       res_tag   <= qr_tag;
-      res_shift <= qr_shift;
+    end
+    if (qr_done && !qr_idle) begin
+      res_shift <= shift_amount - 6'd14;
       res_r     <= qr_r;
       res_q     <= qr_q;
     end
@@ -388,14 +391,40 @@ module psu_lane (
   assert property (@(posedge clk) disable iff (rst) grp_start && started |-> cycles_since_start >= 9'd384)
     else $error("psu_lane: group started %0d cycles after the previous one", cycles_since_start);
 
-  assert property (@(posedge clk) disable iff (rst) active |-> issue_valid)
+  assert property (@(posedge clk) disable iff (rst) active && !group_idle |-> issue_code != NONE)
     else $error("psu_lane: MAC idle within a group");
 
   assert property (@(posedge clk) disable iff (rst) ch_word_load |-> grp_start || active && beam_slot == 4'd9 && beam != 5'd31 && cycle < 9'd320)
     else $error("psu_lane: beam word outside its slot at cycle %0d", cycle);
 
-  assert property (@(posedge clk) disable iff (rst) (anc_load_lo || anc_load_hi) |-> !(active && cycle > 9'd300 && cycle <= 9'd340))
-    else $error("psu_lane: anchor loaded at cycle %0d", cycle);
+  // A busy group takes its lower anchor and then its upper one, in separate cycles after its
+  // grp_start and no later than its cycle 300. An idle group takes none.
+  logic [1:0] anchors_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst || grp_start) begin
+      anchors_seen <= 2'd0;
+    end else if (anc_load_lo) begin
+      anchors_seen <= 2'd1;
+    end else if (anc_load_hi) begin
+      anchors_seen <= 2'd2;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) (anc_load_lo || anc_load_hi) |-> !grp_start && active && cycle <= 9'd300)
+    else $error("psu_lane: anchor loaded at cycle %0d", grp_start ? -1 : int'(cycle));
+
+  assert property (@(posedge clk) disable iff (rst) anc_load_lo && !grp_start |-> !anc_load_hi && anchors_seen == 2'd0)
+    else $error("psu_lane: lower anchor loaded twice or after the upper one");
+
+  assert property (@(posedge clk) disable iff (rst) anc_load_hi && !grp_start |-> anchors_seen == 2'd1)
+    else $error("psu_lane: upper anchor loaded without a lower one before it");
+
+  assert property (@(posedge clk) disable iff (rst) active && !group_idle && cycle == 9'd320 |-> anchors_seen == 2'd2)
+    else $error("psu_lane: anchors missing when the product starts");
+
+  assert property (@(posedge clk) disable iff (rst) qr_done |-> !active || cycle <= 9'd318)
+    else $error("psu_lane: QR done at cycle %0d of the next group", cycle);
 
   assert property (@(posedge clk) disable iff (rst) qr_done |-> !res_valid || res_take)
     else $error("psu_lane: result arrived while the hold register was full");

@@ -4,6 +4,7 @@ module psu_qr (
   input  logic               clk,
   input  logic               rst,
   input  logic               phase_clear,
+  input  logic               quiet,
   input  logic               accumulate,
   input  logic               accumulate_first,
   input  logic [1:0]         accumulate_row,
@@ -32,6 +33,10 @@ module psu_qr (
   } step_t;
 
   localparam int WRITE_DELAY = 15;
+  localparam logic [1:0] WRITE_NONE = 2'd0;
+  localparam logic [1:0] WRITE_PHASE = 2'd1;
+  localparam logic [1:0] WRITE_RE = 2'd2;
+  localparam logic [1:0] WRITE_IM = 2'd3;
   localparam logic [34:0] ROUND_HALF = 35'd16384;
   localparam logic [21:0] ONE_Q17 = 22'd131072;
 
@@ -66,8 +71,8 @@ module psu_qr (
   logic [21:0]  rotated_v;
   logic [15:0]  q_re;
   logic [15:0]  q_im;
-  logic         write_valid [WRITE_DELAY];
-  step_kind_t   write_kind [WRITE_DELAY];
+  logic [1:0]   issue_code;
+  logic [1:0]   write_code [WRITE_DELAY];
   logic [1:0]   write_row_i [WRITE_DELAY];
   logic [1:0]   write_row_j [WRITE_DELAY];
 
@@ -116,27 +121,37 @@ module psu_qr (
     end
   end
 
-  // select the engine operands at the ring head
-  assign issue        = go && (kind == PHASE || kind == GIVENS_RE || kind == GIVENS_IM);
+  // Select the engine operands at the ring head. A quiet run (an idle group) issues nothing, and the
+  // engine takes zeros whenever it is not issued, so that it holds still instead of turning over the
+  // words that pass the head.
+  assign issue        = go && !quiet && (kind == PHASE || kind == GIVENS_RE || kind == GIVENS_IM);
   assign issue_vector = issue && step == 3'd0 && kind != GIVENS_IM;
   assign word_i       = ring[row][0];
   assign word_j       = ring[column[1:0]][0];
 
   always_comb begin
-    case (kind)
-      PHASE: begin
-        engine_u = word_i[21:0];
-        engine_v = word_i[43:22];
-      end
-      GIVENS_RE: begin
-        engine_u = word_j[21:0];
-        engine_v = word_i[21:0];
-      end
-      default: begin
-        engine_u = word_j[43:22];
-        engine_v = word_i[43:22];
-      end
-    endcase
+    engine_u   = 22'd0;
+    engine_v   = 22'd0;
+    issue_code = WRITE_NONE;
+    if (issue) begin
+      case (kind)
+        PHASE: begin
+          engine_u   = word_i[21:0];
+          engine_v   = word_i[43:22];
+          issue_code = WRITE_PHASE;
+        end
+        GIVENS_RE: begin
+          engine_u   = word_j[21:0];
+          engine_v   = word_i[21:0];
+          issue_code = WRITE_RE;
+        end
+        default: begin
+          engine_u   = word_j[43:22];
+          engine_v   = word_i[43:22];
+          issue_code = WRITE_IM;
+        end
+      endcase
+    end
   end
 
   psu_cordic u_engine (
@@ -152,22 +167,20 @@ module psu_qr (
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int stage = 0; stage < WRITE_DELAY; stage++) begin
-        write_valid[stage] <= 1'b0;
+        write_code[stage] <= WRITE_NONE;
       end
     end else begin
-      write_valid[0] <= issue;
+      write_code[0] <= issue_code;
       for (int stage = 1; stage < WRITE_DELAY; stage++) begin
-        write_valid[stage] <= write_valid[stage-1];
+        write_code[stage] <= write_code[stage-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_kind[0]  <= kind;
     write_row_i[0] <= row;
     write_row_j[0] <= column[1:0];
     for (int stage = 1; stage < WRITE_DELAY; stage++) begin
-      write_kind[stage]  <= write_kind[stage-1];
       write_row_i[stage] <= write_row_i[stage-1];
       write_row_j[stage] <= write_row_j[stage-1];
     end
@@ -189,9 +202,9 @@ module psu_qr (
     logic [21:0]        scaled_im;
     logic [1:0]         write_i;
     logic [1:0]         write_j;
-    step_kind_t         written;
+    logic [1:0]         written;
 
-    written = write_kind[WRITE_DELAY-1];
+    written = write_code[WRITE_DELAY-1];
     write_i = write_row_i[WRITE_DELAY-1];
     write_j = write_row_j[WRITE_DELAY-1];
     add_head     = phase[2] ? product_im : product_re;
@@ -216,10 +229,11 @@ module psu_qr (
         ring_next[i][3] = {9'd0, base_opposite + 35'(add_opposite)};
       end
 
-      // load M = P << 2 and the identity into U
+      // Load M = P << 2 and the identity into U. A quiet run clears the ring instead, which then
+      // turns nothing but zeros until the next product.
       if (go && kind == LOAD && step < 3'd4) begin
-        ring_next[i][7] = {scaled_im, scaled_re};
-        ring_next[i][3] = {22'd0, (step[1:0] == 2'(i)) ? ONE_Q17 : 22'd0};
+        ring_next[i][7] = quiet ? 44'd0 : {scaled_im, scaled_re};
+        ring_next[i][3] = {22'd0, (step[1:0] == 2'(i) && !quiet) ? ONE_Q17 : 22'd0};
       end
 
       // round U to Q15 as its conjugate, one row in each revolution
@@ -228,22 +242,20 @@ module psu_qr (
       end
 
       // Write back the engine results 15 cycles after the issue, into the slot that reaches the head next.
-      if (write_valid[WRITE_DELAY-1]) begin
-        if (written == PHASE && write_i == 2'(i)) begin
-          ring_next[i][0] = {rotated_v, rotated_u};
-        end
-        if (written == GIVENS_RE && write_j == 2'(i)) begin
-          ring_next[i][0][21:0] = rotated_u;
-        end
-        if (written == GIVENS_RE && write_i == 2'(i)) begin
-          ring_next[i][0][21:0] = rotated_v;
-        end
-        if (written == GIVENS_IM && write_j == 2'(i)) begin
-          ring_next[i][0][43:22] = rotated_u;
-        end
-        if (written == GIVENS_IM && write_i == 2'(i)) begin
-          ring_next[i][0][43:22] = rotated_v;
-        end
+      if (written == WRITE_PHASE && write_i == 2'(i)) begin
+        ring_next[i][0] = {rotated_v, rotated_u};
+      end
+      if (written == WRITE_RE && write_j == 2'(i)) begin
+        ring_next[i][0][21:0] = rotated_u;
+      end
+      if (written == WRITE_RE && write_i == 2'(i)) begin
+        ring_next[i][0][21:0] = rotated_v;
+      end
+      if (written == WRITE_IM && write_j == 2'(i)) begin
+        ring_next[i][0][43:22] = rotated_u;
+      end
+      if (written == WRITE_IM && write_i == 2'(i)) begin
+        ring_next[i][0][43:22] = rotated_v;
       end
     end
   end

@@ -76,11 +76,14 @@ def make_groups(count, seed):
                 continue
             break
 
-        # Anchors land after the previous group's cycle 340 and by this group's cycle 300
-        earliest = max(-(384 + gap - 341), -40)
-        times = rng.sample(range(earliest, 301), 2)
+        # Anchors land in cycles 0 to 300 of their own group, the lower one first
+        times = sorted(rng.sample(range(0, 301), 2))
         if n % 6 == 1:
-            times = [earliest, 300]
+            times = [0, 300]
+        elif n % 6 == 3:
+            times = [299, 300]
+        elif n % 6 == 4:
+            times = [0, 1]
         groups.append({
             "idle": idle, "gap": gap, "index": index, "tag": rng.randrange(4), "frac": frac,
             "times": times, "h": h, "low": low, "high": high, "sh": sh, "r": r, "Q": Q, "name": name})
@@ -95,7 +98,7 @@ def write(groups, directory):
          open(os.path.join(directory, "expected.hex"), "w") as expected:
         control.write(f"{len(groups):016x}\n")
         for group in groups:
-            low_time, high_time = (t + 64 for t in group["times"])
+            low_time, high_time = group["times"]
             fields = (int(group["idle"]) << 48 | group["gap"] << 40 | group["index"] << 32 | group["tag"] << 28
                       | group["frac"] << 24 | low_time << 12 | high_time)
             control.write(f"{fields:016x}\n")

@@ -119,6 +119,10 @@ PYTHON
     "psu_lane: group started 383 cycles" +vectors="$build/vectors_1" +period=383
   run_must_fail tb_psu_lane "results taken late" "$build/tb_psu_lane_late.run" \
     "psu_lane: result arrived while the hold register was full" +vectors="$build/vectors_1" +take_limit=900
+  run_must_fail tb_psu_lane "upper anchor at cycle 301" "$build/tb_psu_lane_anchor_late.run" \
+    "psu_lane: anchor loaded at cycle 301" +vectors="$build/vectors_1" +anchor_late=1
+  run_must_fail tb_psu_lane "lower anchor with grp_start" "$build/tb_psu_lane_anchor_early.run" \
+    "psu_lane: anchor loaded at cycle -1" +vectors="$build/vectors_1" +anchor_early=1
 fi
 
 if [ "$failures" -ne 0 ]; then

@@ -46,6 +46,9 @@ module tb_psu_lane;
   int           take_delay = -1;
   int           period = 384;
   int           take_limit = 370;
+  int           anchor_late = 0;
+  int           anchor_early = 0;
+  int           noisy = 0;
 
   psu_lane dut (.*);
 
@@ -61,9 +64,12 @@ module tb_psu_lane;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $fatal(1, "tb_psu_lane: FAIL, no +vectors=FOLDER");
     end
-    // +period and +take_limit break the contract on purpose, to see the lane's assertions fire
+    // +period, +take_limit, +anchor_late and +anchor_early break the contract on purpose, to see the
+    // lane's assertions fire
     void'($value$plusargs("period=%d", period));
     void'($value$plusargs("take_limit=%d", take_limit));
+    void'($value$plusargs("anchor_late=%d", anchor_late));
+    void'($value$plusargs("anchor_early=%d", anchor_early));
     $readmemh({folder, "/groups.hex"}, control);
     $readmemh({folder, "/words.hex"}, words);
     $readmemh({folder, "/anchors.hex"}, anchors);
@@ -79,8 +85,8 @@ module tb_psu_lane;
         for (int b = 0; b < 32; b++) begin
           word_at[at - 1 + 10 * b] = 32 * n + b + 1;
         end
-        low_time  = int'(control[n+1][23:12]) - 64;
-        high_time = int'(control[n+1][11:0]) - 64;
+        low_time  = int'(control[n+1][23:12]) - anchor_early;
+        high_time = int'(control[n+1][11:0]) + anchor_late;
         anchor_at[at + low_time]  = 2 * n + 1;
         anchor_at[at + high_time] = 2 * n + 2;
       end
@@ -167,19 +173,64 @@ module tb_psu_lane;
     end
   end
 
+  // Check that an idle group leaves the multipliers still from its cycle 8, and that its QR leaves
+  // the ring and the engine still once its first revolution has cleared the ring.
+  logic [32:0] product_before [2];
+  logic [43:0] ring_before [4][8];
+  logic [21:0] engine_before [2];
+
+  always_ff @(posedge clk) begin
+    logic moved;
+
+    product_before[0] <= dut.u_cmac.product_re;
+    product_before[1] <= dut.u_cmac.product_im;
+    ring_before       <= dut.u_qr.ring;
+    engine_before[0]  <= dut.u_qr.rotated_u;
+    engine_before[1]  <= dut.u_qr.rotated_v;
+    if (dut.active && dut.group_idle && dut.cycle >= 9'd8) begin
+      if (dut.u_cmac.product_re !== product_before[0] || dut.u_cmac.product_im !== product_before[1]) begin
+        if (noisy == 0) begin
+          $display("FAIL: MAC moves in cycle %0d of an idle group", dut.cycle);
+        end
+        noisy <= noisy + 1;
+      end
+    end
+    if (dut.u_qr.running && dut.qr_idle && dut.u_qr.entry >= 5'd2) begin
+      moved = dut.u_qr.rotated_u !== engine_before[0] || dut.u_qr.rotated_v !== engine_before[1];
+      for (int row = 0; row < 4; row++) begin
+        for (int slot = 0; slot < 8; slot++) begin
+          moved |= dut.u_qr.ring[row][slot] !== ring_before[row][slot];
+        end
+      end
+      if (moved) begin
+        if (noisy == 0) begin
+          $display("FAIL: QR moves in entry %0d of an idle group", dut.u_qr.entry);
+        end
+        noisy <= noisy + 1;
+      end
+    end
+  end
+
   // finish after the last result or on a time-out
   initial begin
+    int failures;
+
     wait (groups > 0);
     wait (received == groups || cycle >= group_start[groups-1] + 1200);
     repeat (4) @(posedge clk);
+    failures = errors;
     if (received != groups) begin
       $display("FAIL: %0d of %0d results arrived", received, groups);
-      errors++;
+      failures++;
     end
-    if (errors == 0) begin
+    if (noisy != 0) begin
+      $display("FAIL: the datapath moved in %0d cycles of idle groups", noisy);
+      failures++;
+    end
+    if (failures == 0) begin
       $display("tb_psu_lane: PASS (%0d groups, result %0d cycles after the group start)", groups, latency);
     end else begin
-      $display("tb_psu_lane: FAIL (%0d errors)", errors);
+      $display("tb_psu_lane: FAIL (%0d errors)", failures);
     end
     $finish;
   end
