@@ -237,13 +237,24 @@ module psu_align (
   end
 
   // Hold the anchor
+  // Write the compensated component through a decoded slot, not a variable part-select.
+  // Yosys writes that part-select back out as a select from a negative offset, which Verilator
+  // reads as zero, so the mutant runs would store zeros.
+  logic [4:0] comp_slot;
+
+  assign comp_slot = {column, comp_entry, comp_part};
+
   always_ff @(posedge clk) begin
     if (state == IDLE && wb_valid) begin
       matrix <= wb_q;
       ue     <= wb_ue;
       anchor <= wb_anchor;
     end else if (comp_product) begin
-      matrix[128*column+32*comp_entry+16*comp_part+:16] <= saturated;
+      for (int slot = 0; slot < 32; slot++) begin
+        if (comp_slot == 5'(slot)) begin
+          matrix[16*slot+:16] <= saturated;
+        end
+      end
     end
   end
 
