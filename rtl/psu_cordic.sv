@@ -9,26 +9,36 @@ module psu_cordic (
   output logic signed [21:0] out_v
 );
 
-  // Stage s takes iteration s; iteration 15 joins the gain compensation.
+  // Stage s takes iteration s. Stage 14 keeps only the top bits of its words, because the
+  // gain compensation starts from its inputs, and iteration 15 joins the compensation.
   localparam int STAGES = 15;
   localparam int ITERATIONS = 16;
+  localparam int LAST = STAGES - 1;
 
   logic               stage_vector [STAGES];
-  logic signed [21:0] stage_x [STAGES];
-  logic signed [21:0] stage_y [STAGES];
+  logic signed [21:0] stage_x [LAST];
+  logic signed [21:0] stage_y [LAST];
   logic signed [21:0] first_x;
   logic signed [21:0] first_y;
-  logic signed [21:0] next_x [1:STAGES-1];
-  logic signed [21:0] next_y [1:STAGES-1];
+  logic signed [21:0] next_x [1:LAST-1];
+  logic signed [21:0] next_y [1:LAST-1];
+  // Only bits 22 to 15 of iteration 14 are kept, for the step and the wrap.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [22:0] total_x;
+  logic signed [22:0] total_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]         top_x;
+  logic [7:0]         top_y;
   logic               flip;
   logic               record_flip;
   logic [ITERATIONS-1:0] direction;
   logic                  first_direction;
-  logic [STAGES-1:1]     middle_direction;
+  logic [LAST-1:1]       middle_direction;
+  logic                  turn_direction;
+  logic                  turn_ahead;
+  logic                  last_ahead;
   logic                  last_direction;
   logic [ITERATIONS-1:0] record_direction;
-  logic signed [21:0] last_step_x;
-  logic signed [21:0] last_step_y;
 
   // first stage: flip into the right half plane and take iteration 0
   always_comb begin
@@ -59,7 +69,7 @@ module psu_cordic (
     logic signed [21:0] x_shifted;
     logic signed [21:0] y_shifted;
 
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage < LAST; stage++) begin
       x = stage_x[stage-1];
       y = stage_y[stage-1];
       middle_direction[stage] = stage_vector[stage-1] ? ~y[21] : record_direction[stage];
@@ -77,7 +87,24 @@ module psu_cordic (
     end
   end
 
-  assign direction = {last_direction, middle_direction, first_direction};
+  // iteration 14 at full width, with the carry out of the word kept for the compensation
+  always_comb begin
+    logic signed [22:0] x_shifted;
+    logic signed [22:0] y_shifted;
+
+    turn_direction = stage_vector[LAST-1] ? ~stage_y[LAST-1][21] : record_direction[LAST];
+    x_shifted = 23'(stage_x[LAST-1] >>> LAST);
+    y_shifted = 23'(stage_y[LAST-1] >>> LAST);
+    if (turn_direction) begin
+      total_x = 23'(stage_x[LAST-1]) + y_shifted;
+      total_y = 23'(stage_y[LAST-1]) - x_shifted;
+    end else begin
+      total_x = 23'(stage_x[LAST-1]) - y_shifted;
+      total_y = 23'(stage_y[LAST-1]) + x_shifted;
+    end
+  end
+
+  assign direction = {last_direction, turn_direction, middle_direction, first_direction};
 
   // Keep the directions of the last vectoring, because the replays of one step follow it stage by stage.
   always_ff @(posedge clk) begin
@@ -87,10 +114,12 @@ module psu_cordic (
     end
     stage_x[0] <= first_x;
     stage_y[0] <= first_y;
-    for (int stage = 1; stage < STAGES; stage++) begin
+    for (int stage = 1; stage < LAST; stage++) begin
       stage_x[stage] <= next_x[stage];
       stage_y[stage] <= next_y[stage];
     end
+    top_x <= total_x[22:15];
+    top_y <= total_y[22:15];
     if (in_vector) begin
       record_flip         <= flip;
       record_direction[0] <= direction[0];
@@ -103,28 +132,38 @@ module psu_cordic (
   end
 
   // Take iteration 15 inside the gain compensation, where its small step joins the multiplier's adder tree.
-  always_comb begin
-    logic signed [21:0] x_shifted;
-    logic signed [21:0] y_shifted;
+  // Its step is the top seven bits of the other word, negated against the direction.
+  assign last_direction = stage_vector[LAST] ? ~top_y[6] : record_direction[ITERATIONS-1];
 
-    last_direction = stage_vector[STAGES-1] ? ~stage_y[STAGES-1][21] : record_direction[ITERATIONS-1];
-    x_shifted = stage_x[STAGES-1] >>> (ITERATIONS - 1);
-    y_shifted = stage_y[STAGES-1] >>> (ITERATIONS - 1);
-    last_step_x = last_direction ? y_shifted : -y_shifted;
-    last_step_y = last_direction ? -x_shifted : x_shifted;
+  // Register the directions of iterations 14 and 15 a cycle early for the compensation, which
+  // negates its partner and step late in a cycle of its own. A replay right behind a vectoring
+  // takes the direction that the vectoring records at the same edge.
+  always_ff @(posedge clk) begin
+    turn_ahead <= stage_vector[LAST-2] ? ~next_y[LAST-1][21] : (stage_vector[LAST-1] ? turn_direction : record_direction[LAST]);
+    last_ahead <= stage_vector[LAST-1] ? ~total_y[21] : (stage_vector[LAST] ? last_direction : record_direction[ITERATIONS-1]);
   end
 
   // remove the CORDIC gain
   psu_cordic_gain u_gain_u (
-    .value       (stage_x[STAGES-1]),
-    .step        (last_step_x),
-    .compensated (out_u)
+    .clk            (clk),
+    .value          (stage_x[LAST-1]),
+    .partner        (stage_y[LAST-1][21:LAST]),
+    .partner_negate (~turn_ahead),
+    .total_top      (top_x[7:6]),
+    .step           (top_y[6:0]),
+    .step_negate    (~last_ahead),
+    .compensated    (out_u)
   );
 
   psu_cordic_gain u_gain_v (
-    .value       (stage_y[STAGES-1]),
-    .step        (last_step_y),
-    .compensated (out_v)
+    .clk            (clk),
+    .value          (stage_y[LAST-1]),
+    .partner        (stage_x[LAST-1][21:LAST]),
+    .partner_negate (turn_ahead),
+    .total_top      (top_y[7:6]),
+    .step           (top_x[6:0]),
+    .step_negate    (last_ahead),
+    .compensated    (out_v)
   );
 
 endmodule

@@ -43,7 +43,13 @@ module psu_lane (
   logic [127:0] beam_word;
   logic [511:0] anchor_low;
   logic [511:0] anchor_high;
+  logic [3:0]   ahead_one;
+  logic [5:0]   ahead_three;
   logic [1:0]   basis_row;
+  logic [3:0]   basis_pick;
+  logic [31:0]  basis_low;
+  logic [31:0]  basis_high;
+  logic [31:0]  basis_blend;
   logic [31:0]  basis_entry;
 
   // Gram sums, above the diagonal replaced in place by the normalized Gn
@@ -131,17 +137,29 @@ module psu_lane (
     end
   end
 
-  // Interpolate B[j][k] in the cycle that the product reads it, with k = cycle[1:0].
+  // Interpolate B[j][k] in the cycle before the product reads it, with k = cycle[1:0].
   // Blending the anchors in place at the upper load would save 512 registers, but its 16
   // interpolators cost more cells than those registers.
-  assign basis_row = (cycle[5:4] == 2'd0) ? cycle[3:2]
-                   : (cycle[5:4] - 2'd1 < cycle[3:2]) ? cycle[5:4] - 2'd1 : cycle[5:4];
+  // The row j is decoded one cycle ahead, and the anchor word three cycles ahead, then read
+  // and blended in a cycle each, so that the product's operand comes from a register. The
+  // counter runs on through a group, and the anchors are settled from cycle 300, well before
+  // the first read in cycle 318.
+  assign ahead_one   = cycle[5:2] + 4'(cycle[1:0] == 2'd3);
+  assign ahead_three = cycle[5:0] + 6'd3;
+
+  always_ff @(posedge clk) begin
+    basis_row   <= inner_row(ahead_one);
+    basis_pick  <= {ahead_three[1:0], inner_row(ahead_three[5:2])};
+    basis_low   <= anchor_low[32*basis_pick +: 32];
+    basis_high  <= anchor_high[32*basis_pick +: 32];
+    basis_entry <= basis_blend;
+  end
 
   psu_interp u_interp (
-    .low    (anchor_low[128*cycle[1:0] + 32*basis_row +: 32]),
-    .high   (anchor_high[128*cycle[1:0] + 32*basis_row +: 32]),
+    .low    (basis_low),
+    .high   (basis_high),
     .weight (group_frac),
-    .entry  (basis_entry)
+    .entry  (basis_blend)
   );
 
   // select the MAC operands
@@ -356,6 +374,21 @@ module psu_lane (
     logic signed [53:0] widened;
     widened = {value, 14'd0};
     return 16'(widened >>> amount);
+  endfunction
+
+  // row j of B read in a product cycle: the diagonal term first, then the others in turn
+  function automatic logic [1:0] inner_row(input logic [3:0] position);
+    logic [1:0] round;
+    logic [1:0] row;
+    round = position[3:2];
+    row   = position[1:0];
+    if (round == 2'd0) begin
+      return row;
+    end
+    if (round - 2'd1 < row) begin
+      return round - 2'd1;
+    end
+    return round;
   endfunction
 
   // place of G[p][q], p < q, above the diagonal

@@ -62,6 +62,7 @@ module psu_sel #(
     RUN,
     RANK,
     ENERGY,
+    SETTLE,
     MASK
   } state_t;
 
@@ -236,8 +237,11 @@ module psu_sel #(
         end
         ENERGY: begin
           if (sum_port == 2'd3 && sum_layer == 2'd3) begin
-            state <= MASK;
+            state <= SETTLE;
           end
+        end
+        SETTLE: begin
+          state <= MASK;
         end
         MASK: begin
           state <= IDLE;
@@ -592,13 +596,16 @@ module psu_sel #(
 
   // Scale the energy term by the group exponent
   // The accumulator is decoded here as well, so that the accumulate step is only a
-  // one-hot select and an add.
+  // one-hot select and an add. In the ENERGY state the same registers carry a
+  // chosen layer's sum to its port's layer 0, one cycle ahead of the add.
   logic        term_valid;
-  logic [42:0] term;
+  logic [49:0] term;
   logic [15:0] term_select;
   logic [42:0] term_scaled;
   logic [1:0]  product_port;
   logic [1:0]  product_layer;
+  logic [1:0]  chosen_rank;
+  logic [49:0] energy [16];
 
   assign term_scaled = 43'((73'(product) << work_amount) >> 30);
   assign product_port = product_index[1:0];
@@ -608,35 +615,31 @@ module psu_sel #(
     if (rst) begin
       term_valid <= 1'b0;
     end else begin
-      term_valid <= product_valid && product_kind == PRODUCT;
+      term_valid <= state == ENERGY || product_valid && product_kind == PRODUCT;
     end
   end
 
   always_ff @(posedge clk) begin
-    term <= term_scaled;
-    term_select <= 16'(1) << {product_port, product_layer};
+    if (state == ENERGY) begin
+      term <= sum_layer <= chosen_rank ? energy[{sum_port, sum_layer}] : '0;
+      term_select <= 16'(1) << {sum_port, 2'd0};
+    end else begin
+      term <= 50'(term_scaled);
+      term_select <= 16'(1) << {product_port, product_layer};
+    end
   end
 
   // Accumulate port energy per sorted layer
   // One adder serves all sixteen sums, because terms come at most every third
   // cycle. Accumulator 4p + i holds port p and layer i. Layer 0 collects the
   // chosen layers at the end, one port and layer a cycle, so it carries two more bits.
-  logic [49:0] energy [16];
   logic [15:0] energy_select;
   logic [49:0] energy_addend;
   logic [49:0] energy_current;
   logic [49:0] energy_sum;
 
-  always_comb begin
-    energy_select = '0;
-    energy_addend = 50'(term);
-    if (state == ENERGY) begin
-      energy_select = 16'(1) << {sum_port, 2'd0};
-      energy_addend = sum_layer <= chosen_rank ? energy[{sum_port, sum_layer}] : '0;
-    end else if (term_valid) begin
-      energy_select = term_select;
-    end
-  end
+  assign energy_select = term_valid ? term_select : '0;
+  assign energy_addend = term;
 
   always_comb begin
     energy_current = '0;
@@ -662,7 +665,6 @@ module psu_sel #(
   // Choose the rank
   // A later rank wins only with a strictly larger capacity.
   logic [1:0] best_rank;
-  logic [1:0] chosen_rank;
 
   always_comb begin
     best_rank = 2'd0;
