@@ -1,0 +1,29 @@
+# Exceptions
+
+# Clock crossings
+# clk and tck are asynchronous. The MBIST run bit and done flag pass through two-flop synchronizers,
+# and the fail bits are read as data once the synchronized done is seen, so each crossing needs only
+# a bound on its wire and gate delay. One core period keeps the fail bits well inside the two tck
+# cycles that the done flag takes.
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# Hold has no meaning between asynchronous clocks.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+
+# Asynchronous resets
+# rst_n and trst_n assert at any time and are released through synchronizers or with TMS held high,
+# so removal against the clock is not a real check.
+set_false_path -hold -from [get_ports {rst_n trst_n}]
+# rst_n asserts through the asynchronous clear of the reset synchronizer and is held for several core
+# periods, so its assertion need only reach every register within about one period. The bound counts
+# the 410 ps budget at the pin.
+set_max_delay 1220.0 -ignore_clock_latency -from [get_ports rst_n]
+# trst_n clears the TAP asynchronously and is released with TMS high, so it need only reach every TAP
+# register within half a tck period, ahead of the falling edge that updates the run bit and TDO.
+set_max_delay 10000.0 -ignore_clock_latency -from [get_ports trst_n]
+
+# ch_tready and res_tvalid fall as soon as rst_n falls, through the asynchronous clear of the reset
+# synchronizer, so that no handshake completes on the first edge after rst_n falls. The bound counts
+# the 410 ps budgets at both pins, which leaves 400 ps for the path inside the block.
+set_max_delay 1220.0 -from [get_ports rst_n] -to [get_ports {ch_tready res_tvalid}]

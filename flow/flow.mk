@@ -1,0 +1,127 @@
+# Layout flow of psu
+
+include tools/tools.mk
+
+export DESIGN_TOP := psu
+export LANES ?= 4
+export RESULT_DIR := build/psu
+export REPORT_DIR := build/psu/reports
+export THREADS
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT SLVT RVT
+lib_set = $(foreach vt,$(VTS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) $(LIB_DIR)/fakeram_256x128.lib
+export SLOW_LIBS := $(strip $(call lib_set,SS))
+export FAST_LIBS := $(strip $(call lib_set,FF))
+export TYPICAL_LIBS := $(strip $(call lib_set,TT))
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export TAP_CELL := TAPCELL_ASAP7_75t_R
+
+# Design sources
+RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
+export RTL_FILES = $(RTL_SOURCES)
+export SYNTH_SDC := constraints/func.sdc
+export FLOW_SDC := constraints/flow.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+# Floorplan settings
+export PSU_UTILIZATION ?= 0.63
+export PSU_GROWTH ?= 1.25
+export PSU_CHANNEL ?= 10.0
+export PSU_EDGE ?= 2.0
+export PSU_MIN_GAP ?= 2.0
+export PSU_HALO_X ?= 1.0
+export PSU_HALO_Y ?= 2.0
+
+# Power grid settings
+export PSU_MESH_PITCH ?= 10.0
+export PSU_MESH_WIDTH ?= 1.6
+export PSU_M5_PITCH ?= 2.7
+export PSU_M7_PITCH ?= 10.8
+
+# Placement settings
+export PSU_CHAINS ?= 32
+export PSU_FENCE ?= 4.0
+export PSU_DENSITY ?= 0.70
+
+# Drop trial settings
+export PSU_PEAK_MW ?= 120
+export PSU_SUPPLY_V ?= 0.7
+OPENROAD_CMD = openroad -no_splash -threads $(THREADS) -exit
+
+# Checkpoints
+export SYNTH_NETLIST := $(RESULT_DIR)/1_synth.v
+STAMPS := $(RESULT_DIR)/stamps
+
+# Content stamps
+# A stage reruns only when the content of its inputs changes. Each stamp is rewritten on every call
+# but keeps its date unless the digest of its inputs differs.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE synth floorplan scan pdn place ir_trial picture check_floorplan
+FORCE:
+
+$(STAMPS)/synth: FORCE
+	$(call content_stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(LANES) $(SLVT_PRICE) $(SLOW_LIBS))
+$(SYNTH_NETLIST): $(STAMPS)/synth
+	@mkdir -p $(REPORT_DIR)/synth
+	REPORT_DIR=$(REPORT_DIR)/synth SLVT_PRICE=$(SLVT_PRICE) bash -o pipefail -c '$(SYNTH_CMD) 2>&1 | tee $(REPORT_DIR)/1_synth.log'
+	@test -s $@
+
+$(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl,$(PSU_UTILIZATION) $(PSU_GROWTH) $(PSU_CHANNEL) $(PSU_EDGE) $(PSU_MIN_GAP) $(PSU_HALO_X) $(PSU_HALO_Y))
+$(RESULT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(PNR_CMD) -log $(REPORT_DIR)/2_floorplan.log flow/floorplan.tcl
+
+$(STAMPS)/scan: $(RESULT_DIR)/2_floorplan.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/2_floorplan.def flow/scan.tcl flow/common.tcl,)
+$(RESULT_DIR)/2_scan.odb: $(STAMPS)/scan
+	$(PNR_CMD) -log $(REPORT_DIR)/2_scan.log flow/scan.tcl
+
+$(STAMPS)/pdn: $(RESULT_DIR)/2_scan.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/2_scan.def flow/pdn.tcl flow/common.tcl,$(PSU_MESH_PITCH) $(PSU_MESH_WIDTH) $(PSU_M5_PITCH) $(PSU_M7_PITCH))
+$(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
+	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
+
+$(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY))
+$(RESULT_DIR)/4_place.odb: $(STAMPS)/place
+	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
+
+$(STAMPS)/ir_trial: $(RESULT_DIR)/4_place.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/4_place.def $(RESULT_DIR)/bumps.txt flow/ir_trial.tcl,$(PSU_PEAK_MW) $(PSU_SUPPLY_V))
+$(REPORT_DIR)/ir_trial.rpt: $(STAMPS)/ir_trial
+	$(OPENROAD_CMD) -log $(REPORT_DIR)/ir_trial.log flow/ir_trial.tcl
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULT_DIR)/2_floorplan.odb
+scan: $(RESULT_DIR)/2_scan.odb
+pdn: $(RESULT_DIR)/3_pdn.odb
+place: $(RESULT_DIR)/4_place.odb
+ir_trial: $(REPORT_DIR)/ir_trial.rpt
+
+# Floorplan and scan rules on the placed design
+check_floorplan: $(RESULT_DIR)/4_place.odb
+	python3 scripts/check_floorplan.py --def $(RESULT_DIR)/4_place.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	  --channel $(PSU_CHANNEL) --halo-x $(PSU_HALO_X) --halo-y $(PSU_HALO_Y) --utilization $(PSU_UTILIZATION) \
+	  --chain-count $(PSU_CHAINS) --top-layer M7
+
+# Picture of the placed layout
+picture: $(RESULT_DIR)/psu.png
+$(RESULT_DIR)/psu.png: $(RESULT_DIR)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/picture.tcl

@@ -1,0 +1,76 @@
+# Scan flop swap
+
+source flow/common.tcl
+read_checkpoint 2_floorplan.odb
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  error "scan: no scan_en net"
+}
+
+# Find the clk domain
+# Walk from the clk port through clock gates and buffers, so that the TAP's tck flops stay out.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set master_name [$master getName]
+    if {[$master isBlock]} continue
+    if {[regexp {^(ICG|BUF|CKINV|INV)} $master_name]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$out getNet]]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $inst
+    }
+  }
+  return $sinks
+}
+set clock_flops [clock_sinks [$block findNet clk]]
+puts "scan: [llength $clock_flops] registers on clk"
+
+# Swap each clk flop for its scan twin
+# Synchronizer flops stay plain so that no chain ends on a first stage. SDFHx* has only QN, like the
+# DFFHQNx* it replaces, so the function is unchanged and the chains invert from flop to flop.
+set swapped 0
+set skipped 0
+foreach inst $clock_flops {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> drive vt]} {
+    incr skipped
+    continue
+  }
+  if {[regexp {sync_stage|u_rst_sync|u_\w*_sync} $name]} {
+    incr skipped
+    continue
+  }
+  set scan_master [$db findMaster "SDFHx${drive}_ASAP7_75t_${vt}"]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  $scan_inst setLocation {*}$location
+  $scan_inst setOrient $orient
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_inst findITerm $pin] connect $net
+    }
+  }
+  [$scan_inst findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "scan: swapped $swapped flops, left $skipped plain"
+
+write_checkpoint_files 2_scan
+puts "scan: done"

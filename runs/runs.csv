@@ -1,0 +1,16 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+01_first_synthesis,2026-12-23,uncommitted,synth,-2822,,,,,22936,164443,synthesis estimate at 814 ps; 36163 registers; over the 160000 ceiling
+01_latest_synthesis,2026-12-23,uncommitted,synth,-3119,,,,,22787,159594,synthesis estimate; 37497 registers; 11% SLVT
+02a_place_func_sdc,2026-12-23,uncommitted,place,-91.3,-26264,12.2,,,,,functional constraints; scan_en and ports unbuffered
+02b_place_flow_sdc,2026-12-23,uncommitted,place,-128.8,-107291,27.7,,,,,layout constraints and port buffers; rst_n assertion timed against 410 ps
+02c_place_rst_bound,2026-12-23,uncommitted,place,-79.9,-16995,,,,,,rst_n assertion bounded; newer RTL
+02d_place_latest,2026-12-23,uncommitted,place,-83.0,-37579,22.5,,,28016,173929,reference placement; utilization 62.4%; 10.2% SLVT; 32 chains of 1170 to 1171
+02e_place_m5_grid,2026-12-23,uncommitted,place,-24.2,-1181,24.6,,,26325,164218,denser M5 grid; newer RTL; utilization 61.6%
+02f_place_reference,2026-12-23,uncommitted,place,-80.7,-15652,23.6,,,27120,167244,RTL snapshot; utilization 61.6%; 8.2% SLVT; 32 chains of 1120 to 1121; early sign-off PARTIAL with sdc constrained exceptions placement passing
+03a_ir_first_grid,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.87% VSS 3.05% with M5 5.4 um M7 10.8 um mesh 10 um
+03b_ir_dense_mesh,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.47% VSS 2.64% with mesh 6 um
+03c_ir_dense_m5_m7,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 1.86% VSS 1.89% with M5 2.7 um M7 5.4 um
+03d_ir_dense_m5,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.07% VSS 2.05% with M5 2.7 um (chosen)
+03e_ir_reference,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02f with the chosen grid: VDD 2.12% at (226.8 179.0) VSS 1.67% at (202.8 94.0); estimate 573 mW at default activity
+02g_place_high_effort,2026-12-23,uncommitted,place,-74.0,-11820,,,,,,as 02f with the router's high effort; same run time
+02h_place_slvt_price,2026-12-23,uncommitted,place,-79.5,-14199,,,,,168884,as 02f with a lower SLVT price in synthesis (17% SLVT); repair brought it back to 8.2%
