@@ -5,8 +5,8 @@
 module psu_tb;
 
   // Case file sizes
-  localparam int STIMULUS_DEPTH = 9216;
-  localparam int EXPECTED_DEPTH = 96;
+  localparam int STIMULUS_DEPTH = 16384;
+  localparam int EXPECTED_DEPTH = 192;
   localparam int ERROR_LIMIT = 10;
 
   // Throughput goal at the default lane count
@@ -139,6 +139,8 @@ module psu_tb;
   logic [267:0] stimulus [STIMULUS_DEPTH];
   logic [63:0]  expected [EXPECTED_DEPTH];
   int           stimulus_count = 0;
+  int           stimulus_passes = 1;
+  int           stimulus_beats = 0;
   int           expected_count = 0;
   int           segment = -1;
 
@@ -159,15 +161,23 @@ module psu_tb;
     while (stimulus_count < STIMULUS_DEPTH && stimulus[stimulus_count][267:265] == 3'b000) begin
       stimulus_count++;
     end
+
+    // A closing word marked 001 gives the number of passes over the beats
+    stimulus_passes = 1;
+    if (stimulus_count < STIMULUS_DEPTH && stimulus[stimulus_count][267:265] == 3'b001) begin
+      stimulus_passes = int'(stimulus[stimulus_count][7:0]);
+    end
+    stimulus_beats = stimulus_count * stimulus_passes;
     expected_count = 0;
     while (RECORD_BEATS * expected_count < EXPECTED_DEPTH && expected[RECORD_BEATS * expected_count] != '1) begin
       expected_count++;
     end
-    if (stimulus_count == 0 || expected_count == 0) begin
+    if (stimulus_beats == 0 || expected_count == 0) begin
       report_error($sformatf("case %s segment %0d has no stimulus or no expected records", folder, index));
     end
     segment = index;
-    $display("[%0d] segment %0d: %0d beats, %0d records expected", cycle, index, stimulus_count, expected_count);
+    $display("[%0d] segment %0d: %0d beats in %0d passes, %0d records expected", cycle, index, stimulus_count,
+             stimulus_passes, expected_count);
   endtask
 
   // Channel driver
@@ -214,11 +224,11 @@ module psu_tb;
     // Offer the next beat or leave the bus idle with noise on it
     if (!offering) begin
       // Never hold back a segment's first beat, which is offered through resets
-      if (pause_left == 0 && beat_index < stimulus_count
+      if (pause_left == 0 && beat_index < stimulus_beats
           && (beat_index == 0 || $urandom_range(99) >= gap_percent)) begin
-        ch_tdata = stimulus[beat_index][255:0];
-        ch_tuser = stimulus[beat_index][263:256];
-        ch_tlast = stimulus[beat_index][264];
+        ch_tdata = stimulus[beat_index % stimulus_count][255:0];
+        ch_tuser = stimulus[beat_index % stimulus_count][263:256];
+        ch_tlast = stimulus[beat_index % stimulus_count][264];
         ch_tvalid = 1'b1;
         offering = 1'b1;
       end else begin
@@ -438,7 +448,7 @@ module psu_tb;
     #(offset);
     rst_n = 1'b1;
     release_cycle = cycle;
-    first_beat_pending = next_segment >= 0 && stimulus_count > 0;
+    first_beat_pending = next_segment >= 0 && stimulus_beats > 0;
   endtask
 
   // The TAP's run bit as the bench last wrote it
@@ -468,7 +478,7 @@ module psu_tb;
         #(random_fraction(0.15, 0.85) * period_ns);
         rst_n = 1'b1;
         release_cycle = cycle;
-        first_beat_pending = stimulus_count > 0;
+        first_beat_pending = stimulus_beats > 0;
       end
     join
     $display("[%0d] resets released", cycle);
@@ -494,8 +504,8 @@ module psu_tb;
   task automatic wait_segment(int limit);
     wait_records(expected_count, limit);
     wait_cycles(64);
-    if (beat_index != stimulus_count) begin
-      report_error($sformatf("segment %0d: %0d of %0d beats taken", segment, beat_index, stimulus_count));
+    if (beat_index != stimulus_beats) begin
+      report_error($sformatf("segment %0d: %0d of %0d beats taken", segment, beat_index, stimulus_beats));
     end
   endtask
 
@@ -755,7 +765,7 @@ module psu_tb;
         @(posedge clk);
         high += int'(ch_tready);
       end
-      if (beat_index >= stimulus_count) begin
+      if (beat_index >= stimulus_beats) begin
         break;
       end
       if (high < 1024) begin
@@ -770,10 +780,10 @@ module psu_tb;
     int count;
     longint span;
     int ue_cycles;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 170000;
     power_up(0);
     fork
-      wait_segment(65000);
+      wait_segment(165000);
       check_ready_share();
     join
 
@@ -817,16 +827,16 @@ module psu_tb;
   endtask
 
   task automatic run_malformed();
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     gap_percent = 10;
     power_up(0);
-    wait_segment(25000);
+    wait_segment(55000);
   endtask
 
   task automatic run_edges();
-    watchdog_cycles = 35000;
+    watchdog_cycles = 120000;
     power_up(0);
-    wait_segment(30000);
+    wait_segment(115000);
   endtask
 
   task automatic run_backpressure();
@@ -975,16 +985,17 @@ module psu_tb;
     logic done;
     logic [MACROS-1:0] fails;
     longint restart_cycle;
-    watchdog_cycles = 80000;
+    watchdog_cycles = 120000;
     power_up(0);
     tap_idle();
     check_idcode("before MBIST");
     wait_segment(4000);
 
-    // A passing run on good macros
-    start_bist(0);
+    // A passing run on good macros, then soundings that write the basis store
+    // and read it back
+    start_bist(2);
     finish_bist(30000);
-    wait_cycles(16);
+    wait_segment(40000);
 
     // rst_n alone with the run bit left at 1 starts nothing
     core_reset(0);

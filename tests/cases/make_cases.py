@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Testbench case generator
 
+import cmath
 import os
 import random
 import sys
@@ -51,11 +52,81 @@ def noise_for(channels, seed):
     return vectors.choose_noise_variance(channels, random.Random(seed), 5.0, 30.0)
 
 
+# Channels with ties
+
+# Port 1 repeats port 0 at a gain close to one. The gain is found by bisection
+# so that the two ports' energies in the chosen subspace end within a few parts
+# per million, where the lowest bits of every energy term decide the mask.
+def near_tie(seed, snr_db=10.0):
+    rng = random.Random(seed)
+    ports = [1, 0, 0.3 * cmath.exp(1j * rng.uniform(0, 2 * cmath.pi)),
+             0.21 * cmath.exp(1j * rng.uniform(0, 2 * cmath.pi))]
+    base = vectors.term_channels([(2.0 ** 33, ports)], seed, 30.0)
+    sigma2 = round(vectors.gram_trace(base) / arith.PORTS / 10 ** (snr_db / 10))
+
+    def with_gain(gain):
+        return [[[beam[0], (vectors.quantize(beam[0][0], gain), vectors.quantize(beam[0][1], gain)), beam[2], beam[3]]
+                 for beam in group] for group in base]
+
+    def gap(gain):
+        energy = port_energies(arith.sounding(with_gain(gain), None, True, sigma2), sigma2)
+        return energy[0] - energy[1], energy[0]
+
+    low, high = 0.999, 1.001
+    low_gap = gap(low)[0]
+    best = None
+    for _ in range(24):
+        middle = (low + high) / 2
+        difference, scale = gap(middle)
+        if best is None or abs(difference) < abs(best[1]):
+            best = (middle, difference, scale)
+        if (difference > 0) == (low_gap > 0):
+            low, low_gap = middle, difference
+        else:
+            high = middle
+    gain, difference, scale = best
+    expect(abs(difference) < 2e-6 * scale, f"near tie of seed {seed} within {difference} of {scale}")
+    progress(f"  near tie seed {seed}: gain {gain:.9f}, energy gap {difference} of {scale}")
+    return with_gain(gain), sigma2
+
+
+# Two ports in an Alamouti pattern over beam pairs are orthogonal with equal
+# power, so the Gram matrix is diag(N, N, 0, 0) exactly and the two eigenvalue
+# estimates tie. Ports 2 and 3 are silent.
+def equal_eigenvalues(seed, amplitude=0.5):
+    rng = random.Random(seed)
+    peak = round(amplitude * vectors.FULL_SCALE)
+    channels = []
+    for _ in range(arith.GROUPS):
+        group = []
+        for _ in range(arith.BEAMS // 2):
+            a = (rng.randint(-peak, peak), rng.randint(-peak, peak))
+            b = (rng.randint(-peak, peak), rng.randint(-peak, peak))
+            group.append([a, b, (0, 0), (0, 0)])
+            group.append([(-b[0], b[1]), (a[0], -a[1]), (0, 0), (0, 0)])
+        channels.append(group)
+    return channels
+
+
+# Port energies of the chosen rank, summed as the selector sums them
+def port_energies(result, sigma2):
+    energy = [[0] * arith.PORTS for _ in range(arith.PORTS)]
+    for sh, r, Q in result["groups"]:
+        _, terms = arith.group_terms(sh, r, Q, sigma2)
+        for p in range(arith.PORTS):
+            for i in range(arith.PORTS):
+                energy[p][i] = (energy[p][i] + terms[p][i]) & ((1 << arith.ENERGY_BITS) - 1)
+    return [sum(energy[p][:result["rank"]]) for p in range(arith.PORTS)]
+
+
 # File writers
 
-def write_segment(folder, index, items):
+# A segment may be played several times over without a reset. The stimulus
+# then ends in a word marked 001 in bits 267:265 with the count in bits 7:0,
+# and the expected records cover every pass.
+def write_segment(folder, index, items, passes=1):
     model = psu_model.PsuModel()
-    records = model.run(items)
+    records = model.run(items * passes)
 
     # Set the ignored TUSER bits 7:6 on every packet but each fourth
     beats = []
@@ -68,6 +139,8 @@ def write_segment(folder, index, items):
         handle.write(HEADER + "\n")
         for tdata, tuser, tlast in beats:
             handle.write(f"{vectors.stimulus_word(tdata, tuser, tlast):067x}\n")
+        if passes > 1:
+            handle.write(f"{1 << 265 | passes:067x}\n")
 
     expected = os.path.join(folder, f"expected_{index}.hex")
     with open(expected, "w") as handle:
@@ -90,7 +163,7 @@ def describe(records):
     return " ".join(text)
 
 
-def write_case(name, segments, checks=None):
+def write_case(name, segments, checks=None, passes=None):
     folder = os.path.join(CASES, name)
     os.makedirs(folder, exist_ok=True)
     for stale in os.listdir(folder):
@@ -98,9 +171,10 @@ def write_case(name, segments, checks=None):
             os.remove(os.path.join(folder, stale))
     all_records = []
     for index, items in enumerate(segments):
-        beats, records = write_segment(folder, index, items)
+        count = passes[index] if passes else 1
+        beats, records = write_segment(folder, index, items, count)
         all_records.append(records)
-        progress(f"  {name} segment {index}: {len(beats)} beats, {len(records)} records: {describe(records)}")
+        progress(f"  {name} segment {index}: {len(beats)} beats x {count}, {len(records)} records: {describe(records)}")
     if checks:
         checks(all_records)
 
@@ -116,19 +190,24 @@ def flags(records):
 
 # Sustained workload
 
+# The UEs pair 0 and 31 with every UE one index bit away, so that two UEs
+# sharing a basis-store word through a wrong address bit, of either polarity
+# and in either macro depth, spoil the second pass. Every third channel is at
+# full scale, down to -32768.
 def workload():
-    ues = [0, 1, 2, 3]
-    channels = [random_channels(100 + n) for n in range(8)]
-    items = [configuration(ue, noise_for(channels[ue], 200 + ue)) for ue in ues]
-    for n in range(8):
-        items.append(sounding(ues[n % 4], channels[n]))
+    ues = [0, 1, 2, 4, 8, 16, 31, 30, 29, 27, 23, 15]
+    channels = [vectors.random_channels(100 + n, 1.0 if n % 3 == 2 else 0.5) for n in range(len(ues))]
+    items = [configuration(ue, noise_for(channels[n], 200 + n)) for n, ue in enumerate(ues)]
+    for n, ue in enumerate(ues):
+        items.append(sounding(ue, channels[n]))
 
     def checks(records):
         fields = flags(records[0])
-        expect(len(fields) == 8, "workload gives eight records")
-        expect([f["identity"] for f in fields] == [True] * 4 + [False] * 4, "workload identity flags")
+        expect(len(fields) == 2 * len(ues), "workload gives a record for each sounding of both passes")
+        expect([f["identity"] for f in fields] == [True] * len(ues) + [False] * len(ues), "workload identity flags")
+        expect([f["ue"] for f in fields] == ues * 2, "workload record order")
 
-    write_case("workload", [items], checks)
+    write_case("workload", [items], checks, passes=[2])
 
 
 # Configuration order and one UE sounded back to back
@@ -170,14 +249,19 @@ def malformed():
         long_configuration(1, noise_for(later, 410), [7, 0x20]),
         sounding(1, later),
         sounding(6, random_channels(405), length=1023),
+        sounding(7, random_channels(406), length=2),
+        configuration(1, noise_for(channels, 411)),
     ]
 
+    # The second pass sounds UE 1 again with malformed packets in between
     def checks(records):
         fields = flags(records[0])
-        expect([f["error"] for f in fields] == [False, True, True, True, False, True], "malformed error flags")
+        errors = [False, True, True, True, False, True, True]
+        expect([f["error"] for f in fields] == errors * 2, "malformed error flags")
         expect(not fields[4]["identity"], "dropped configuration beats take no basis reset")
+        expect(not fields[7]["identity"], "malformed soundings leave the valid flag alone")
 
-    write_case("malformed", [items], checks)
+    write_case("malformed", [items], checks, passes=[2])
 
 
 # Long result back-pressure and channel gaps, with a configuration that
@@ -205,6 +289,9 @@ def backpressure():
 
 
 # Arithmetic edges: a silent channel, a weak one and full-scale samples
+# Ties follow: two ports within a few parts per million in energy, and two
+# orthogonal ports of equal power beside two silent ones. The second pass
+# repeats everything on the anchors of the first.
 def edges():
     silent = [[[(0, 0)] * arith.PORTS for _ in range(arith.BEAMS)] for _ in range(arith.GROUPS)]
     weak = vectors.random_channels(900, 0.0005)
@@ -215,7 +302,19 @@ def edges():
         configuration(21, 1),
         sounding(21, low_rank(902, 1)),
     ]
-    write_case("edges", [items])
+    for n, seed in enumerate([5001, 5003, 5004]):
+        channels, sigma2 = near_tie(seed)
+        items += [configuration(24 + n, sigma2), sounding(24 + n, channels)]
+    equal = equal_eigenvalues(903)
+    items += [configuration(28, round(vectors.gram_trace(equal) / 20)), sounding(28, equal)]
+
+    def checks(records):
+        fields = flags(records[0])
+        expect(fields[0]["rank"] == 1 and fields[0]["capacity"] == [0] * 4, "a silent channel ties every rank at zero")
+        expect([f["rank"] for f in fields[4:7]] == [1] * 3, "near ties choose rank 1")
+        expect(fields[7]["rank"] == 2 and fields[7]["mask"] == 0x3, "silent ports stay out of the mask")
+
+    write_case("edges", [items], checks, passes=[2])
 
 
 # Core reset in mid-traffic
@@ -256,7 +355,15 @@ def tap():
 # MBIST on an idle block and in mid-traffic
 
 def mbist():
-    write_case("mbist", [probe(8), probe(9)])
+    first = low_rank(720, 2)
+    second = random_channels(721)
+    after = [
+        configuration(9, noise_for(first, 722)),
+        sounding(9, first),
+        configuration(25, noise_for(second, 723)),
+        sounding(25, second),
+    ]
+    write_case("mbist", [probe(8), probe(9), after], passes=[1, 1, 2])
 
 
 def mbist_traffic():
