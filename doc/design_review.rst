@@ -139,20 +139,25 @@ built.
        with the same column of the previous new anchor is real and not
        negative (specification, Write-back and phase alignment), in the
        model and the RTL.
-     - Model test of the case in ``tests/model``; the basis-store unit test
-       against the model
+     - Model test of the case in ``tests/model`` (the dominant eigenvalue
+       falls to 0 without the turn and stays at 0.995 with it); the
+       basis-store unit test against the model's aligned anchors
    * - S2
      - serious
      - By the plan's own figures the lanes under two bump columns draw 3.0 to
        5.1 W/mm2, which scales to 2.4 to 4.2% drop against the 2.4% limit.
      - The IR trial on the first placement decides the floorplan as well as
-       the straps; the lanes are spread over more bump columns if it fails.
-     - ``flow/ir_trial.tcl`` on the first placement
+       the straps. At the plan's 120 mW it gave 2.87% and 3.05%, mostly
+       below M8; doubling the M5 straps brought it to 2.12% and 1.67% with
+       the lanes left in the centre. The default-activity estimate is five
+       times higher, so the floorplan stays open until the workload's power
+       is measured.
+     - ``flow/ir_trial.tcl`` (run 03); still open
    * - S3
      - moderate
      - At 3 or 5 lanes a sounding's last batch waits for a next sounding that
        may never come, so the block hangs.
      - The last batch runs with its unused lanes idle, and the next sounding
        starts at lane 0 of a new batch (specification, Lane arithmetic).
-     - The sequencer's unit test at 3 lanes; a bench run at 3 or 5 lanes is
-       not made yet
+     - The sequencer's unit test at 2, 3, 4 and 5 lanes, which fails unless
+       idle lanes occur; the top-level bench runs at 4 lanes only

@@ -45,7 +45,7 @@ export PSU_HALO_X ?= 1.0
 export PSU_HALO_Y ?= 2.0
 
 # Power grid settings
-export PSU_MESH_PITCH ?= 10.0
+export PSU_MESH_PITCH ?= 6.0
 export PSU_MESH_WIDTH ?= 1.6
 export PSU_M5_PITCH ?= 2.7
 export PSU_M7_PITCH ?= 10.8

@@ -19,12 +19,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bump array
-# Bumps sit on a 50 um pitch centred on the outline, VDD and VSS in a checkerboard. The mesh
-# straps of one net are 10 um apart and VDD runs a quarter pitch west (south) of each bump centre, so
-# every 16 um landing covers two straps of its own net on M9 and on M8.
+# Bumps sit on a 50 um pitch centred on the outline, VDD and VSS in a checkerboard, and the block
+# counts every bump whose 16 um landing lies wholly inside the outline. VDD runs a quarter mesh pitch
+# west (south) of each bump centre, so every landing covers at least two straps of its own net on M9
+# and on M8.
 set bump_pitch 50.0
-set columns [expr {int(floor($width / $bump_pitch))}]
-set rows [expr {int(floor($height / $bump_pitch))}]
+set landing 16.0
+set columns [expr {int(floor(($width - $landing) / $bump_pitch)) + 1}]
+set rows [expr {int(floor(($height - $landing) / $bump_pitch)) + 1}]
 set bump_x0 [expr {($width - ($columns - 1) * $bump_pitch) / 2.0}]
 set bump_y0 [expr {($height - ($rows - 1) * $bump_pitch) / 2.0}]
 puts "pdn: $columns x $rows bumps from ([format %.2f $bump_x0], [format %.2f $bump_y0])"

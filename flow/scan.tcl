@@ -72,5 +72,33 @@ foreach inst $clock_flops {
 }
 puts "scan: swapped $swapped flops, left $skipped plain"
 
+# Drive every clock gate's test enable from scan_en
+# Synthesis ties the test enable of the gates that it infers low, so the flops behind them would miss
+# every shift clock. The tie nets also feed data pins, so each gate pin is moved on its own.
+set gates 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "ICG*" [[$inst getMaster] getName]]} continue
+  incr gates
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  set tied 0
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match "TIELO*" [[[$iterm getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "scan: clock gate [$inst getName] takes its test enable from [expr {$net eq "NULL" ? "nothing" : [$net getName]}], neither scan_en nor a low tie"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr moved
+}
+puts "scan: $gates clock gates, $moved test enables moved from a low tie to scan_en"
+
 write_checkpoint_files 2_scan
 puts "scan: done"

@@ -14,3 +14,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 03e_ir_reference,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02f with the chosen grid: VDD 2.12% at (226.8 179.0) VSS 1.67% at (202.8 94.0); estimate 573 mW at default activity
 02g_place_high_effort,2026-12-23,uncommitted,place,-74.0,-11820,,,,,,as 02f with the router's high effort; same run time
 02h_place_slvt_price,2026-12-23,uncommitted,place,-79.5,-14199,,,,,168884,as 02f with a lower SLVT price in synthesis (17% SLVT); repair brought it back to 8.2%
+05a_synth_no_gating,2026-12-23,uncommitted,synth,-2676,,,,,22131,155044,current RTL without clock gates; 36192 registers
+05b_synth_clock_gating,2026-12-23,uncommitted,synth,-2705,,,,,20167,133671,clock gates on sets of 32 bits or more: 496 gates over 15446 bits
+05c_place_clock_gating,2026-12-23,uncommitted,place,-29.1,-804,27.3,,,24775,154334,outline 396.9 x 198.45 um; utilization 62.4%; 6.2% SLVT; 32 chains of 1129 to 1130; 520 gates with scan_en on SE; early sign-off PARTIAL with 5 passing
+05d_ir_first_mesh,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with the grid of 03d: VDD 2.65% at (225.5 177.9) VSS 1.67%
+05e_ir_dense_m7,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with M7 5.4 um: VDD 2.39% VSS 1.40%
+05f_ir_mesh_6um,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with mesh pitch 6 um: VDD 1.99% VSS 1.37% (chosen)

@@ -340,6 +340,33 @@ def main():
     synchronizers = [name for name in in_chain if re.search(r"sync_stage|u_rst_sync|u_\w*_sync", name)]
     checker.check(not synchronizers, f"no synchronizer flop on a chain ({len(synchronizers)})")
 
+    # Test enables
+    # scan_en reaches the scan flops and clock gates through the buffer tree that repair builds.
+    print("test enables", flush=True)
+    enable_nets = {pin_net.get("scan_en"): False}
+    frontier = [pin_net.get("scan_en")]
+    while frontier:
+        following = []
+        for net in frontier:
+            for instance, pin in loads.get(net, []):
+                master = cells.get(instance, ("", None))[0]
+                output = flop_qn.get(instance)
+                if pin == "A" and output and output not in enable_nets and re.match(r"(BUF|HB|INV|CKINV)", master):
+                    enable_nets[output] = enable_nets[net] != master.startswith(("INV", "CKINV"))
+                    following.append(output)
+        frontier = following
+    true_nets = {net for net, inverted in enable_nets.items() if net and not inverted}
+    pin_nets = {}
+    for net, connections in design["nets"].items():
+        for instance, pin in connections:
+            pin_nets[(instance, pin)] = net
+    gates = [name for name, (master, _) in cells.items() if master.startswith("ICG")]
+    astray = [name for name in gates if pin_nets.get((name, "SE")) not in true_nets]
+    checker.check(gates and not astray,
+                  f"every clock gate takes scan_en on SE ({len(gates)} gates, {len(astray)} astray{': ' + ' '.join(astray[:3]) if astray else ''})")
+    astray = [name for name in scan_flops if pin_nets.get((name, "SE")) not in true_nets]
+    checker.check(not astray, f"every scan flop takes scan_en on SE ({len(astray)} astray{': ' + ' '.join(astray[:3]) if astray else ''})")
+
     if checker.failures:
         print(f"check_floorplan: FAIL, {len(checker.failures)} rule(s) broken", flush=True)
         sys.exit(1)

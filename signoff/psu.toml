@@ -77,70 +77,102 @@ reason = "fail bits are final before done rises and are read in tck only behind 
 # The drop trial writes these for the present outline; they move with it.
 [power]
 sources.VDD = [
-  ["M9", 30.550, 20.925], ["M9", 30.550, 24.925], ["M9", 30.550, 28.925], ["M9", 30.550, 32.925],
-  ["M9", 20.550, 20.925], ["M9", 20.550, 24.925], ["M9", 20.550, 28.925], ["M9", 20.550, 32.925],
-  ["M9", 30.550, 120.925], ["M9", 30.550, 124.925], ["M9", 30.550, 128.925], ["M9", 30.550, 132.925],
-  ["M9", 20.550, 120.925], ["M9", 20.550, 124.925], ["M9", 20.550, 128.925], ["M9", 20.550, 132.925],
-  ["M9", 80.550, 70.925], ["M9", 80.550, 74.925], ["M9", 80.550, 78.925], ["M9", 80.550, 82.925],
-  ["M9", 70.550, 70.925], ["M9", 70.550, 74.925], ["M9", 70.550, 78.925], ["M9", 70.550, 82.925],
-  ["M9", 80.550, 170.925], ["M9", 80.550, 174.925], ["M9", 80.550, 178.925], ["M9", 80.550, 182.925],
-  ["M9", 70.550, 170.925], ["M9", 70.550, 174.925], ["M9", 70.550, 178.925], ["M9", 70.550, 182.925],
-  ["M9", 130.550, 20.925], ["M9", 130.550, 24.925], ["M9", 130.550, 28.925], ["M9", 130.550, 32.925],
-  ["M9", 120.550, 20.925], ["M9", 120.550, 24.925], ["M9", 120.550, 28.925], ["M9", 120.550, 32.925],
-  ["M9", 130.550, 120.925], ["M9", 130.550, 124.925], ["M9", 130.550, 128.925], ["M9", 130.550, 132.925],
-  ["M9", 120.550, 120.925], ["M9", 120.550, 124.925], ["M9", 120.550, 128.925], ["M9", 120.550, 132.925],
-  ["M9", 180.550, 70.925], ["M9", 180.550, 74.925], ["M9", 180.550, 78.925], ["M9", 180.550, 82.925],
-  ["M9", 170.550, 70.925], ["M9", 170.550, 74.925], ["M9", 170.550, 78.925], ["M9", 170.550, 82.925],
-  ["M9", 180.550, 170.925], ["M9", 180.550, 174.925], ["M9", 180.550, 178.925], ["M9", 180.550, 182.925],
-  ["M9", 170.550, 170.925], ["M9", 170.550, 174.925], ["M9", 170.550, 178.925], ["M9", 170.550, 182.925],
-  ["M9", 230.550, 20.925], ["M9", 230.550, 24.925], ["M9", 230.550, 28.925], ["M9", 230.550, 32.925],
-  ["M9", 220.550, 20.925], ["M9", 220.550, 24.925], ["M9", 220.550, 28.925], ["M9", 220.550, 32.925],
-  ["M9", 230.550, 120.925], ["M9", 230.550, 124.925], ["M9", 230.550, 128.925], ["M9", 230.550, 132.925],
-  ["M9", 220.550, 120.925], ["M9", 220.550, 124.925], ["M9", 220.550, 128.925], ["M9", 220.550, 132.925],
-  ["M9", 280.550, 70.925], ["M9", 280.550, 74.925], ["M9", 280.550, 78.925], ["M9", 280.550, 82.925],
-  ["M9", 270.550, 70.925], ["M9", 270.550, 74.925], ["M9", 270.550, 78.925], ["M9", 270.550, 82.925],
-  ["M9", 280.550, 170.925], ["M9", 280.550, 174.925], ["M9", 280.550, 178.925], ["M9", 280.550, 182.925],
-  ["M9", 270.550, 170.925], ["M9", 270.550, 174.925], ["M9", 270.550, 178.925], ["M9", 270.550, 182.925],
-  ["M9", 330.550, 20.925], ["M9", 330.550, 24.925], ["M9", 330.550, 28.925], ["M9", 330.550, 32.925],
-  ["M9", 320.550, 20.925], ["M9", 320.550, 24.925], ["M9", 320.550, 28.925], ["M9", 320.550, 32.925],
-  ["M9", 330.550, 120.925], ["M9", 330.550, 124.925], ["M9", 330.550, 128.925], ["M9", 330.550, 132.925],
-  ["M9", 320.550, 120.925], ["M9", 320.550, 124.925], ["M9", 320.550, 128.925], ["M9", 320.550, 132.925],
-  ["M9", 380.550, 70.925], ["M9", 380.550, 74.925], ["M9", 380.550, 78.925], ["M9", 380.550, 82.925],
-  ["M9", 370.550, 70.925], ["M9", 370.550, 74.925], ["M9", 370.550, 78.925], ["M9", 370.550, 82.925],
-  ["M9", 380.550, 170.925], ["M9", 380.550, 174.925], ["M9", 380.550, 178.925], ["M9", 380.550, 182.925],
-  ["M9", 370.550, 170.925], ["M9", 370.550, 174.925], ["M9", 370.550, 178.925], ["M9", 370.550, 182.925],
+  ["M9", 30.150, 18.225], ["M9", 30.150, 22.225], ["M9", 30.150, 26.225], ["M9", 30.150, 30.225],
+  ["M9", 24.150, 18.225], ["M9", 24.150, 22.225], ["M9", 24.150, 26.225], ["M9", 24.150, 30.225],
+  ["M9", 18.150, 18.225], ["M9", 18.150, 22.225], ["M9", 18.150, 26.225], ["M9", 18.150, 30.225],
+  ["M9", 30.150, 118.225], ["M9", 30.150, 122.225], ["M9", 30.150, 126.225], ["M9", 30.150, 130.225],
+  ["M9", 24.150, 118.225], ["M9", 24.150, 122.225], ["M9", 24.150, 126.225], ["M9", 24.150, 130.225],
+  ["M9", 18.150, 118.225], ["M9", 18.150, 122.225], ["M9", 18.150, 126.225], ["M9", 18.150, 130.225],
+  ["M9", 78.150, 68.225], ["M9", 78.150, 72.225], ["M9", 78.150, 76.225], ["M9", 78.150, 80.225],
+  ["M9", 72.150, 68.225], ["M9", 72.150, 72.225], ["M9", 72.150, 76.225], ["M9", 72.150, 80.225],
+  ["M9", 66.150, 68.225], ["M9", 66.150, 72.225], ["M9", 66.150, 76.225], ["M9", 66.150, 80.225],
+  ["M9", 78.150, 168.225], ["M9", 78.150, 172.225], ["M9", 78.150, 176.225], ["M9", 78.150, 180.225],
+  ["M9", 72.150, 168.225], ["M9", 72.150, 172.225], ["M9", 72.150, 176.225], ["M9", 72.150, 180.225],
+  ["M9", 66.150, 168.225], ["M9", 66.150, 172.225], ["M9", 66.150, 176.225], ["M9", 66.150, 180.225],
+  ["M9", 132.150, 18.225], ["M9", 132.150, 22.225], ["M9", 132.150, 26.225], ["M9", 132.150, 30.225],
+  ["M9", 126.150, 18.225], ["M9", 126.150, 22.225], ["M9", 126.150, 26.225], ["M9", 126.150, 30.225],
+  ["M9", 120.150, 18.225], ["M9", 120.150, 22.225], ["M9", 120.150, 26.225], ["M9", 120.150, 30.225],
+  ["M9", 132.150, 118.225], ["M9", 132.150, 122.225], ["M9", 132.150, 126.225], ["M9", 132.150, 130.225],
+  ["M9", 126.150, 118.225], ["M9", 126.150, 122.225], ["M9", 126.150, 126.225], ["M9", 126.150, 130.225],
+  ["M9", 120.150, 118.225], ["M9", 120.150, 122.225], ["M9", 120.150, 126.225], ["M9", 120.150, 130.225],
+  ["M9", 180.150, 68.225], ["M9", 180.150, 72.225], ["M9", 180.150, 76.225], ["M9", 180.150, 80.225],
+  ["M9", 174.150, 68.225], ["M9", 174.150, 72.225], ["M9", 174.150, 76.225], ["M9", 174.150, 80.225],
+  ["M9", 168.150, 68.225], ["M9", 168.150, 72.225], ["M9", 168.150, 76.225], ["M9", 168.150, 80.225],
+  ["M9", 180.150, 168.225], ["M9", 180.150, 172.225], ["M9", 180.150, 176.225], ["M9", 180.150, 180.225],
+  ["M9", 174.150, 168.225], ["M9", 174.150, 172.225], ["M9", 174.150, 176.225], ["M9", 174.150, 180.225],
+  ["M9", 168.150, 168.225], ["M9", 168.150, 172.225], ["M9", 168.150, 176.225], ["M9", 168.150, 180.225],
+  ["M9", 228.150, 18.225], ["M9", 228.150, 22.225], ["M9", 228.150, 26.225], ["M9", 228.150, 30.225],
+  ["M9", 222.150, 18.225], ["M9", 222.150, 22.225], ["M9", 222.150, 26.225], ["M9", 222.150, 30.225],
+  ["M9", 216.150, 18.225], ["M9", 216.150, 22.225], ["M9", 216.150, 26.225], ["M9", 216.150, 30.225],
+  ["M9", 228.150, 118.225], ["M9", 228.150, 122.225], ["M9", 228.150, 126.225], ["M9", 228.150, 130.225],
+  ["M9", 222.150, 118.225], ["M9", 222.150, 122.225], ["M9", 222.150, 126.225], ["M9", 222.150, 130.225],
+  ["M9", 216.150, 118.225], ["M9", 216.150, 122.225], ["M9", 216.150, 126.225], ["M9", 216.150, 130.225],
+  ["M9", 282.150, 68.225], ["M9", 282.150, 72.225], ["M9", 282.150, 76.225], ["M9", 282.150, 80.225],
+  ["M9", 276.150, 68.225], ["M9", 276.150, 72.225], ["M9", 276.150, 76.225], ["M9", 276.150, 80.225],
+  ["M9", 270.150, 68.225], ["M9", 270.150, 72.225], ["M9", 270.150, 76.225], ["M9", 270.150, 80.225],
+  ["M9", 282.150, 168.225], ["M9", 282.150, 172.225], ["M9", 282.150, 176.225], ["M9", 282.150, 180.225],
+  ["M9", 276.150, 168.225], ["M9", 276.150, 172.225], ["M9", 276.150, 176.225], ["M9", 276.150, 180.225],
+  ["M9", 270.150, 168.225], ["M9", 270.150, 172.225], ["M9", 270.150, 176.225], ["M9", 270.150, 180.225],
+  ["M9", 330.150, 18.225], ["M9", 330.150, 22.225], ["M9", 330.150, 26.225], ["M9", 330.150, 30.225],
+  ["M9", 324.150, 18.225], ["M9", 324.150, 22.225], ["M9", 324.150, 26.225], ["M9", 324.150, 30.225],
+  ["M9", 318.150, 18.225], ["M9", 318.150, 22.225], ["M9", 318.150, 26.225], ["M9", 318.150, 30.225],
+  ["M9", 330.150, 118.225], ["M9", 330.150, 122.225], ["M9", 330.150, 126.225], ["M9", 330.150, 130.225],
+  ["M9", 324.150, 118.225], ["M9", 324.150, 122.225], ["M9", 324.150, 126.225], ["M9", 324.150, 130.225],
+  ["M9", 318.150, 118.225], ["M9", 318.150, 122.225], ["M9", 318.150, 126.225], ["M9", 318.150, 130.225],
+  ["M9", 378.150, 68.225], ["M9", 378.150, 72.225], ["M9", 378.150, 76.225], ["M9", 378.150, 80.225],
+  ["M9", 372.150, 68.225], ["M9", 372.150, 72.225], ["M9", 372.150, 76.225], ["M9", 372.150, 80.225],
+  ["M9", 366.150, 68.225], ["M9", 366.150, 72.225], ["M9", 366.150, 76.225], ["M9", 366.150, 80.225],
+  ["M9", 378.150, 168.225], ["M9", 378.150, 172.225], ["M9", 378.150, 176.225], ["M9", 378.150, 180.225],
+  ["M9", 372.150, 168.225], ["M9", 372.150, 172.225], ["M9", 372.150, 176.225], ["M9", 372.150, 180.225],
+  ["M9", 366.150, 168.225], ["M9", 366.150, 172.225], ["M9", 366.150, 176.225], ["M9", 366.150, 180.225],
 ]
 sources.VSS = [
-  ["M9", 35.550, 70.925], ["M9", 35.550, 74.925], ["M9", 35.550, 78.925], ["M9", 35.550, 82.925],
-  ["M9", 25.550, 70.925], ["M9", 25.550, 74.925], ["M9", 25.550, 78.925], ["M9", 25.550, 82.925],
-  ["M9", 35.550, 170.925], ["M9", 35.550, 174.925], ["M9", 35.550, 178.925], ["M9", 35.550, 182.925],
-  ["M9", 25.550, 170.925], ["M9", 25.550, 174.925], ["M9", 25.550, 178.925], ["M9", 25.550, 182.925],
-  ["M9", 85.550, 20.925], ["M9", 85.550, 24.925], ["M9", 85.550, 28.925], ["M9", 85.550, 32.925],
-  ["M9", 75.550, 20.925], ["M9", 75.550, 24.925], ["M9", 75.550, 28.925], ["M9", 75.550, 32.925],
-  ["M9", 85.550, 120.925], ["M9", 85.550, 124.925], ["M9", 85.550, 128.925], ["M9", 85.550, 132.925],
-  ["M9", 75.550, 120.925], ["M9", 75.550, 124.925], ["M9", 75.550, 128.925], ["M9", 75.550, 132.925],
-  ["M9", 135.550, 70.925], ["M9", 135.550, 74.925], ["M9", 135.550, 78.925], ["M9", 135.550, 82.925],
-  ["M9", 125.550, 70.925], ["M9", 125.550, 74.925], ["M9", 125.550, 78.925], ["M9", 125.550, 82.925],
-  ["M9", 135.550, 170.925], ["M9", 135.550, 174.925], ["M9", 135.550, 178.925], ["M9", 135.550, 182.925],
-  ["M9", 125.550, 170.925], ["M9", 125.550, 174.925], ["M9", 125.550, 178.925], ["M9", 125.550, 182.925],
-  ["M9", 185.550, 20.925], ["M9", 185.550, 24.925], ["M9", 185.550, 28.925], ["M9", 185.550, 32.925],
-  ["M9", 175.550, 20.925], ["M9", 175.550, 24.925], ["M9", 175.550, 28.925], ["M9", 175.550, 32.925],
-  ["M9", 185.550, 120.925], ["M9", 185.550, 124.925], ["M9", 185.550, 128.925], ["M9", 185.550, 132.925],
-  ["M9", 175.550, 120.925], ["M9", 175.550, 124.925], ["M9", 175.550, 128.925], ["M9", 175.550, 132.925],
-  ["M9", 235.550, 70.925], ["M9", 235.550, 74.925], ["M9", 235.550, 78.925], ["M9", 235.550, 82.925],
-  ["M9", 225.550, 70.925], ["M9", 225.550, 74.925], ["M9", 225.550, 78.925], ["M9", 225.550, 82.925],
-  ["M9", 235.550, 170.925], ["M9", 235.550, 174.925], ["M9", 235.550, 178.925], ["M9", 235.550, 182.925],
-  ["M9", 225.550, 170.925], ["M9", 225.550, 174.925], ["M9", 225.550, 178.925], ["M9", 225.550, 182.925],
-  ["M9", 285.550, 20.925], ["M9", 285.550, 24.925], ["M9", 285.550, 28.925], ["M9", 285.550, 32.925],
-  ["M9", 275.550, 20.925], ["M9", 275.550, 24.925], ["M9", 275.550, 28.925], ["M9", 275.550, 32.925],
-  ["M9", 285.550, 120.925], ["M9", 285.550, 124.925], ["M9", 285.550, 128.925], ["M9", 285.550, 132.925],
-  ["M9", 275.550, 120.925], ["M9", 275.550, 124.925], ["M9", 275.550, 128.925], ["M9", 275.550, 132.925],
-  ["M9", 335.550, 70.925], ["M9", 335.550, 74.925], ["M9", 335.550, 78.925], ["M9", 335.550, 82.925],
-  ["M9", 325.550, 70.925], ["M9", 325.550, 74.925], ["M9", 325.550, 78.925], ["M9", 325.550, 82.925],
-  ["M9", 335.550, 170.925], ["M9", 335.550, 174.925], ["M9", 335.550, 178.925], ["M9", 335.550, 182.925],
-  ["M9", 325.550, 170.925], ["M9", 325.550, 174.925], ["M9", 325.550, 178.925], ["M9", 325.550, 182.925],
-  ["M9", 385.550, 20.925], ["M9", 385.550, 24.925], ["M9", 385.550, 28.925], ["M9", 385.550, 32.925],
-  ["M9", 375.550, 20.925], ["M9", 375.550, 24.925], ["M9", 375.550, 28.925], ["M9", 375.550, 32.925],
-  ["M9", 385.550, 120.925], ["M9", 385.550, 124.925], ["M9", 385.550, 128.925], ["M9", 385.550, 132.925],
-  ["M9", 375.550, 120.925], ["M9", 375.550, 124.925], ["M9", 375.550, 128.925], ["M9", 375.550, 132.925],
+  ["M9", 27.150, 68.225], ["M9", 27.150, 72.225], ["M9", 27.150, 76.225], ["M9", 27.150, 80.225],
+  ["M9", 21.150, 68.225], ["M9", 21.150, 72.225], ["M9", 21.150, 76.225], ["M9", 21.150, 80.225],
+  ["M9", 15.150, 68.225], ["M9", 15.150, 72.225], ["M9", 15.150, 76.225], ["M9", 15.150, 80.225],
+  ["M9", 27.150, 168.225], ["M9", 27.150, 172.225], ["M9", 27.150, 176.225], ["M9", 27.150, 180.225],
+  ["M9", 21.150, 168.225], ["M9", 21.150, 172.225], ["M9", 21.150, 176.225], ["M9", 21.150, 180.225],
+  ["M9", 15.150, 168.225], ["M9", 15.150, 172.225], ["M9", 15.150, 176.225], ["M9", 15.150, 180.225],
+  ["M9", 81.150, 18.225], ["M9", 81.150, 22.225], ["M9", 81.150, 26.225], ["M9", 81.150, 30.225],
+  ["M9", 75.150, 18.225], ["M9", 75.150, 22.225], ["M9", 75.150, 26.225], ["M9", 75.150, 30.225],
+  ["M9", 69.150, 18.225], ["M9", 69.150, 22.225], ["M9", 69.150, 26.225], ["M9", 69.150, 30.225],
+  ["M9", 81.150, 118.225], ["M9", 81.150, 122.225], ["M9", 81.150, 126.225], ["M9", 81.150, 130.225],
+  ["M9", 75.150, 118.225], ["M9", 75.150, 122.225], ["M9", 75.150, 126.225], ["M9", 75.150, 130.225],
+  ["M9", 69.150, 118.225], ["M9", 69.150, 122.225], ["M9", 69.150, 126.225], ["M9", 69.150, 130.225],
+  ["M9", 129.150, 68.225], ["M9", 129.150, 72.225], ["M9", 129.150, 76.225], ["M9", 129.150, 80.225],
+  ["M9", 123.150, 68.225], ["M9", 123.150, 72.225], ["M9", 123.150, 76.225], ["M9", 123.150, 80.225],
+  ["M9", 117.150, 68.225], ["M9", 117.150, 72.225], ["M9", 117.150, 76.225], ["M9", 117.150, 80.225],
+  ["M9", 129.150, 168.225], ["M9", 129.150, 172.225], ["M9", 129.150, 176.225], ["M9", 129.150, 180.225],
+  ["M9", 123.150, 168.225], ["M9", 123.150, 172.225], ["M9", 123.150, 176.225], ["M9", 123.150, 180.225],
+  ["M9", 117.150, 168.225], ["M9", 117.150, 172.225], ["M9", 117.150, 176.225], ["M9", 117.150, 180.225],
+  ["M9", 177.150, 18.225], ["M9", 177.150, 22.225], ["M9", 177.150, 26.225], ["M9", 177.150, 30.225],
+  ["M9", 171.150, 18.225], ["M9", 171.150, 22.225], ["M9", 171.150, 26.225], ["M9", 171.150, 30.225],
+  ["M9", 165.150, 18.225], ["M9", 165.150, 22.225], ["M9", 165.150, 26.225], ["M9", 165.150, 30.225],
+  ["M9", 177.150, 118.225], ["M9", 177.150, 122.225], ["M9", 177.150, 126.225], ["M9", 177.150, 130.225],
+  ["M9", 171.150, 118.225], ["M9", 171.150, 122.225], ["M9", 171.150, 126.225], ["M9", 171.150, 130.225],
+  ["M9", 165.150, 118.225], ["M9", 165.150, 122.225], ["M9", 165.150, 126.225], ["M9", 165.150, 130.225],
+  ["M9", 231.150, 68.225], ["M9", 231.150, 72.225], ["M9", 231.150, 76.225], ["M9", 231.150, 80.225],
+  ["M9", 225.150, 68.225], ["M9", 225.150, 72.225], ["M9", 225.150, 76.225], ["M9", 225.150, 80.225],
+  ["M9", 219.150, 68.225], ["M9", 219.150, 72.225], ["M9", 219.150, 76.225], ["M9", 219.150, 80.225],
+  ["M9", 231.150, 168.225], ["M9", 231.150, 172.225], ["M9", 231.150, 176.225], ["M9", 231.150, 180.225],
+  ["M9", 225.150, 168.225], ["M9", 225.150, 172.225], ["M9", 225.150, 176.225], ["M9", 225.150, 180.225],
+  ["M9", 219.150, 168.225], ["M9", 219.150, 172.225], ["M9", 219.150, 176.225], ["M9", 219.150, 180.225],
+  ["M9", 279.150, 18.225], ["M9", 279.150, 22.225], ["M9", 279.150, 26.225], ["M9", 279.150, 30.225],
+  ["M9", 273.150, 18.225], ["M9", 273.150, 22.225], ["M9", 273.150, 26.225], ["M9", 273.150, 30.225],
+  ["M9", 267.150, 18.225], ["M9", 267.150, 22.225], ["M9", 267.150, 26.225], ["M9", 267.150, 30.225],
+  ["M9", 279.150, 118.225], ["M9", 279.150, 122.225], ["M9", 279.150, 126.225], ["M9", 279.150, 130.225],
+  ["M9", 273.150, 118.225], ["M9", 273.150, 122.225], ["M9", 273.150, 126.225], ["M9", 273.150, 130.225],
+  ["M9", 267.150, 118.225], ["M9", 267.150, 122.225], ["M9", 267.150, 126.225], ["M9", 267.150, 130.225],
+  ["M9", 327.150, 68.225], ["M9", 327.150, 72.225], ["M9", 327.150, 76.225], ["M9", 327.150, 80.225],
+  ["M9", 321.150, 68.225], ["M9", 321.150, 72.225], ["M9", 321.150, 76.225], ["M9", 321.150, 80.225],
+  ["M9", 315.150, 68.225], ["M9", 315.150, 72.225], ["M9", 315.150, 76.225], ["M9", 315.150, 80.225],
+  ["M9", 327.150, 168.225], ["M9", 327.150, 172.225], ["M9", 327.150, 176.225], ["M9", 327.150, 180.225],
+  ["M9", 321.150, 168.225], ["M9", 321.150, 172.225], ["M9", 321.150, 176.225], ["M9", 321.150, 180.225],
+  ["M9", 315.150, 168.225], ["M9", 315.150, 172.225], ["M9", 315.150, 176.225], ["M9", 315.150, 180.225],
+  ["M9", 381.150, 18.225], ["M9", 381.150, 22.225], ["M9", 381.150, 26.225], ["M9", 381.150, 30.225],
+  ["M9", 375.150, 18.225], ["M9", 375.150, 22.225], ["M9", 375.150, 26.225], ["M9", 375.150, 30.225],
+  ["M9", 369.150, 18.225], ["M9", 369.150, 22.225], ["M9", 369.150, 26.225], ["M9", 369.150, 30.225],
+  ["M9", 381.150, 118.225], ["M9", 381.150, 122.225], ["M9", 381.150, 126.225], ["M9", 381.150, 130.225],
+  ["M9", 375.150, 118.225], ["M9", 375.150, 122.225], ["M9", 375.150, 126.225], ["M9", 375.150, 130.225],
+  ["M9", 369.150, 118.225], ["M9", 369.150, 122.225], ["M9", 369.150, 126.225], ["M9", 369.150, 130.225],
 ]

@@ -1,0 +1,191 @@
+Daegu-PSU floorplan and clocking
+================================
+
+``psu`` is one flat level of about 134,000 synthesized cells and 24 SRAM macros
+(``fakeram_256x128``, 16.72 x 84.0 um, pins on one long edge in M4). The macros fill two rows
+along the north and south edges, in a west field that holds the corner-turn buffer and an east
+field that holds the basis store. The logic lies in a centre column between the fields and in
+the gap between the rows. The outline is a 2:1 rectangle with its long edges north and south.
+
+.. figure:: ../runs/psu_place.png
+   :width: 100%
+
+   Cell density of the placed design in run 05 (clock gating and placement of the current RTL).
+   The macros read as full, and the pins are drawn on the edges.
+
+Outline
+-------
+
+The height is the smallest multiple of the 0.27 um row at which the standard cells, grown by 25%
+for scan, taps, clock tree and repair, fill 63% of the area that the macros, their halos and the
+edge strips leave free. The width is twice the height. The floorplan script measures the cell
+area in the synthesized netlist and derives the outline on every run.
+
+=============================================  ===================================
+Quantity                                       Run 05
+=============================================  ===================================
+Standard-cell area of the netlist (LEF sizes)  20,852 um2
+Grown by 25%, at 63%                           41,373 um2 must be free
+Macros, 24 x 16.72 x 84.0 um                   33,708 um2
+Macro halos                                    2,867 um2
+Edge strips (2.052 um on the west and east)    814 um2
+Outline                                        396.90 x 198.45 um (78,765 um2)
+Free area                                      41,376 um2
+Mid-height gap between the macro rows          30.45 um
+Logic centre width                             132.2 um
+Utilization after placement                    62.4% of the area free of macros and halos
+=============================================  ===================================
+
+The two macro rows alone need 2 x 84.0 um plus a 2 um gap, so no outline can be lower than
+170.0 um. A gap under 14 um would get no tap cells, and the script would then count it as a
+keep-out. Both cases are handled by the script, and neither arises at ``LANES`` = 4. Note that the
+outline moves with every synthesis, so pin positions, bump positions and the power sources of
+sign-off move with it.
+
+Macros
+------
+
+The macros stand upright in columns. Each column pair faces across a 10 um channel: the west
+macro is mirrored (``MY``, ``FN`` in DEF) so that its pins face east, and the east macro is
+upright (``R0``) with its pins facing west. The channel holds the pair's wrapper logic, its clock
+gate and the flops that capture its read data.
+
+===========  ==================  =======================================================
+Field        Pairs               Contents
+===========  ==================  =======================================================
+West         4, pitch 43.44 um   Corner-turn buffer. Pair ``j`` holds macros ``2j`` and
+                                 ``2j+1``, page 0 in the north row and page 1 in the south
+                                 row, so each channel takes whole beats of either page.
+East         2, pitch 43.44 um   Basis store. One column per bank (banks 0 and 1 face each
+                                 other, as do banks 2 and 3), depth 0 north and depth 1
+                                 south.
+===========  ==================  =======================================================
+
+Every macro keeps a halo of 1 um east and west and 2 um north and south, where no cell is
+placed. Rows are cut at the halos and tap cells are placed every 25 um.
+
+Pins
+----
+
+======  ======================================  ==================================================
+Edge    Placement                               Ports
+======  ======================================  ==================================================
+North   over the logic centre, M5 and M7        ``ch_*``
+South   over the logic centre, M5 and M7        ``res_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
+                                                ``tdo``, ``tdo_en``, ``scan_*``, ``test_mode``
+South   middle of the logic centre, M5          ``clk``, with ``rst_n`` 1 um east of it
+West    one bit every 0.378 um, M4 and M6       ``ant_in_*``
+        in turn
+East    at the height and layer of its input    ``ant_out_*``
+======  ======================================  ==================================================
+
+The north and south pins keep 2 um from the macro fields and at least 0.2 um from each other.
+
+Pass-through bus
+----------------
+
+Each of the 520 bus bits enters on the west edge and leaves on the east edge at the same height,
+so its two flops and its wires lie on one horizontal line. Stage 1 flops are fenced in an
+exclusive region 4 um wide, 1 um inside the west side of the logic centre, and stage 2 flops in a
+matching region at its east side. The macros obstruct M1 to M4, so the wires cross the macro
+fields on M6, and a bit pinned on M4 climbs to M6 in the edge strip. The M6 power straps are kept
+to a 10.8 um pitch to leave those tracks free.
+
+Power grid
+----------
+
+Supply enters only at bumps on a 50 um pitch, VDD and VSS in a checkerboard. The array is centred
+on the outline, and every bump whose 16 um landing lies inside the outline is used. Run 05 has
+8 x 4 bumps, the first at (23.45, 24.22) um, 16 for each rail. A bump is VDD where its column and
+row indices add up to an even number.
+
+=========  ===================  ============  =================================================
+Layer      Width                Pitch         Use
+=========  ===================  ============  =================================================
+M1, M2     0.018 um             0.54 um       rails on every row
+M5         0.12 um              2.7 um        straps over the fields, 1.35 um over the logic
+                                              centre, tying the macros' M4 supply pins
+M6         0.288 um             10.8 um       sparse, for the bus tracks
+M7         0.544 um             10.8 um       straps over the fields, 5.4 um over the centre
+M8, M9     1.6 um               6 um          mesh under the bumps, power only
+=========  ===================  ============  =================================================
+
+The pitch is that of one net, and the other net runs half a pitch away. The VDD mesh straps run a
+quarter pitch west and south of each bump centre, so every landing covers two or three straps of
+its own net on M8 and on M9. Via arrays join M1 to M2, M2 to M5, M5 to M6 and M7, M6 to M7,
+M7 to M8 and M8 to M9. The M6 to M7 and M8 to M9 arrays use a wider cut pitch (0.078 um and 0.114 um) to keep
+within the deck's spacing rules.
+
+The grid was designed by a static drop trial on the placed design, with each rail fed at four
+points on every M9 strap of its net under each landing. The specification's limit of 3% at 1.25
+times the peak power is checked as 2.4% at the peak power itself, 16.8 mV at 0.7 V. The trial
+scales the drop to 120 mW, the top of the peak-power estimate, because the power of the workload
+run is not yet known. M5 and M7 are twice as dense over the logic centre, where the lanes draw
+most of the current.
+
+================================================  ==========  ==========
+Trial                                             VDD drop    VSS drop
+================================================  ==========  ==========
+Run 03, reference placement, mesh pitch 10 um     2.12%       1.67%
+Run 05, current RTL, mesh pitch 10 um             2.65%       1.67%
+Run 05, M7 at 5.4 um (2.7 um over the centre)     2.39%       1.40%
+Run 05, mesh pitch 6 um (this grid)               1.99%       1.37%
+================================================  ==========  ==========
+
+With the current RTL the logic centre is narrower, and the worst VDD point lies at
+(225.5, 177.9) um, under a VSS bump at the north end of the centre, where the nearest VDD bumps
+are 50 um away. A denser M7 would take tracks that signals need, while the 6 um mesh costs none
+and lets each landing feed three straps (192 points a rail). The drop is an estimate, since the
+power comes from default activity and the SRAM view is typical only.
+
+Clocks
+------
+
+``clk`` enters at the middle of the south edge and the tree runs north up the logic centre. It
+branches west along the mid-height gap into the corner-turn channels and east into the
+basis-store channels. The tree is built after placement, and no tree has been built yet, so the
+timing figures in this document are from placement with ideal clocks.
+
+``clk`` reaches its 36,143 flops directly or through one of 520 clock gates (``ICGx1``):
+
+* 24 gates in the SRAM wrappers (``psu_icg``), one in each macro's channel, which open only in a
+  cycle with an access.
+* 496 gates that synthesis puts in place of the enable multiplexers of register sets of 32 bits
+  or more, which clock 15,446 flops.
+
+The library's clock-gating checks time the enable of every gate. The gate is clocked earlier than
+its flops, so its enable loses the insertion delay behind the gate. At placement, with ideal
+clocks, the worst enable has 304.7 ps of setup slack.
+
+The SRAM clock pins are hung on the register tree after it is built, early enough that the
+flop-to-macro paths meet the macro's 55 ps hold on all 3,312 macro inputs without hold buffers,
+with setup slack to spare. ``tck`` reaches only the TAP's flops and gets a tree of its own.
+
+Scan chains
+-----------
+
+Every ``clk`` flop is swapped for its scan twin after the floorplan, except the four flops of
+the run synchronizer and of the reset synchronizer. The test enable of every clock gate and scan
+flop is ``scan_en``. Synthesis ties the test enable of the gates that it infers low, so the scan
+stage connects each of them to ``scan_en``, and the floorplan check confirms this on the placed
+design.
+
+The chains are stitched after the first global placement:
+
+1. The scan flops are sorted from west to east and cut into 32 strips of equal count.
+2. Each strip forms one chain. It runs north through the west half of the strip and back south
+   through the east half.
+3. The strips are given to the ``scan_in`` ports in the order of their pins from west to east,
+   and the last flop of each chain drives its ``scan_out`` port buffer.
+
+Run 05 has 36,139 scan flops in 32 chains of 1,129 or 1,130. The scan flop has only an inverted
+output, so the data inverts from flop to flop, and the expected response of each chain must count
+the inversions along it.
+
+Checks
+------
+
+``make check_floorplan`` holds the placed design to this plan: the 2:1 outline, the macro rows,
+orientations and channels, the halos, the utilization, the pin edges and layers, the bus pin
+heights, the top routing layer (M7), the chains and their balance, the absence of synchronizer
+flops from the chains, and ``scan_en`` on the test enable of every gate and scan flop.
