@@ -34,6 +34,13 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Leakage price for SLVT
 set_layout_estimate -figures [list leak_price $::env(SLVT_PRICE)]
 
+# Gate the clocks of enabled registers
+# Sets of fewer than 32 bits keep their multiplexers. Below 32 the sets split into many small gates
+# (682 at 24 bits, 1,019 at 16) for no fewer cells, and above it 430 bits go back to multiplexers.
+# A set of 32 flops loads an ICGx1 with about 15 fF of clock pins against its 46 fF limit, so most
+# gates drive their flops without a buffer of their own and the enable keeps its timing.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 32
+
 set_thread_count $::env(THREADS)
 synthesize -effort medium -stages $report_dir/stages
 
@@ -42,4 +49,5 @@ report_results > $report_dir/results.rpt
 report_cell_usage > $report_dir/cells.rpt
 report_checks -path_count 10 > $report_dir/paths.rpt
 write_register_record $report_dir/registers.tsv
+write_hints $report_dir/hints
 write_netlist $output
