@@ -73,7 +73,7 @@
       "+test=reset",
       "+test=reset +seed=2",
       "+test=tap",
-      "+test=mbist",
+      "+test=mbist +fakeram_fault=16",
       "+test=mbist_traffic"
     ]
   },

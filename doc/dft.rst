@@ -194,3 +194,11 @@ model's ``fault_mask``, ``fault_addr`` and ``fault_on``. While ``fault_on`` is
 high, every read of ``fault_addr`` returns the bits of ``fault_mask`` as 1.
 The stored word is not changed, so the fault can be switched on for a single
 read, such as the last read of a run.
+
+A simulation run can also fault one macro without a hierarchical reference.
+With ``+fakeram_fault=N`` the macro whose fail bit is N (numbered as in the
+MBIST status register) returns bit ``+fakeram_fault_bit`` (default 0) of
+address ``+fakeram_fault_addr`` (default 255) stuck at 1. Each model finds its
+own number from its instance path, in the RTL and in the netlists. The
+top-level bench's ``+test=mbist`` run uses it to check that MBIST sets exactly
+the faulty macro's fail bit.

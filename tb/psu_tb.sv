@@ -112,6 +112,7 @@ module psu_tb;
   // Run state
   string test_name = "workload";
   int    seed = 1;
+  int    faulty_macro = -1;
   int    errors = 0;
   longint cycle = 0;
   longint watchdog_cycles = 200000;
@@ -730,6 +731,10 @@ module psu_tb;
     wait (bist_active);
   endtask
 
+  // Fail bits that a finished run must give, set by the faulty macro model
+  logic [MACROS-1:0] expected_fails = '0;
+
+  // The first capture with done set must already hold the final fail bits
   task automatic finish_bist(int limit);
     logic done;
     logic [MACROS-1:0] fails;
@@ -745,8 +750,10 @@ module psu_tb;
     end
     if (!done) begin
       report_error($sformatf("MBIST not done after %0d cycles", cycle - start));
+    end else if (fails != expected_fails) begin
+      report_error($sformatf("MBIST fail bits %h, expected %h", fails, expected_fails));
     end else if (fails != '0) begin
-      report_error($sformatf("MBIST fail bits %h on good macros", fails));
+      $display("[%0d] MBIST done, fail bits %h as expected", cycle, fails);
     end else begin
       $display("[%0d] MBIST done, no macro failed", cycle);
     end
@@ -991,8 +998,10 @@ module psu_tb;
     check_idcode("before MBIST");
     wait_segment(4000);
 
-    // A passing run on good macros, then soundings that write the basis store
-    // and read it back
+    // A full run, then soundings that write the basis store and read it back.
+    // With +fakeram_fault the run must flag exactly that macro. The soundings
+    // use UEs 8, 9 and 25, so they never read the faulty word at its default
+    // address (UE 15 anchor 15 in the basis store).
     start_bist(2);
     finish_bist(30000);
     wait_segment(40000);
@@ -1061,6 +1070,16 @@ module psu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     $display("test %s, seed %0d", test_name, seed);
+
+    // Expect the fail bit of the macro that the model makes faulty
+    if ($value$plusargs("fakeram_fault=%d", faulty_macro)) begin
+      if (faulty_macro < 0 || faulty_macro >= MACROS) begin
+        report_error($sformatf("no macro %0d to make faulty", faulty_macro));
+      end else begin
+        expected_fails[faulty_macro] = 1'b1;
+        $display("macro %0d is faulty, MBIST must give fail bits %h", faulty_macro, expected_fails);
+      end
+    end
 
     fork
       begin

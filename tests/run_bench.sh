@@ -26,7 +26,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=reset"
     "+test=reset +seed=2"
     "+test=tap"
-    "+test=mbist"
+    "+test=mbist +fakeram_fault=16"
     "+test=mbist_traffic"
   )
 fi
