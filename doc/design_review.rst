@@ -62,7 +62,8 @@ built.
      - Lockstep batches round up at 3 and 5 lanes (8,448 and 4,992 cycles
        a sounding).
      - Groups numbered continuously across soundings with a sounding tag.
-     - ``ue_cycles`` at 4 lanes; runs at 3 and 5 lanes are not made yet
+     - ``ue_cycles`` at 4 lanes; the sequencer's unit test at 2 to 5 lanes;
+       top-level runs at 3 and 5 lanes are not made
    * - R6
      - moderate
      - The basis that a second sounding of one UE used depended on when the
@@ -112,8 +113,9 @@ built.
        synchronizers, so a capture could read done with a clear fail bit.
      - Fail bits final before done, read as data qualified by the
        synchronized done.
-     - MBIST unit test with a fault on the last word; the MBIST netlist
-       simulation is not made yet
+     - MBIST unit test with a fault on the last word; bench run
+       ``test=mbist +fakeram_fault=16``; the MBIST netlist simulation is not
+       made yet
    * - R13
      - minor
      - Chains stitched by placement could end on a synchronizer's first
