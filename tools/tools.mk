@@ -10,3 +10,16 @@ SLVT_PRICE ?= 0.04
 # Place and route
 PNR_TOOL = laypnr
 PNR_CMD = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+
+# Equivalence
+# The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the
+# real path of EQUIV_DIR with every input in its subfolder in/.
+EQUIV_TOOL = eqcheck
+EQUIV_BUDGET_S ?= 1800
+EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
+  $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+EQUIV_HINTS = $(REPORT_DIR)/synth/hints
+EQUIV_JOB_CMD = sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+  -e "s|@LIBERTY@|$$(echo $(SLOW_LIBS) | sed 's/ /, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+EQUIV_CMD = cd "$$(realpath $(EQUIV_DIR))" && rm -f report.json check.log \
+  && $(EQUIV_TOOL) --config job.yaml && grep -q '"verdict":"EQUIVALENT"' report.json
