@@ -39,6 +39,6 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULT_DIR)/4_place.def --out build/signoff/early
 
 # The test command of continuous integration
-test: model-test unit-test function place early check_floorplan
+test: model-test unit-test function place equiv early check_floorplan
 
 ci: test

@@ -55,6 +55,14 @@ export PSU_CHAINS ?= 32
 export PSU_FENCE ?= 4.0
 export PSU_DENSITY ?= 0.70
 
+# Clock tree settings
+export PSU_CTS_SKEW ?= 30
+export PSU_SRAM_HOLD_MARGIN ?= 10
+
+# Global route settings
+# Capacity kept back per layer, from the congestion of the first trial
+export PSU_GRT_ADJUST ?= M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.3 M7 0.3
+
 # Drop trial settings
 export PSU_PEAK_MW ?= 120
 export PSU_SUPPLY_V ?= 0.7
@@ -73,7 +81,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan scan pdn place ir_trial picture check_floorplan
+.PHONY: FORCE synth floorplan scan pdn place cts groute ir_trial picture check_floorplan
 FORCE:
 
 $(STAMPS)/synth: FORCE
@@ -103,6 +111,19 @@ $(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
 $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
 
+# The tree and the route trial run at 8 threads whatever the caller sets.
+$(STAMPS)/cts: $(RESULT_DIR)/4_place.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN))
+$(RESULT_DIR)/5_cts.odb: THREADS := 8
+$(RESULT_DIR)/5_cts.odb: $(STAMPS)/cts
+	$(PNR_CMD) -log $(REPORT_DIR)/5_cts.log flow/cts.tcl
+
+$(STAMPS)/groute: $(RESULT_DIR)/5_cts.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/5_cts.def flow/groute.tcl flow/common.tcl $(SDC_FILES),$(PSU_GRT_ADJUST))
+$(RESULT_DIR)/6_groute.odb: THREADS := 8
+$(RESULT_DIR)/6_groute.odb: $(STAMPS)/groute
+	$(PNR_CMD) -log $(REPORT_DIR)/6_groute.log flow/groute.tcl
+
 $(STAMPS)/ir_trial: $(RESULT_DIR)/4_place.odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/4_place.def $(RESULT_DIR)/bumps.txt flow/ir_trial.tcl,$(PSU_PEAK_MW) $(PSU_SUPPLY_V))
 $(REPORT_DIR)/ir_trial.rpt: $(STAMPS)/ir_trial
@@ -113,6 +134,8 @@ floorplan: $(RESULT_DIR)/2_floorplan.odb
 scan: $(RESULT_DIR)/2_scan.odb
 pdn: $(RESULT_DIR)/3_pdn.odb
 place: $(RESULT_DIR)/4_place.odb
+cts: $(RESULT_DIR)/5_cts.odb
+groute: $(RESULT_DIR)/6_groute.odb
 ir_trial: $(REPORT_DIR)/ir_trial.rpt
 
 # Floorplan and scan rules on the placed design
@@ -125,3 +148,35 @@ check_floorplan: $(RESULT_DIR)/4_place.odb
 picture: $(RESULT_DIR)/psu.png
 $(RESULT_DIR)/psu.png: $(RESULT_DIR)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/picture.tcl
+
+# Equivalence of the placed netlist with the RTL
+# EQUIV_STAGE names the checkpoint whose netlist is checked, the placement by default. A copy of the
+# netlist without its scan outputs is checked with scan_en held low. The reference and the synthesis
+# hints are written fresh into EQUIV_DIR/in on every run, and a run passes only on a full proof.
+export EQUIV_STAGE ?= 4_place
+EQUIV_DIR ?= $(RESULT_DIR)/equiv/$(EQUIV_STAGE)
+export EQUIV_NETLIST = $(EQUIV_DIR)/in/netlist.v
+export SCAN_OUTPUTS := scan_out
+
+.PHONY: equiv
+$(EQUIV_NETLIST): $(RESULT_DIR)/$(EQUIV_STAGE).odb flow/netlist.tcl flow/common.tcl
+	@mkdir -p $(dir $@)
+	$(PNR_CMD) -log $(REPORT_DIR)/$(EQUIV_STAGE)_netlist.log flow/netlist.tcl
+	@test -s $@
+
+equiv: $(EQUIV_NETLIST)
+	@echo "equiv: writing the reference from the RTL"
+	rm -f $(EQUIV_DIR)/in/ref.v
+	$(EQUIV_REF_CMD)
+	@test -s $(EQUIV_DIR)/in/ref.v
+	@echo "equiv: copying the synthesis hints"
+	rm -rf $(EQUIV_DIR)/in/hints
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	$(EQUIV_JOB_CMD)
+	@echo "equiv: proving $(EQUIV_NETLIST) against the RTL"
+	@start=$$(date +%s); \
+	if $(EQUIV_CMD); then \
+	  echo "equiv: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "equiv: FAIL, no full proof (see $(EQUIV_DIR)/check.log)"; exit 1; \
+	fi

@@ -20,3 +20,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 05d_ir_first_mesh,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with the grid of 03d: VDD 2.65% at (225.5 177.9) VSS 1.67%
 05e_ir_dense_m7,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with M7 5.4 um: VDD 2.39% VSS 1.40%
 05f_ir_mesh_6um,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with mesh pitch 6 um: VDD 1.99% VSS 1.37% (chosen)
+08a_cts_first_hang,2026-12-23,uncommitted,cts,-361.6,,-196.1,,,,,macro gates ICGx1 hung back on leaves; macro clock 548 ps at SS; no repair
+08b_cts_one_gate_per_buffer,2026-12-23,uncommitted,cts,-383.1,-153757,0.0,,,,,macro gates ICGx4 on the nearest early tree buffer with one gate per buffer; 10795 hold buffers
+08c_cts_reference,2026-12-23,uncommitted,cts,-357.1,-6525,2.6,,,,,tree 1880 buffers; builder 319 to 339 ps and 19.4 ps skew at SS; 3917 hold buffers; WNS from rst_n bounds; first logic path -30.8
+09a_groute_first,2026-12-23,uncommitted,groute,-686.6,-148332,-15.1,24482,,,,M2-M7 with M2 0.5 M3 0.3 M4 0.2 M5-M7 0.3; overflow at the south ends of the corner-turn channels
+07_equivalence,2026-12-24,uncommitted,equiv,,,,,,,142889,placed netlist of 97af7b1 proved equal to the RTL in 26 s at 8 threads; scan_en held low and scan_out off both sides; clk and tck listed; gate _142892_ changed to OR2 fails at res_tdata[16]
