@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test unit-test bench cases function early signoff-function
+.PHONY: all test ci model-test unit-test bench cases function early equiv
 
 all: place
 
@@ -30,9 +30,9 @@ bench:
 cases:
 	$(PYTHON) tests/cases/make_cases.py
 
-# Bench and mutants as sign-off judges them
+# Bench, coverage and mutants as sign-off judges them
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Constraints and taps on the placed design, every mode
 early: place

@@ -28,6 +28,7 @@ column names the run record in `runs/` or the make target that gave each.
 | Scan chains | 32, balanced | 32 chains of 1,129 to 1,130 flops | 05_clock_gating |
 | Routing layers | signal M1-M7 | global route trial on M2-M7 overflows by 24,482 tracks | 09_global_route |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | `make function` |
+| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.0% of branches | `make function` |
 
 ## What is closed and what is open
 
@@ -67,7 +68,7 @@ The test command, which continuous integration runs, is:
     make test
 
 It runs the model tests, the unit benches, the sign-off function checks
-(lock, design, bench and mutants), the flow at full size through placement,
+(lock, design, bench, coverage and mutants), the flow at full size through placement,
 the equivalence proof of the placed netlist, the early sign-off on the placed
 design and the floorplan check, in about 12 minutes. Single
 stages are `make synth`, `make floorplan`, `make scan`, `make pdn`,
