@@ -23,3 +23,15 @@ EQUIV_JOB_CMD = sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 
   -e "s|@LIBERTY@|$$(echo $(SLOW_LIBS) | sed 's/ /, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 EQUIV_CMD = cd "$$(realpath $(EQUIV_DIR))" && rm -f report.json check.log \
   && $(EQUIV_TOOL) --config job.yaml && grep -q '"verdict":"EQUIVALENT"' report.json
+
+# Four-state simulation of netlists
+GATE_SIM_TOOL = poppy
+GATE_SIM_THREADS ?= 4
+
+# Reset check, to which the runner appends the file list and the plusargs
+RESET_X_SIM_CMD = $(GATE_SIM_TOOL) sim --top psu_reset_x_tb -nospecify --timescale 1ns/1ps \
+  --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS) -f
+
+# Scan shift bench, which reads its sources from a file list after -f
+SCAN_SIM_CMD = $(GATE_SIM_TOOL) sim --top scan_shift_tb -nospecify --timescale 1ns/10ps \
+  --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS)
