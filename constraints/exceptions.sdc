@@ -15,15 +15,26 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # rst_n and trst_n assert at any time and are released through synchronizers or with TMS held high,
 # so removal against the clock is not a real check.
 set_false_path -hold -from [get_ports {rst_n trst_n}]
+
+# Find the mean register clock arrival, 0 before the tree
+# The input delay of rst_n counts from a register near that mean, and a maximum delay drops only the
+# clock latency at its end, so each bound from rst_n below adds the mean to stay the same length
+# before and after the tree. A layout session with both corners loaded takes the slow corner's mean,
+# where setup binds.
+if {[catch {mean_clock_arrival clk} reset_latency]} {
+  set reset_latency [mean_clock_arrival clk slow]
+}
+
 # rst_n asserts through the asynchronous clear of the reset synchronizer and is held for several core
 # periods, so its assertion need only reach every register within about one period. The bound counts
-# the 410 ps budget at the pin.
-set_max_delay 1220.0 -ignore_clock_latency -from [get_ports rst_n]
+# the 410 ps budget at the pin and the mean clock arrival.
+set_max_delay [expr {1220.0 + $reset_latency}] -ignore_clock_latency -from [get_ports rst_n]
 # trst_n clears the TAP asynchronously and is released with TMS high, so it need only reach every TAP
 # register within half a tck period, ahead of the falling edge that updates the run bit and TDO.
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports trst_n]
 
 # ch_tready and res_tvalid fall as soon as rst_n falls, through the asynchronous clear of the reset
 # synchronizer, so that no handshake completes on the first edge after rst_n falls. The bound counts
-# the 410 ps budgets at both pins, which leaves 400 ps for the path inside the block.
-set_max_delay 1220.0 -from [get_ports rst_n] -to [get_ports {ch_tready res_tvalid}]
+# the 410 ps budgets at both pins and the mean clock arrival, which leaves 400 ps for the path inside
+# the block.
+set_max_delay [expr {1220.0 + $reset_latency}] -from [get_ports rst_n] -to [get_ports {ch_tready res_tvalid}]

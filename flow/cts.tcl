@@ -136,6 +136,11 @@ foreach entry $sram_gates {
   puts "cts: [$inst getName] hold slack [format %.1f [macro_hold_slack $inst]] ps, gate on [[[$gate findITerm CLK] getNet] getName]"
 }
 
+# Read the constraints again on the tree's wires
+# The port budgets and the rst_n bounds take the mean register latency as the SDC is read. Read
+# before the tree has parasitics, that mean was 120 ps short at the slow corner.
+read_sdc $::env(FLOW_SDC)
+
 # Report the tree before repair
 set report_file $::env(REPORT_DIR)/5_cts_tree.rpt
 proc report_tree {title} {

@@ -54,6 +54,10 @@ export PSU_M7_PITCH ?= 10.8
 export PSU_CHAINS ?= 32
 export PSU_FENCE ?= 4.0
 export PSU_DENSITY ?= 0.70
+# Depth of the channel heads that hold the SRAM wrappers' fail flops, and of the blocked south
+# channel mouths, in um
+export PSU_FAIL_HEAD ?= 10.0
+export PSU_MOUTH ?= 20.0
 
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
@@ -107,7 +111,7 @@ $(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
 
 $(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY))
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH))
 $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
 
@@ -180,3 +184,26 @@ equiv: $(EQUIV_NETLIST)
 	else \
 	  echo "equiv: FAIL, no full proof (see $(EQUIV_DIR)/check.log)"; exit 1; \
 	fi
+
+# Reset check of the synthesized netlist in four states
+# RESET_X_ARGS passes plusargs to the bench, for example +reset=x to see the check fail.
+RESET_X_DIR ?= build/gates/reset_x
+RESET_X_ARGS ?=
+
+.PHONY: reset-x
+reset-x: $(SYNTH_NETLIST)
+	python3 tests/gate/run_reset_x.py --sim "$(RESET_X_SIM_CMD)" --netlist $(SYNTH_NETLIST) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --out $(RESET_X_DIR) $(RESET_X_ARGS)
+
+# Scan shift simulation of the placed netlist
+# The chains are traced from the netlist itself rather than from the stitching script, so a wrong
+# link fails the trace or the simulation. SCAN_NETLIST can name any other netlist of the block.
+SCAN_NETLIST ?= $(RESULT_DIR)/$(EQUIV_STAGE).v
+SCAN_DIR ?= build/scan_shift
+
+.PHONY: scan-shift
+$(RESULT_DIR)/$(EQUIV_STAGE).v: $(EQUIV_NETLIST)
+	@test -s $@
+
+scan-shift: $(SCAN_NETLIST)
+	SCAN_SIM_CMD='$(SCAN_SIM_CMD)' FLOW_HOME=$(FLOW_HOME) bash tests/gate/scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR)

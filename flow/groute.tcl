@@ -31,7 +31,10 @@ global_route -guide_file $::env(RESULT_DIR)/6_groute.guide \
   -congestion_report_file $::env(REPORT_DIR)/6_groute_congestion.rpt -allow_congestion -verbose
 
 # Time with route parasitics
+# The SDC is read again so that the port budgets and the rst_n bounds take the mean register latency
+# with the route's wires.
 estimate_parasitics -global_routing
+read_sdc $::env(FLOW_SDC)
 set slack_file $::env(REPORT_DIR)/6_groute_slack.rpt
 set report [open $slack_file w]
 foreach kind {max min} corner {slow fast} {

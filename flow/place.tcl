@@ -50,6 +50,97 @@ dict for {stage span} $fences {
   puts "place: fenced $members flops of bus $stage"
 }
 
+# Find the channel that each macro's pins face
+# A channel is the gap between the pin edge of a macro and the next macro of its row, less both
+# halos. It runs the height of the row and on into the mid-height gap up to its middle line.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set die [$block getDieArea]
+set middle_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set halo_x [expr {round($::env(PSU_HALO_X) * $dbu)}]
+set channels {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin_box [[$inst findITerm clk] getBBox]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x0 [$core xMin]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMax] <= [$box xMin]} {
+        set x0 [expr {max($x0, [$other_box xMax] + $halo_x)}]
+      }
+    }
+    set x1 [expr {[$box xMin] - $halo_x}]
+  } else {
+    set x0 [expr {[$box xMax] + $halo_x}]
+    set x1 [$core xMax]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] >= [$box xMax]} {
+        set x1 [expr {min($x1, [$other_box xMin] - $halo_x)}]
+      }
+    }
+  }
+  if {[$box yMin] < $middle_y} {
+    set span [list $x0 [$box yMin] $x1 [expr {([$box yMax] + $middle_y) / 2}]]
+  } else {
+    set span [list $x0 [expr {([$box yMin] + $middle_y) / 2}] $x1 [$box yMax]]
+  }
+  dict lappend channels $span $inst
+}
+
+# Hold the fail flops at the channel heads
+# Each wrapper's fail flop collects the compare of all 128 read-data bits and feeds the TAP at the
+# south edge. Left free, the placer pulls it toward the TAP in a straight line under the macros, and
+# the compare follows, so that the compares of the south row pile up at the closed channel mouths on
+# the die edge, where no wire can leave except up the channel. Both fail flops of a channel are held
+# in its head at the mid-height gap, the way their wires leave, and the compares settle between there
+# and the read-data flops.
+set fail_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*)\.u_sram\.fail} [$inst getName] -> wrapper]} {
+    dict set fail_flops $wrapper $inst
+  }
+}
+set head [expr {round($::env(PSU_FAIL_HEAD) * $dbu)}]
+set channel_count 0
+dict for {span members} $channels {
+  lassign $span x0 y0 x1 y1
+  set region [odb::dbRegion_create $block fail_head_$channel_count]
+  $region setRegionType INCLUSIVE
+  if {$y0 == [$core yMin]} {
+    odb::dbBox_create $region $x0 [expr {$y1 - $head}] $x1 $y1
+  } else {
+    odb::dbBox_create $region $x0 $y0 $x1 [expr {$y0 + $head}]
+  }
+  set group [odb::dbGroup_create $region fail_head_$channel_count]
+  foreach macro $members {
+    regexp {^(.*)\.u_sram\.macro$} [$macro getName] -> wrapper
+    $group addInst [dict get $fail_flops $wrapper]
+  }
+  puts "place: channel head $channel_count at [format {%.1f to %.1f um} [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]] holds [llength [$group getInsts]] fail flops"
+  incr channel_count
+}
+
+# Keep the closed channel mouths free
+# A channel of the south row opens only to the north. Logic placed at its south end has to route
+# its wires up the whole channel or over the macros on M6, the one horizontal layer that they leave
+# free, so the south end is blocked up to PSU_MOUTH. The blockage stops 1 um short of each row end
+# to leave the end caps outside it.
+set mouth [expr {round($::env(PSU_MOUTH) * $dbu)}]
+set end_cap_room [expr {round(1.0 * $dbu)}]
+dict for {span members} $channels {
+  lassign $span x0 y0 x1 y1
+  if {$y0 == [$core yMin]} {
+    odb::dbBlockage_create $block [expr {$x0 + $end_cap_room}] $y0 [expr {$x1 - $end_cap_room}] [expr {$y0 + $mouth}]
+    puts "place: blocked the mouth of the channel at [format {%.1f to %.1f um} [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]"
+  }
+}
+
 # Spread the cells
 global_placement -density $::env(PSU_DENSITY) -skip_io
 
@@ -149,7 +240,9 @@ foreach inst [$block getInsts] {
 }
 
 # Timing-driven placement and repair at the slow corner
-global_placement -density $::env(PSU_DENSITY) -skip_io -timing_driven -incremental
+# The pins are fixed by the floorplan. -skip_io is left out here because it also turns off the
+# timing and routability aims of the placer.
+global_placement -density $::env(PSU_DENSITY) -timing_driven -incremental
 buffer_ports
 estimate_parasitics -placement
 repair_design

@@ -90,3 +90,68 @@ Clock slew against the 60 ps limit at the typical corner was not measured (the b
 logic paths behind them. The port-register skew against sign-off's limit was not measured. The
 hold buffers' share of SLVT cells and the utilization after repair (76% of the core by the tool's
 own count) were not checked against the limits.
+
+Second build: reset bounds that follow the tree
+-----------------------------------------------
+
+The ``rst_n`` bounds lost the insertion delay because the input delay of ``rst_n`` counts from its
+reference pin, a register near the mean clock arrival, while a maximum delay drops the clock
+latency only at its end. That holds with and without ``-ignore_clock_latency``. The sign-off timer
+(``openroad`` on the DEF of this tree) does the same, so it is not a quirk of the router's timer::
+
+   410.0  775.6 ^ input external delay          reference pin reached at 365.6 ps
+  1151.9        ^ ch_tready (out)               data arrival
+  1220.0 1220.0   max_delay
+   785.0          data required time            1220 - 25 - 410, no latency at the end
+  -366.9          slack (VIOLATED)
+
+Each bound from ``rst_n`` in the exceptions now adds ``mean_clock_arrival clk``, which is 0 before
+the tree, so placement and synthesis see the same 1220 ps as before. Sign-off reads the SDC one
+corner at a time. A layout session with both corners loaded takes the slow corner's mean, where
+setup binds. The mean also depends on when the SDC is read. Read straight after the tree, before the
+clock nets had parasitics, it came out at 219 ps against 337 ps with them. The clock tree and global
+route scripts therefore read the SDC once more after the parasitics are estimated.
+
+The early sign-off run on the new placement of run 09 (second trial) passed in every mode::
+
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  33 of 33 items passed
+   PASS  sdc          39 of 39 items passed
+   SIGNOFF PARTIAL psu (not signed off): 5 passed
+
+The tree was then built again on that placement. The bounds from ``rst_n`` now pass after the tree,
+with 19.5 ps at ``ch_tready``, 26.6 ps at ``res_tvalid`` and 89.9 ps at the worst register input
+(the SDC read on the tree with placement parasitics, mean arrival 318.0 ps at SS). The worst setup
+paths are in the logic again::
+
+   -47.3 ps  u_sel.entry_mask[1][2]/D   from  u_sel.energy[0][2]
+   -46.4 ps  u_sel.entry_mask[3][2]/D   from  u_sel.energy[0][2]
+
+==========================================  ==============  ==============
+Figure                                      Run 08 final    Second build
+==========================================  ==============  ==============
+Placement (WNS at SS, ideal clocks)         -29.1 ps        -9.3 ps
+Tree buffers (``clk``)                      1,880           2,370
+Register latency, builder, SS               319 to 339 ps   289 to 316 ps
+Register skew, builder, SS                  19.4 ps         27.1 ps
+Register spread by the timer, derates in    69.9 ps         73.7 ps
+Latency by the timer, SS                    228 to 407 ps   227 to 378 ps
+Latency by the timer, FF                    138 to 263 ps   138 to 236 ps
+Macros short of the 10 ps hold margin       9               10
+Worst macro hold slack before repair        -12.9 ps        -19.0 ps
+Hold endpoints failing before repair        1,217           1,945
+Hold buffers                                3,917           7,208
+WNS at SS (setup)                           -357.1 ps       -47.3 ps
+TNS at SS                                   -6,525 ps       -761 ps
+Worst hold at FF                            2.6 ps          4.9 ps
+Worst slack from ``rst_n``                  -357.1 ps       19.5 ps
+==========================================  ==============  ==============
+
+The hold buffers nearly doubled. Of the 1,945 endpoints that failed hold before repair, 1,004 are
+scan inputs and 330 data pins, as before, and the other 611 are macro inputs, mostly write data
+(about 70 on the first tree). After the gate moves the four north basis-store macros kept hold
+slacks of -15 to -19 ps and the page-0 macros down to -17 ps, where the first tree left -13 ps at
+worst. Why the moves found fewer early buffers on this tree was not looked into.
+
+Not checked in the second build: the clock slew at the typical corner, the port-register skew
+against the sign-off limit and the SLVT share after hold repair.

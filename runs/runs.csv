@@ -25,3 +25,16 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 08c_cts_reference,2026-12-23,uncommitted,cts,-357.1,-6525,2.6,,,,,tree 1880 buffers; builder 319 to 339 ps and 19.4 ps skew at SS; 3917 hold buffers; WNS from rst_n bounds; first logic path -30.8
 09a_groute_first,2026-12-23,uncommitted,groute,-686.6,-148332,-15.1,24482,,,,M2-M7 with M2 0.5 M3 0.3 M4 0.2 M5-M7 0.3; overflow at the south ends of the corner-turn channels
 07_equivalence,2026-12-24,uncommitted,equiv,,,,,,,142889,placed netlist of 97af7b1 proved equal to the RTL in 26 s at 8 threads; scan_en held low and scan_out off both sides; clk and tck listed; gate _142892_ changed to OR2 fails at res_tdata[16]
+09b_trial_run05_placement,2026-12-24,uncommitted,place,-29.1,-804,,23884,,,,global route of the run 05 placement alone; same layers and capacity as 09a
+09c_trial_wrapper_fences,2026-12-24,uncommitted,place,-674.3,-37637,,112155,,,,each SRAM wrapper and its compare fenced in its channel; overflow moved to the west edge of the centre
+09d_trial_no_skip_io,2026-12-24,uncommitted,place,-52.9,-67,,10705,,,,timing-driven placement pass without -skip_io so that timing and routability aims are on
+09e_trial_mouths_blocked,2026-12-24,uncommitted,place,-23.1,-23,,4239,,,,as 09d with the south channel mouths blocked up to 20 um
+09f_trial_heads_and_mouths,2026-12-24,uncommitted,place,-9.3,-9,24.4,2159,,,160467,as 09e with both fail flops of each channel held in a 10 um head at its open end (chosen)
+08d_cts_reset_bounds,2026-12-24,uncommitted,cts,-47.3,-761,4.9,,,,169666,rst_n bounds add the mean clock arrival; placement 09f; tree 2370 buffers; builder 289 to 316 ps and 27.1 ps skew at SS; 7208 hold buffers; rst_n worst slack 19.5 ps
+09g_groute_channel_mouths,2026-12-24,uncommitted,groute,-238.8,-7456,-23.3,3548,,,,on 08d; M6 2305 of the overflow; 1624 around the third page-1 channel mouth; worst paths on the corner-turn read multiplexer
+12a_trial_select_flags,2026-12-24,uncommitted,groute,-180.0,-5830,-4.8,9699,,,,read multiplexer replaced by select flags in the buffer and a register per page; placement -30.5 ps; tree -22.6 ps with 4660 hold buffers; 2118 of the overflow in the mid-height gap
+12b_trial_page_registers,2026-12-24,uncommitted,groute,-219.6,-11634,-1.4,5548,,,,each wrapper gates its own read word and a register per page; worst path bist_active to page-0 write data; read path -162.4 ps
+12c_read_bus_place,2026-12-24,uncommitted,place,-35.3,-67,21.7,,,24833,,one gated 128-bit read bus registered before ch_word at one more cycle of latency; fail compare in 16-bit slices; worst paths on the pass-through inputs
+12d_read_bus_cts,2026-12-24,uncommitted,cts,16.7,0,3.1,,,,,on 12c; tree 2085 buffers; 4844 hold buffers
+12e_read_bus_groute,2026-12-24,uncommitted,groute,-114.3,-3169,-13.4,7641,,,,on 12d; 19 of the 20 worst endpoints on the bus register; M6 5655 of the overflow; 2795 around the third page-1 channel mouth
+12f_read_bus_equiv,2026-12-24,uncommitted,equiv,,,,,,,,placed netlist of 12c proved equal to the RTL in 35 s at 8 threads
