@@ -118,9 +118,10 @@ cycle over addresses 0 to 255:
 The solid background writes all zeros for 0. The checkerboard writes
 ``0x5555...`` on even addresses and ``0xAAAA...`` on odd ones for 0, and 1 is
 the inverse of 0 in both. A group takes 5,120 cycles and the run 15,360, with
-four more cycles after each group for its last compares. Each wrapper
-compares its own read data with the expected word three cycles after the
-read request and keeps a sticky fail bit.
+five more cycles after each group for its last compares. Each wrapper
+compares its own read data, which arrives three cycles after the read
+request, with the expected word in eight 16-bit slices, registers the slice
+results one cycle later and keeps a sticky fail bit.
 
 Fail-bit numbering
 ^^^^^^^^^^^^^^^^^^

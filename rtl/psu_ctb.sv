@@ -64,7 +64,9 @@ module psu_ctb #(
       assign write_hit = page_write & (wr_pair == macro[2:1]);
       assign read_hit  = rd_en & (rd_page == page[0]) & (rd_macro == macro[2:0]);
 
-      psu_sram u_sram (
+      psu_sram #(
+        .GATED_READ(1'b1)
+      ) u_sram (
         .clk        (clk),
         .rst        (bist_rst),
         .scan_en    (scan_en),
@@ -87,28 +89,43 @@ module psu_ctb #(
 
   // Follow each read to its data
   // The wrapper returns the word three cycles after the request.
-  logic [2:0]            read_valid;
-  logic [2:0][3:0]       read_select;
-  logic [2:0][LANES-1:0] read_lanes;
+  logic [3:0]            read_valid;
+  logic [3:0][LANES-1:0] read_lanes;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= '0;
       read_lanes <= '0;
     end else begin
-      read_valid <= {read_valid[1:0], rd_en};
-      read_lanes <= {read_lanes[1:0], rd_en ? rd_lanes : {LANES{1'b0}}};
+      read_valid <= {read_valid[2:0], rd_en};
+      read_lanes <= {read_lanes[2:0], rd_en ? rd_lanes : {LANES{1'b0}}};
+    end
+  end
+
+  // Gather the read words onto one bus
+  // Only the wrapper that read passes its word, so an OR over the macros replaces a wide
+  // multiplexer in the centre. The bus is registered before the centre at one cycle of extra
+  // latency.
+  logic [127:0] read_bus;
+  logic [127:0] bus_word;
+
+  always_comb begin
+    read_bus = '0;
+    for (int index = 0; index < 16; index++) begin
+      read_bus = read_bus | macro_rdata[index];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_select <= {read_select[1:0], {rd_page, rd_macro}};
+    if (read_valid[2]) begin
+      bus_word <= read_bus;
+    end
   end
 
-  // Register the selected word for the broadcast to the lanes
+  // Register the word for the broadcast to the lanes
   always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
-      ch_word <= macro_rdata[read_select[2]];
+    if (read_valid[3]) begin
+      ch_word <= bus_word;
     end
   end
 
@@ -116,7 +133,7 @@ module psu_ctb #(
     if (rst) begin
       ch_word_load <= '0;
     end else begin
-      ch_word_load <= read_lanes[2];
+      ch_word_load <= read_lanes[3];
     end
   end
 

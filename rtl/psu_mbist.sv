@@ -46,7 +46,7 @@ module psu_mbist (
   logic       phase;
   logic [7:0] count;
   logic       background;
-  logic [1:0] drain_count;
+  logic [2:0] drain_count;
 
   logic       two_operations;
   logic       element_read_one;
@@ -91,7 +91,7 @@ module psu_mbist (
           end
         end
         DRAIN: begin
-          if (drain_count == 2'd3) begin
+          if (drain_count == 3'd4) begin
             if (bist_group[2]) begin
               state       <= FINISH;
               bist_active <= 1'b0;
@@ -135,13 +135,13 @@ module psu_mbist (
   end
 
   // Wait for the last compares of a group
-  // The last read of a group is compared four cycles after its counters, and the group
-  // select must hold until then.
+  // The last read of a group is compared four cycles after its counters and sets its fail flag
+  // a cycle later. The group select must hold for the compare, and done must wait for the flag.
   always_ff @(posedge clk) begin
     if (state == DRAIN) begin
-      drain_count <= drain_count + 2'd1;
+      drain_count <= drain_count + 3'd1;
     end else begin
-      drain_count <= 2'd0;
+      drain_count <= 3'd0;
     end
   end
 

@@ -39,9 +39,9 @@ module psu_seq #(
 );
 
   // Batch schedule, in cycles from the allocation of lane 0
-  // Reads go out four cycles ahead of their load, which is the buffer's latency.
+  // Reads go out five cycles ahead of their load, which is the buffer's latency.
   localparam int BATCH_CYCLES = 384;
-  localparam int READ_FIRST   = 3;
+  localparam int READ_FIRST   = 2;
   localparam int START_FIRST  = 7;
   localparam int ANCHOR_FIRST = 7;
   localparam int BEAM_SLOT    = 10;

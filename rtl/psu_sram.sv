@@ -1,6 +1,8 @@
 // SRAM wrapper
 
-module psu_sram (
+module psu_sram #(
+  parameter bit GATED_READ = 1'b0
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
@@ -80,7 +82,7 @@ module psu_sram (
   );
 
   // Capture read data
-  // Only reads load the output register, so rdata holds the last read word through writes
+  // Only reads load the output register, so read_data holds the last read word through writes
   // and idle cycles.
   logic         read_pending;
   logic [127:0] read_data;
@@ -99,7 +101,24 @@ module psu_sram (
     end
   end
 
-  assign rdata = read_data;
+  // Drive the read word
+  // A gated wrapper shows its word only in the cycle after the load and zero otherwise, so the
+  // words of several wrappers can be ORed onto one bus beside the macros.
+  if (GATED_READ) begin : g_gated
+    logic read_fresh;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_fresh <= 1'b0;
+      end else begin
+        read_fresh <= read_pending;
+      end
+    end
+
+    assign rdata = read_data & {128{read_fresh}};
+  end else begin : g_held
+    assign rdata = read_data;
+  end
 
   // Delay the expected pattern
   // A BIST read made in cycle t has its word in read_data in cycle t+3. The controller
@@ -115,18 +134,36 @@ module psu_sram (
     expect_stage3 <= expect_stage2;
   end
 
-  // Compare and hold the fail flag
+  // Compare in registered slices
+  // Each 16-bit slice registers its own mismatch beside the read-data flops, so only eight flags
+  // travel to the fail flop. The check is delayed one cycle to meet them.
   logic [127:0] expect_word;
-  logic         mismatch;
-  logic         fail;
+  logic [7:0]   slice_mismatch;
+  logic         check_late;
 
   assign expect_word = {64{expect_stage3}};
-  assign mismatch    = |(read_data ^ expect_word);
+
+  always_ff @(posedge clk) begin
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_mismatch[slice] <= |(read_data[16*slice+:16] ^ expect_word[16*slice+:16]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_late <= 1'b0;
+    end else begin
+      check_late <= bist_sel & bist_check;
+    end
+  end
+
+  // Hold the fail flag
+  logic fail;
 
   always_ff @(posedge clk) begin
     if (rst || bist_clear) begin
       fail <= 1'b0;
-    end else if (bist_sel && bist_check && mismatch) begin
+    end else if (check_late && slice_mismatch != 8'd0) begin
       fail <= 1'b1;
     end
   end

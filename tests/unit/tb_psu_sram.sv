@@ -21,6 +21,31 @@ module tb_psu_sram;
 
   psu_sram dut (.*);
 
+  // Gated twin on the same inputs
+  logic [127:0] gated_rdata;
+  logic         gated_fail;
+
+  psu_sram #(
+    .GATED_READ(1'b1)
+  ) gated (
+    .clk        (clk),
+    .rst        (rst),
+    .scan_en    (scan_en),
+    .ce         (ce),
+    .we         (we),
+    .addr       (addr),
+    .wdata      (wdata),
+    .rdata      (gated_rdata),
+    .bist_sel   (bist_sel),
+    .bist_ce    (bist_ce),
+    .bist_we    (bist_we),
+    .bist_addr  (bist_addr),
+    .bist_data  (bist_data),
+    .bist_check (bist_check),
+    .bist_clear (bist_clear),
+    .bist_fail  (gated_fail)
+  );
+
   always #1 clk = !clk;
 
   int errors = 0;
@@ -64,6 +89,12 @@ module tb_psu_sram;
     end
     if (check_functional && rdata !== expected_rdata) begin
       fail($sformatf("rdata %h, expected %h", rdata, expected_rdata));
+    end
+    if (check_functional && gated_rdata !== (read_due[3] ? read_word[3] : 128'd0)) begin
+      fail($sformatf("gated rdata %h, expected %h", gated_rdata, read_due[3] ? read_word[3] : 128'd0));
+    end
+    if (gated_fail !== bist_fail) begin
+      fail("gated fail flag differs");
     end
   endtask
 
@@ -262,6 +293,9 @@ module tb_psu_sram;
     dut.macro.fault_addr = 8'd200;
     dut.macro.fault_mask = 128'd1 << 76;
     dut.macro.fault_on = 1'b1;
+    gated.macro.fault_addr = 8'd200;
+    gated.macro.fault_mask = 128'd1 << 76;
+    gated.macro.fault_on = 1'b1;
     bist_sel = 1'b1;
     bist_ce = 1'b1;
     bist_addr = 8'd199;
@@ -286,6 +320,7 @@ module tb_psu_sram;
       fail("stuck bit not flagged");
     end
     dut.macro.fault_on = 1'b0;
+    gated.macro.fault_on = 1'b0;
 
     // Clear the flag with reset
     rst = 1'b1;
