@@ -85,7 +85,8 @@ built.
        bit still 1, and a level start re-ran March C- on live traffic.
      - A run starts only on a 0-to-1 change seen by a reference flop that
        ``rst_n`` sets; ``rst_n`` aborts a run; ``trst_n`` clears the run bit.
-     - Bench run ``test=mbist``; gate simulation from all ones in sign-off
+     - Bench run ``test=mbist``; sign-off's gate simulation of the
+       synthesized netlist from all ones and three random starts (run 10)
    * - R9
      - moderate
      - ``rst_n`` falling just after an edge left ``ch_tready`` high until the
@@ -121,8 +122,8 @@ built.
      - Chains stitched by placement could end on a synchronizer's first
        stage.
      - Synchronizer flops kept out of the chains.
-     - ``flow/place.tcl`` chain stitching; sign-off ``crossings`` on the
-       first full pass
+     - ``scripts/check_floorplan.py`` (no synchronizer flop on a chain) in
+       CI; ``make scan-shift``; sign-off ``crossings`` on the first full pass
    * - R14
      - minor
      - A 0.2 mW top-up on each macro counted 6 to 8 mW of SRAM power where

@@ -1,40 +1,40 @@
 run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
-01_first_synthesis,2026-12-23,uncommitted,synth,-2822,,,,,22936,164443,synthesis estimate at 814 ps; 36163 registers; over the 160000 ceiling
-01_latest_synthesis,2026-12-23,uncommitted,synth,-3119,,,,,22787,159594,synthesis estimate; 37497 registers; 11% SLVT
-02a_place_func_sdc,2026-12-23,uncommitted,place,-91.3,-26264,12.2,,,,,functional constraints; scan_en and ports unbuffered
-02b_place_flow_sdc,2026-12-23,uncommitted,place,-128.8,-107291,27.7,,,,,layout constraints and port buffers; rst_n assertion timed against 410 ps
-02c_place_rst_bound,2026-12-23,uncommitted,place,-79.9,-16995,,,,,,rst_n assertion bounded; newer RTL
-02d_place_latest,2026-12-23,uncommitted,place,-83.0,-37579,22.5,,,28016,173929,reference placement; utilization 62.4%; 10.2% SLVT; 32 chains of 1170 to 1171
-02e_place_m5_grid,2026-12-23,uncommitted,place,-24.2,-1181,24.6,,,26325,164218,denser M5 grid; newer RTL; utilization 61.6%
-02f_place_reference,2026-12-23,uncommitted,place,-80.7,-15652,23.6,,,27120,167244,RTL snapshot; utilization 61.6%; 8.2% SLVT; 32 chains of 1120 to 1121; early sign-off PARTIAL with sdc constrained exceptions placement passing
-03a_ir_first_grid,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.87% VSS 3.05% with M5 5.4 um M7 10.8 um mesh 10 um
-03b_ir_dense_mesh,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.47% VSS 2.64% with mesh 6 um
-03c_ir_dense_m5_m7,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 1.86% VSS 1.89% with M5 2.7 um M7 5.4 um
-03d_ir_dense_m5,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02d: VDD 2.07% VSS 2.05% with M5 2.7 um (chosen)
-03e_ir_reference,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 02f with the chosen grid: VDD 2.12% at (226.8 179.0) VSS 1.67% at (202.8 94.0); estimate 573 mW at default activity
-02g_place_high_effort,2026-12-23,uncommitted,place,-74.0,-11820,,,,,,as 02f with the router's high effort; same run time
-02h_place_slvt_price,2026-12-23,uncommitted,place,-79.5,-14199,,,,,168884,as 02f with a lower SLVT price in synthesis (17% SLVT); repair brought it back to 8.2%
-05a_synth_no_gating,2026-12-23,uncommitted,synth,-2676,,,,,22131,155044,current RTL without clock gates; 36192 registers
-05b_synth_clock_gating,2026-12-23,uncommitted,synth,-2705,,,,,20167,133671,clock gates on sets of 32 bits or more: 496 gates over 15446 bits
-05c_place_clock_gating,2026-12-23,uncommitted,place,-29.1,-804,27.3,,,24775,154334,outline 396.9 x 198.45 um; utilization 62.4%; 6.2% SLVT; 32 chains of 1129 to 1130; 520 gates with scan_en on SE; early sign-off PARTIAL with 5 passing
-05d_ir_first_mesh,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with the grid of 03d: VDD 2.65% at (225.5 177.9) VSS 1.67%
-05e_ir_dense_m7,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with M7 5.4 um: VDD 2.39% VSS 1.40%
-05f_ir_mesh_6um,2026-12-23,uncommitted,place,,,,,,,,drop at 120 mW on 05c with mesh pitch 6 um: VDD 1.99% VSS 1.37% (chosen)
-08a_cts_first_hang,2026-12-23,uncommitted,cts,-361.6,,-196.1,,,,,macro gates ICGx1 hung back on leaves; macro clock 548 ps at SS; no repair
-08b_cts_one_gate_per_buffer,2026-12-23,uncommitted,cts,-383.1,-153757,0.0,,,,,macro gates ICGx4 on the nearest early tree buffer with one gate per buffer; 10795 hold buffers
-08c_cts_reference,2026-12-23,uncommitted,cts,-357.1,-6525,2.6,,,,,tree 1880 buffers; builder 319 to 339 ps and 19.4 ps skew at SS; 3917 hold buffers; WNS from rst_n bounds; first logic path -30.8
-09a_groute_first,2026-12-23,uncommitted,groute,-686.6,-148332,-15.1,24482,,,,M2-M7 with M2 0.5 M3 0.3 M4 0.2 M5-M7 0.3; overflow at the south ends of the corner-turn channels
-07_equivalence,2026-12-24,uncommitted,equiv,,,,,,,142889,placed netlist of 97af7b1 proved equal to the RTL in 26 s at 8 threads; scan_en held low and scan_out off both sides; clk and tck listed; gate _142892_ changed to OR2 fails at res_tdata[16]
-09b_trial_run05_placement,2026-12-24,uncommitted,place,-29.1,-804,,23884,,,,global route of the run 05 placement alone; same layers and capacity as 09a
-09c_trial_wrapper_fences,2026-12-24,uncommitted,place,-674.3,-37637,,112155,,,,each SRAM wrapper and its compare fenced in its channel; overflow moved to the west edge of the centre
-09d_trial_no_skip_io,2026-12-24,uncommitted,place,-52.9,-67,,10705,,,,timing-driven placement pass without -skip_io so that timing and routability aims are on
-09e_trial_mouths_blocked,2026-12-24,uncommitted,place,-23.1,-23,,4239,,,,as 09d with the south channel mouths blocked up to 20 um
-09f_trial_heads_and_mouths,2026-12-24,uncommitted,place,-9.3,-9,24.4,2159,,,160467,as 09e with both fail flops of each channel held in a 10 um head at its open end (chosen)
-08d_cts_reset_bounds,2026-12-24,uncommitted,cts,-47.3,-761,4.9,,,,169666,rst_n bounds add the mean clock arrival; placement 09f; tree 2370 buffers; builder 289 to 316 ps and 27.1 ps skew at SS; 7208 hold buffers; rst_n worst slack 19.5 ps
-09g_groute_channel_mouths,2026-12-24,uncommitted,groute,-238.8,-7456,-23.3,3548,,,,on 08d; M6 2305 of the overflow; 1624 around the third page-1 channel mouth; worst paths on the corner-turn read multiplexer
-12a_trial_select_flags,2026-12-24,uncommitted,groute,-180.0,-5830,-4.8,9699,,,,read multiplexer replaced by select flags in the buffer and a register per page; placement -30.5 ps; tree -22.6 ps with 4660 hold buffers; 2118 of the overflow in the mid-height gap
-12b_trial_page_registers,2026-12-24,uncommitted,groute,-219.6,-11634,-1.4,5548,,,,each wrapper gates its own read word and a register per page; worst path bist_active to page-0 write data; read path -162.4 ps
-12c_read_bus_place,2026-12-24,uncommitted,place,-35.3,-67,21.7,,,24833,,one gated 128-bit read bus registered before ch_word at one more cycle of latency; fail compare in 16-bit slices; worst paths on the pass-through inputs
-12d_read_bus_cts,2026-12-24,uncommitted,cts,16.7,0,3.1,,,,,on 12c; tree 2085 buffers; 4844 hold buffers
-12e_read_bus_groute,2026-12-24,uncommitted,groute,-114.3,-3169,-13.4,7641,,,,on 12d; 19 of the 20 worst endpoints on the bus register; M6 5655 of the overflow; 2795 around the third page-1 channel mouth
-12f_read_bus_equiv,2026-12-24,uncommitted,equiv,,,,,,,,placed netlist of 12c proved equal to the RTL in 35 s at 8 threads
+01_first_synthesis,2026-12-23,4fd2f4e,synth,-2822,,,,,22936,164443,synthesis estimate at 814 ps; 36163 registers; over the 160000 ceiling
+01_latest_synthesis,2026-12-23,4fd2f4e,synth,-3119,,,,,22787,159594,synthesis estimate; 37497 registers; 11% SLVT
+02a_place_func_sdc,2026-12-23,4fd2f4e,place,-91.3,-26264,12.2,,,,,functional constraints; scan_en and ports unbuffered
+02b_place_flow_sdc,2026-12-23,4fd2f4e,place,-128.8,-107291,27.7,,,,,layout constraints and port buffers; rst_n assertion timed against 410 ps
+02c_place_rst_bound,2026-12-23,4fd2f4e,place,-79.9,-16995,,,,,,rst_n assertion bounded; newer RTL
+02d_place_latest,2026-12-23,4fd2f4e,place,-83.0,-37579,22.5,,,28016,173929,reference placement; utilization 62.4%; 10.2% SLVT; 32 chains of 1170 to 1171
+02e_place_m5_grid,2026-12-23,4fd2f4e,place,-24.2,-1181,24.6,,,26325,164218,denser M5 grid; newer RTL; utilization 61.6%
+02f_place_reference,2026-12-23,4fd2f4e,place,-80.7,-15652,23.6,,,27120,167244,RTL snapshot; utilization 61.6%; 8.2% SLVT; 32 chains of 1120 to 1121; early sign-off PARTIAL with sdc constrained exceptions placement passing
+03a_ir_first_grid,2026-12-23,4fd2f4e,place,,,,,,,,drop at 120 mW on 02d: VDD 2.87% VSS 3.05% with M5 5.4 um M7 10.8 um mesh 10 um
+03b_ir_dense_mesh,2026-12-23,4fd2f4e,place,,,,,,,,drop at 120 mW on 02d: VDD 2.47% VSS 2.64% with mesh 6 um
+03c_ir_dense_m5_m7,2026-12-23,4fd2f4e,place,,,,,,,,drop at 120 mW on 02d: VDD 1.86% VSS 1.89% with M5 2.7 um M7 5.4 um
+03d_ir_dense_m5,2026-12-23,4fd2f4e,place,,,,,,,,drop at 120 mW on 02d: VDD 2.07% VSS 2.05% with M5 2.7 um (chosen)
+03e_ir_reference,2026-12-23,4fd2f4e,place,,,,,,,,drop at 120 mW on 02f with the chosen grid: VDD 2.12% at (226.8 179.0) VSS 1.67% at (202.8 94.0); estimate 573 mW at default activity
+02g_place_high_effort,2026-12-23,4fd2f4e,place,-74.0,-11820,,,,,,as 02f with the router's high effort; same run time
+02h_place_slvt_price,2026-12-23,4fd2f4e,place,-79.5,-14199,,,,,168884,as 02f with a lower SLVT price in synthesis (17% SLVT); repair brought it back to 8.2%
+05a_synth_no_gating,2026-12-23,97af7b1,synth,-2676,,,,,22131,155044,current RTL without clock gates; 36192 registers
+05b_synth_clock_gating,2026-12-23,97af7b1,synth,-2705,,,,,20167,133671,clock gates on sets of 32 bits or more: 496 gates over 15446 bits
+05c_place_clock_gating,2026-12-23,97af7b1,place,-29.1,-804,27.3,,,24775,154334,outline 396.9 x 198.45 um; utilization 62.4%; 6.2% SLVT; 32 chains of 1129 to 1130; 520 gates with scan_en on SE; early sign-off PARTIAL with 5 passing
+05d_ir_first_mesh,2026-12-23,97af7b1,place,,,,,,,,drop at 120 mW on 05c with the grid of 03d: VDD 2.65% at (225.5 177.9) VSS 1.67%
+05e_ir_dense_m7,2026-12-23,97af7b1,place,,,,,,,,drop at 120 mW on 05c with M7 5.4 um: VDD 2.39% VSS 1.40%
+05f_ir_mesh_6um,2026-12-23,97af7b1,place,,,,,,,,drop at 120 mW on 05c with mesh pitch 6 um: VDD 1.99% VSS 1.37% (chosen)
+08a_cts_first_hang,2026-12-23,19ff243,cts,-361.6,,-196.1,,,,,macro gates ICGx1 hung back on leaves; macro clock 548 ps at SS; no repair
+08b_cts_one_gate_per_buffer,2026-12-23,19ff243,cts,-383.1,-153757,0.0,,,,,macro gates ICGx4 on the nearest early tree buffer with one gate per buffer; 10795 hold buffers
+08c_cts_reference,2026-12-23,19ff243,cts,-357.1,-6525,2.6,,,,,tree 1880 buffers; builder 319 to 339 ps and 19.4 ps skew at SS; 3917 hold buffers; WNS from rst_n bounds; first logic path -30.8
+09a_groute_first,2026-12-23,19ff243,groute,-686.6,-148332,-15.1,24482,,,,M2-M7 with M2 0.5 M3 0.3 M4 0.2 M5-M7 0.3; overflow at the south ends of the corner-turn channels
+07_equivalence,2026-12-24,12ef63b,equiv,,,,,,,142889,placed netlist of 97af7b1 proved equal to the RTL in 26 s at 8 threads; scan_en held low and scan_out off both sides; clk and tck listed; gate _142892_ changed to OR2 fails at res_tdata[16]
+09b_trial_run05_placement,2026-12-24,a7c5f95,place,-29.1,-804,,23884,,,,global route of the run 05 placement alone; same layers and capacity as 09a
+09c_trial_wrapper_fences,2026-12-24,a7c5f95,place,-674.3,-37637,,112155,,,,each SRAM wrapper and its compare fenced in its channel; overflow moved to the west edge of the centre
+09d_trial_no_skip_io,2026-12-24,a7c5f95,place,-52.9,-67,,10705,,,,timing-driven placement pass without -skip_io so that timing and routability aims are on
+09e_trial_mouths_blocked,2026-12-24,a7c5f95,place,-23.1,-23,,4239,,,,as 09d with the south channel mouths blocked up to 20 um
+09f_trial_heads_and_mouths,2026-12-24,a7c5f95,place,-9.3,-9,24.4,2159,,,160467,as 09e with both fail flops of each channel held in a 10 um head at its open end (chosen)
+08d_cts_reset_bounds,2026-12-24,a7c5f95,cts,-47.3,-761,4.9,,,,169666,rst_n bounds add the mean clock arrival; placement 09f; tree 2370 buffers; builder 289 to 316 ps and 27.1 ps skew at SS; 7208 hold buffers; rst_n worst slack 19.5 ps
+09g_groute_channel_mouths,2026-12-24,a7c5f95,groute,-238.8,-7456,-23.3,3548,,,,on 08d; M6 2305 of the overflow; 1624 around the third page-1 channel mouth; worst paths on the corner-turn read multiplexer
+12a_trial_select_flags,2026-12-24,2f3b1b3,groute,-180.0,-5830,-4.8,9699,,,,read multiplexer replaced by select flags in the buffer and a register per page; placement -30.5 ps; tree -22.6 ps with 4660 hold buffers; 2118 of the overflow in the mid-height gap
+12b_trial_page_registers,2026-12-24,2f3b1b3,groute,-219.6,-11634,-1.4,5548,,,,each wrapper gates its own read word and a register per page; worst path bist_active to page-0 write data; read path -162.4 ps
+12c_read_bus_place,2026-12-24,2f3b1b3,place,-35.3,-67,21.7,,,24833,,one gated 128-bit read bus registered before ch_word at one more cycle of latency; fail compare in 16-bit slices; worst paths on the pass-through inputs
+12d_read_bus_cts,2026-12-24,2f3b1b3,cts,16.7,0,3.1,,,,,on 12c; tree 2085 buffers; 4844 hold buffers
+12e_read_bus_groute,2026-12-24,2f3b1b3,groute,-114.3,-3169,-13.4,7641,,,,on 12d; 19 of the 20 worst endpoints on the bus register; M6 5655 of the overflow; 2795 around the third page-1 channel mouth
+12f_read_bus_equiv,2026-12-24,2f3b1b3,equiv,,,,,,,,placed netlist of 12c proved equal to the RTL in 35 s at 8 threads
