@@ -1,14 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases
-through it: area and pin counts against the floorplan, timing budgets across
-boundaries and corners, the clock and power plans, and the design's own
-hazards. The table keeps each fault that was shown with its failing case,
+Faults in the plan were found by working concrete cases through it against
+the requirements: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's
+own hazards. The table keeps each fault that was shown with its failing case,
 the fix that the plan took, and the test or run that now covers it. Rows
 R1 to R14 come from the first review of the plan and rows S1 to S3 from a
-second review of the plan and the requirements, made before any unit was
-built.
+second reading of the plan and the requirements, in which nothing was run;
+S1 to S3 were each worked through the design as built.
 
 .. list-table::
    :header-rows: 1
