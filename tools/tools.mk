@@ -10,6 +10,8 @@ SLVT_PRICE ?= 0.04
 # Place and route
 PNR_TOOL = laypnr
 PNR_CMD = $(PNR_TOOL) -no_splash -threads $(THREADS) -exit
+# The flow gate runs one mode a session, four side by side
+PNR_GATE_CMD = $(PNR_TOOL) -no_splash -threads 2 -exit
 
 # Equivalence
 # The checker refuses paths through a symbolic link and inputs in its own folder, so it runs in the
@@ -35,3 +37,9 @@ RESET_X_SIM_CMD = $(GATE_SIM_TOOL) sim --top psu_reset_x_tb -nospecify --timesca
 # Scan shift bench, which reads its sources from a file list after -f
 SCAN_SIM_CMD = $(GATE_SIM_TOOL) sim --top scan_shift_tb -nospecify --timescale 1ns/10ps \
   --threads $(GATE_SIM_THREADS) --build-threads $(GATE_SIM_THREADS)
+
+# MBIST bench, run as several simulations side by side, to which the runner appends the file list
+# and the plusargs. MBIST_GATE_THREADS times the runner's jobs must stay within GATE_SIM_THREADS.
+MBIST_GATE_THREADS ?= 1
+MBIST_GATE_SIM_CMD = $(GATE_SIM_TOOL) sim --top mbist_gate_tb -nospecify --timescale 1ns/100fs \
+  --threads $(MBIST_GATE_THREADS) --build-threads $(MBIST_GATE_THREADS) -f
