@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test unit-test bench cases function early equiv
+.PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run
 
 all: place
 
@@ -38,7 +38,34 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULT_DIR)/4_place.def --out build/signoff/early
 
+# Equivalence of the final netlist with the RTL
+equiv-final: final
+	$(MAKE) equiv EQUIV_STAGE=9_final
+
 # The test command of continuous integration
-test: model-test unit-test function place equiv early check_floorplan
+# The flow runs at full size through detailed routing and the ECO, the gate holds the final layout
+# to its constraints, routing and slack, and the final netlist is proved equal to the RTL.
+test: model-test unit-test function place early check_floorplan final gate check_final equiv-final
+
+# Sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off command, and
+# the project's own checks of what the command does not measure. Every step runs, and the target
+# fails at the end if any of them failed.
+SIGNOFF_DIR ?= build/signoff/psu
+SIGNOFF_JOBS ?= 4
+signoff-run: final
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
+
+OWN_CHECKS := check_final gate clock-report power-report equiv-final
+NETLIST_CHECKS := reset-x scan-shift mbist-gate
+signoff: final views
+	@failed=""; \
+	$(MAKE) signoff-run || failed="$$failed signoff-run"; \
+	for target in $(OWN_CHECKS); do $(MAKE) $$target || failed="$$failed $$target"; done; \
+	for target in $(NETLIST_CHECKS); do \
+	  $(MAKE) $$target RESET_X_NETLIST=$(RESULT_DIR)/9_final.v SCAN_NETLIST=$(RESULT_DIR)/9_final.v \
+	    MBIST_GATE_NETLIST=$(RESULT_DIR)/9_final.v || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the command and every own check passed"
 
 ci: test

@@ -24,3 +24,10 @@ proc write_checkpoint_files {name} {
   write_db $::env(RESULT_DIR)/$name.odb
   write_def $::env(RESULT_DIR)/$name.def
 }
+
+# Tie every cell to the rails, repair and fill cells included
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

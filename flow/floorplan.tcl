@@ -60,6 +60,21 @@ while {1} {
   if {$free >= $needed} break
   set height [expr {$height + $row_height}]
 }
+
+# Hold the frozen outline
+# From RTL freeze on, the outline is a fixed figure, so that the pins, bumps and feed points of
+# sign-off stay where they are. The derived height is still printed, and a frozen outline lower
+# than it is an error, because the cells would then fill more than the target share.
+puts "floorplan: derived height [format %.3f $height] um"
+if {[info exists ::env(PSU_HEIGHT)] && $::env(PSU_HEIGHT) ne ""} {
+  if {$::env(PSU_HEIGHT) < $height - 1e-6} {
+    error "floorplan: frozen height $::env(PSU_HEIGHT) um is below the derived [format %.3f $height] um"
+  }
+  set height $::env(PSU_HEIGHT)
+  set gap [expr {$height - 2 * $sram_height}]
+  set halo_area [expr {2 * $columns * (($sram_width + $halo_x) * min($halo_y, $gap / 2.0) + $halo_x * $sram_height)}]
+  set free [expr {2 * $height * $height - 2 * $edge * $height - $macro_area - $halo_area}]
+}
 set width [expr {2 * $height}]
 set centre [expr {$width - 2 * $edge - $columns * $sram_width - ($pairs_west + $pairs_east) * $channel}]
 puts "floorplan: outline [format %.3f $width] x [format %.3f $height] um, mid-height gap [format %.2f $gap] um, logic centre [format %.1f $centre] um wide"
@@ -130,21 +145,36 @@ foreach pair $bus_bits {
   lassign $pair in_name out_name
   set y [expr {$bus_margin + ($index + 0.5) * $bus_pitch}]
   set layer [expr {$index % 2 == 0 ? "M4" : "M6"}]
-  place_pin -pin_name $in_name -layer $layer -location [list 0 $y] -pin_size {0.048 0.048} -force_to_die_boundary
-  place_pin -pin_name $out_name -layer $layer -location [list $width $y] -pin_size {0.048 0.048} -force_to_die_boundary
+  place_pin -pin_name $in_name -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $out_name -layer $layer -location [list $width $y] -force_to_die_boundary
   incr index
 }
 
+# Keep the pins off the centre's M5 straps
+# The power grid comes later, so the placer of the pins cannot see the straps. Each VDD and VSS
+# pair of the centre (0.12 um straps 0.072 um apart, at half the field pitch and a quarter step in,
+# as the grid script lays them) is closed to pins on the north and south edges. The 0.2 um margin
+# takes the grid's snapping of the first strap (up to 0.06 um) and the 0.072 um spacing that wide
+# metal needs.
+set strap_step [expr {$::env(PSU_M5_PITCH) / 2.0}]
+set strap_pair 0.312
+set excluded {}
+for {set x [expr {$centre_start + $strap_step / 4.0}]} {$x < $east_start} {set x [expr {$x + $strap_step}]} {
+  set begin [format %.3f [expr {$x - 0.2}]]
+  set end [format %.3f [expr {$x + $strap_pair + 0.2}]]
+  lappend excluded -exclude top:$begin-$end -exclude bottom:$begin-$end
+}
+
 # Clock and reset at the centre of the south edge
-place_pin -pin_name clk -layer M5 -location [list $pin_middle 0] -pin_size {0.048 0.048} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$pin_middle + 1.0}] 0] -pin_size {0.048 0.048} -force_to_die_boundary
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+  -region "bottom:[expr {$pin_middle - 3.0}]-[expr {$pin_middle + 3.0}]"
 
 # Channel input on the north edge, the rest on the south edge, all over the centre
 set_io_pin_constraint -pin_names [get_ports {ch_tdata[*] ch_tuser[*] ch_tlast ch_tvalid ch_tready}] \
   -region "top:$pins_left-$pins_right"
 set_io_pin_constraint -pin_names [get_ports {res_tdata[*] res_tlast res_tvalid res_tready tck trst_n tms tdi tdo tdo_en scan_en test_mode scan_in[*] scan_out[*]}] \
   -region "bottom:$pins_left-$pins_right"
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.2
+place_pins -hor_layers {M4 M6} -ver_layers {M5} -min_distance 0.144 {*}$excluded
 
 write_db $::env(RESULT_DIR)/2_floorplan.odb
 write_def $::env(RESULT_DIR)/2_floorplan.def

@@ -27,6 +27,9 @@ export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export TAP_CELL := TAPCELL_ASAP7_75t_R
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+PYTHON_KLAYOUT ?= python3
 
 # Design sources
 RTL_SOURCES ?= $(sort $(wildcard rtl/*.sv))
@@ -43,6 +46,8 @@ export PSU_EDGE ?= 2.0
 export PSU_MIN_GAP ?= 2.0
 export PSU_HALO_X ?= 1.0
 export PSU_HALO_Y ?= 2.0
+# Outline height frozen at RTL freeze, in um; the width is twice the height
+export PSU_HEIGHT ?= 198.72
 
 # Power grid settings
 export PSU_MESH_PITCH ?= 6.0
@@ -58,6 +63,8 @@ export PSU_DENSITY ?= 0.70
 # channel mouths, in um
 export PSU_FAIL_HEAD ?= 10.0
 export PSU_MOUTH ?= 20.0
+# Width of the read-bus register's region in the mid-height gap, in um
+export PSU_BUS_REGION ?= 20.0
 
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
@@ -85,7 +92,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute ir_trial picture check_floorplan
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco final ir_trial picture check_floorplan
 FORCE:
 
 $(STAMPS)/synth: FORCE
@@ -96,7 +103,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth
 	@test -s $@
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl,$(PSU_UTILIZATION) $(PSU_GROWTH) $(PSU_CHANNEL) $(PSU_EDGE) $(PSU_MIN_GAP) $(PSU_HALO_X) $(PSU_HALO_Y))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/floorplan.tcl flow/common.tcl,$(PSU_UTILIZATION) $(PSU_GROWTH) $(PSU_CHANNEL) $(PSU_EDGE) $(PSU_MIN_GAP) $(PSU_HALO_X) $(PSU_HALO_Y) $(PSU_HEIGHT) $(PSU_M5_PITCH))
 $(RESULT_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(PNR_CMD) -log $(REPORT_DIR)/2_floorplan.log flow/floorplan.tcl
 
@@ -111,7 +118,7 @@ $(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
 
 $(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH))
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH) $(PSU_BUS_REGION))
 $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
 
@@ -128,6 +135,50 @@ $(RESULT_DIR)/6_groute.odb: THREADS := 8
 $(RESULT_DIR)/6_groute.odb: $(STAMPS)/groute
 	$(PNR_CMD) -log $(REPORT_DIR)/6_groute.log flow/groute.tcl
 
+# Detailed routing runs at 8 threads whatever the caller sets, since the router's result depends
+# on its thread count.
+$(STAMPS)/route: $(RESULT_DIR)/6_groute.odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/6_groute.def flow/route.tcl flow/common.tcl,)
+$(RESULT_DIR)/7_route.odb: THREADS := 8
+$(RESULT_DIR)/7_route.odb: $(STAMPS)/route
+	$(PNR_CMD) -log $(REPORT_DIR)/7_route.log flow/route.tcl
+
+$(RESULT_DIR)/7_route.spef: $(RESULT_DIR)/7_route.odb flow/extract.tcl
+	EXTRACT_STAGE=7_route $(PNR_CMD) -log $(REPORT_DIR)/7_route_extract.log flow/extract.tcl
+
+$(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
+	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),)
+$(RESULT_DIR)/8_eco.odb: THREADS := 8
+$(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
+	$(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
+
+# Final database and netlist, from the ECO unless FINAL_FROM names another routed stage
+export FINAL_FROM ?= 8_eco
+$(STAMPS)/final: $(RESULT_DIR)/$(FINAL_FROM).odb FORCE
+	$(call content_stamp,$(RESULT_DIR)/$(FINAL_FROM).def flow/final.tcl,$(FINAL_FROM))
+$(RESULT_DIR)/9_final.odb: $(STAMPS)/final
+	$(PNR_CMD) -log $(REPORT_DIR)/9_final.log flow/final.tcl
+
+# GDS merge with the kit's cell layouts; the SRAM model has no layout and stays an abstract
+$(RESULT_DIR)/9_final.gds: $(RESULT_DIR)/9_final.odb scripts/def2gds.py
+	$(PYTHON_KLAYOUT) scripts/def2gds.py --def $(RESULT_DIR)/9_final.def --top $(DESIGN_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(addprefix --lef ,$(CELL_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram*' --out $@
+
+$(RESULT_DIR)/9_final.spef: $(RESULT_DIR)/9_final.odb flow/extract.tcl
+	EXTRACT_STAGE=9_final $(PNR_CMD) -log $(REPORT_DIR)/9_final_extract.log flow/extract.tcl
+
+# Flow gate of continuous integration: constraints, placement, supplies, routing and slack of the
+# final layout in every mode, then the router's markers against signoff/pending
+GATE_MODES := func shift capture mbist
+GATE_LOGS := $(foreach mode,$(GATE_MODES),$(REPORT_DIR)/gate_$(mode).log)
+.PHONY: gate
+$(REPORT_DIR)/gate_%.log: $(RESULT_DIR)/9_final.spef flow/gate.tcl
+	-GATE_MODE=$* $(PNR_GATE_CMD) -log $@ flow/gate.tcl > /dev/null
+gate: $(GATE_LOGS)
+	python3 scripts/flow_gate.py $(foreach mode,$(GATE_MODES),--log $(mode)=$(REPORT_DIR)/gate_$(mode).log) \
+	  --drc $(REPORT_DIR)/$(if $(filter 8_eco,$(FINAL_FROM)),8_eco,7_route)_drc.rpt --pending signoff/pending
+
 $(STAMPS)/ir_trial: $(RESULT_DIR)/4_place.odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/4_place.def $(RESULT_DIR)/bumps.txt flow/ir_trial.tcl,$(PSU_PEAK_MW) $(PSU_SUPPLY_V))
 $(REPORT_DIR)/ir_trial.rpt: $(STAMPS)/ir_trial
@@ -140,13 +191,20 @@ pdn: $(RESULT_DIR)/3_pdn.odb
 place: $(RESULT_DIR)/4_place.odb
 cts: $(RESULT_DIR)/5_cts.odb
 groute: $(RESULT_DIR)/6_groute.odb
+route: $(RESULT_DIR)/7_route.odb
+eco: $(RESULT_DIR)/8_eco.odb
+final: $(RESULT_DIR)/9_final.odb $(RESULT_DIR)/9_final.gds
 ir_trial: $(REPORT_DIR)/ir_trial.rpt
 
-# Floorplan and scan rules on the placed design
+# Floorplan, scan, utilization and SLVT rules on the placed and on the final design
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+  --channel $(PSU_CHANNEL) --halo-x $(PSU_HALO_X) --halo-y $(PSU_HALO_Y) --utilization $(PSU_UTILIZATION) \
+  --chain-count $(PSU_CHAINS) --top-layer M7 --slvt-max 0.25
+.PHONY: check_final
 check_floorplan: $(RESULT_DIR)/4_place.odb
-	python3 scripts/check_floorplan.py --def $(RESULT_DIR)/4_place.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
-	  --channel $(PSU_CHANNEL) --halo-x $(PSU_HALO_X) --halo-y $(PSU_HALO_Y) --utilization $(PSU_UTILIZATION) \
-	  --chain-count $(PSU_CHAINS) --top-layer M7
+	$(CHECK_FLOORPLAN) --def $(RESULT_DIR)/4_place.def
+check_final: $(RESULT_DIR)/9_final.odb
+	$(CHECK_FLOORPLAN) --def $(RESULT_DIR)/9_final.def
 
 # Picture of the placed layout
 picture: $(RESULT_DIR)/psu.png
@@ -185,14 +243,15 @@ equiv: $(EQUIV_NETLIST)
 	  echo "equiv: FAIL, no full proof (see $(EQUIV_DIR)/check.log)"; exit 1; \
 	fi
 
-# Reset check of the synthesized netlist in four states
+# Reset check of a netlist in four states, the synthesized one unless RESET_X_NETLIST names another
 # RESET_X_ARGS passes plusargs to the bench, for example +reset=x to see the check fail.
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
 RESET_X_DIR ?= build/gates/reset_x
 RESET_X_ARGS ?=
 
 .PHONY: reset-x
-reset-x: $(SYNTH_NETLIST)
-	python3 tests/gate/run_reset_x.py --sim "$(RESET_X_SIM_CMD)" --netlist $(SYNTH_NETLIST) \
+reset-x: $(RESET_X_NETLIST)
+	python3 tests/gate/run_reset_x.py --sim "$(RESET_X_SIM_CMD)" --netlist $(RESET_X_NETLIST) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --out $(RESET_X_DIR) $(RESET_X_ARGS)
 
 # Scan shift simulation of the placed netlist
@@ -207,3 +266,80 @@ $(RESULT_DIR)/$(EQUIV_STAGE).v: $(EQUIV_NETLIST)
 
 scan-shift: $(SCAN_NETLIST)
 	SCAN_SIM_CMD='$(SCAN_SIM_CMD)' FLOW_HOME=$(FLOW_HOME) bash tests/gate/scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR)
+
+# MBIST through the TAP on the final netlist, or on the one that MBIST_GATE_NETLIST names
+# The netlist is no prerequisite, so this check never starts the layout flow. The runner fails
+# on a missing netlist. MBIST_GATE_ARGS passes options to the runner, for example
+# --expect group0=4 to see the check fail.
+MBIST_GATE_NETLIST ?= $(RESULT_DIR)/9_final.v
+MBIST_GATE_DIR ?= build/gates/mbist_gate/$(basename $(notdir $(MBIST_GATE_NETLIST)))
+# A simulation of one thread was seen to keep a second one busy, so two run side by side.
+MBIST_GATE_JOBS ?= 2
+MBIST_GATE_ARGS ?=
+
+.PHONY: mbist-gate
+mbist-gate:
+	python3 tests/gate/run_mbist_gate.py --sim "$(MBIST_GATE_SIM_CMD)" --netlist $(MBIST_GATE_NETLIST) \
+	  --cells $(PLATFORM_DIR)/verilog/stdcell --out $(MBIST_GATE_DIR) --jobs $(MBIST_GATE_JOBS) $(MBIST_GATE_ARGS)
+
+# Clock tree report at every corner
+# Each corner is timed in a session of its own. A corner whose figures are missing leaves no row,
+# so the report is not assembled. The checkpoint is no prerequisite, so the report never starts the
+# layout flow, and a missing checkpoint fails it.
+export CLOCK_STAGE ?= 9_final
+export CLOCK_ROW_DIR := build/views/clock
+CLOCK_CORNERS := slow fast typical
+
+.PHONY: clock-report
+clock-report: private THREADS := 4
+clock-report:
+	@test -s $(RESULT_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no $(RESULT_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
+	@mkdir -p $(CLOCK_ROW_DIR)
+	rm -f $(REPORT_DIR)/clock_tree.rpt $(CLOCK_ROW_DIR)/*.row
+	@for corner in $(CLOCK_CORNERS); do \
+	  echo "clock-report: timing $(CLOCK_STAGE) at $$corner"; \
+	  CLOCK_CORNER=$$corner $(PNR_CMD) -log $(REPORT_DIR)/clock_tree_$$corner.log flow/clock_report.tcl || exit 1; \
+	done
+	@{ echo "Clock tree of $(CLOCK_STAGE): clk arrivals in ps, late rising edge with the functional SDC's derates"; \
+	  echo "Parasitics: spef (hand-off view), extracted (in session) or groute (estimated from the global routes)"; \
+	  echo ""; \
+	  printf '%-8s %-10s %7s %7s %7s %7s %6s %5s %7s %7s %7s %7s  %s\n' corner wires regs reg_min reg_mean reg_max skew \
+	    srams ram_min ram_mean ram_max slew worst_slew_pin; \
+	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_ROW_DIR)/$$corner.row || exit 1; done; \
+	} > $(REPORT_DIR)/clock_tree.rpt.new
+	mv $(REPORT_DIR)/clock_tree.rpt.new $(REPORT_DIR)/clock_tree.rpt
+	@cat $(REPORT_DIR)/clock_tree.rpt
+
+# Hand-off views
+# The abstract, netlist, SPEF and SDC come from one session, and each corner's timing model from a
+# session of its own that reads that SPEF. Like the clock report, they never start the layout flow.
+export VIEWS_STAGE ?= 9_final
+export VIEWS_SCRATCH := build/views
+
+.PHONY: views
+views: private THREADS := 4
+views:
+	@test -s $(RESULT_DIR)/$(VIEWS_STAGE).odb || { echo "views: no $(RESULT_DIR)/$(VIEWS_STAGE).odb"; exit 1; }
+	@mkdir -p $(VIEWS_SCRATCH) $(RESULT_DIR)/views
+	@for part in abstract $(CLOCK_CORNERS); do \
+	  echo "views: writing $$part from $(VIEWS_STAGE)"; \
+	  VIEWS_PART=$$part $(PNR_CMD) -log $(REPORT_DIR)/views_$$part.log flow/views.tcl || exit 1; \
+	done
+	@cat $(REPORT_DIR)/views_abstract.rpt $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/views_$(corner).rpt)
+
+# SRAM access rates in the workload run
+SRAM_ACCESS := build/power/sram_access.json
+
+.PHONY: sram-access
+sram-access: $(SRAM_ACCESS)
+$(SRAM_ACCESS): $(RTL_SOURCES) tb/psu_tb.sv $(wildcard tests/cases/workload/*) tests/power/sram_access.sv tests/power/sram_access.py
+	python3 tests/power/sram_access.py --out $@
+
+# Per-rail power and drop of a sign-off run
+# POWER_RUN names the output folder of a run that held the power and ir checks.
+POWER_RUN ?= build/signoff/psu
+
+.PHONY: power-report
+power-report: $(SRAM_ACCESS)
+	python3 scripts/power_report.py --run $(POWER_RUN) --access $(SRAM_ACCESS) --limits signoff/psu.limits.toml \
+	  --supply $(PSU_SUPPLY_V) --out $(REPORT_DIR)/power_ir.rpt

@@ -27,14 +27,36 @@ foreach {layer share} $::env(PSU_GRT_ADJUST) {
 }
 
 # Route
-global_route -guide_file $::env(RESULT_DIR)/6_groute.guide \
-  -congestion_report_file $::env(REPORT_DIR)/6_groute_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $::env(REPORT_DIR)/6_groute_congestion.rpt -allow_congestion -verbose
 
 # Time with route parasitics
 # The SDC is read again so that the port budgets and the rst_n bounds take the mean register latency
 # with the route's wires.
 estimate_parasitics -global_routing
 read_sdc $::env(FLOW_SDC)
+puts "groute: before repair WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+
+# Repair on the routed wires
+# Long wires that placement estimated short get buffers here, and the cells that repair adds or
+# resizes are routed again incrementally.
+set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORT_DIR)/6_groute_congestion_repair.rpt
+connect_supplies
+check_placement
+estimate_parasitics -global_routing
+puts "groute: repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set slack_file $::env(REPORT_DIR)/6_groute_slack.rpt
 set report [open $slack_file w]
 foreach kind {max min} corner {slow fast} {
@@ -58,5 +80,6 @@ foreach corner {slow fast} {
 }
 puts "groute: WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, TNS [format %.0f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps, worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
 
+write_guides $::env(RESULT_DIR)/6_groute.guide
 write_checkpoint_files 6_groute
 puts "groute: done"

@@ -6,8 +6,8 @@ read_checkpoint $stage.odb
 set block [ord::get_db_block]
 
 # Write the netlist
-# Tap cells have no function and no Liberty view, so they stay out of every netlist.
-write_verilog -remove_cells {TAPCELL*} $::env(RESULT_DIR)/$stage.v
+# Tap and filler cells have no function and no Liberty view, so they stay out of every netlist.
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(RESULT_DIR)/$stage.v
 puts "netlist: wrote $::env(RESULT_DIR)/$stage.v"
 
 # Write a copy without the scan outputs
@@ -27,5 +27,5 @@ foreach port $::env(SCAN_OUTPUTS) {
   }
   puts "netlist: took off $removed bits of $port"
 }
-write_verilog -remove_cells {TAPCELL*} $::env(EQUIV_NETLIST)
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(EQUIV_NETLIST)
 puts "netlist: wrote $::env(EQUIV_NETLIST)"

@@ -126,6 +126,38 @@ dict for {span members} $channels {
   incr channel_count
 }
 
+# Hold the read-bus register in the mid-height gap
+# The 16 gated read words of the corner-turn buffer leave their channels into the gap between the
+# macro rows and meet in one OR before bus_word. Left free, the placer pulls the register toward
+# ch_word and the south edge, so the OR tree and the page-0 words run down into the south row. The
+# register is held in the gap just east of the stage-1 fence, where the words arrive from the west.
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box yMin] < $middle_y} {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+set halo_y [expr {round($::env(PSU_HALO_Y) * $dbu)}]
+set bus_x0 [expr {$centre_x0 + 2 * $margin + $fence}]
+set bus_x1 [expr {$bus_x0 + round($::env(PSU_BUS_REGION) * $dbu)}]
+set region [odb::dbRegion_create $block read_bus]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $bus_x0 [expr {$south_top + $halo_y}] $bus_x1 [expr {$north_bottom - $halo_y}]
+set group [odb::dbGroup_create $region read_bus]
+foreach inst [$block getInsts] {
+  if {[string match "u_ctb.bus_word*" [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "place: read-bus region at [format {%.1f to %.1f um} [expr {$bus_x0 / double($dbu)}] [expr {$bus_x1 / double($dbu)}]] holds [llength [$group getInsts]] flops"
+if {[llength [$group getInsts]] != 128} {
+  error "place: expected 128 read-bus flops"
+}
+
 # Keep the closed channel mouths free
 # A channel of the south row opens only to the north. Logic placed at its south end has to route
 # its wires up the whole channel or over the macros on M6, the one horizontal layer that they leave

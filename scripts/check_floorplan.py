@@ -125,6 +125,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=0.63)
     parser.add_argument("--chain-count", type=int, required=True)
     parser.add_argument("--top-layer", default="M7")
+    parser.add_argument("--slvt-max", type=float, default=0.25, help="largest share of SLVT cells")
     args = parser.parse_args()
 
     print(f"check_floorplan: reading {args.def_file}", flush=True)
@@ -148,6 +149,8 @@ def main():
             continue
         if sizes[master][2].startswith("BLOCK"):
             macros[name] = (master, place)
+        elif master.startswith("FILLER"):
+            continue
         else:
             cells[name] = (master, place)
     checker.check(not unknown, f"every master has a LEF view ({len(set(unknown))} missing)")
@@ -227,6 +230,13 @@ def main():
           f"({cell_area:.0f} um2 of cells and taps; target {100 * args.utilization:.0f}%)", flush=True)
     checker.check(utilization <= args.utilization + 0.05,
                   f"placed utilization {100 * utilization:.1f}% leaves room for the tree and repair (at most {100 * args.utilization + 5:.0f}%)")
+
+    # Threshold-voltage mix
+    # Tap cells count as cells here, and fillers do not.
+    slvt = sum(1 for master, _ in cells.values() if master.endswith("_SL"))
+    share = slvt / len(cells) if cells else 1.0
+    checker.check(cells and share <= args.slvt_max,
+                  f"SLVT share {100 * share:.1f}% of {len(cells)} cells is at most {100 * args.slvt_max:.0f}%")
 
     # Pin sides
     print("pins", flush=True)

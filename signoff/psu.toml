@@ -5,8 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/psu/1_synth.v"
-def = "build/psu/6_final.def"
-gds = "build/psu/6_final.gds"
+def = "build/psu/9_final.def"
+gds = "build/psu/9_final.gds"
 
 # Modes, the functional one first
 [[mode]]
@@ -74,105 +74,394 @@ reason = "fail bits are final before done rises and are read in tck only behind 
 
 # Bump landings
 # Each rail is fed at four points on every M9 strap of its net under each 16 um bump landing.
-# The drop trial writes these for the present outline; they move with it.
+# They were written by the drop trial (make ir_trial, reports/power_sources.toml) for the outline
+# frozen at RTL freeze, 397.44 x 198.72 um.
 [power]
 sources.VDD = [
-  ["M9", 30.150, 18.225], ["M9", 30.150, 22.225], ["M9", 30.150, 26.225], ["M9", 30.150, 30.225],
-  ["M9", 24.150, 18.225], ["M9", 24.150, 22.225], ["M9", 24.150, 26.225], ["M9", 24.150, 30.225],
-  ["M9", 18.150, 18.225], ["M9", 18.150, 22.225], ["M9", 18.150, 26.225], ["M9", 18.150, 30.225],
-  ["M9", 30.150, 118.225], ["M9", 30.150, 122.225], ["M9", 30.150, 126.225], ["M9", 30.150, 130.225],
-  ["M9", 24.150, 118.225], ["M9", 24.150, 122.225], ["M9", 24.150, 126.225], ["M9", 24.150, 130.225],
-  ["M9", 18.150, 118.225], ["M9", 18.150, 122.225], ["M9", 18.150, 126.225], ["M9", 18.150, 130.225],
-  ["M9", 78.150, 68.225], ["M9", 78.150, 72.225], ["M9", 78.150, 76.225], ["M9", 78.150, 80.225],
-  ["M9", 72.150, 68.225], ["M9", 72.150, 72.225], ["M9", 72.150, 76.225], ["M9", 72.150, 80.225],
-  ["M9", 66.150, 68.225], ["M9", 66.150, 72.225], ["M9", 66.150, 76.225], ["M9", 66.150, 80.225],
-  ["M9", 78.150, 168.225], ["M9", 78.150, 172.225], ["M9", 78.150, 176.225], ["M9", 78.150, 180.225],
-  ["M9", 72.150, 168.225], ["M9", 72.150, 172.225], ["M9", 72.150, 176.225], ["M9", 72.150, 180.225],
-  ["M9", 66.150, 168.225], ["M9", 66.150, 172.225], ["M9", 66.150, 176.225], ["M9", 66.150, 180.225],
-  ["M9", 132.150, 18.225], ["M9", 132.150, 22.225], ["M9", 132.150, 26.225], ["M9", 132.150, 30.225],
-  ["M9", 126.150, 18.225], ["M9", 126.150, 22.225], ["M9", 126.150, 26.225], ["M9", 126.150, 30.225],
-  ["M9", 120.150, 18.225], ["M9", 120.150, 22.225], ["M9", 120.150, 26.225], ["M9", 120.150, 30.225],
-  ["M9", 132.150, 118.225], ["M9", 132.150, 122.225], ["M9", 132.150, 126.225], ["M9", 132.150, 130.225],
-  ["M9", 126.150, 118.225], ["M9", 126.150, 122.225], ["M9", 126.150, 126.225], ["M9", 126.150, 130.225],
-  ["M9", 120.150, 118.225], ["M9", 120.150, 122.225], ["M9", 120.150, 126.225], ["M9", 120.150, 130.225],
-  ["M9", 180.150, 68.225], ["M9", 180.150, 72.225], ["M9", 180.150, 76.225], ["M9", 180.150, 80.225],
-  ["M9", 174.150, 68.225], ["M9", 174.150, 72.225], ["M9", 174.150, 76.225], ["M9", 174.150, 80.225],
-  ["M9", 168.150, 68.225], ["M9", 168.150, 72.225], ["M9", 168.150, 76.225], ["M9", 168.150, 80.225],
-  ["M9", 180.150, 168.225], ["M9", 180.150, 172.225], ["M9", 180.150, 176.225], ["M9", 180.150, 180.225],
-  ["M9", 174.150, 168.225], ["M9", 174.150, 172.225], ["M9", 174.150, 176.225], ["M9", 174.150, 180.225],
-  ["M9", 168.150, 168.225], ["M9", 168.150, 172.225], ["M9", 168.150, 176.225], ["M9", 168.150, 180.225],
-  ["M9", 228.150, 18.225], ["M9", 228.150, 22.225], ["M9", 228.150, 26.225], ["M9", 228.150, 30.225],
-  ["M9", 222.150, 18.225], ["M9", 222.150, 22.225], ["M9", 222.150, 26.225], ["M9", 222.150, 30.225],
-  ["M9", 216.150, 18.225], ["M9", 216.150, 22.225], ["M9", 216.150, 26.225], ["M9", 216.150, 30.225],
-  ["M9", 228.150, 118.225], ["M9", 228.150, 122.225], ["M9", 228.150, 126.225], ["M9", 228.150, 130.225],
-  ["M9", 222.150, 118.225], ["M9", 222.150, 122.225], ["M9", 222.150, 126.225], ["M9", 222.150, 130.225],
-  ["M9", 216.150, 118.225], ["M9", 216.150, 122.225], ["M9", 216.150, 126.225], ["M9", 216.150, 130.225],
-  ["M9", 282.150, 68.225], ["M9", 282.150, 72.225], ["M9", 282.150, 76.225], ["M9", 282.150, 80.225],
-  ["M9", 276.150, 68.225], ["M9", 276.150, 72.225], ["M9", 276.150, 76.225], ["M9", 276.150, 80.225],
-  ["M9", 270.150, 68.225], ["M9", 270.150, 72.225], ["M9", 270.150, 76.225], ["M9", 270.150, 80.225],
-  ["M9", 282.150, 168.225], ["M9", 282.150, 172.225], ["M9", 282.150, 176.225], ["M9", 282.150, 180.225],
-  ["M9", 276.150, 168.225], ["M9", 276.150, 172.225], ["M9", 276.150, 176.225], ["M9", 276.150, 180.225],
-  ["M9", 270.150, 168.225], ["M9", 270.150, 172.225], ["M9", 270.150, 176.225], ["M9", 270.150, 180.225],
-  ["M9", 330.150, 18.225], ["M9", 330.150, 22.225], ["M9", 330.150, 26.225], ["M9", 330.150, 30.225],
-  ["M9", 324.150, 18.225], ["M9", 324.150, 22.225], ["M9", 324.150, 26.225], ["M9", 324.150, 30.225],
-  ["M9", 318.150, 18.225], ["M9", 318.150, 22.225], ["M9", 318.150, 26.225], ["M9", 318.150, 30.225],
-  ["M9", 330.150, 118.225], ["M9", 330.150, 122.225], ["M9", 330.150, 126.225], ["M9", 330.150, 130.225],
-  ["M9", 324.150, 118.225], ["M9", 324.150, 122.225], ["M9", 324.150, 126.225], ["M9", 324.150, 130.225],
-  ["M9", 318.150, 118.225], ["M9", 318.150, 122.225], ["M9", 318.150, 126.225], ["M9", 318.150, 130.225],
-  ["M9", 378.150, 68.225], ["M9", 378.150, 72.225], ["M9", 378.150, 76.225], ["M9", 378.150, 80.225],
-  ["M9", 372.150, 68.225], ["M9", 372.150, 72.225], ["M9", 372.150, 76.225], ["M9", 372.150, 80.225],
-  ["M9", 366.150, 68.225], ["M9", 366.150, 72.225], ["M9", 366.150, 76.225], ["M9", 366.150, 80.225],
-  ["M9", 378.150, 168.225], ["M9", 378.150, 172.225], ["M9", 378.150, 176.225], ["M9", 378.150, 180.225],
-  ["M9", 372.150, 168.225], ["M9", 372.150, 172.225], ["M9", 372.150, 176.225], ["M9", 372.150, 180.225],
-  ["M9", 366.150, 168.225], ["M9", 366.150, 172.225], ["M9", 366.150, 176.225], ["M9", 366.150, 180.225],
+  ["M9", 30.420, 18.360],
+  ["M9", 30.420, 22.360],
+  ["M9", 30.420, 26.360],
+  ["M9", 30.420, 30.360],
+  ["M9", 24.420, 18.360],
+  ["M9", 24.420, 22.360],
+  ["M9", 24.420, 26.360],
+  ["M9", 24.420, 30.360],
+  ["M9", 18.420, 18.360],
+  ["M9", 18.420, 22.360],
+  ["M9", 18.420, 26.360],
+  ["M9", 18.420, 30.360],
+  ["M9", 30.420, 118.360],
+  ["M9", 30.420, 122.360],
+  ["M9", 30.420, 126.360],
+  ["M9", 30.420, 130.360],
+  ["M9", 24.420, 118.360],
+  ["M9", 24.420, 122.360],
+  ["M9", 24.420, 126.360],
+  ["M9", 24.420, 130.360],
+  ["M9", 18.420, 118.360],
+  ["M9", 18.420, 122.360],
+  ["M9", 18.420, 126.360],
+  ["M9", 18.420, 130.360],
+  ["M9", 78.420, 68.360],
+  ["M9", 78.420, 72.360],
+  ["M9", 78.420, 76.360],
+  ["M9", 78.420, 80.360],
+  ["M9", 72.420, 68.360],
+  ["M9", 72.420, 72.360],
+  ["M9", 72.420, 76.360],
+  ["M9", 72.420, 80.360],
+  ["M9", 66.420, 68.360],
+  ["M9", 66.420, 72.360],
+  ["M9", 66.420, 76.360],
+  ["M9", 66.420, 80.360],
+  ["M9", 78.420, 168.360],
+  ["M9", 78.420, 172.360],
+  ["M9", 78.420, 176.360],
+  ["M9", 78.420, 180.360],
+  ["M9", 72.420, 168.360],
+  ["M9", 72.420, 172.360],
+  ["M9", 72.420, 176.360],
+  ["M9", 72.420, 180.360],
+  ["M9", 66.420, 168.360],
+  ["M9", 66.420, 172.360],
+  ["M9", 66.420, 176.360],
+  ["M9", 66.420, 180.360],
+  ["M9", 132.420, 18.360],
+  ["M9", 132.420, 22.360],
+  ["M9", 132.420, 26.360],
+  ["M9", 132.420, 30.360],
+  ["M9", 126.420, 18.360],
+  ["M9", 126.420, 22.360],
+  ["M9", 126.420, 26.360],
+  ["M9", 126.420, 30.360],
+  ["M9", 120.420, 18.360],
+  ["M9", 120.420, 22.360],
+  ["M9", 120.420, 26.360],
+  ["M9", 120.420, 30.360],
+  ["M9", 132.420, 118.360],
+  ["M9", 132.420, 122.360],
+  ["M9", 132.420, 126.360],
+  ["M9", 132.420, 130.360],
+  ["M9", 126.420, 118.360],
+  ["M9", 126.420, 122.360],
+  ["M9", 126.420, 126.360],
+  ["M9", 126.420, 130.360],
+  ["M9", 120.420, 118.360],
+  ["M9", 120.420, 122.360],
+  ["M9", 120.420, 126.360],
+  ["M9", 120.420, 130.360],
+  ["M9", 180.420, 68.360],
+  ["M9", 180.420, 72.360],
+  ["M9", 180.420, 76.360],
+  ["M9", 180.420, 80.360],
+  ["M9", 174.420, 68.360],
+  ["M9", 174.420, 72.360],
+  ["M9", 174.420, 76.360],
+  ["M9", 174.420, 80.360],
+  ["M9", 168.420, 68.360],
+  ["M9", 168.420, 72.360],
+  ["M9", 168.420, 76.360],
+  ["M9", 168.420, 80.360],
+  ["M9", 180.420, 168.360],
+  ["M9", 180.420, 172.360],
+  ["M9", 180.420, 176.360],
+  ["M9", 180.420, 180.360],
+  ["M9", 174.420, 168.360],
+  ["M9", 174.420, 172.360],
+  ["M9", 174.420, 176.360],
+  ["M9", 174.420, 180.360],
+  ["M9", 168.420, 168.360],
+  ["M9", 168.420, 172.360],
+  ["M9", 168.420, 176.360],
+  ["M9", 168.420, 180.360],
+  ["M9", 228.420, 18.360],
+  ["M9", 228.420, 22.360],
+  ["M9", 228.420, 26.360],
+  ["M9", 228.420, 30.360],
+  ["M9", 222.420, 18.360],
+  ["M9", 222.420, 22.360],
+  ["M9", 222.420, 26.360],
+  ["M9", 222.420, 30.360],
+  ["M9", 216.420, 18.360],
+  ["M9", 216.420, 22.360],
+  ["M9", 216.420, 26.360],
+  ["M9", 216.420, 30.360],
+  ["M9", 228.420, 118.360],
+  ["M9", 228.420, 122.360],
+  ["M9", 228.420, 126.360],
+  ["M9", 228.420, 130.360],
+  ["M9", 222.420, 118.360],
+  ["M9", 222.420, 122.360],
+  ["M9", 222.420, 126.360],
+  ["M9", 222.420, 130.360],
+  ["M9", 216.420, 118.360],
+  ["M9", 216.420, 122.360],
+  ["M9", 216.420, 126.360],
+  ["M9", 216.420, 130.360],
+  ["M9", 282.420, 68.360],
+  ["M9", 282.420, 72.360],
+  ["M9", 282.420, 76.360],
+  ["M9", 282.420, 80.360],
+  ["M9", 276.420, 68.360],
+  ["M9", 276.420, 72.360],
+  ["M9", 276.420, 76.360],
+  ["M9", 276.420, 80.360],
+  ["M9", 270.420, 68.360],
+  ["M9", 270.420, 72.360],
+  ["M9", 270.420, 76.360],
+  ["M9", 270.420, 80.360],
+  ["M9", 282.420, 168.360],
+  ["M9", 282.420, 172.360],
+  ["M9", 282.420, 176.360],
+  ["M9", 282.420, 180.360],
+  ["M9", 276.420, 168.360],
+  ["M9", 276.420, 172.360],
+  ["M9", 276.420, 176.360],
+  ["M9", 276.420, 180.360],
+  ["M9", 270.420, 168.360],
+  ["M9", 270.420, 172.360],
+  ["M9", 270.420, 176.360],
+  ["M9", 270.420, 180.360],
+  ["M9", 330.420, 18.360],
+  ["M9", 330.420, 22.360],
+  ["M9", 330.420, 26.360],
+  ["M9", 330.420, 30.360],
+  ["M9", 324.420, 18.360],
+  ["M9", 324.420, 22.360],
+  ["M9", 324.420, 26.360],
+  ["M9", 324.420, 30.360],
+  ["M9", 318.420, 18.360],
+  ["M9", 318.420, 22.360],
+  ["M9", 318.420, 26.360],
+  ["M9", 318.420, 30.360],
+  ["M9", 330.420, 118.360],
+  ["M9", 330.420, 122.360],
+  ["M9", 330.420, 126.360],
+  ["M9", 330.420, 130.360],
+  ["M9", 324.420, 118.360],
+  ["M9", 324.420, 122.360],
+  ["M9", 324.420, 126.360],
+  ["M9", 324.420, 130.360],
+  ["M9", 318.420, 118.360],
+  ["M9", 318.420, 122.360],
+  ["M9", 318.420, 126.360],
+  ["M9", 318.420, 130.360],
+  ["M9", 378.420, 68.360],
+  ["M9", 378.420, 72.360],
+  ["M9", 378.420, 76.360],
+  ["M9", 378.420, 80.360],
+  ["M9", 372.420, 68.360],
+  ["M9", 372.420, 72.360],
+  ["M9", 372.420, 76.360],
+  ["M9", 372.420, 80.360],
+  ["M9", 366.420, 68.360],
+  ["M9", 366.420, 72.360],
+  ["M9", 366.420, 76.360],
+  ["M9", 366.420, 80.360],
+  ["M9", 378.420, 168.360],
+  ["M9", 378.420, 172.360],
+  ["M9", 378.420, 176.360],
+  ["M9", 378.420, 180.360],
+  ["M9", 372.420, 168.360],
+  ["M9", 372.420, 172.360],
+  ["M9", 372.420, 176.360],
+  ["M9", 372.420, 180.360],
+  ["M9", 366.420, 168.360],
+  ["M9", 366.420, 172.360],
+  ["M9", 366.420, 176.360],
+  ["M9", 366.420, 180.360],
 ]
 sources.VSS = [
-  ["M9", 27.150, 68.225], ["M9", 27.150, 72.225], ["M9", 27.150, 76.225], ["M9", 27.150, 80.225],
-  ["M9", 21.150, 68.225], ["M9", 21.150, 72.225], ["M9", 21.150, 76.225], ["M9", 21.150, 80.225],
-  ["M9", 15.150, 68.225], ["M9", 15.150, 72.225], ["M9", 15.150, 76.225], ["M9", 15.150, 80.225],
-  ["M9", 27.150, 168.225], ["M9", 27.150, 172.225], ["M9", 27.150, 176.225], ["M9", 27.150, 180.225],
-  ["M9", 21.150, 168.225], ["M9", 21.150, 172.225], ["M9", 21.150, 176.225], ["M9", 21.150, 180.225],
-  ["M9", 15.150, 168.225], ["M9", 15.150, 172.225], ["M9", 15.150, 176.225], ["M9", 15.150, 180.225],
-  ["M9", 81.150, 18.225], ["M9", 81.150, 22.225], ["M9", 81.150, 26.225], ["M9", 81.150, 30.225],
-  ["M9", 75.150, 18.225], ["M9", 75.150, 22.225], ["M9", 75.150, 26.225], ["M9", 75.150, 30.225],
-  ["M9", 69.150, 18.225], ["M9", 69.150, 22.225], ["M9", 69.150, 26.225], ["M9", 69.150, 30.225],
-  ["M9", 81.150, 118.225], ["M9", 81.150, 122.225], ["M9", 81.150, 126.225], ["M9", 81.150, 130.225],
-  ["M9", 75.150, 118.225], ["M9", 75.150, 122.225], ["M9", 75.150, 126.225], ["M9", 75.150, 130.225],
-  ["M9", 69.150, 118.225], ["M9", 69.150, 122.225], ["M9", 69.150, 126.225], ["M9", 69.150, 130.225],
-  ["M9", 129.150, 68.225], ["M9", 129.150, 72.225], ["M9", 129.150, 76.225], ["M9", 129.150, 80.225],
-  ["M9", 123.150, 68.225], ["M9", 123.150, 72.225], ["M9", 123.150, 76.225], ["M9", 123.150, 80.225],
-  ["M9", 117.150, 68.225], ["M9", 117.150, 72.225], ["M9", 117.150, 76.225], ["M9", 117.150, 80.225],
-  ["M9", 129.150, 168.225], ["M9", 129.150, 172.225], ["M9", 129.150, 176.225], ["M9", 129.150, 180.225],
-  ["M9", 123.150, 168.225], ["M9", 123.150, 172.225], ["M9", 123.150, 176.225], ["M9", 123.150, 180.225],
-  ["M9", 117.150, 168.225], ["M9", 117.150, 172.225], ["M9", 117.150, 176.225], ["M9", 117.150, 180.225],
-  ["M9", 177.150, 18.225], ["M9", 177.150, 22.225], ["M9", 177.150, 26.225], ["M9", 177.150, 30.225],
-  ["M9", 171.150, 18.225], ["M9", 171.150, 22.225], ["M9", 171.150, 26.225], ["M9", 171.150, 30.225],
-  ["M9", 165.150, 18.225], ["M9", 165.150, 22.225], ["M9", 165.150, 26.225], ["M9", 165.150, 30.225],
-  ["M9", 177.150, 118.225], ["M9", 177.150, 122.225], ["M9", 177.150, 126.225], ["M9", 177.150, 130.225],
-  ["M9", 171.150, 118.225], ["M9", 171.150, 122.225], ["M9", 171.150, 126.225], ["M9", 171.150, 130.225],
-  ["M9", 165.150, 118.225], ["M9", 165.150, 122.225], ["M9", 165.150, 126.225], ["M9", 165.150, 130.225],
-  ["M9", 231.150, 68.225], ["M9", 231.150, 72.225], ["M9", 231.150, 76.225], ["M9", 231.150, 80.225],
-  ["M9", 225.150, 68.225], ["M9", 225.150, 72.225], ["M9", 225.150, 76.225], ["M9", 225.150, 80.225],
-  ["M9", 219.150, 68.225], ["M9", 219.150, 72.225], ["M9", 219.150, 76.225], ["M9", 219.150, 80.225],
-  ["M9", 231.150, 168.225], ["M9", 231.150, 172.225], ["M9", 231.150, 176.225], ["M9", 231.150, 180.225],
-  ["M9", 225.150, 168.225], ["M9", 225.150, 172.225], ["M9", 225.150, 176.225], ["M9", 225.150, 180.225],
-  ["M9", 219.150, 168.225], ["M9", 219.150, 172.225], ["M9", 219.150, 176.225], ["M9", 219.150, 180.225],
-  ["M9", 279.150, 18.225], ["M9", 279.150, 22.225], ["M9", 279.150, 26.225], ["M9", 279.150, 30.225],
-  ["M9", 273.150, 18.225], ["M9", 273.150, 22.225], ["M9", 273.150, 26.225], ["M9", 273.150, 30.225],
-  ["M9", 267.150, 18.225], ["M9", 267.150, 22.225], ["M9", 267.150, 26.225], ["M9", 267.150, 30.225],
-  ["M9", 279.150, 118.225], ["M9", 279.150, 122.225], ["M9", 279.150, 126.225], ["M9", 279.150, 130.225],
-  ["M9", 273.150, 118.225], ["M9", 273.150, 122.225], ["M9", 273.150, 126.225], ["M9", 273.150, 130.225],
-  ["M9", 267.150, 118.225], ["M9", 267.150, 122.225], ["M9", 267.150, 126.225], ["M9", 267.150, 130.225],
-  ["M9", 327.150, 68.225], ["M9", 327.150, 72.225], ["M9", 327.150, 76.225], ["M9", 327.150, 80.225],
-  ["M9", 321.150, 68.225], ["M9", 321.150, 72.225], ["M9", 321.150, 76.225], ["M9", 321.150, 80.225],
-  ["M9", 315.150, 68.225], ["M9", 315.150, 72.225], ["M9", 315.150, 76.225], ["M9", 315.150, 80.225],
-  ["M9", 327.150, 168.225], ["M9", 327.150, 172.225], ["M9", 327.150, 176.225], ["M9", 327.150, 180.225],
-  ["M9", 321.150, 168.225], ["M9", 321.150, 172.225], ["M9", 321.150, 176.225], ["M9", 321.150, 180.225],
-  ["M9", 315.150, 168.225], ["M9", 315.150, 172.225], ["M9", 315.150, 176.225], ["M9", 315.150, 180.225],
-  ["M9", 381.150, 18.225], ["M9", 381.150, 22.225], ["M9", 381.150, 26.225], ["M9", 381.150, 30.225],
-  ["M9", 375.150, 18.225], ["M9", 375.150, 22.225], ["M9", 375.150, 26.225], ["M9", 375.150, 30.225],
-  ["M9", 369.150, 18.225], ["M9", 369.150, 22.225], ["M9", 369.150, 26.225], ["M9", 369.150, 30.225],
-  ["M9", 381.150, 118.225], ["M9", 381.150, 122.225], ["M9", 381.150, 126.225], ["M9", 381.150, 130.225],
-  ["M9", 375.150, 118.225], ["M9", 375.150, 122.225], ["M9", 375.150, 126.225], ["M9", 375.150, 130.225],
-  ["M9", 369.150, 118.225], ["M9", 369.150, 122.225], ["M9", 369.150, 126.225], ["M9", 369.150, 130.225],
+  ["M9", 27.420, 68.360],
+  ["M9", 27.420, 72.360],
+  ["M9", 27.420, 76.360],
+  ["M9", 27.420, 80.360],
+  ["M9", 21.420, 68.360],
+  ["M9", 21.420, 72.360],
+  ["M9", 21.420, 76.360],
+  ["M9", 21.420, 80.360],
+  ["M9", 15.420, 68.360],
+  ["M9", 15.420, 72.360],
+  ["M9", 15.420, 76.360],
+  ["M9", 15.420, 80.360],
+  ["M9", 27.420, 168.360],
+  ["M9", 27.420, 172.360],
+  ["M9", 27.420, 176.360],
+  ["M9", 27.420, 180.360],
+  ["M9", 21.420, 168.360],
+  ["M9", 21.420, 172.360],
+  ["M9", 21.420, 176.360],
+  ["M9", 21.420, 180.360],
+  ["M9", 15.420, 168.360],
+  ["M9", 15.420, 172.360],
+  ["M9", 15.420, 176.360],
+  ["M9", 15.420, 180.360],
+  ["M9", 81.420, 18.360],
+  ["M9", 81.420, 22.360],
+  ["M9", 81.420, 26.360],
+  ["M9", 81.420, 30.360],
+  ["M9", 75.420, 18.360],
+  ["M9", 75.420, 22.360],
+  ["M9", 75.420, 26.360],
+  ["M9", 75.420, 30.360],
+  ["M9", 69.420, 18.360],
+  ["M9", 69.420, 22.360],
+  ["M9", 69.420, 26.360],
+  ["M9", 69.420, 30.360],
+  ["M9", 81.420, 118.360],
+  ["M9", 81.420, 122.360],
+  ["M9", 81.420, 126.360],
+  ["M9", 81.420, 130.360],
+  ["M9", 75.420, 118.360],
+  ["M9", 75.420, 122.360],
+  ["M9", 75.420, 126.360],
+  ["M9", 75.420, 130.360],
+  ["M9", 69.420, 118.360],
+  ["M9", 69.420, 122.360],
+  ["M9", 69.420, 126.360],
+  ["M9", 69.420, 130.360],
+  ["M9", 129.420, 68.360],
+  ["M9", 129.420, 72.360],
+  ["M9", 129.420, 76.360],
+  ["M9", 129.420, 80.360],
+  ["M9", 123.420, 68.360],
+  ["M9", 123.420, 72.360],
+  ["M9", 123.420, 76.360],
+  ["M9", 123.420, 80.360],
+  ["M9", 117.420, 68.360],
+  ["M9", 117.420, 72.360],
+  ["M9", 117.420, 76.360],
+  ["M9", 117.420, 80.360],
+  ["M9", 129.420, 168.360],
+  ["M9", 129.420, 172.360],
+  ["M9", 129.420, 176.360],
+  ["M9", 129.420, 180.360],
+  ["M9", 123.420, 168.360],
+  ["M9", 123.420, 172.360],
+  ["M9", 123.420, 176.360],
+  ["M9", 123.420, 180.360],
+  ["M9", 117.420, 168.360],
+  ["M9", 117.420, 172.360],
+  ["M9", 117.420, 176.360],
+  ["M9", 117.420, 180.360],
+  ["M9", 177.420, 18.360],
+  ["M9", 177.420, 22.360],
+  ["M9", 177.420, 26.360],
+  ["M9", 177.420, 30.360],
+  ["M9", 171.420, 18.360],
+  ["M9", 171.420, 22.360],
+  ["M9", 171.420, 26.360],
+  ["M9", 171.420, 30.360],
+  ["M9", 165.420, 18.360],
+  ["M9", 165.420, 22.360],
+  ["M9", 165.420, 26.360],
+  ["M9", 165.420, 30.360],
+  ["M9", 177.420, 118.360],
+  ["M9", 177.420, 122.360],
+  ["M9", 177.420, 126.360],
+  ["M9", 177.420, 130.360],
+  ["M9", 171.420, 118.360],
+  ["M9", 171.420, 122.360],
+  ["M9", 171.420, 126.360],
+  ["M9", 171.420, 130.360],
+  ["M9", 165.420, 118.360],
+  ["M9", 165.420, 122.360],
+  ["M9", 165.420, 126.360],
+  ["M9", 165.420, 130.360],
+  ["M9", 231.420, 68.360],
+  ["M9", 231.420, 72.360],
+  ["M9", 231.420, 76.360],
+  ["M9", 231.420, 80.360],
+  ["M9", 225.420, 68.360],
+  ["M9", 225.420, 72.360],
+  ["M9", 225.420, 76.360],
+  ["M9", 225.420, 80.360],
+  ["M9", 219.420, 68.360],
+  ["M9", 219.420, 72.360],
+  ["M9", 219.420, 76.360],
+  ["M9", 219.420, 80.360],
+  ["M9", 231.420, 168.360],
+  ["M9", 231.420, 172.360],
+  ["M9", 231.420, 176.360],
+  ["M9", 231.420, 180.360],
+  ["M9", 225.420, 168.360],
+  ["M9", 225.420, 172.360],
+  ["M9", 225.420, 176.360],
+  ["M9", 225.420, 180.360],
+  ["M9", 219.420, 168.360],
+  ["M9", 219.420, 172.360],
+  ["M9", 219.420, 176.360],
+  ["M9", 219.420, 180.360],
+  ["M9", 279.420, 18.360],
+  ["M9", 279.420, 22.360],
+  ["M9", 279.420, 26.360],
+  ["M9", 279.420, 30.360],
+  ["M9", 273.420, 18.360],
+  ["M9", 273.420, 22.360],
+  ["M9", 273.420, 26.360],
+  ["M9", 273.420, 30.360],
+  ["M9", 267.420, 18.360],
+  ["M9", 267.420, 22.360],
+  ["M9", 267.420, 26.360],
+  ["M9", 267.420, 30.360],
+  ["M9", 279.420, 118.360],
+  ["M9", 279.420, 122.360],
+  ["M9", 279.420, 126.360],
+  ["M9", 279.420, 130.360],
+  ["M9", 273.420, 118.360],
+  ["M9", 273.420, 122.360],
+  ["M9", 273.420, 126.360],
+  ["M9", 273.420, 130.360],
+  ["M9", 267.420, 118.360],
+  ["M9", 267.420, 122.360],
+  ["M9", 267.420, 126.360],
+  ["M9", 267.420, 130.360],
+  ["M9", 327.420, 68.360],
+  ["M9", 327.420, 72.360],
+  ["M9", 327.420, 76.360],
+  ["M9", 327.420, 80.360],
+  ["M9", 321.420, 68.360],
+  ["M9", 321.420, 72.360],
+  ["M9", 321.420, 76.360],
+  ["M9", 321.420, 80.360],
+  ["M9", 315.420, 68.360],
+  ["M9", 315.420, 72.360],
+  ["M9", 315.420, 76.360],
+  ["M9", 315.420, 80.360],
+  ["M9", 327.420, 168.360],
+  ["M9", 327.420, 172.360],
+  ["M9", 327.420, 176.360],
+  ["M9", 327.420, 180.360],
+  ["M9", 321.420, 168.360],
+  ["M9", 321.420, 172.360],
+  ["M9", 321.420, 176.360],
+  ["M9", 321.420, 180.360],
+  ["M9", 315.420, 168.360],
+  ["M9", 315.420, 172.360],
+  ["M9", 315.420, 176.360],
+  ["M9", 315.420, 180.360],
+  ["M9", 381.420, 18.360],
+  ["M9", 381.420, 22.360],
+  ["M9", 381.420, 26.360],
+  ["M9", 381.420, 30.360],
+  ["M9", 375.420, 18.360],
+  ["M9", 375.420, 22.360],
+  ["M9", 375.420, 26.360],
+  ["M9", 375.420, 30.360],
+  ["M9", 369.420, 18.360],
+  ["M9", 369.420, 22.360],
+  ["M9", 369.420, 26.360],
+  ["M9", 369.420, 30.360],
+  ["M9", 381.420, 118.360],
+  ["M9", 381.420, 122.360],
+  ["M9", 381.420, 126.360],
+  ["M9", 381.420, 130.360],
+  ["M9", 375.420, 118.360],
+  ["M9", 375.420, 122.360],
+  ["M9", 375.420, 126.360],
+  ["M9", 375.420, 130.360],
+  ["M9", 369.420, 118.360],
+  ["M9", 369.420, 122.360],
+  ["M9", 369.420, 126.360],
+  ["M9", 369.420, 130.360],
 ]

@@ -1,0 +1,83 @@
+# Repair on the routed database
+
+source flow/common.tcl
+
+# Read the route at both corners with its extracted wires
+read_db $::env(RESULT_DIR)/7_route.odb
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULT_DIR)/7_route.spef
+}
+read_sdc $::env(FLOW_SDC)
+
+set block [ord::get_db_block]
+proc slack_line {} {
+  return "WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, TNS [format %.0f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps, worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"
+}
+puts "eco: routed [slack_line]"
+
+# Note each cell's place and master
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair setup and hold
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+check_placement
+
+# Free the wires of every net that touches a new, moved or resized cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, moved or resized; [dict size $touched] nets to route again"
+
+# Route the freed nets
+global_route -end_incremental -allow_congestion
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt -verbose 1
+
+# Fill again
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+connect_supplies
+check_placement
+
+estimate_parasitics -global_routing
+puts "eco: after repair, new wires estimated: [slack_line]"
+write_checkpoint_files 8_eco
+puts "eco: done"
