@@ -16,31 +16,36 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 Outline
 -------
 
-The height is the smallest multiple of the 0.27 um row at which the standard cells, grown by 25%
-for scan, taps, clock tree and repair, fill 63% of the area that the macros, their halos and the
-edge strips leave free. The width is twice the height. The floorplan script measures the cell
-area in the synthesized netlist and derives the outline on every run.
+The outline is frozen with the RTL at **400.14 x 200.07 um (80,056 um2)**. It was derived as
+follows, and the floorplan script still prints the derivation on every run and refuses a frozen
+height below the derived one.
+
+The height is the smallest multiple of the 0.27 um row at which the standard cells, grown by the
+growth that scan, taps, clock tree and repair add, fill 63% of the area that the macros, their
+halos and the edge strips leave free. The width is twice the height. The growth was measured on
+the first routed layout (run 14a, outline 397.44 x 198.72 um): 26,800 um2 of cells and taps in the
+final layout against 20,958 um2 in the synthesized netlist, a factor of 1.28, which put that layout
+at 64.9% instead of 63%.
 
 =============================================  ===================================
-Quantity                                       Run 05
+Quantity                                       Frozen outline (run 14b)
 =============================================  ===================================
-Standard-cell area of the netlist (LEF sizes)  20,852 um2
-Grown by 25%, at 63%                           41,373 um2 must be free
+Standard-cell area of the netlist (LEF sizes)  20,958 um2
+Grown by 28%, at 63%                           42,581 um2 must be free
 Macros, 24 x 16.72 x 84.0 um                   33,708 um2
-Macro halos                                    2,867 um2
-Edge strips (2.052 um on the west and east)    814 um2
-Outline                                        396.90 x 198.45 um (78,765 um2)
-Free area                                      41,376 um2
-Mid-height gap between the macro rows          30.45 um
-Logic centre width                             132.2 um
-Utilization after placement                    62.4% of the area free of macros and halos
+Outline                                        400.14 x 200.07 um (80,056 um2)
+Free area, as the floorplan script counts it   42,661 um2
+Mid-height gap between the macro rows          32.07 um
+Logic centre width                             135.4 um
+Utilization of the final layout                63.5% of 42,372 um2 free of macros and halos
 =============================================  ===================================
 
-The two macro rows alone need 2 x 84.0 um plus a 2 um gap, so no outline can be lower than
-170.0 um. A gap under 14 um would get no tap cells, and the script would then count it as a
-keep-out. Both cases are handled by the script, and neither arises at ``LANES`` = 4. Note that the
-outline moves with every synthesis, so pin positions, bump positions and the power sources of
-sign-off move with it.
+The final utilization is counted by ``scripts/check_floorplan.py``, which merges the halos of
+abutting macros and counts tap cells but not fillers. The two macro rows alone need 2 x 84.0 um
+plus a 2 um gap, so no outline can be lower than 170.0 um. A gap under 14 um would get no tap
+cells, and the script would then count it as a keep-out. Neither case arises at ``LANES`` = 4.
+Pin positions, bump positions and the feed points of sign-off follow from the outline, so they
+are fixed with it.
 
 Macros
 ------
@@ -70,16 +75,20 @@ Pins
 ======  ======================================  ==================================================
 Edge    Placement                               Ports
 ======  ======================================  ==================================================
-North   over the logic centre, M5 and M7        ``ch_*``
-South   over the logic centre, M5 and M7        ``res_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
+North   over the logic centre, M5               ``ch_*``
+South   over the logic centre, M5               ``res_*``, ``tck``, ``trst_n``, ``tms``, ``tdi``,
                                                 ``tdo``, ``tdo_en``, ``scan_*``, ``test_mode``
-South   middle of the logic centre, M5          ``clk``, with ``rst_n`` 1 um east of it
+South   within 3 um of the centre's middle, M5  ``clk``, ``rst_n``
 West    one bit every 0.378 um, M4 and M6       ``ant_in_*``
         in turn
 East    at the height and layer of its input    ``ant_out_*``
 ======  ======================================  ==================================================
 
-The north and south pins keep 2 um from the macro fields and at least 0.2 um from each other.
+The north and south pins keep 2 um from the macro fields and at least 0.144 um from each other.
+The pins are placed before the power grid, so the floorplan script closes the edge over each VDD
+and VSS pair of the centre's M5 straps, with 0.2 um to spare on either side, and the router then
+finds no pin against a strap. Every pin takes the least size that its layer allows, since the M4
+and M6 width tables refuse a square 0.048 um pin.
 
 Pass-through bus
 ----------------
@@ -95,9 +104,9 @@ Power grid
 ----------
 
 Supply enters only at bumps on a 50 um pitch, VDD and VSS in a checkerboard. The array is centred
-on the outline, and every bump whose 16 um landing lies inside the outline is used. Run 05 has
-8 x 4 bumps, the first at (23.45, 24.22) um, 16 for each rail. A bump is VDD where its column and
-row indices add up to an even number.
+on the outline, and every bump whose 16 um landing lies inside the outline is used. The frozen
+outline has 8 x 4 bumps, the first at (25.07, 25.04) um, 16 for each rail. A bump is VDD where
+its column and row indices add up to an even number.
 
 =========  ===================  ============  =================================================
 Layer      Width                Pitch         Use

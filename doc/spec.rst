@@ -30,6 +30,7 @@ UEs tracked               32
 Beams, ports, groups      32 beams, 4 ports, 64 groups of 4 PRBs
 Soundings in flight       two pages in the corner-turn buffer
 Cycles per sounding       24,576 / LANES (6,144 at 4 lanes, 5.0 us)
+Outline                   400.14 x 200.07 um (80,056 um2), frozen
 ========================  ===========================================
 
 Channel input
@@ -330,3 +331,13 @@ Resets
 ``rst_n`` resets the core and ``trst_n`` the TAP; each is described with
 its minimum length, its effect on the other domain, and the behaviour at the
 ports during and after it in the interface specification.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES`` = 4, and with it the outline of 400.14 x
+200.07 um (80,056 um2), which puts the final layout at 63.5% of the area free
+of macros and halos. The derivation of the outline is in the physical plan
+(Daegu-PSU floorplan and clocking, Outline). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and is
+made as an ECO on the frozen design.

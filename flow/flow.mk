@@ -40,14 +40,14 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Floorplan settings
 export PSU_UTILIZATION ?= 0.63
-export PSU_GROWTH ?= 1.25
+export PSU_GROWTH ?= 1.28
 export PSU_CHANNEL ?= 10.0
 export PSU_EDGE ?= 2.0
 export PSU_MIN_GAP ?= 2.0
 export PSU_HALO_X ?= 1.0
 export PSU_HALO_Y ?= 2.0
 # Outline height frozen at RTL freeze, in um; the width is twice the height
-export PSU_HEIGHT ?= 198.72
+export PSU_HEIGHT ?= 200.07
 
 # Power grid settings
 export PSU_MESH_PITCH ?= 6.0

@@ -222,8 +222,16 @@ def main():
     # Utilization of the area free of macros and halos
     core_left = min((box[0] for box in boxes.values()), default=x0) - args.halo_x
     core_right = max((box[2] for box in boxes.values()), default=x1) + args.halo_x
-    blocked = sum((min(right, core_right) - max(left, core_left)) * (min(top, y1) - max(bottom, y0))
-                  for left, bottom, right, top in keepouts)
+    # Abutting macros share their halos, so the keep-outs are merged on a grid of their own edges
+    clipped = [(max(left, core_left), max(bottom, y0), min(right, core_right), min(top, y1))
+               for left, bottom, right, top in keepouts]
+    xs = sorted({value for box in clipped for value in (box[0], box[2])})
+    ys = sorted({value for box in clipped for value in (box[1], box[3])})
+    blocked = 0.0
+    for x_low, x_high in zip(xs, xs[1:]):
+        for y_low, y_high in zip(ys, ys[1:]):
+            if any(box[0] <= x_low and x_high <= box[2] and box[1] <= y_low and y_high <= box[3] for box in clipped):
+                blocked += (x_high - x_low) * (y_high - y_low)
     free = (core_right - core_left) * height - blocked
     utilization = cell_area / free if free > 0 else 1.0
     print(f"  note  utilization {100 * utilization:.1f}% of {free:.0f} um2 free of macros and halos "

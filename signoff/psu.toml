@@ -3,6 +3,9 @@
 include = "signoff/psu.limits.toml"
 design = "design.json"
 
+# A flat block of about 170,000 cells: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/psu/1_synth.v"
 def = "build/psu/9_final.def"
@@ -75,393 +78,393 @@ reason = "fail bits are final before done rises and are read in tck only behind 
 # Bump landings
 # Each rail is fed at four points on every M9 strap of its net under each 16 um bump landing.
 # They were written by the drop trial (make ir_trial, reports/power_sources.toml) for the outline
-# frozen at RTL freeze, 397.44 x 198.72 um.
+# frozen at RTL freeze, 400.14 x 200.07 um.
 [power]
 sources.VDD = [
-  ["M9", 30.420, 18.360],
-  ["M9", 30.420, 22.360],
-  ["M9", 30.420, 26.360],
-  ["M9", 30.420, 30.360],
-  ["M9", 24.420, 18.360],
-  ["M9", 24.420, 22.360],
-  ["M9", 24.420, 26.360],
-  ["M9", 24.420, 30.360],
-  ["M9", 18.420, 18.360],
-  ["M9", 18.420, 22.360],
-  ["M9", 18.420, 26.360],
-  ["M9", 18.420, 30.360],
-  ["M9", 30.420, 118.360],
-  ["M9", 30.420, 122.360],
-  ["M9", 30.420, 126.360],
-  ["M9", 30.420, 130.360],
-  ["M9", 24.420, 118.360],
-  ["M9", 24.420, 122.360],
-  ["M9", 24.420, 126.360],
-  ["M9", 24.420, 130.360],
-  ["M9", 18.420, 118.360],
-  ["M9", 18.420, 122.360],
-  ["M9", 18.420, 126.360],
-  ["M9", 18.420, 130.360],
-  ["M9", 78.420, 68.360],
-  ["M9", 78.420, 72.360],
-  ["M9", 78.420, 76.360],
-  ["M9", 78.420, 80.360],
-  ["M9", 72.420, 68.360],
-  ["M9", 72.420, 72.360],
-  ["M9", 72.420, 76.360],
-  ["M9", 72.420, 80.360],
-  ["M9", 66.420, 68.360],
-  ["M9", 66.420, 72.360],
-  ["M9", 66.420, 76.360],
-  ["M9", 66.420, 80.360],
-  ["M9", 78.420, 168.360],
-  ["M9", 78.420, 172.360],
-  ["M9", 78.420, 176.360],
-  ["M9", 78.420, 180.360],
-  ["M9", 72.420, 168.360],
-  ["M9", 72.420, 172.360],
-  ["M9", 72.420, 176.360],
-  ["M9", 72.420, 180.360],
-  ["M9", 66.420, 168.360],
-  ["M9", 66.420, 172.360],
-  ["M9", 66.420, 176.360],
-  ["M9", 66.420, 180.360],
-  ["M9", 132.420, 18.360],
-  ["M9", 132.420, 22.360],
-  ["M9", 132.420, 26.360],
-  ["M9", 132.420, 30.360],
-  ["M9", 126.420, 18.360],
-  ["M9", 126.420, 22.360],
-  ["M9", 126.420, 26.360],
-  ["M9", 126.420, 30.360],
-  ["M9", 120.420, 18.360],
-  ["M9", 120.420, 22.360],
-  ["M9", 120.420, 26.360],
-  ["M9", 120.420, 30.360],
-  ["M9", 132.420, 118.360],
-  ["M9", 132.420, 122.360],
-  ["M9", 132.420, 126.360],
-  ["M9", 132.420, 130.360],
-  ["M9", 126.420, 118.360],
-  ["M9", 126.420, 122.360],
-  ["M9", 126.420, 126.360],
-  ["M9", 126.420, 130.360],
-  ["M9", 120.420, 118.360],
-  ["M9", 120.420, 122.360],
-  ["M9", 120.420, 126.360],
-  ["M9", 120.420, 130.360],
-  ["M9", 180.420, 68.360],
-  ["M9", 180.420, 72.360],
-  ["M9", 180.420, 76.360],
-  ["M9", 180.420, 80.360],
-  ["M9", 174.420, 68.360],
-  ["M9", 174.420, 72.360],
-  ["M9", 174.420, 76.360],
-  ["M9", 174.420, 80.360],
-  ["M9", 168.420, 68.360],
-  ["M9", 168.420, 72.360],
-  ["M9", 168.420, 76.360],
-  ["M9", 168.420, 80.360],
-  ["M9", 180.420, 168.360],
-  ["M9", 180.420, 172.360],
-  ["M9", 180.420, 176.360],
-  ["M9", 180.420, 180.360],
-  ["M9", 174.420, 168.360],
-  ["M9", 174.420, 172.360],
-  ["M9", 174.420, 176.360],
-  ["M9", 174.420, 180.360],
-  ["M9", 168.420, 168.360],
-  ["M9", 168.420, 172.360],
-  ["M9", 168.420, 176.360],
-  ["M9", 168.420, 180.360],
-  ["M9", 228.420, 18.360],
-  ["M9", 228.420, 22.360],
-  ["M9", 228.420, 26.360],
-  ["M9", 228.420, 30.360],
-  ["M9", 222.420, 18.360],
-  ["M9", 222.420, 22.360],
-  ["M9", 222.420, 26.360],
-  ["M9", 222.420, 30.360],
-  ["M9", 216.420, 18.360],
-  ["M9", 216.420, 22.360],
-  ["M9", 216.420, 26.360],
-  ["M9", 216.420, 30.360],
-  ["M9", 228.420, 118.360],
-  ["M9", 228.420, 122.360],
-  ["M9", 228.420, 126.360],
-  ["M9", 228.420, 130.360],
-  ["M9", 222.420, 118.360],
-  ["M9", 222.420, 122.360],
-  ["M9", 222.420, 126.360],
-  ["M9", 222.420, 130.360],
-  ["M9", 216.420, 118.360],
-  ["M9", 216.420, 122.360],
-  ["M9", 216.420, 126.360],
-  ["M9", 216.420, 130.360],
-  ["M9", 282.420, 68.360],
-  ["M9", 282.420, 72.360],
-  ["M9", 282.420, 76.360],
-  ["M9", 282.420, 80.360],
-  ["M9", 276.420, 68.360],
-  ["M9", 276.420, 72.360],
-  ["M9", 276.420, 76.360],
-  ["M9", 276.420, 80.360],
-  ["M9", 270.420, 68.360],
-  ["M9", 270.420, 72.360],
-  ["M9", 270.420, 76.360],
-  ["M9", 270.420, 80.360],
-  ["M9", 282.420, 168.360],
-  ["M9", 282.420, 172.360],
-  ["M9", 282.420, 176.360],
-  ["M9", 282.420, 180.360],
-  ["M9", 276.420, 168.360],
-  ["M9", 276.420, 172.360],
-  ["M9", 276.420, 176.360],
-  ["M9", 276.420, 180.360],
-  ["M9", 270.420, 168.360],
-  ["M9", 270.420, 172.360],
-  ["M9", 270.420, 176.360],
-  ["M9", 270.420, 180.360],
-  ["M9", 330.420, 18.360],
-  ["M9", 330.420, 22.360],
-  ["M9", 330.420, 26.360],
-  ["M9", 330.420, 30.360],
-  ["M9", 324.420, 18.360],
-  ["M9", 324.420, 22.360],
-  ["M9", 324.420, 26.360],
-  ["M9", 324.420, 30.360],
-  ["M9", 318.420, 18.360],
-  ["M9", 318.420, 22.360],
-  ["M9", 318.420, 26.360],
-  ["M9", 318.420, 30.360],
-  ["M9", 330.420, 118.360],
-  ["M9", 330.420, 122.360],
-  ["M9", 330.420, 126.360],
-  ["M9", 330.420, 130.360],
-  ["M9", 324.420, 118.360],
-  ["M9", 324.420, 122.360],
-  ["M9", 324.420, 126.360],
-  ["M9", 324.420, 130.360],
-  ["M9", 318.420, 118.360],
-  ["M9", 318.420, 122.360],
-  ["M9", 318.420, 126.360],
-  ["M9", 318.420, 130.360],
-  ["M9", 378.420, 68.360],
-  ["M9", 378.420, 72.360],
-  ["M9", 378.420, 76.360],
-  ["M9", 378.420, 80.360],
-  ["M9", 372.420, 68.360],
-  ["M9", 372.420, 72.360],
-  ["M9", 372.420, 76.360],
-  ["M9", 372.420, 80.360],
-  ["M9", 366.420, 68.360],
-  ["M9", 366.420, 72.360],
-  ["M9", 366.420, 76.360],
-  ["M9", 366.420, 80.360],
-  ["M9", 378.420, 168.360],
-  ["M9", 378.420, 172.360],
-  ["M9", 378.420, 176.360],
-  ["M9", 378.420, 180.360],
-  ["M9", 372.420, 168.360],
-  ["M9", 372.420, 172.360],
-  ["M9", 372.420, 176.360],
-  ["M9", 372.420, 180.360],
-  ["M9", 366.420, 168.360],
-  ["M9", 366.420, 172.360],
-  ["M9", 366.420, 176.360],
-  ["M9", 366.420, 180.360],
+  ["M9", 31.770, 19.035],
+  ["M9", 31.770, 23.035],
+  ["M9", 31.770, 27.035],
+  ["M9", 31.770, 31.035],
+  ["M9", 25.770, 19.035],
+  ["M9", 25.770, 23.035],
+  ["M9", 25.770, 27.035],
+  ["M9", 25.770, 31.035],
+  ["M9", 19.770, 19.035],
+  ["M9", 19.770, 23.035],
+  ["M9", 19.770, 27.035],
+  ["M9", 19.770, 31.035],
+  ["M9", 31.770, 119.035],
+  ["M9", 31.770, 123.035],
+  ["M9", 31.770, 127.035],
+  ["M9", 31.770, 131.035],
+  ["M9", 25.770, 119.035],
+  ["M9", 25.770, 123.035],
+  ["M9", 25.770, 127.035],
+  ["M9", 25.770, 131.035],
+  ["M9", 19.770, 119.035],
+  ["M9", 19.770, 123.035],
+  ["M9", 19.770, 127.035],
+  ["M9", 19.770, 131.035],
+  ["M9", 79.770, 69.035],
+  ["M9", 79.770, 73.035],
+  ["M9", 79.770, 77.035],
+  ["M9", 79.770, 81.035],
+  ["M9", 73.770, 69.035],
+  ["M9", 73.770, 73.035],
+  ["M9", 73.770, 77.035],
+  ["M9", 73.770, 81.035],
+  ["M9", 67.770, 69.035],
+  ["M9", 67.770, 73.035],
+  ["M9", 67.770, 77.035],
+  ["M9", 67.770, 81.035],
+  ["M9", 79.770, 169.035],
+  ["M9", 79.770, 173.035],
+  ["M9", 79.770, 177.035],
+  ["M9", 79.770, 181.035],
+  ["M9", 73.770, 169.035],
+  ["M9", 73.770, 173.035],
+  ["M9", 73.770, 177.035],
+  ["M9", 73.770, 181.035],
+  ["M9", 67.770, 169.035],
+  ["M9", 67.770, 173.035],
+  ["M9", 67.770, 177.035],
+  ["M9", 67.770, 181.035],
+  ["M9", 133.770, 19.035],
+  ["M9", 133.770, 23.035],
+  ["M9", 133.770, 27.035],
+  ["M9", 133.770, 31.035],
+  ["M9", 127.770, 19.035],
+  ["M9", 127.770, 23.035],
+  ["M9", 127.770, 27.035],
+  ["M9", 127.770, 31.035],
+  ["M9", 121.770, 19.035],
+  ["M9", 121.770, 23.035],
+  ["M9", 121.770, 27.035],
+  ["M9", 121.770, 31.035],
+  ["M9", 133.770, 119.035],
+  ["M9", 133.770, 123.035],
+  ["M9", 133.770, 127.035],
+  ["M9", 133.770, 131.035],
+  ["M9", 127.770, 119.035],
+  ["M9", 127.770, 123.035],
+  ["M9", 127.770, 127.035],
+  ["M9", 127.770, 131.035],
+  ["M9", 121.770, 119.035],
+  ["M9", 121.770, 123.035],
+  ["M9", 121.770, 127.035],
+  ["M9", 121.770, 131.035],
+  ["M9", 181.770, 69.035],
+  ["M9", 181.770, 73.035],
+  ["M9", 181.770, 77.035],
+  ["M9", 181.770, 81.035],
+  ["M9", 175.770, 69.035],
+  ["M9", 175.770, 73.035],
+  ["M9", 175.770, 77.035],
+  ["M9", 175.770, 81.035],
+  ["M9", 169.770, 69.035],
+  ["M9", 169.770, 73.035],
+  ["M9", 169.770, 77.035],
+  ["M9", 169.770, 81.035],
+  ["M9", 181.770, 169.035],
+  ["M9", 181.770, 173.035],
+  ["M9", 181.770, 177.035],
+  ["M9", 181.770, 181.035],
+  ["M9", 175.770, 169.035],
+  ["M9", 175.770, 173.035],
+  ["M9", 175.770, 177.035],
+  ["M9", 175.770, 181.035],
+  ["M9", 169.770, 169.035],
+  ["M9", 169.770, 173.035],
+  ["M9", 169.770, 177.035],
+  ["M9", 169.770, 181.035],
+  ["M9", 229.770, 19.035],
+  ["M9", 229.770, 23.035],
+  ["M9", 229.770, 27.035],
+  ["M9", 229.770, 31.035],
+  ["M9", 223.770, 19.035],
+  ["M9", 223.770, 23.035],
+  ["M9", 223.770, 27.035],
+  ["M9", 223.770, 31.035],
+  ["M9", 217.770, 19.035],
+  ["M9", 217.770, 23.035],
+  ["M9", 217.770, 27.035],
+  ["M9", 217.770, 31.035],
+  ["M9", 229.770, 119.035],
+  ["M9", 229.770, 123.035],
+  ["M9", 229.770, 127.035],
+  ["M9", 229.770, 131.035],
+  ["M9", 223.770, 119.035],
+  ["M9", 223.770, 123.035],
+  ["M9", 223.770, 127.035],
+  ["M9", 223.770, 131.035],
+  ["M9", 217.770, 119.035],
+  ["M9", 217.770, 123.035],
+  ["M9", 217.770, 127.035],
+  ["M9", 217.770, 131.035],
+  ["M9", 283.770, 69.035],
+  ["M9", 283.770, 73.035],
+  ["M9", 283.770, 77.035],
+  ["M9", 283.770, 81.035],
+  ["M9", 277.770, 69.035],
+  ["M9", 277.770, 73.035],
+  ["M9", 277.770, 77.035],
+  ["M9", 277.770, 81.035],
+  ["M9", 271.770, 69.035],
+  ["M9", 271.770, 73.035],
+  ["M9", 271.770, 77.035],
+  ["M9", 271.770, 81.035],
+  ["M9", 283.770, 169.035],
+  ["M9", 283.770, 173.035],
+  ["M9", 283.770, 177.035],
+  ["M9", 283.770, 181.035],
+  ["M9", 277.770, 169.035],
+  ["M9", 277.770, 173.035],
+  ["M9", 277.770, 177.035],
+  ["M9", 277.770, 181.035],
+  ["M9", 271.770, 169.035],
+  ["M9", 271.770, 173.035],
+  ["M9", 271.770, 177.035],
+  ["M9", 271.770, 181.035],
+  ["M9", 331.770, 19.035],
+  ["M9", 331.770, 23.035],
+  ["M9", 331.770, 27.035],
+  ["M9", 331.770, 31.035],
+  ["M9", 325.770, 19.035],
+  ["M9", 325.770, 23.035],
+  ["M9", 325.770, 27.035],
+  ["M9", 325.770, 31.035],
+  ["M9", 319.770, 19.035],
+  ["M9", 319.770, 23.035],
+  ["M9", 319.770, 27.035],
+  ["M9", 319.770, 31.035],
+  ["M9", 331.770, 119.035],
+  ["M9", 331.770, 123.035],
+  ["M9", 331.770, 127.035],
+  ["M9", 331.770, 131.035],
+  ["M9", 325.770, 119.035],
+  ["M9", 325.770, 123.035],
+  ["M9", 325.770, 127.035],
+  ["M9", 325.770, 131.035],
+  ["M9", 319.770, 119.035],
+  ["M9", 319.770, 123.035],
+  ["M9", 319.770, 127.035],
+  ["M9", 319.770, 131.035],
+  ["M9", 379.770, 69.035],
+  ["M9", 379.770, 73.035],
+  ["M9", 379.770, 77.035],
+  ["M9", 379.770, 81.035],
+  ["M9", 373.770, 69.035],
+  ["M9", 373.770, 73.035],
+  ["M9", 373.770, 77.035],
+  ["M9", 373.770, 81.035],
+  ["M9", 367.770, 69.035],
+  ["M9", 367.770, 73.035],
+  ["M9", 367.770, 77.035],
+  ["M9", 367.770, 81.035],
+  ["M9", 379.770, 169.035],
+  ["M9", 379.770, 173.035],
+  ["M9", 379.770, 177.035],
+  ["M9", 379.770, 181.035],
+  ["M9", 373.770, 169.035],
+  ["M9", 373.770, 173.035],
+  ["M9", 373.770, 177.035],
+  ["M9", 373.770, 181.035],
+  ["M9", 367.770, 169.035],
+  ["M9", 367.770, 173.035],
+  ["M9", 367.770, 177.035],
+  ["M9", 367.770, 181.035],
 ]
 sources.VSS = [
-  ["M9", 27.420, 68.360],
-  ["M9", 27.420, 72.360],
-  ["M9", 27.420, 76.360],
-  ["M9", 27.420, 80.360],
-  ["M9", 21.420, 68.360],
-  ["M9", 21.420, 72.360],
-  ["M9", 21.420, 76.360],
-  ["M9", 21.420, 80.360],
-  ["M9", 15.420, 68.360],
-  ["M9", 15.420, 72.360],
-  ["M9", 15.420, 76.360],
-  ["M9", 15.420, 80.360],
-  ["M9", 27.420, 168.360],
-  ["M9", 27.420, 172.360],
-  ["M9", 27.420, 176.360],
-  ["M9", 27.420, 180.360],
-  ["M9", 21.420, 168.360],
-  ["M9", 21.420, 172.360],
-  ["M9", 21.420, 176.360],
-  ["M9", 21.420, 180.360],
-  ["M9", 15.420, 168.360],
-  ["M9", 15.420, 172.360],
-  ["M9", 15.420, 176.360],
-  ["M9", 15.420, 180.360],
-  ["M9", 81.420, 18.360],
-  ["M9", 81.420, 22.360],
-  ["M9", 81.420, 26.360],
-  ["M9", 81.420, 30.360],
-  ["M9", 75.420, 18.360],
-  ["M9", 75.420, 22.360],
-  ["M9", 75.420, 26.360],
-  ["M9", 75.420, 30.360],
-  ["M9", 69.420, 18.360],
-  ["M9", 69.420, 22.360],
-  ["M9", 69.420, 26.360],
-  ["M9", 69.420, 30.360],
-  ["M9", 81.420, 118.360],
-  ["M9", 81.420, 122.360],
-  ["M9", 81.420, 126.360],
-  ["M9", 81.420, 130.360],
-  ["M9", 75.420, 118.360],
-  ["M9", 75.420, 122.360],
-  ["M9", 75.420, 126.360],
-  ["M9", 75.420, 130.360],
-  ["M9", 69.420, 118.360],
-  ["M9", 69.420, 122.360],
-  ["M9", 69.420, 126.360],
-  ["M9", 69.420, 130.360],
-  ["M9", 129.420, 68.360],
-  ["M9", 129.420, 72.360],
-  ["M9", 129.420, 76.360],
-  ["M9", 129.420, 80.360],
-  ["M9", 123.420, 68.360],
-  ["M9", 123.420, 72.360],
-  ["M9", 123.420, 76.360],
-  ["M9", 123.420, 80.360],
-  ["M9", 117.420, 68.360],
-  ["M9", 117.420, 72.360],
-  ["M9", 117.420, 76.360],
-  ["M9", 117.420, 80.360],
-  ["M9", 129.420, 168.360],
-  ["M9", 129.420, 172.360],
-  ["M9", 129.420, 176.360],
-  ["M9", 129.420, 180.360],
-  ["M9", 123.420, 168.360],
-  ["M9", 123.420, 172.360],
-  ["M9", 123.420, 176.360],
-  ["M9", 123.420, 180.360],
-  ["M9", 117.420, 168.360],
-  ["M9", 117.420, 172.360],
-  ["M9", 117.420, 176.360],
-  ["M9", 117.420, 180.360],
-  ["M9", 177.420, 18.360],
-  ["M9", 177.420, 22.360],
-  ["M9", 177.420, 26.360],
-  ["M9", 177.420, 30.360],
-  ["M9", 171.420, 18.360],
-  ["M9", 171.420, 22.360],
-  ["M9", 171.420, 26.360],
-  ["M9", 171.420, 30.360],
-  ["M9", 165.420, 18.360],
-  ["M9", 165.420, 22.360],
-  ["M9", 165.420, 26.360],
-  ["M9", 165.420, 30.360],
-  ["M9", 177.420, 118.360],
-  ["M9", 177.420, 122.360],
-  ["M9", 177.420, 126.360],
-  ["M9", 177.420, 130.360],
-  ["M9", 171.420, 118.360],
-  ["M9", 171.420, 122.360],
-  ["M9", 171.420, 126.360],
-  ["M9", 171.420, 130.360],
-  ["M9", 165.420, 118.360],
-  ["M9", 165.420, 122.360],
-  ["M9", 165.420, 126.360],
-  ["M9", 165.420, 130.360],
-  ["M9", 231.420, 68.360],
-  ["M9", 231.420, 72.360],
-  ["M9", 231.420, 76.360],
-  ["M9", 231.420, 80.360],
-  ["M9", 225.420, 68.360],
-  ["M9", 225.420, 72.360],
-  ["M9", 225.420, 76.360],
-  ["M9", 225.420, 80.360],
-  ["M9", 219.420, 68.360],
-  ["M9", 219.420, 72.360],
-  ["M9", 219.420, 76.360],
-  ["M9", 219.420, 80.360],
-  ["M9", 231.420, 168.360],
-  ["M9", 231.420, 172.360],
-  ["M9", 231.420, 176.360],
-  ["M9", 231.420, 180.360],
-  ["M9", 225.420, 168.360],
-  ["M9", 225.420, 172.360],
-  ["M9", 225.420, 176.360],
-  ["M9", 225.420, 180.360],
-  ["M9", 219.420, 168.360],
-  ["M9", 219.420, 172.360],
-  ["M9", 219.420, 176.360],
-  ["M9", 219.420, 180.360],
-  ["M9", 279.420, 18.360],
-  ["M9", 279.420, 22.360],
-  ["M9", 279.420, 26.360],
-  ["M9", 279.420, 30.360],
-  ["M9", 273.420, 18.360],
-  ["M9", 273.420, 22.360],
-  ["M9", 273.420, 26.360],
-  ["M9", 273.420, 30.360],
-  ["M9", 267.420, 18.360],
-  ["M9", 267.420, 22.360],
-  ["M9", 267.420, 26.360],
-  ["M9", 267.420, 30.360],
-  ["M9", 279.420, 118.360],
-  ["M9", 279.420, 122.360],
-  ["M9", 279.420, 126.360],
-  ["M9", 279.420, 130.360],
-  ["M9", 273.420, 118.360],
-  ["M9", 273.420, 122.360],
-  ["M9", 273.420, 126.360],
-  ["M9", 273.420, 130.360],
-  ["M9", 267.420, 118.360],
-  ["M9", 267.420, 122.360],
-  ["M9", 267.420, 126.360],
-  ["M9", 267.420, 130.360],
-  ["M9", 327.420, 68.360],
-  ["M9", 327.420, 72.360],
-  ["M9", 327.420, 76.360],
-  ["M9", 327.420, 80.360],
-  ["M9", 321.420, 68.360],
-  ["M9", 321.420, 72.360],
-  ["M9", 321.420, 76.360],
-  ["M9", 321.420, 80.360],
-  ["M9", 315.420, 68.360],
-  ["M9", 315.420, 72.360],
-  ["M9", 315.420, 76.360],
-  ["M9", 315.420, 80.360],
-  ["M9", 327.420, 168.360],
-  ["M9", 327.420, 172.360],
-  ["M9", 327.420, 176.360],
-  ["M9", 327.420, 180.360],
-  ["M9", 321.420, 168.360],
-  ["M9", 321.420, 172.360],
-  ["M9", 321.420, 176.360],
-  ["M9", 321.420, 180.360],
-  ["M9", 315.420, 168.360],
-  ["M9", 315.420, 172.360],
-  ["M9", 315.420, 176.360],
-  ["M9", 315.420, 180.360],
-  ["M9", 381.420, 18.360],
-  ["M9", 381.420, 22.360],
-  ["M9", 381.420, 26.360],
-  ["M9", 381.420, 30.360],
-  ["M9", 375.420, 18.360],
-  ["M9", 375.420, 22.360],
-  ["M9", 375.420, 26.360],
-  ["M9", 375.420, 30.360],
-  ["M9", 369.420, 18.360],
-  ["M9", 369.420, 22.360],
-  ["M9", 369.420, 26.360],
-  ["M9", 369.420, 30.360],
-  ["M9", 381.420, 118.360],
-  ["M9", 381.420, 122.360],
-  ["M9", 381.420, 126.360],
-  ["M9", 381.420, 130.360],
-  ["M9", 375.420, 118.360],
-  ["M9", 375.420, 122.360],
-  ["M9", 375.420, 126.360],
-  ["M9", 375.420, 130.360],
-  ["M9", 369.420, 118.360],
-  ["M9", 369.420, 122.360],
-  ["M9", 369.420, 126.360],
-  ["M9", 369.420, 130.360],
+  ["M9", 28.770, 69.035],
+  ["M9", 28.770, 73.035],
+  ["M9", 28.770, 77.035],
+  ["M9", 28.770, 81.035],
+  ["M9", 22.770, 69.035],
+  ["M9", 22.770, 73.035],
+  ["M9", 22.770, 77.035],
+  ["M9", 22.770, 81.035],
+  ["M9", 16.770, 69.035],
+  ["M9", 16.770, 73.035],
+  ["M9", 16.770, 77.035],
+  ["M9", 16.770, 81.035],
+  ["M9", 28.770, 169.035],
+  ["M9", 28.770, 173.035],
+  ["M9", 28.770, 177.035],
+  ["M9", 28.770, 181.035],
+  ["M9", 22.770, 169.035],
+  ["M9", 22.770, 173.035],
+  ["M9", 22.770, 177.035],
+  ["M9", 22.770, 181.035],
+  ["M9", 16.770, 169.035],
+  ["M9", 16.770, 173.035],
+  ["M9", 16.770, 177.035],
+  ["M9", 16.770, 181.035],
+  ["M9", 82.770, 19.035],
+  ["M9", 82.770, 23.035],
+  ["M9", 82.770, 27.035],
+  ["M9", 82.770, 31.035],
+  ["M9", 76.770, 19.035],
+  ["M9", 76.770, 23.035],
+  ["M9", 76.770, 27.035],
+  ["M9", 76.770, 31.035],
+  ["M9", 70.770, 19.035],
+  ["M9", 70.770, 23.035],
+  ["M9", 70.770, 27.035],
+  ["M9", 70.770, 31.035],
+  ["M9", 82.770, 119.035],
+  ["M9", 82.770, 123.035],
+  ["M9", 82.770, 127.035],
+  ["M9", 82.770, 131.035],
+  ["M9", 76.770, 119.035],
+  ["M9", 76.770, 123.035],
+  ["M9", 76.770, 127.035],
+  ["M9", 76.770, 131.035],
+  ["M9", 70.770, 119.035],
+  ["M9", 70.770, 123.035],
+  ["M9", 70.770, 127.035],
+  ["M9", 70.770, 131.035],
+  ["M9", 130.770, 69.035],
+  ["M9", 130.770, 73.035],
+  ["M9", 130.770, 77.035],
+  ["M9", 130.770, 81.035],
+  ["M9", 124.770, 69.035],
+  ["M9", 124.770, 73.035],
+  ["M9", 124.770, 77.035],
+  ["M9", 124.770, 81.035],
+  ["M9", 118.770, 69.035],
+  ["M9", 118.770, 73.035],
+  ["M9", 118.770, 77.035],
+  ["M9", 118.770, 81.035],
+  ["M9", 130.770, 169.035],
+  ["M9", 130.770, 173.035],
+  ["M9", 130.770, 177.035],
+  ["M9", 130.770, 181.035],
+  ["M9", 124.770, 169.035],
+  ["M9", 124.770, 173.035],
+  ["M9", 124.770, 177.035],
+  ["M9", 124.770, 181.035],
+  ["M9", 118.770, 169.035],
+  ["M9", 118.770, 173.035],
+  ["M9", 118.770, 177.035],
+  ["M9", 118.770, 181.035],
+  ["M9", 178.770, 19.035],
+  ["M9", 178.770, 23.035],
+  ["M9", 178.770, 27.035],
+  ["M9", 178.770, 31.035],
+  ["M9", 172.770, 19.035],
+  ["M9", 172.770, 23.035],
+  ["M9", 172.770, 27.035],
+  ["M9", 172.770, 31.035],
+  ["M9", 166.770, 19.035],
+  ["M9", 166.770, 23.035],
+  ["M9", 166.770, 27.035],
+  ["M9", 166.770, 31.035],
+  ["M9", 178.770, 119.035],
+  ["M9", 178.770, 123.035],
+  ["M9", 178.770, 127.035],
+  ["M9", 178.770, 131.035],
+  ["M9", 172.770, 119.035],
+  ["M9", 172.770, 123.035],
+  ["M9", 172.770, 127.035],
+  ["M9", 172.770, 131.035],
+  ["M9", 166.770, 119.035],
+  ["M9", 166.770, 123.035],
+  ["M9", 166.770, 127.035],
+  ["M9", 166.770, 131.035],
+  ["M9", 232.770, 69.035],
+  ["M9", 232.770, 73.035],
+  ["M9", 232.770, 77.035],
+  ["M9", 232.770, 81.035],
+  ["M9", 226.770, 69.035],
+  ["M9", 226.770, 73.035],
+  ["M9", 226.770, 77.035],
+  ["M9", 226.770, 81.035],
+  ["M9", 220.770, 69.035],
+  ["M9", 220.770, 73.035],
+  ["M9", 220.770, 77.035],
+  ["M9", 220.770, 81.035],
+  ["M9", 232.770, 169.035],
+  ["M9", 232.770, 173.035],
+  ["M9", 232.770, 177.035],
+  ["M9", 232.770, 181.035],
+  ["M9", 226.770, 169.035],
+  ["M9", 226.770, 173.035],
+  ["M9", 226.770, 177.035],
+  ["M9", 226.770, 181.035],
+  ["M9", 220.770, 169.035],
+  ["M9", 220.770, 173.035],
+  ["M9", 220.770, 177.035],
+  ["M9", 220.770, 181.035],
+  ["M9", 280.770, 19.035],
+  ["M9", 280.770, 23.035],
+  ["M9", 280.770, 27.035],
+  ["M9", 280.770, 31.035],
+  ["M9", 274.770, 19.035],
+  ["M9", 274.770, 23.035],
+  ["M9", 274.770, 27.035],
+  ["M9", 274.770, 31.035],
+  ["M9", 268.770, 19.035],
+  ["M9", 268.770, 23.035],
+  ["M9", 268.770, 27.035],
+  ["M9", 268.770, 31.035],
+  ["M9", 280.770, 119.035],
+  ["M9", 280.770, 123.035],
+  ["M9", 280.770, 127.035],
+  ["M9", 280.770, 131.035],
+  ["M9", 274.770, 119.035],
+  ["M9", 274.770, 123.035],
+  ["M9", 274.770, 127.035],
+  ["M9", 274.770, 131.035],
+  ["M9", 268.770, 119.035],
+  ["M9", 268.770, 123.035],
+  ["M9", 268.770, 127.035],
+  ["M9", 268.770, 131.035],
+  ["M9", 328.770, 69.035],
+  ["M9", 328.770, 73.035],
+  ["M9", 328.770, 77.035],
+  ["M9", 328.770, 81.035],
+  ["M9", 322.770, 69.035],
+  ["M9", 322.770, 73.035],
+  ["M9", 322.770, 77.035],
+  ["M9", 322.770, 81.035],
+  ["M9", 316.770, 69.035],
+  ["M9", 316.770, 73.035],
+  ["M9", 316.770, 77.035],
+  ["M9", 316.770, 81.035],
+  ["M9", 328.770, 169.035],
+  ["M9", 328.770, 173.035],
+  ["M9", 328.770, 177.035],
+  ["M9", 328.770, 181.035],
+  ["M9", 322.770, 169.035],
+  ["M9", 322.770, 173.035],
+  ["M9", 322.770, 177.035],
+  ["M9", 322.770, 181.035],
+  ["M9", 316.770, 169.035],
+  ["M9", 316.770, 173.035],
+  ["M9", 316.770, 177.035],
+  ["M9", 316.770, 181.035],
+  ["M9", 382.770, 19.035],
+  ["M9", 382.770, 23.035],
+  ["M9", 382.770, 27.035],
+  ["M9", 382.770, 31.035],
+  ["M9", 376.770, 19.035],
+  ["M9", 376.770, 23.035],
+  ["M9", 376.770, 27.035],
+  ["M9", 376.770, 31.035],
+  ["M9", 370.770, 19.035],
+  ["M9", 370.770, 23.035],
+  ["M9", 370.770, 27.035],
+  ["M9", 370.770, 31.035],
+  ["M9", 382.770, 119.035],
+  ["M9", 382.770, 123.035],
+  ["M9", 382.770, 127.035],
+  ["M9", 382.770, 131.035],
+  ["M9", 376.770, 119.035],
+  ["M9", 376.770, 123.035],
+  ["M9", 376.770, 127.035],
+  ["M9", 376.770, 131.035],
+  ["M9", 370.770, 119.035],
+  ["M9", 370.770, 123.035],
+  ["M9", 370.770, 127.035],
+  ["M9", 370.770, 131.035],
 ]
