@@ -115,8 +115,9 @@ S1 to S3 were each worked through the design as built.
      - Fail bits final before done, read as data qualified by the
        synchronized done.
      - MBIST unit test with a fault on the last word; bench run
-       ``test=mbist +fakeram_fault=16``; the MBIST netlist simulation is not
-       made yet
+       ``test=mbist +fakeram_fault=16``; ``make mbist-gate`` on the final
+       netlist, through the TAP, with a fault on the last read of a basis-store
+       macro (run 13)
    * - R13
      - minor
      - Chains stitched by placement could end on a synchronizer's first
@@ -153,9 +154,12 @@ S1 to S3 were each worked through the design as built.
        the straps. At the plan's 120 mW it gave 2.87% and 3.05%, mostly
        below M8; doubling the M5 straps brought it to 2.12% and 1.67% with
        the lanes left in the centre. The default-activity estimate is five
-       times higher, so the floorplan stays open until the workload's power
-       is measured.
-     - ``flow/ir_trial.tcl`` (run 03); still open
+       times higher, so the floorplan stayed open until the workload's power
+       was measured. Sign-off's power check on the first final layout gave
+       106.75 mW on the workload and its ir check 1.00% of drop, so the lanes
+       stay in the centre.
+     - ``flow/ir_trial.tcl`` (run 03); sign-off ``power`` and ``ir`` on the
+       final layout (run 14)
    * - S3
      - moderate
      - At 3 or 5 lanes a sounding's last batch waits for a next sounding that

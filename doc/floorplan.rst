@@ -7,11 +7,12 @@ along the north and south edges, in a west field that holds the corner-turn buff
 field that holds the basis store. The logic lies in a centre column between the fields and in
 the gap between the rows. The outline is a 2:1 rectangle with its long edges north and south.
 
-.. figure:: ../runs/psu_place.png
+.. figure:: ../runs/psu_final.png
    :width: 100%
 
-   Cell density of the placed design in run 05 (clock gating and placement of the current RTL).
-   The macros read as full, and the pins are drawn on the edges.
+   Cell density of the final layout of run 14b, the frozen outline. The macros read as full. The
+   empty square at the west side of the centre, in the gap between the rows, is the region that
+   holds the read-bus register.
 
 Outline
 -------

@@ -1,9 +1,14 @@
 # Repair on the routed database
 
+# A second round starts from the first one's route with its own extraction, since the wires of
+# the nets that a round changes are only estimated while it repairs.
+
 source flow/common.tcl
 
 # Read the route at both corners with its extracted wires
-read_db $::env(RESULT_DIR)/7_route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $::env(RESULT_DIR)/$from.odb
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -17,7 +22,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULT_DIR)/7_route.spef
+  read_spef -corner $corner $::env(RESULT_DIR)/$from.spef
 }
 read_sdc $::env(FLOW_SDC)
 
@@ -33,9 +38,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Repair setup and hold
+# Repair slew, setup and hold
+# The slew repair keeps 10% below the Liberty limit, since the route's extraction and sign-off's
+# differ by a few picoseconds near it.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 0
 repair_timing -hold -hold_margin 0
 detailed_placement
@@ -69,7 +77,7 @@ puts "eco: $changed cells new, moved or resized; [dict size $touched] nets to ro
 # Route the freed nets
 global_route -end_incremental -allow_congestion
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(REPORT_DIR)/8_eco_drc.rpt -verbose 1
+  -output_drc $::env(REPORT_DIR)/${to}_drc.rpt -verbose 1
 
 # Fill again
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
@@ -79,5 +87,5 @@ check_placement
 
 estimate_parasitics -global_routing
 puts "eco: after repair, new wires estimated: [slack_line]"
-write_checkpoint_files 8_eco
+write_checkpoint_files $to
 puts "eco: done"

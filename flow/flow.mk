@@ -150,10 +150,19 @@ $(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
 	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),)
 $(RESULT_DIR)/8_eco.odb: THREADS := 8
 $(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
-	$(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
+	ECO_FROM=7_route ECO_TO=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
 
-# Final database and netlist, from the ECO unless FINAL_FROM names another routed stage
-export FINAL_FROM ?= 8_eco
+$(RESULT_DIR)/8_eco.spef: $(RESULT_DIR)/8_eco.odb flow/extract.tcl
+	EXTRACT_STAGE=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco_extract.log flow/extract.tcl
+
+$(STAMPS)/eco2: $(RESULT_DIR)/8_eco.spef FORCE
+	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),)
+$(RESULT_DIR)/8_eco2.odb: THREADS := 8
+$(RESULT_DIR)/8_eco2.odb: $(STAMPS)/eco2
+	ECO_FROM=8_eco ECO_TO=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl
+
+# Final database and netlist, from the second ECO round unless FINAL_FROM names another routed stage
+export FINAL_FROM ?= 8_eco2
 $(STAMPS)/final: $(RESULT_DIR)/$(FINAL_FROM).odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/$(FINAL_FROM).def flow/final.tcl,$(FINAL_FROM))
 $(RESULT_DIR)/9_final.odb: $(STAMPS)/final
@@ -177,7 +186,7 @@ $(REPORT_DIR)/gate_%.log: $(RESULT_DIR)/9_final.spef flow/gate.tcl
 	-GATE_MODE=$* $(PNR_GATE_CMD) -log $@ flow/gate.tcl > /dev/null
 gate: $(GATE_LOGS)
 	python3 scripts/flow_gate.py $(foreach mode,$(GATE_MODES),--log $(mode)=$(REPORT_DIR)/gate_$(mode).log) \
-	  --drc $(REPORT_DIR)/$(if $(filter 8_eco,$(FINAL_FROM)),8_eco,7_route)_drc.rpt --pending signoff/pending
+	  --drc $(REPORT_DIR)/$(if $(filter 8_eco%,$(FINAL_FROM)),$(FINAL_FROM),7_route)_drc.rpt --pending signoff/pending
 
 $(STAMPS)/ir_trial: $(RESULT_DIR)/4_place.odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/4_place.def $(RESULT_DIR)/bumps.txt flow/ir_trial.tcl,$(PSU_PEAK_MW) $(PSU_SUPPLY_V))
@@ -192,7 +201,7 @@ place: $(RESULT_DIR)/4_place.odb
 cts: $(RESULT_DIR)/5_cts.odb
 groute: $(RESULT_DIR)/6_groute.odb
 route: $(RESULT_DIR)/7_route.odb
-eco: $(RESULT_DIR)/8_eco.odb
+eco: $(RESULT_DIR)/8_eco2.odb
 final: $(RESULT_DIR)/9_final.odb $(RESULT_DIR)/9_final.gds
 ir_trial: $(REPORT_DIR)/ir_trial.rpt
 
@@ -206,9 +215,9 @@ check_floorplan: $(RESULT_DIR)/4_place.odb
 check_final: $(RESULT_DIR)/9_final.odb
 	$(CHECK_FLOORPLAN) --def $(RESULT_DIR)/9_final.def
 
-# Picture of the placed layout
+# Picture of the final layout
 picture: $(RESULT_DIR)/psu.png
-$(RESULT_DIR)/psu.png: $(RESULT_DIR)/4_place.odb flow/picture.tcl
+$(RESULT_DIR)/psu.png: $(RESULT_DIR)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/picture.tcl
 
 # Equivalence of the placed netlist with the RTL

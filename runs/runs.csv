@@ -38,3 +38,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 12d_read_bus_cts,2026-12-24,2f3b1b3,cts,16.7,0,3.1,,,,,on 12c; tree 2085 buffers; 4844 hold buffers
 12e_read_bus_groute,2026-12-24,2f3b1b3,groute,-114.3,-3169,-13.4,7641,,,,on 12d; 19 of the 20 worst endpoints on the bus register; M6 5655 of the overflow; 2795 around the third page-1 channel mouth
 12f_read_bus_equiv,2026-12-24,2f3b1b3,equiv,,,,,,,,placed netlist of 12c proved equal to the RTL in 35 s at 8 threads
+13_mbist_gate,2026-12-24,2f39fcc,final,,,,,,,165898,MBIST through the TAP on the final netlist of an intermediate route (before the scan-port hold change): good macros pass; stuck bits in macro 3 and on the last read of macro 21 set exactly their fail bits; reset-x and scan-shift pass on it
+14a_first_route,2026-12-24,2f39fcc,final,0.5,0,6.9,7636,0,,,outline 397.44 x 198.72 um; gate in every mode with extracted parasitics; utilization 64.9%; power 106.75 mW and drop 1.00% from sign-off's power and ir checks alone
+14b_frozen_outline,2026-12-24,3cd3e2b,final,2.0,0,6.2,7281,0,26912,174642,outline 400.14 x 200.07 um frozen; extracted route +2.1 ps before the ECO; utilization 63.5%; SLVT 11.7%; cells include taps

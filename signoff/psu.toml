@@ -40,18 +40,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Reserved inputs
+[[allow]]
+what = "unread_input"
+names = ["ch_tuser[6]", "ch_tuser[7]"]
+reason = "ch_tuser bits 7:6 are reserved and zero on the channel stream; the block reads no logic from them"
+
 # Core reset
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-reason = "rst_n asserts asynchronously and is released through the reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode takes the core reset straight from the pin, and the tester holds rst_n high in both scan modes"
+gated_by = ["u_mbist.bist_active"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer; while BIST runs, bist_active holds the functional core in reset as well"
 
 # TAP reset
 [[crossing]]
