@@ -87,6 +87,7 @@ lassign [spread $sram_arrivals] sram_min sram_mean sram_max
 # Find the worst slew on the clk tree
 # Every pin that carries clk counts: the port, tree buffers, clock gates and sink pins.
 set clock_pins 0
+set slow_pins {}
 set worst_slew -1.0
 set worst_pin ""
 foreach pin [concat [get_ports clk] [get_pins -hierarchical *]] {
@@ -102,6 +103,9 @@ foreach pin [concat [get_ports clk] [get_pins -hierarchical *]] {
   }
   incr clock_pins
   set slew [get_property $pin slew_max]
+  if {$slew > $::env(PSU_CLOCK_SLEW_PS)} {
+    lappend slow_pins [format "%.1f ps %s" $slew [get_full_name $pin]]
+  }
   if {$slew > $worst_slew} {
     set worst_slew $slew
     set worst_pin [get_full_name $pin]
@@ -111,6 +115,10 @@ if {$worst_pin eq ""} {
   error "clock_report: no pin carries clk"
 }
 puts "clock_report: $clock_pins pins carry clk, worst slew [format %.1f $worst_slew] ps at $worst_pin"
+puts "clock_report: [llength $slow_pins] pins over $::env(PSU_CLOCK_SLEW_PS) ps at $corner"
+foreach line [lsort -decreasing -real -index 0 $slow_pins] {
+  puts "clock_report:   $line"
+}
 
 # Write the corner's row
 set figures [list $register_min $register_mean $register_max [expr {$register_max - $register_min}] \

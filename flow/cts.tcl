@@ -130,6 +130,40 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+# Drive each far macro gate from a buffer of its own
+# A gate moved to an earlier tree buffer can sit 100 um or more from it, and that wire shares the
+# buffer with the buffer's own leaves, so the gate's clock pin slewed by up to 132 ps at the typical
+# corner against the 60 ps that the clock tree may have. A strong buffer is placed half way along
+# the wire, so that the tree buffer sees half of it and the new buffer drives the rest alone. Its delay costs the macro some of its early clock, and
+# hold repair below covers what is lost.
+set reach [expr {round($::env(PSU_CLOCK_REACH) * $dbu)}]
+set repeater_master BUFx12f_ASAP7_75t_L
+set repeaters 0
+foreach entry $sram_gates {
+  lassign $entry inst gate
+  set driver ""
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$driver getLocation] driver_x driver_y
+  if {abs($gate_x - $driver_x) + abs($gate_y - $driver_y) <= $reach} {
+    continue
+  }
+  set gate_name [string map {\\ \\\\} [$gate getName]]
+  insert_buffer -buffer_cell $repeater_master -load_pins [get_pins $gate_name/CLK] \
+    -location [list [expr {($driver_x + $gate_x) / 2.0 / $dbu}] [expr {($driver_y + $gate_y) / 2.0 / $dbu}]] \
+    -buffer_name sram_clock_repeater -net_name sram_clock
+  incr repeaters
+}
+estimate_parasitics -placement
+puts "cts: $repeaters macro gates got a buffer of their own"
+
 foreach entry $sram_gates {
   lassign $entry inst gate
   set gate_name [string map {\\ \\\\} [$gate getName]]

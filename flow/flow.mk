@@ -69,6 +69,8 @@ export PSU_BUS_REGION ?= 20.0
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
 export PSU_SRAM_HOLD_MARGIN ?= 10
+# Longest wire from a tree buffer to a macro's clock gate without a buffer of its own, in um
+export PSU_CLOCK_REACH ?= 20
 
 # Global route settings
 # Capacity kept back per layer, from the congestion of the first trial
@@ -124,7 +126,7 @@ $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 
 # The tree and the route trial run at 8 threads whatever the caller sets.
 $(STAMPS)/cts: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN))
+	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_CLOCK_REACH))
 $(RESULT_DIR)/5_cts.odb: THREADS := 8
 $(RESULT_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(PNR_CMD) -log $(REPORT_DIR)/5_cts.log flow/cts.tcl
@@ -296,6 +298,8 @@ mbist-gate:
 # so the report is not assembled. The checkpoint is no prerequisite, so the report never starts the
 # layout flow, and a missing checkpoint fails it.
 export CLOCK_STAGE ?= 9_final
+# Clock-pin slew above which the report lists a pin, in ps (the kit's 60 ps bar at the typical corner)
+export PSU_CLOCK_SLEW_PS ?= 60
 export CLOCK_ROW_DIR := build/views/clock
 CLOCK_CORNERS := slow fast typical
 
