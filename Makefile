@@ -52,8 +52,10 @@ test: model-test unit-test function place early check_floorplan final gate check
 # fails at the end if any of them failed.
 SIGNOFF_DIR ?= build/signoff/psu
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_RECORD ?=
 signoff-run: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)
 
 OWN_CHECKS := check_final gate clock-report power-report equiv-final
 NETLIST_CHECKS := reset-x scan-shift mbist-gate

@@ -153,23 +153,41 @@ Clocks
 
 ``clk`` enters at the middle of the south edge and the tree runs north up the logic centre. It
 branches west along the mid-height gap into the corner-turn channels and east into the
-basis-store channels. The tree is built after placement, and no tree has been built yet, so the
-timing figures in this document are from placement with ideal clocks.
+basis-store channels. The tree is built after placement with a skew bound of 30 ps
+(``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
+On the final layout (``make clock-report``, run 17):
 
-``clk`` reaches its 36,143 flops directly or through one of 520 clock gates (``ICGx1``):
+=======  ==================================  ====================  ===================
+Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew
+=======  ==================================  ====================  ===================
+SS       296.4 / 333.2 / 372.4 ps            76.0 ps               70.3 ps
+TT       219.2 / 249.7 / 280.4 ps            61.2 ps               56.8 ps
+FF       175.6 / 203.2 / 230.6 ps            55.0 ps               52.4 ps
+=======  ==================================  ====================  ===================
+
+The skew is the spread of every register's arrival, gated and ungated. Sign-off limits the
+clock-pin slew to 60 ps at the typical corner.
+
+``clk`` reaches its 36,497 flops directly or through one of 524 clock gates (``ICGx1``, and
+``ICGx4`` at the macros):
 
 * 24 gates in the SRAM wrappers (``psu_icg``), one in each macro's channel, which open only in a
   cycle with an access.
-* 496 gates that synthesis puts in place of the enable multiplexers of register sets of 32 bits
-  or more, which clock 15,446 flops.
+* 500 gates that synthesis puts in place of the enable multiplexers of register sets of 32 bits
+  or more, which clock 15,574 flops.
 
 The library's clock-gating checks time the enable of every gate. The gate is clocked earlier than
-its flops, so its enable loses the insertion delay behind the gate. At placement, with ideal
-clocks, the worst enable has 304.7 ps of setup slack.
+its flops, so its enable loses the insertion delay behind the gate. Sign-off's gating checks pass
+on the final layout (run 16).
 
-The SRAM clock pins are hung on the register tree after it is built, early enough that the
-flop-to-macro paths meet the macro's 55 ps hold on all 3,312 macro inputs without hold buffers,
-with setup slack to spare. ``tck`` reaches only the TAP's flops and gets a tree of its own.
+The SRAM clock pins are taken off their gates while the register tree is built and hung back
+after it. Each macro gate that leaves its macro short of the hold margin is moved to the nearest
+tree buffer that is early enough, so that the flop-to-macro paths meet the macro's hold with
+less hold buffering. A moved gate can sit 100 um or more from its new buffer, and such wires
+slewed by up to 132 ps at the typical corner, so each gate more than 20 um from its driver
+(``PSU_CLOCK_REACH``) gets a buffer of its own half way along the wire. Hold repair covers
+what that buffer's delay takes back. ``tck`` reaches only the TAP's flops and gets a tree of its
+own.
 
 Scan chains
 -----------
@@ -188,7 +206,7 @@ The chains are stitched after the first global placement:
 3. The strips are given to the ``scan_in`` ports in the order of their pins from west to east,
    and the last flop of each chain drives its ``scan_out`` port buffer.
 
-Run 05 has 36,139 scan flops in 32 chains of 1,129 or 1,130. The scan flop has only an inverted
+The final layout has 36,493 scan flops in 32 chains of 1,140 or 1,141. The scan flop has only an inverted
 output, so the data inverts from flop to flop, and the expected response of each chain must count
 the inversions along it.
 

@@ -41,3 +41,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 13_mbist_gate,2026-12-24,2f39fcc,final,,,,,,,165898,MBIST through the TAP on the final netlist of an intermediate route (before the scan-port hold change): good macros pass; stuck bits in macro 3 and on the last read of macro 21 set exactly their fail bits; reset-x and scan-shift pass on it
 14a_first_route,2026-12-24,2f39fcc,final,0.5,0,6.9,7636,0,,,outline 397.44 x 198.72 um; gate in every mode with extracted parasitics; utilization 64.9%; power 106.75 mW and drop 1.00% from sign-off's power and ir checks alone
 14b_frozen_outline,2026-12-24,3cd3e2b,final,2.0,0,6.2,7281,0,26912,174642,outline 400.14 x 200.07 um frozen; extracted route +2.1 ps before the ECO; utilization 63.5%; SLVT 11.7%; cells include taps
+14c_eco_rounds,2026-12-24,af1ba9b,final,4.0,0,2.3,,0,26937,176956,slew repair and a second ECO round on its own extraction; 23 far SRAM clock gates buffered; worst clock-pin slew 56.8 ps at TT; utilization 63.6%; SLVT 8.0%; equivalence and the MBIST reset and scan netlist checks pass
+16_signoff_first,2026-12-24,3cd3e2b,signoff,10.2,,5.9,,0,26576,,whole sign-off run on 14b in 138 min at -j 4: FAIL on structure (ch_tuser[7:6]) crossings (bist_active) electrical (2 pins at 0.3208 ns) and record; slack clocks sdc drc lvs routing ir power gatesim mutants coverage pass; 110.47 mW
