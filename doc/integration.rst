@@ -34,7 +34,34 @@ beamformer and equalizer see no gap when the block is reset.
 Hand-off views
 --------------
 
-The flow currently ends at placement, so the hand-off views (GDS, LEF,
-Liberty, final netlist, SPEF and SDC) are not built yet. The constraints by
-mode are in ``constraints/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc``
-and ``mbist.sdc``).
+``make final`` builds the GDS (``build/psu/9_final.gds``) and ``make views``
+builds the other views of the final layout in ``build/psu/views/``:
+
+=======================  =====================================================
+File                     Contents
+=======================  =====================================================
+``psu.lef``              Abstract: outline 400.14 x 200.07 um, pins, and the
+                         obstructions and supply shapes on M1 to M9
+``psu.v``                Final netlist, without tap and filler cells
+``psu.spef``             Parasitics of the final layout, one set for every
+                         corner, since the kit has one set of extraction rules
+``psu.sdc``              The functional constraints as the timer holds them,
+                         with the port budgets resolved at the slow corner
+``psu_slow.lib``         Timing model at SS, 0.63 V, 100 C
+``psu_typical.lib``      Timing model at TT
+``psu_fast.lib``         Timing model at FF
+=======================  =====================================================
+
+Each timing model is written in a session of its own with only its corner
+loaded, from the functional constraints without their ``set_driving_cell``
+lines, so that the driver of the clock port is not counted into every arc.
+Note that the abstract carries every via of the power grid as a supply pin
+(11.5 MB), and that no SoC top has read these views yet. The SRAM macros have
+typical-only timing views, so every path through them in the timing models
+is an estimate.
+
+The constraints by mode are in ``constraints/`` (``func.sdc``,
+``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps
+described in the physical plan (Daegu-PSU floorplan and clocking, Power grid),
+and the block's own static drop on the workload is about 1.0% of the supply
+(run 16), which the SoC's budget must add to its own.

@@ -86,6 +86,17 @@ On the final layout of 14a a run of sign-off's power and ir checks alone gave 10
 workload and 1.00% (7.0 mV) of static drop, against the limit of 2.4%. Its SRAM power is only what
 the macro's Liberty states, so that figure is an estimate.
 
+Own checks seen to fail
+-----------------------
+
+``scripts/flow_gate.py`` failed on a copy of the functional gate log with an added
+``[WARNING STA-0363] pin 'nosuch/D' not found.`` line and a setup figure of -3.0 ps (two problems,
+one for each), and on a router report with one marker, since ``signoff/pending`` lists neither.
+``flow/gate.tcl`` itself failed on the real layout at first, on the 34 expected unconstrained
+endpoints and a power-grid check that wanted terminals, which is how the rules for reserved inputs
+and chain heads came in. ``scripts/check_floorplan.py`` failed with ``--slvt-max 0.01`` (6.0% of
+160,598 cells) on the placed design.
+
 Not checked
 -----------
 
