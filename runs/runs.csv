@@ -43,3 +43,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 14b_frozen_outline,2026-12-24,3cd3e2b,final,2.0,0,6.2,7281,0,26912,174642,outline 400.14 x 200.07 um frozen; extracted route +2.1 ps before the ECO; utilization 63.5%; SLVT 11.7%; cells include taps
 14c_eco_rounds,2026-12-24,af1ba9b,final,4.0,0,2.3,,0,26937,176956,slew repair and a second ECO round on its own extraction; 23 far SRAM clock gates buffered; worst clock-pin slew 56.8 ps at TT; utilization 63.6%; SLVT 8.0%; equivalence and the MBIST reset and scan netlist checks pass
 16_signoff_first,2026-12-24,3cd3e2b,signoff,10.2,,5.9,,0,26576,,whole sign-off run on 14b in 138 min at -j 4: FAIL on structure (ch_tuser[7:6]) crossings (bist_active) electrical (2 pins at 0.3208 ns) and record; slack clocks sdc drc lvs routing ir power gatesim mutants coverage pass; 110.47 mW
+17_signoff_second,2026-12-24,af1ba9b,signoff,15.5,,1.5,,0,26601,165430,whole sign-off run on 14c in 124 min at -j 6 with --record: FAIL on crossings alone (reset/rst_n in mbist; 2736 registers); every other check passes; 109.22 mW; drop VDD 1.00% VSS 0.90%
