@@ -10,7 +10,7 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 .. figure:: ../runs/psu_final.png
    :width: 100%
 
-   Cell density of the final layout of run 14b, the frozen outline. The macros read as full. The
+   Cell density of the final layout of run 14c, the frozen outline. The macros read as full. The
    empty square at the west side of the centre, in the gap between the rows, is the region that
    holds the read-bus register.
 

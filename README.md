@@ -22,7 +22,7 @@ The RTL is frozen at `LANES` = 4 with the outline 400.14 x 200.07 um
 (80,056 um2); the derivation is in `doc/floorplan.rst` (Outline). The
 figures below come from commit af1ba9b (the final layout of run 14c, judged by the whole sign-off run 17) unless the run in the last column
 says otherwise; `runs/runs.csv` names the commit that holds each run's
-inputs. The picture is the cell density of the final layout (run 14b).
+inputs. The picture is the cell density of the final layout (run 14c).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
