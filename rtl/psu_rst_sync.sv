@@ -23,7 +23,10 @@ module psu_rst_sync (
   end
 
   // Take the reset from the pin in scan modes, so that the tester controls it
-  assign rst_async_n = test_mode ? rst_n : rst_sync_stage2;
+  // This is an OR and not a mux. A low rst_n has already cleared stage 2, so both give the same
+  // reset, but synthesis builds the mux with its consensus term, which keeps an arc from rst_n to
+  // the core reset while test_mode is low and makes every core register a reset crossing.
+  assign rst_async_n = rst_sync_stage2 | (test_mode & rst_n);
   assign rst = !rst_async_n;
 
 endmodule

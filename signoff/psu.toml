@@ -51,8 +51,7 @@ reason = "ch_tuser bits 7:6 are reserved and zero on the channel stream; the blo
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "mbist"]
-gated_by = ["u_mbist.bist_active"]
-reason = "rst_n asserts asynchronously and is released through the reset synchronizer; while BIST runs, bist_active holds the functional core in reset as well"
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer; the run synchronizer takes it as its clear, and test_mode alone lets the pin past the synchronizer"
 
 # TAP reset
 [[crossing]]
