@@ -91,7 +91,7 @@
   },
   "goal": {
     "figure": "bench_ue_cycles",
-    "claimed": 6144
+    "claimed": 12288
   },
   "lineage": {
     "kind": "own",

@@ -62,8 +62,9 @@ S1 to S3 were each worked through the design as built.
      - Lockstep batches round up at 3 and 5 lanes (8,448 and 4,992 cycles
        a sounding).
      - Groups numbered continuously across soundings with a sounding tag.
-     - ``ue_cycles`` at 4 lanes; the sequencer's unit test at 2 to 5 lanes;
-       top-level runs at 3 and 5 lanes are not made
+     - Bench run ``test=workload`` at the shipped 2 lanes (``ue_cycles``
+       against the locked 12,288); the sequencer's unit test at 2 to 5
+       lanes; top-level runs at 3 and 5 lanes are not made
    * - R6
      - moderate
      - The basis that a second sounding of one UE used depended on when the
@@ -167,4 +168,6 @@ S1 to S3 were each worked through the design as built.
      - The last batch runs with its unused lanes idle, and the next sounding
        starts at lane 0 of a new batch (specification, Lane arithmetic).
      - The sequencer's unit test at 2, 3, 4 and 5 lanes, which fails unless
-       idle lanes occur; the top-level bench runs at 4 lanes only
+       idle lanes occur. Every top-level bench run is at the shipped 2
+       lanes, where a sounding fills 32 batches exactly, so the case does
+       not arise at the top level

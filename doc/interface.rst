@@ -70,8 +70,8 @@ beat is taken, except when ``rst_n`` falls or MBIST starts.
 corner-turn buffer hold soundings that the lanes have not finished reading,
 and at the start of any packet while four soundings wait for the lanes. With
 ``res_tready`` held high and soundings offered back to back, ``ch_tready``
-is high in at least 1024 of every 6,144 cycles at 4 lanes, and one record
-leaves every 6,144 cycles. The workload figure ``ue_cycles`` is the mean
+is high in at least 1024 of every 12,288 cycles at 2 lanes, and one record
+leaves every 12,288 cycles. The workload figure ``ue_cycles`` is the mean
 interval between the last beats of consecutive records once the first two
 records have left.
 

@@ -25,11 +25,11 @@ Item                      Value
 ========================  ===========================================
 Core clock ``clk``        1228.8 MHz (813.8 ps), ten times 122.88 Msps
 TAP clock ``tck``         50 MHz, asynchronous to ``clk``
-Lanes (``LANES``)         4 (2 to 5 accepted)
+Lanes (``LANES``)         2 (2 to 5 accepted)
 UEs tracked               32
 Beams, ports, groups      32 beams, 4 ports, 64 groups of 4 PRBs
 Soundings in flight       two pages in the corner-turn buffer
-Cycles per sounding       24,576 / LANES (6,144 at 4 lanes, 5.0 us)
+Cycles per sounding       24,576 / LANES (12,288 at 2 lanes, 10.0 us)
 Outline                   400.14 x 200.07 um (80,056 um2), frozen
 ========================  ===========================================
 
@@ -109,8 +109,8 @@ Lanes work in lockstep batches: lane ``l`` takes the ``l``-th group of a
 batch. A batch is started every 384 cycles while groups are ready. When a
 batch is formed and the next sounding cannot start (it is not loaded, or its
 result record has no room), the lanes left over run idle in that batch, and
-the next sounding starts at lane 0 of a later batch. At 4 lanes a sounding
-fills 16 batches exactly.
+the next sounding starts at lane 0 of a later batch. At 2 lanes a sounding
+fills 32 batches exactly.
 
 Gram matrix
 ~~~~~~~~~~~

@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 export DESIGN_TOP := psu
-export LANES ?= 4
+export LANES ?= 2
 export RESULT_DIR := build/psu
 export REPORT_DIR := build/psu/reports
 export THREADS
@@ -40,7 +40,7 @@ SDC_FILES := $(wildcard constraints/*.sdc)
 
 # Floorplan settings
 export PSU_UTILIZATION ?= 0.63
-export PSU_GROWTH ?= 1.28
+export PSU_GROWTH ?= 1.31
 export PSU_CHANNEL ?= 10.0
 export PSU_EDGE ?= 2.0
 export PSU_MIN_GAP ?= 2.0
@@ -63,8 +63,12 @@ export PSU_DENSITY ?= 0.70
 # channel mouths, in um
 export PSU_FAIL_HEAD ?= 10.0
 export PSU_MOUTH ?= 20.0
-# Width of the read-bus register's region in the mid-height gap, in um
+# Width and height of the read-bus register's region about mid-height, in um
 export PSU_BUS_REGION ?= 20.0
+export PSU_BUS_HEIGHT ?= 40.0
+# Width and height of the write-back aligner's region about mid-height, in um
+export PSU_ALIGN_REGION ?= 30.0
+export PSU_ALIGN_HEIGHT ?= 60.0
 
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
@@ -73,8 +77,8 @@ export PSU_SRAM_HOLD_MARGIN ?= 10
 export PSU_CLOCK_REACH ?= 20
 
 # Global route settings
-# Capacity kept back per layer, from the congestion of the first trial
-export PSU_GRT_ADJUST ?= M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.3 M7 0.3
+# Capacity kept back per layer beyond the obstructions that the global router counts itself
+export PSU_GRT_ADJUST ?= M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.0 M7 0.3
 
 # Drop trial settings
 export PSU_PEAK_MW ?= 120
@@ -120,7 +124,7 @@ $(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
 
 $(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH) $(PSU_BUS_REGION))
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH) $(PSU_BUS_REGION) $(PSU_BUS_HEIGHT) $(PSU_ALIGN_REGION) $(PSU_ALIGN_HEIGHT))
 $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
 
@@ -294,51 +298,104 @@ mbist-gate:
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --out $(MBIST_GATE_DIR) --jobs $(MBIST_GATE_JOBS) $(MBIST_GATE_ARGS)
 
 # Clock tree report at every corner
-# Each corner is timed in a session of its own. A corner whose figures are missing leaves no row,
-# so the report is not assembled. The checkpoint is no prerequisite, so the report never starts the
-# layout flow, and a missing checkpoint fails it.
+# Each corner is timed in a session of its own and writes its rows, which are checked before the
+# report is assembled, so a missing or unreadable row fails it. The checkpoint is no prerequisite,
+# so the report never starts the layout flow, and a missing checkpoint or SPEF fails it.
 export CLOCK_STAGE ?= 9_final
 # Clock-pin slew above which the report lists a pin, in ps (the kit's 60 ps bar at the typical corner)
 export PSU_CLOCK_SLEW_PS ?= 60
 export CLOCK_ROW_DIR := build/views/clock
-CLOCK_CORNERS := slow fast typical
+CLOCK_CORNERS := slow typical fast
+CLOCK_GROUPS := sram bus port lane ctb bstore other registers
 
 .PHONY: clock-report
 clock-report: private THREADS := 4
 clock-report:
 	@test -s $(RESULT_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no $(RESULT_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
-	@mkdir -p $(CLOCK_ROW_DIR)
+	@mkdir -p $(CLOCK_ROW_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/clock_tree.rpt $(CLOCK_ROW_DIR)/*.row
 	@for corner in $(CLOCK_CORNERS); do \
-	  echo "clock-report: timing $(CLOCK_STAGE) at $$corner"; \
+	  echo "clock-report: timing $(RESULT_DIR)/$(CLOCK_STAGE).odb at $$corner"; \
 	  CLOCK_CORNER=$$corner $(PNR_CMD) -log $(REPORT_DIR)/clock_tree_$$corner.log flow/clock_report.tcl || exit 1; \
 	done
-	@{ echo "Clock tree of $(CLOCK_STAGE): clk arrivals in ps, late rising edge with the functional SDC's derates"; \
-	  echo "Parasitics: spef (hand-off view), extracted (in session) or groute (estimated from the global routes)"; \
+	@for corner in $(CLOCK_CORNERS); do \
+	  awk -v corner=$$corner -v groups='$(CLOCK_GROUPS)' ' \
+	    BEGIN { count = split(groups, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 1 } \
+	    $$1 != corner { bad = bad "\n  " $$0; next } \
+	    $$2 == "slew" && $$3 == "worst" && $$4 ~ /^[0-9.]+$$/ { slew++; next } \
+	    $$2 == "note" { note++; next } \
+	    NF == 9 && ($$3 in wanted) && !($$3 in seen) && $$4 ~ /^[0-9]+$$/ && $$5 $$6 $$7 $$8 $$9 ~ /^[-0-9.]+$$/ { seen[$$3] = 1; rows++; next } \
+	    { bad = bad "\n  " $$0 } \
+	    END { if (bad != "" || rows != count || slew != 1 || note != 1) { \
+	      printf "clock-report: %s rows unreadable or incomplete (%d of %d groups)%s\n", corner, rows, count, bad; exit 1 } }' \
+	    $(CLOCK_ROW_DIR)/$$corner.row || exit 1; \
+	done
+	@{ echo "Clock tree of $(RESULT_DIR)/$(CLOCK_STAGE).odb: clk insertion delay in ps, late rising arrival at the clock pins"; \
+	  echo "with the functional SDC's derates. Wires: spef (extracted) or groute (estimated from the global routes)."; \
+	  echo "Each clock pin counts in the first group that takes it: sram (the macros' clock pins), bus (u_ant),"; \
+	  echo "port (D from a timed input port, or Q to a timed output port), lane (u_lane), ctb and bstore (the"; \
+	  echo "registers of the u_ctb and u_bstore SRAM wrappers), other. registers counts every register, SRAMs aside."; \
+	  echo "Skew is the spread of a group's arrivals, and offset its mean less the mean of all registers."; \
 	  echo ""; \
-	  printf '%-8s %-10s %7s %7s %7s %7s %6s %5s %7s %7s %7s %7s  %s\n' corner wires regs reg_min reg_mean reg_max skew \
-	    srams ram_min ram_mean ram_max slew worst_slew_pin; \
+	  printf '%-8s %-6s %-10s %6s %7s %7s %7s %6s %7s\n' corner wires group pins min mean max skew offset; \
 	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_ROW_DIR)/$$corner.row || exit 1; done; \
 	} > $(REPORT_DIR)/clock_tree.rpt.new
 	mv $(REPORT_DIR)/clock_tree.rpt.new $(REPORT_DIR)/clock_tree.rpt
 	@cat $(REPORT_DIR)/clock_tree.rpt
 
+# Hold buffers by the endpoints that they drive
+# HOLD_STAGE names a routed checkpoint with its SPEF, the final one by default. Like the clock
+# report, it never starts the layout flow, and a missing checkpoint or SPEF fails it.
+export HOLD_STAGE ?= 9_final
+
+.PHONY: hold-report
+hold-report: private THREADS := 4
+hold-report:
+	@test -s $(RESULT_DIR)/$(HOLD_STAGE).odb || { echo "hold-report: no $(RESULT_DIR)/$(HOLD_STAGE).odb"; exit 1; }
+	@mkdir -p $(REPORT_DIR)
+	rm -f $(REPORT_DIR)/hold_buffers.rpt
+	@echo "hold-report: reading $(RESULT_DIR)/$(HOLD_STAGE).odb"
+	$(PNR_CMD) -log $(REPORT_DIR)/hold_buffers.log flow/hold_report.tcl
+	@test -s $(REPORT_DIR)/hold_buffers.rpt || { echo "hold-report: no report, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
+	@cat $(REPORT_DIR)/hold_buffers.rpt
+
 # Hand-off views
 # The abstract, netlist, SPEF and SDC come from one session, and each corner's timing model from a
 # session of its own that reads that SPEF. Like the clock report, they never start the layout flow.
 export VIEWS_STAGE ?= 9_final
-export VIEWS_SCRATCH := build/views
+export VIEWS_DIR ?= $(RESULT_DIR)/views
+export VIEWS_SCRATCH ?= build/views
 
 .PHONY: views
 views: private THREADS := 4
 views:
 	@test -s $(RESULT_DIR)/$(VIEWS_STAGE).odb || { echo "views: no $(RESULT_DIR)/$(VIEWS_STAGE).odb"; exit 1; }
-	@mkdir -p $(VIEWS_SCRATCH) $(RESULT_DIR)/views
+	@mkdir -p $(VIEWS_SCRATCH) $(VIEWS_DIR) $(REPORT_DIR)
 	@for part in abstract $(CLOCK_CORNERS); do \
-	  echo "views: writing $$part from $(VIEWS_STAGE)"; \
+	  echo "views: writing $$part from $(VIEWS_STAGE) into $(VIEWS_DIR)"; \
 	  VIEWS_PART=$$part $(PNR_CMD) -log $(REPORT_DIR)/views_$$part.log flow/views.tcl || exit 1; \
 	done
 	@cat $(REPORT_DIR)/views_abstract.rpt $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/views_$(corner).rpt)
+
+# Consumer check of the views
+# A small top reads the views as a SoC would, places the block, routes a few of its pins and times
+# one path into and one out of the model at each corner. The first session places and routes, and
+# each corner is timed in a session of its own. The last step joins their sections into one report
+# and fails on a missing section or a failed step, so a session that stops early still shows there.
+VIEWS_CHECK_TOP := tests/views/views_top.v
+VIEWS_CHECK_SDC := tests/views/views_top.sdc
+
+.PHONY: views-check
+views-check: private THREADS := 4
+views-check:
+	@mkdir -p $(VIEWS_SCRATCH)/check $(REPORT_DIR)
+	@rm -f $(VIEWS_SCRATCH)/check/*.section
+	@status=0; for part in build $(CLOCK_CORNERS) summary; do \
+	  echo "views-check: $$part"; \
+	  VIEWS_CHECK_PART=$$part VIEWS_CHECK_CORNERS="$(CLOCK_CORNERS)" VIEWS_CHECK_TOP=$(VIEWS_CHECK_TOP) \
+	    VIEWS_CHECK_SDC=$(VIEWS_CHECK_SDC) $(PNR_CMD) -log $(REPORT_DIR)/views_check_$$part.log \
+	    flow/views_check.tcl || status=1; \
+	done; exit $$status
 
 # SRAM access rates in the workload run
 SRAM_ACCESS := build/power/sram_access.json

@@ -1,7 +1,7 @@
 // Daegu-PSU top level
 
 module psu #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,

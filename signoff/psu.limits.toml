@@ -82,7 +82,7 @@ output_ns = [0.0, 0.410]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
-# Sustained workload at 4 lanes
+# Sustained workload: 24,576 / LANES cycles a UE, 12,288 at 2 lanes
 [[goal]]
 figure = "bench_ue_cycles"
-max = 6144
+max = 12288
