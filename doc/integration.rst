@@ -35,13 +35,14 @@ Hand-off views
 --------------
 
 ``make final`` builds the GDS (``build/psu/9_final.gds``) and ``make views``
-builds the other views of the final layout in ``build/psu/views/``:
+builds the other views of the final layout in ``VIEWS_DIR``, which is
+``build/psu/views/`` unless you set it:
 
 =======================  =====================================================
 File                     Contents
 =======================  =====================================================
-``psu.lef``              Abstract: outline 400.14 x 200.07 um, pins, and the
-                         obstructions and supply shapes on M1 to M9
+``psu.lef``              Abstract: outline 400.14 x 200.07 um, signal pins,
+                         supply pins on M9 and obstructions on M1 to M8
 ``psu.v``                Final netlist, without tap and filler cells
 ``psu.spef``             Parasitics of the final layout, one set for every
                          corner, since the kit has one set of extraction rules
@@ -52,13 +53,71 @@ File                     Contents
 ``psu_fast.lib``         Timing model at FF
 =======================  =====================================================
 
+The abstract is written by ``flow/views.tcl`` from the database itself. It
+is a ``CLASS BLOCK`` macro with its origin at 0 0, and it contains the
+following:
+
+* Every signal pin as placed, on M4 and M6 at the west and east edges and on
+  M5 at the north and south edges.
+* ``VDD`` and ``VSS`` as the 66 M9 straps of each rail (1.6 um wide at a
+  6 um pitch), which is where the SoC grid and the bumps land.
+* One obstruction over the whole outline on each of M1 to M8.
+
+M8 is obstructed as well as M1 to M7. The block keeps M8 and M9 for power,
+and its M8 straps are 1.6 um wide with gaps of only 1.4 um, so a top wire
+there would gain little and would tie the block's mesh to its present strap
+widths. M9 and the pad layer stay open between the straps. The obstructions cover the pins too, and the router
+still enters each pin from outside the outline, as the check below shows.
+The abstract carries no antenna figures, because the kit's cell views have
+none.
+
 Each timing model is written in a session of its own with only its corner
 loaded, from the functional constraints without their ``set_driving_cell``
 lines, so that the driver of the clock port is not counted into every arc.
-Note that the abstract carries every via of the power grid as a supply pin
-(11.5 MB), and that no SoC top has read these views yet. The SRAM macros have
-typical-only timing views, so every path through them in the timing models
-is an estimate.
+The SRAM macros have typical-only timing views, so every path through them
+in the timing models is an estimate.
+
+Checking the views
+~~~~~~~~~~~~~~~~~~
+
+``make views-check`` reads the views the way a SoC top does and writes
+``views_check.rpt`` in the report folder. A small test top
+(``tests/views/views_top.v``) holds one ``psu`` instance, four flops, four
+buffers and a clock ring of four buffers. The check reads the technology
+LEF, the cell LEFs and ``psu.lef``, and compares the abstract's pins with
+those of each model. It places the block at 17.28 um from each edge of a
+434.70 x 234.63 um die (a multiple of every pitch, so the pins stay on the
+top's tracks) and the cells beside the pins that they use. It then routes
+on M2 to M7 and times each corner in a session of its own. It fails when a
+view cannot be read, a pin differs between the abstract and a model, the
+block cannot be placed, a net is left open or has router markers, a path
+through the model is unconstrained, or a section of the report is missing.
+
+On the 400.14 x 200.07 um layout, all 17 nets of the test top routed with no
+router markers and no wiring faults, and the model gave these slacks in ps:
+
+========================================  ======  ======  ======  ======  ======  ======
+Path                                      SS      SS      TT      TT      FF      FF
+                                          setup   hold    setup   hold    setup   hold
+========================================  ======  ======  ======  ======  ======  ======
+Top flop to ``ch_tdata[0]`` (north)        341.9   315.0   485.0   208.8   565.4   143.6
+Top flop to ``ant_in_data[301]`` (west)    438.5   228.7   555.4   148.0   623.9    94.9
+``res_tdata[0]`` (south) to top flop       427.3   266.8   526.2   203.4   583.7   161.6
+``ant_out_data[300]`` (east) to top flop   449.8   264.2   526.2   210.5   569.2   177.0
+========================================  ======  ======  ======  ======  ======  ======
+
+The slacks depend on the test top's own clock ring, whose flops are clocked
+100 to 360 ps after the block's clock pin at SS, so read them as a sign that
+every arc is present, not as budgets. The check failed as expected on two
+spoiled copies of the views. With ``ch_tdata[0]`` taken out of the
+abstract, the pin comparison and the placement step failed and no corner
+was timed. With the setup and hold arcs of ``ch_tdata[0]`` taken out of the
+SS model, both checks of that path at SS were reported as unconstrained,
+while TT and FF passed.
+
+The check does not build a supply grid at the top, so the join of the top's
+grid to the M9 pins is not checked, and it routes only a few of the 1,448
+signal pins.
 
 The constraints by mode are in ``constraints/`` (``func.sdc``,
 ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps

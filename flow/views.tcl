@@ -2,7 +2,7 @@
 
 set stage $::env(VIEWS_STAGE)
 set part $::env(VIEWS_PART)
-set view_dir $::env(RESULT_DIR)/views
+set view_dir $::env(VIEWS_DIR)
 set scratch_dir $::env(VIEWS_SCRATCH)
 set checkpoint $::env(RESULT_DIR)/$stage.odb
 set spef_file $view_dir/psu.spef
@@ -41,6 +41,98 @@ proc flatten_sdc {file} {
   return $text
 }
 
+# Write the abstract from the layout
+# Supply pins are the M9 straps alone, since the SoC grid lands on M9 and everything below it is the
+# block's own. M1 to M8 are obstructed over the whole outline. M8 is closed too, because the block
+# keeps M8 and M9 for power and its M8 straps leave gaps of only 1.4 um, so a top wire there would
+# gain little and would pin the mesh to its present widths. M9 and Pad stay open between the straps.
+proc write_block_lef {block file} {
+  set dbu [expr {double([$block getDefUnits])}]
+  set die [$block getDieArea]
+  if {[$die xMin] != 0 || [$die yMin] != 0} {
+    error "views: outline does not start at 0 0"
+  }
+  set width [expr {[$die xMax] / $dbu}]
+  set height [expr {[$die yMax] / $dbu}]
+  set output [open $file w]
+  puts $output "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
+  puts $output "MACRO psu"
+  puts $output "  CLASS BLOCK ;"
+  puts $output "  FOREIGN psu 0 0 ;"
+  puts $output "  ORIGIN 0 0 ;"
+  puts $output [format "  SIZE %.3f BY %.3f ;" $width $height]
+  puts $output "  SYMMETRY X Y ;"
+
+  # Write the signal pins as placed
+  set signal_count 0
+  set names {}
+  foreach bterm [$block getBTerms] {
+    lappend names [$bterm getName]
+  }
+  foreach name [lsort -dictionary $names] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [[$box getTechLayer] getName] [box_text $box $dbu]
+      }
+    }
+    if {[llength $shapes] == 0} {
+      error "views: pin [$bterm getName] has no shape"
+    }
+    puts $output "  PIN [$bterm getName]"
+    puts $output "    DIRECTION [$bterm getIoType] ;"
+    puts $output "    USE [$bterm getSigType] ;"
+    puts $output "    PORT"
+    foreach {layer rect} $shapes {
+      puts $output "      LAYER $layer ;\n        RECT $rect ;"
+    }
+    puts $output "    END\n  END [$bterm getName]"
+    incr signal_count
+  }
+
+  # Write the supply pins from the M9 straps
+  foreach {name use} {VDD POWER VSS GROUND} {
+    set net [$block findNet $name]
+    set rects {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+          lappend rects [box_text $box $dbu]
+        }
+      }
+    }
+    if {[llength $rects] == 0} {
+      error "views: $name has no strap on M9"
+    }
+    puts $output "  PIN $name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M9 ;"
+    set rects [lsort -real -index 0 [lsort -unique $rects]]
+    foreach rect $rects {
+      puts $output "        RECT $rect ;"
+    }
+    puts $output "    END\n  END $name"
+    puts "views: $name has [llength $rects] straps on M9"
+  }
+
+  # Obstruct M1 to M8 over the outline
+  puts $output "  OBS"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
+    puts $output [format "    LAYER %s ;\n      RECT 0 0 %.3f %.3f ;" $layer $width $height]
+  }
+  puts $output "  END\nEND psu\n\nEND LIBRARY"
+  close $output
+  puts "views: abstract has $signal_count signal pins, [format %.3f $width] x [format %.3f $height] um"
+}
+
+proc box_text {box dbu} {
+  format "%.3f %.3f %.3f %.3f" [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+    [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]
+}
+
 set corner_libs [dict create slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS]
 if {$part ne "abstract" && ![dict exists $corner_libs $part]} {
   error "views: no part $part, expected abstract, slow, fast or typical"
@@ -68,7 +160,7 @@ if {$part eq "abstract"} {
   # Write the abstract
   file delete $view_dir/psu.lef $view_dir/psu.v $view_dir/psu.sdc
   set start [clock seconds]
-  write_abstract_lef -bloat_occupied_layers $view_dir/psu.lef
+  write_block_lef $block $view_dir/psu.lef
   log_view $view_dir/psu.lef [expr {[clock seconds] - $start}]
 
   # Write the netlist without taps and fillers
