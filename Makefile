@@ -57,7 +57,7 @@ SIGNOFF_RECORD ?=
 signoff-run: final
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)
 
-OWN_CHECKS := check_final gate clock-report power-report equiv-final
+OWN_CHECKS := check_final gate clock-report hold-report power-report views-check equiv-final
 NETLIST_CHECKS := reset-x scan-shift mbist-gate
 signoff: final views
 	@failed=""; \

@@ -6,23 +6,30 @@ set corner_libs [dict create slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS]
 if {![dict exists $corner_libs $corner]} {
   error "clock_report: no corner $corner, expected slow, fast or typical"
 }
+if {![string is double -strict $::env(PSU_CLOCK_SLEW_PS)]} {
+  error "clock_report: PSU_CLOCK_SLEW_PS '$::env(PSU_CLOCK_SLEW_PS)' is not a number"
+}
 set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $::env(SYNTH_SDC)}]
 set row_file $::env(CLOCK_ROW_DIR)/$corner.row
 set detail_file $::env(REPORT_DIR)/clock_tree_$corner.rpt
 file delete $row_file $detail_file
 
 # Read the checkpoint at this corner alone
-read_db $::env(RESULT_DIR)/$stage.odb
+set database $::env(RESULT_DIR)/$stage.odb
+if {![file isfile $database]} {
+  error "clock_report: no database $database"
+}
+read_db $database
 foreach lib $::env([dict get $corner_libs $corner]) {
   read_liberty $lib
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Annotate the wires
-# The extracted SPEF of the hand-off views is taken when it is newer than the checkpoint. A routed
-# checkpoint without it is extracted here, and an unrouted one is estimated from its global routes.
+# A routed checkpoint is timed only on its own extracted SPEF, or on the hand-off view's, whichever
+# is found first and is not older than the database. An unrouted one is estimated from its global
+# routes.
 set block [ord::get_db_block]
-set spef_file $::env(RESULT_DIR)/views/psu.spef
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} {
@@ -30,17 +37,24 @@ foreach net [$block getNets] {
     break
   }
 }
-if {[file exists $spef_file] && [file mtime $spef_file] >= [file mtime $::env(RESULT_DIR)/$stage.odb]} {
+set spef_file ""
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$::env(RESULT_DIR)/views"}]
+foreach candidate [list $::env(RESULT_DIR)/$stage.spef $views_dir/psu.spef] {
+  if {[file isfile $candidate] && [file mtime $candidate] >= [file mtime $database]} {
+    set spef_file $candidate
+    break
+  }
+}
+if {$spef_file ne ""} {
   read_spef $spef_file
   set parasitics "spef"
 } elseif {$routed} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  set parasitics "extracted"
+  error "clock_report: $database is routed but neither $::env(RESULT_DIR)/$stage.spef nor $views_dir/psu.spef is as new as itself"
 } else {
   estimate_parasitics -global_routing
   set parasitics "groute"
 }
-puts "clock_report: $stage at $corner, parasitics $parasitics"
+puts "clock_report: $database at $corner, parasitics $parasitics [expr {$spef_file ne "" ? "from $spef_file" : ""}]"
 
 # Propagate the clock under the functional constraints
 set ::clock_tree_built 1
@@ -49,28 +63,101 @@ if {[llength [get_clocks -quiet clk]] != 1} {
   error "clock_report: $sdc_file defines no clock clk"
 }
 
-# Split the clk sinks into registers and macros
+# Find the SRAM wrappers from their macros
+set macros {}
+set wrappers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set name [string map {\\ {}} [$inst getName]]
+    dict set macros $name 1
+    regsub {\.[^.]+$} $name {} wrapper
+    dict set wrappers $wrapper [lindex [split $wrapper .] 0]
+  }
+}
+puts "clock_report: [dict size $macros] macros in [dict size $wrappers] wrappers"
+
+# Find the port registers
+# Only ports that the functional constraints time count, so the scan ports and the clocks stay out.
+# On the input side only a D pin counts, so scan enables, scan inputs and asynchronous clears do not
+# make a port register.
+set port_registers {}
+set timed_ports 0
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    if {[llength [find_timing_paths -from $port -path_delay max -group_path_count 1]] == 0} {
+      continue
+    }
+    incr timed_ports
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin lib_pin_name] eq "D"} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  } elseif {$direction eq "output"} {
+    if {[llength [find_timing_paths -to $port -path_delay max -group_path_count 1]] == 0} {
+      continue
+    }
+    incr timed_ports
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+}
+puts "clock_report: $timed_ports timed ports reach [dict size $port_registers] registers"
+
+# Sort the clk sinks into groups
+# Each register goes to the first group that takes it. The bus stages sit on the pass-through
+# ports, so they come ahead of the other port registers.
+set groups {sram bus port lane ctb bstore other}
+foreach group $groups {
+  dict set arrivals $group {}
+}
 set register_arrivals {}
-set sram_arrivals {}
 foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
     error "clock_report: no clk arrival at [get_full_name $pin]"
   }
-  set master [get_property [get_cells -of_objects $pin] ref_name]
-  if {$master eq "fakeram_256x128"} {
-    lappend sram_arrivals $arrival
+  set inst [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $macros $inst]} {
+    set group sram
+    dict set macro_arrival $inst $arrival
+  } elseif {[string match u_ant.* $inst]} {
+    set group bus
+  } elseif {[dict exists $port_registers $inst]} {
+    set group port
+  } elseif {[string match *u_lane.* $inst]} {
+    set group lane
   } else {
+    set group other
+    foreach {wrapper unit} $wrappers {
+      if {[string first $wrapper. $inst] == 0} {
+        set group [dict get {u_ctb ctb u_bstore bstore} $unit]
+        dict lappend wrapper_arrivals $wrapper $arrival
+        break
+      }
+    }
+  }
+  dict lappend arrivals $group $arrival
+  if {$group ne "sram"} {
     lappend register_arrivals $arrival
   }
 }
-puts "clock_report: [llength $register_arrivals] register and [llength $sram_arrivals] SRAM clock pins on clk"
-if {[llength $register_arrivals] == 0} {
-  error "clock_report: no register is clocked by clk"
+foreach group $groups {
+  if {[llength [dict get $arrivals $group]] == 0} {
+    error "clock_report: group $group is empty at $corner"
+  }
 }
-if {[llength $sram_arrivals] != 24} {
-  error "clock_report: [llength $sram_arrivals] SRAM clock pins on clk, expected 24"
+if {[llength [dict get $arrivals sram]] != 24} {
+  error "clock_report: [llength [dict get $arrivals sram]] SRAM clock pins on clk, expected 24"
 }
+puts "clock_report: [llength $register_arrivals] register and 24 SRAM clock pins on clk"
 
 # Minimum, mean and maximum of a list
 proc spread {values} {
@@ -81,8 +168,7 @@ proc spread {values} {
   }
   return [list [lindex $sorted 0] [expr {$total / [llength $values]}] [lindex $sorted end]]
 }
-lassign [spread $register_arrivals] register_min register_mean register_max
-lassign [spread $sram_arrivals] sram_min sram_mean sram_max
+set register_mean [lindex [spread $register_arrivals] 1]
 
 # Find the worst slew on the clk tree
 # Every pin that carries clk counts: the port, tree buffers, clock gates and sink pins.
@@ -120,26 +206,59 @@ foreach line [lsort -decreasing -real -index 0 $slow_pins] {
   puts "clock_report:   $line"
 }
 
-# Write the corner's row
-set figures [list $register_min $register_mean $register_max [expr {$register_max - $register_min}] \
-  $sram_min $sram_mean $sram_max $worst_slew]
-foreach figure $figures {
-  if {![string is double -strict $figure]} {
-    error "clock_report: figure '$figure' at $corner is not a number"
+# Compare each macro with its own wrapper registers
+# The macro gates hang on early tree buffers on purpose, so a macro ahead of its wrapper is the
+# useful skew that the macro input hold takes, not a fault of the tree.
+set leads {}
+set macro_lines {}
+foreach {macro arrival} $macro_arrival {
+  regsub {\.[^.]+$} $macro {} wrapper
+  if {![dict exists $wrapper_arrivals $wrapper]} {
+    error "clock_report: wrapper $wrapper of $macro has no registers on clk"
+  }
+  set wrapper_mean [lindex [spread [dict get $wrapper_arrivals $wrapper]] 1]
+  lappend leads [expr {$wrapper_mean - $arrival}]
+  lappend macro_lines [format "%-48s %7.1f %7.1f %7.1f" $macro $arrival $wrapper_mean [expr {$wrapper_mean - $arrival}]]
+}
+set early 0
+foreach lead $leads {
+  if {$lead > 0.0} {
+    incr early
   }
 }
-set row [format "%-8s %-10s %7d %7.1f %7.1f %7.1f %6.1f %5d %7.1f %7.1f %7.1f %7.1f  %s" $corner $parasitics \
-  [llength $register_arrivals] $register_min $register_mean $register_max [expr {$register_max - $register_min}] \
-  [llength $sram_arrivals] $sram_min $sram_mean $sram_max $worst_slew $worst_pin]
+lassign [spread $leads] lead_min lead_mean lead_max
+
+# Write the corner's rows
+set rows {}
+foreach group [concat $groups registers] {
+  set values [expr {$group eq "registers" ? $register_arrivals : [dict get $arrivals $group]}]
+  lassign [spread $values] low mean high
+  foreach figure [list $low $mean $high] {
+    if {![string is double -strict $figure]} {
+      error "clock_report: figure '$figure' of $group at $corner is not a number"
+    }
+  }
+  lappend rows [format "%-8s %-6s %-10s %6d %7.1f %7.1f %7.1f %6.1f %7.1f" $corner $parasitics $group \
+    [llength $values] $low $mean $high [expr {$high - $low}] [expr {$mean - $register_mean}]]
+}
+lappend rows [format "%-8s slew   worst %.1f ps at %s, %d of %d clk pins over %s ps" $corner $worst_slew $worst_pin \
+  [llength $slow_pins] $clock_pins $::env(PSU_CLOCK_SLEW_PS)]
+lappend rows [format "%-8s note   SRAM clocks are early by design, as useful skew for the macro input hold: %d of 24 macros lead their wrapper registers, by %.1f ps on average (%.1f to %.1f ps)" \
+  $corner $early $lead_mean $lead_min $lead_max]
 set report [open $row_file w]
-puts $report $row
+puts $report [join $rows \n]
 close $report
-puts "clock_report: $row"
+foreach row $rows {
+  puts "clock_report: $row"
+}
 
 # Keep the timer's own view beside it
 set details [open $detail_file w]
-puts $details "$stage at $corner, parasitics $parasitics, constraints $sdc_file"
-puts $details $row
+puts $details "$database at $corner, parasitics $parasitics, constraints $sdc_file"
+puts $details [join $rows \n]
+puts $details ""
+puts $details [format "%-48s %7s %7s %7s" macro clk wrapper lead]
+puts $details [join $macro_lines \n]
 close $details
 report_clock_latency -clock clk -digits 1 >> $detail_file
 report_clock_skew -clock clk -digits 1 >> $detail_file
