@@ -2,15 +2,23 @@
 
 `timescale 1ns/1ps
 
-module psu_tb;
+module psu_tb #(
+  parameter int LANES = 2
+);
 
   // Case file sizes
   localparam int STIMULUS_DEPTH = 16384;
   localparam int EXPECTED_DEPTH = 192;
   localparam int ERROR_LIMIT = 10;
 
-  // Throughput goal at the default lane count
-  localparam int UE_CYCLES_GOAL = 6144;
+  // Throughput goal
+  localparam int UE_CYCLES_GOAL = 24576 / LANES;
+  localparam int SOUNDING_BEATS = 1024;
+
+  // Sign-off forbids overriding the design's parameters, so the design runs
+  // at its own LANES. The workload fails when a UE takes less than halfway
+  // between the periods of LANES and LANES + 1 lanes, so the two must agree.
+  localparam int MORE_LANES_CYCLES = (24576 / LANES + 24576 / (LANES + 1)) / 2;
 
   // The interface specification lets ch_tready rise within 4 cycles of the
   // release, so the first beat may be taken on the fifth rising edge.
@@ -775,7 +783,7 @@ module psu_tb;
       if (beat_index >= stimulus_beats) begin
         break;
       end
-      if (high < 1024) begin
+      if (high < SOUNDING_BEATS) begin
         report_error($sformatf("ch_tready high in %0d of %0d cycles", high, UE_CYCLES_GOAL));
       end else begin
         $display("[%0d] ch_tready high in %0d of the last %0d cycles", cycle, high, UE_CYCLES_GOAL);
@@ -787,10 +795,10 @@ module psu_tb;
     int count;
     longint span;
     int ue_cycles;
-    watchdog_cycles = 170000;
+    watchdog_cycles = 28 * UE_CYCLES_GOAL;
     power_up(0);
     fork
-      wait_segment(165000);
+      wait_segment(27 * UE_CYCLES_GOAL);
       check_ready_share();
     join
 
@@ -806,27 +814,33 @@ module psu_tb;
     if (ue_cycles > UE_CYCLES_GOAL) begin
       report_error($sformatf("ue_cycles %0d above %0d", ue_cycles, UE_CYCLES_GOAL));
     end
+    if (ue_cycles < MORE_LANES_CYCLES) begin
+      report_error($sformatf("ue_cycles %0d is below %0d: the design has more lanes than the bench's %0d", ue_cycles,
+                             MORE_LANES_CYCLES, LANES));
+    end
   endtask
 
   task automatic run_ordering();
-    watchdog_cycles = 90000;
+    watchdog_cycles = 17 * UE_CYCLES_GOAL;
     power_up(0);
-    wait_segment(35000);
+    wait_segment(6 * UE_CYCLES_GOAL);
 
-    // Repeat with gaps and result stalls, which must give the same records
+    // Repeat with gaps and result stalls, which must give the same records.
+    // The pauses and stalls are fractions of a sounding period, so that the
+    // lanes run dry and the result buffer fills at any lane count.
     core_reset(0);
-    packet_pause = '{0, 7000, 0, 1500, 0, 5500, 0, 0};
+    packet_pause = '{0, UE_CYCLES_GOAL * 9 / 8, 0, UE_CYCLES_GOAL / 4, 0, UE_CYCLES_GOAL * 7 / 8, 0, 0};
     gap_percent = 20;
     fork
       begin
-        wait_segment(60000);
+        wait_segment(10 * UE_CYCLES_GOAL);
       end
       begin
         while (record_index < expected_count) begin
           ready_mode = READY_OFF;
-          wait_cycles($urandom_range(3000, 200));
+          wait_cycles($urandom_range(UE_CYCLES_GOAL / 2, UE_CYCLES_GOAL / 32));
           ready_mode = READY_RANDOM;
-          wait_cycles($urandom_range(3000, 500));
+          wait_cycles($urandom_range(UE_CYCLES_GOAL / 2, UE_CYCLES_GOAL / 12));
         end
         ready_mode = READY_ON;
       end
@@ -834,29 +848,29 @@ module psu_tb;
   endtask
 
   task automatic run_malformed();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 10 * UE_CYCLES_GOAL;
     gap_percent = 10;
     power_up(0);
-    wait_segment(55000);
+    wait_segment(9 * UE_CYCLES_GOAL);
   endtask
 
   task automatic run_edges();
-    watchdog_cycles = 120000;
+    watchdog_cycles = 22 * UE_CYCLES_GOAL;
     power_up(0);
-    wait_segment(115000);
+    wait_segment(21 * UE_CYCLES_GOAL);
   endtask
 
   task automatic run_backpressure();
-    watchdog_cycles = 70000;
+    watchdog_cycles = 11 * UE_CYCLES_GOAL;
     gap_percent = 30;
     ready_mode = READY_OFF;
     power_up(0);
-    wait_cycles(15000);
+    wait_cycles(UE_CYCLES_GOAL * 5 / 2);
 
-    // Alternate random ready with long stalls
+    // Alternate random ready with stalls of up to two thirds of a period
     fork
       begin
-        wait_segment(50000);
+        wait_segment(8 * UE_CYCLES_GOAL);
       end
       begin
         while (record_index < expected_count) begin
@@ -864,7 +878,7 @@ module psu_tb;
           ready_percent = 30;
           wait_cycles($urandom_range(1500, 300));
           ready_mode = READY_OFF;
-          wait_cycles($urandom_range(4000, 1000));
+          wait_cycles($urandom_range(UE_CYCLES_GOAL * 2 / 3, UE_CYCLES_GOAL / 6));
         end
         ready_mode = READY_ON;
       end
@@ -872,12 +886,12 @@ module psu_tb;
   endtask
 
   task automatic run_reset();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 10 * UE_CYCLES_GOAL;
     gap_percent = 50;
     power_up(0);
 
     // Stall the second beat of the first record and reset within a packet
-    wait_result_beat(0, 1, 12000);
+    wait_result_beat(0, 1, 2 * UE_CYCLES_GOAL);
     ready_mode = READY_OFF;
     wait_cycles(2);
     while (!in_packet) begin
@@ -886,7 +900,7 @@ module psu_tb;
     gap_percent = 0;
     core_reset(1);
     ready_mode = READY_ON;
-    wait_segment(12000);
+    wait_segment(2 * UE_CYCLES_GOAL);
 
     // Resets at random points of the next loads
     gap_percent = 30;
@@ -894,7 +908,7 @@ module psu_tb;
       wait_cycles($urandom_range(2500, 20));
       core_reset(1);
     end
-    wait_segment(12000);
+    wait_segment(2 * UE_CYCLES_GOAL);
   endtask
 
   task automatic run_tap();
@@ -938,7 +952,7 @@ module psu_tb;
     check_idcode("after trst_n during an instruction shift");
 
     // The core ran on through the TAP resets
-    wait_segment(20000);
+    wait_segment(3 * UE_CYCLES_GOAL);
 
     // rst_n leaves the TAP and its instruction alone
     load_instruction(IR_BYPASS);
@@ -992,7 +1006,7 @@ module psu_tb;
     logic done;
     logic [MACROS-1:0] fails;
     longint restart_cycle;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 20 * UE_CYCLES_GOAL;
     power_up(0);
     tap_idle();
     check_idcode("before MBIST");
@@ -1004,7 +1018,7 @@ module psu_tb;
     // address (UE 15 anchor 15 in the basis store).
     start_bist(2);
     finish_bist(30000);
-    wait_segment(40000);
+    wait_segment(UE_CYCLES_GOAL * 13 / 2);
 
     // rst_n alone with the run bit left at 1 starts nothing
     core_reset(0);
@@ -1045,13 +1059,13 @@ module psu_tb;
   endtask
 
   task automatic run_mbist_traffic();
-    watchdog_cycles = 60000;
+    watchdog_cycles = 10 * UE_CYCLES_GOAL;
     gap_percent = 20;
     power_up(0);
     tap_idle();
 
     // Start MBIST with a record waiting and a sounding in flight
-    wait_result_beat(1, 1, 20000);
+    wait_result_beat(1, 1, UE_CYCLES_GOAL * 7 / 2);
     ready_mode = READY_OFF;
     start_bist(1);
     ready_mode = READY_ON;
@@ -1061,7 +1075,7 @@ module psu_tb;
     tap_reset_pulse();
     tap_idle();
     finish_bist(30000);
-    wait_segment(12000);
+    wait_segment(2 * UE_CYCLES_GOAL);
   endtask
 
   // Main sequence

@@ -90,6 +90,40 @@ def near_tie(seed, snr_db=10.0):
     return with_gain(gain), sigma2
 
 
+# Port 3 repeats port 2 at half scale and a gain close to one over a rank-3
+# channel, so ports 2 and 3 compete for the last place of a rank-3 mask. The
+# gain is the largest on the grid that still leaves port 3 behind, and the
+# smallest difference the rounding of the samples allows.
+def rank3_tie(seed, snr_db=20.0):
+    base = vectors.low_rank_channels(seed, 3, noise=0.0, spread_db=3.0)
+
+    def with_gain(gain):
+        return [[[beam[0], beam[1], (vectors.quantize(beam[2][0], 0.5), vectors.quantize(beam[2][1], 0.5)),
+                  (vectors.quantize(beam[2][0], 0.5 * gain), vectors.quantize(beam[2][1], 0.5 * gain))]
+                 for beam in group] for group in base]
+
+    sigma2 = round(vectors.gram_trace(with_gain(1.0)) / arith.PORTS / 10 ** (snr_db / 10))
+
+    def gap(gain):
+        result = arith.sounding(with_gain(gain), None, True, sigma2)
+        energy = port_energies(result, sigma2)
+        return energy[2] - energy[3], energy[2], result
+
+    low, high = 0.999, 1.001
+    expect(gap(low)[0] >= 0 > gap(high)[0], f"rank-3 tie of seed {seed} is bracketed")
+    for _ in range(30):
+        middle = (low + high) / 2
+        if gap(middle)[0] >= 0:
+            low = middle
+        else:
+            high = middle
+    difference, scale, result = gap(low)
+    expect(result["rank"] == 3 and result["mask"] == 0x7, f"rank-3 tie of seed {seed} keeps ports 0 to 2")
+    expect(0 <= difference < 1e-3 * scale, f"rank-3 tie of seed {seed} within {difference} of {scale}")
+    progress(f"  rank-3 tie seed {seed}: gain {low:.9f}, energy gap {difference} of {scale}")
+    return with_gain(low), sigma2
+
+
 # Two ports in an Alamouti pattern over beam pairs are orthogonal with equal
 # power, so the Gram matrix is diag(N, N, 0, 0) exactly and the two eigenvalue
 # estimates tie. Ports 2 and 3 are silent.
@@ -289,9 +323,10 @@ def backpressure():
 
 
 # Arithmetic edges: a silent channel, a weak one and full-scale samples
-# Ties follow: two ports within a few parts per million in energy, and two
-# orthogonal ports of equal power beside two silent ones. The second pass
-# repeats everything on the anchors of the first.
+# Ties follow: ports 2 and 3 at the last place of a rank-3 mask, two ports
+# within a few parts per million in energy, and two orthogonal ports of equal
+# power beside two silent ones. The second pass repeats everything on the
+# anchors of the first.
 def edges():
     silent = [[[(0, 0)] * arith.PORTS for _ in range(arith.BEAMS)] for _ in range(arith.GROUPS)]
     weak = vectors.random_channels(900, 0.0005)
@@ -299,6 +334,11 @@ def edges():
         sounding(20, silent),
         sounding(21, weak),
         sounding(22, vectors.random_channels(901, 1.0)),
+    ]
+    channels, sigma2 = rank3_tie(5101)
+    items += [
+        configuration(19, sigma2),
+        sounding(19, channels),
         configuration(21, 1),
         sounding(21, low_rank(902, 1)),
     ]
@@ -311,8 +351,9 @@ def edges():
     def checks(records):
         fields = flags(records[0])
         expect(fields[0]["rank"] == 1 and fields[0]["capacity"] == [0] * 4, "a silent channel ties every rank at zero")
-        expect([f["rank"] for f in fields[4:7]] == [1] * 3, "near ties choose rank 1")
-        expect(fields[7]["rank"] == 2 and fields[7]["mask"] == 0x3, "silent ports stay out of the mask")
+        expect(fields[3]["rank"] == 3 and fields[3]["mask"] == 0x7, "port 3 stays out of the rank-3 tie")
+        expect([f["rank"] for f in fields[5:8]] == [1] * 3, "near ties choose rank 1")
+        expect(fields[8]["rank"] == 2 and fields[8]["mask"] == 0x3, "silent ports stay out of the mask")
 
     write_case("edges", [items], checks, passes=[2])
 

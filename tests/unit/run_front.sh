@@ -3,7 +3,7 @@
 #
 # Usage: tests/unit/run_front.sh
 # Writes its vectors, builds and logs under build/front/ and prints PASS or FAIL for each
-# lane count (FRONT_LANES, default 4 2 3 5).
+# lane count (FRONT_LANES, default 2 3 4 5).
 
 set -u
 
@@ -27,7 +27,7 @@ if ! python3 "$root/tests/unit/front_vectors.py" "$vectors"; then
   exit 1
 fi
 
-# Build and run the testbench at the planned lane count and at both ends of the range
+# Build and run the testbench at every lane count of the accepted range
 sources=(
   "$root/rtl/psu_in.sv"
   "$root/rtl/psu_ctb.sv"
@@ -38,7 +38,7 @@ sources=(
   "$root/rtl/psu_icg.sv"
   "$root/rtl/model/fakeram_256x128.sv"
 )
-lane_counts=(${FRONT_LANES:-4 2 3 5})
+lane_counts=(${FRONT_LANES:-2 3 4 5})
 failures=0
 
 for lanes in "${lane_counts[@]}"; do

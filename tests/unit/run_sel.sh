@@ -82,10 +82,10 @@ run_case() {
 run_case backpressure4 4 pass +vectors="$build/vectors1" +ready_percent=40 +wb_percent=60 +verilator+seed+11
 run_case backpressure2 2 pass +vectors="$build/vectors2" +ready_percent=20 +wb_percent=30 +verilator+seed+12
 run_case timed5 5 pass +vectors="$build/vectors2" +timed +verilator+seed+13
-run_case timed4 4 pass +vectors="$build/vectors1" +timed +wb_percent=90 +verilator+seed+14
-run_case slowwb4 4 pass +vectors="$build/vectors2" +ready_percent=90 +wb_percent=1 +verilator+seed+17
+run_case timed2 2 pass +vectors="$build/vectors1" +timed +wb_percent=90 +verilator+seed+14
+run_case slowwb2 2 pass +vectors="$build/vectors2" +ready_percent=90 +wb_percent=1 +verilator+seed+17
 run_case full5 5 pass +vectors="$build/vectors1" +check_rate +verilator+seed+15
-run_case corrupt4 4 fail +vectors="$build/corrupt" +ready_percent=70 +verilator+seed+16
+run_case corrupt2 2 fail +vectors="$build/corrupt" +ready_percent=70 +verilator+seed+16
 
 if [ "$failures" -ne 0 ]; then
   echo "selector: $failures failed"

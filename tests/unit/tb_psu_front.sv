@@ -3,7 +3,7 @@
 `timescale 1ns/1ps
 
 module tb_psu_front #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 );
 
   localparam int MAX_LINES   = 32768;

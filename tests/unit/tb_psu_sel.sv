@@ -2,7 +2,7 @@
 
 module tb_psu_sel;
 
-  parameter int LANES = 4;
+  parameter int LANES = 2;
 
   localparam int MAX_CONTEXTS   = 256;
   localparam int MAX_SLOTS      = 16384;
