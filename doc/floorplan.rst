@@ -1,7 +1,7 @@
 Daegu-PSU floorplan and clocking
 ================================
 
-``psu`` is one flat level of about 134,000 synthesized cells and 24 SRAM macros
+``psu`` is one flat level of about 90,600 synthesized cells and 24 SRAM macros
 (``fakeram_256x128``, 16.72 x 84.0 um, pins on one long edge in M4). The macros fill two rows
 along the north and south edges, in a west field that holds the corner-turn buffer and an east
 field that holds the basis store. The logic lies in a centre column between the fields and in
@@ -17,36 +17,34 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 Outline
 -------
 
-The outline is frozen with the RTL at **400.14 x 200.07 um (80,056 um2)**. It was derived as
-follows, and the floorplan script still prints the derivation on every run and refuses a frozen
-height below the derived one.
+The outline is frozen with the RTL at **365.58 x 182.79 um (66,824 um2)**, for ``LANES`` = 2.
+It was derived as follows, and the floorplan script still prints the derivation on every run and
+refuses a frozen height below the derived one.
 
 The height is the smallest multiple of the 0.27 um row at which the standard cells, grown by the
 growth that scan, taps, clock tree and repair add, fill 63% of the area that the macros, their
 halos and the edge strips leave free. The width is twice the height. The growth was measured on
-the first routed layout (run 14a, outline 397.44 x 198.72 um): 26,800 um2 of cells and taps in the
-final layout against 20,958 um2 in the synthesized netlist, a factor of 1.28, which put that layout
-at 64.9% instead of 63%.
+the first routed layout at 2 lanes (run 18a, outline 364.50 x 182.25 um): 18,589 um2 of cells and
+taps in the routed layout against 14,218 um2 in the synthesized netlist, a factor of 1.31.
 
 =============================================  ===================================
-Quantity                                       Frozen outline (run 14b)
+Quantity                                       Frozen outline (run 18)
 =============================================  ===================================
-Standard-cell area of the netlist (LEF sizes)  20,958 um2
-Grown by 28%, at 63%                           42,581 um2 must be free
+Standard-cell area of the netlist (LEF sizes)  14,185 um2
+Grown by 31%, at 63%                           29,494 um2 must be free
 Macros, 24 x 16.72 x 84.0 um                   33,708 um2
-Outline                                        400.14 x 200.07 um (80,056 um2)
-Free area, as the floorplan script counts it   42,661 um2
-Mid-height gap between the macro rows          32.07 um
-Logic centre width                             135.4 um
-Utilization of the final layout                63.5% of 42,372 um2 free of macros and halos
+Outline                                        365.58 x 182.79 um (66,824 um2)
+Free area, as the floorplan script counts it   29,500 um2
+Mid-height gap between the macro rows          14.79 um
+Logic centre width                             100.8 um
 =============================================  ===================================
 
 The final utilization is counted by ``scripts/check_floorplan.py``, which merges the halos of
 abutting macros and counts tap cells but not fillers. The two macro rows alone need 2 x 84.0 um
 plus a 2 um gap, so no outline can be lower than 170.0 um. A gap under 14 um would get no tap
-cells, and the script would then count it as a keep-out. Neither case arises at ``LANES`` = 4.
-Pin positions, bump positions and the feed points of sign-off follow from the outline, so they
-are fixed with it.
+cells, and the script would then count it as a keep-out. At 2 lanes the gap is 14.79 um, just
+above that bound, so it holds rows and taps. Pin positions, bump positions and the feed points of
+sign-off follow from the outline, so they are fixed with it.
 
 Macros
 ------
@@ -101,12 +99,23 @@ matching region at its east side. The macros obstruct M1 to M4, so the wires cro
 fields on M6, and a bit pinned on M4 climbs to M6 in the edge strip. The M6 power straps are kept
 to a 10.8 um pitch to leave those tracks free.
 
+Placement regions
+-----------------
+
+Besides the bus fences, two register sets are held in bands about mid-height. The read-bus
+register of the corner-turn buffer (``u_ctb.bus_word``) sits in a band 20 um wide and 40 um tall
+just east of the stage-1 fence, where the read words arrive from the west field. The write-back
+aligner's registers (``u_bstore.u_align``) sit in a band 40 um wide and 60 um tall just west of
+the stage-2 fence, so that its write data reach both rows of the basis store without crossing the
+north edge. Each wrapper's fail flop is held at the head of its channel, and the south ends of
+the south channels are kept free of cells. Run 18 gives the congestion that decided these bands.
+
 Power grid
 ----------
 
 Supply enters only at bumps on a 50 um pitch, VDD and VSS in a checkerboard. The array is centred
 on the outline, and every bump whose 16 um landing lies inside the outline is used. The frozen
-outline has 8 x 4 bumps, the first at (25.07, 25.04) um, 16 for each rail. A bump is VDD where
+outline has 7 x 4 bumps, the first at (32.79, 16.40) um, 14 for each rail. A bump is VDD where
 its column and row indices add up to an even number.
 
 =========  ===================  ============  =================================================
@@ -205,8 +214,12 @@ The chains are stitched after the first global placement:
    through the east half.
 3. The strips are given to the ``scan_in`` ports in the order of their pins from west to east,
    and the last flop of each chain drives its ``scan_out`` port buffer.
+4. Once the clock tree is built, each chain keeps its flops and ports but takes them clock leaf by
+   clock leaf, the leaves in the order of their mean position along the chain. A link from QN to
+   SI has no logic, so every link into a later leaf needs hold buffers; the order cut the leaf
+   changes along the chains from 13,649 to 3,291 (run 18).
 
-The final layout has 36,493 scan flops in 32 chains of 1,140 or 1,141. The scan flop has only an inverted
+The final layout has 25,582 scan flops in 32 chains of 799 or 800. The scan flop has only an inverted
 output, so the data inverts from flop to flop, and the expected response of each chain must count
 the inversions along it.
 

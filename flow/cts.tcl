@@ -170,6 +170,175 @@ foreach entry $sram_gates {
   puts "cts: [$inst getName] hold slack [format %.1f [macro_hold_slack $inst]] ps, gate on [[[$gate findITerm CLK] getNet] getName]"
 }
 
+# Restitch the chains leaf by leaf
+# Chains stitched by place before the tree change clock leaf at most links, and a link whose capture
+# flop is clocked later than its launch flop needs hold buffers, since nothing lies between QN and
+# SI. Each chain keeps its flops and its ports, but its flops are now taken leaf by leaf: the
+# leaves in the order of their mean position along the old chain, and the flops of one leaf in
+# their old order. Buffers and inverters that repair put on a link are taken out with it.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_link_cell {inst} {
+  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+}
+proc link_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port $net]
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      error "cts: scan input of [$flop getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    if {![is_link_cell $inst]} {
+      return [list port $net]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc reaches_scan_out {iterm} {
+  set net [[[$iterm getInst] findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach port [$net getBTerms] {
+    if {[string match "scan_out*" [$port getName]]} {
+      return 1
+    }
+  }
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [is_link_cell [$load getInst]] && [reaches_scan_out $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc drop_link_cells {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![is_link_cell [$driver getInst]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+    incr ::dropped_link_cells
+  }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set next {}
+set starts {}
+foreach flop $scan_flops {
+  lassign [link_source $flop] kind source
+  if {$kind eq "flop"} {
+    dict set next $source $flop
+  } else {
+    lappend starts [list $flop [[$flop findITerm SI] getNet]]
+  }
+}
+if {[llength $starts] != $::env(PSU_CHAINS)} {
+  error "cts: found [llength $starts] chain heads, expected $::env(PSU_CHAINS)"
+}
+set dropped_link_cells 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+foreach start $starts {
+  lassign $start first head_net
+  set chain [list $first]
+  while {[dict exists $next [lindex $chain end]]} {
+    lappend chain [dict get $next [lindex $chain end]]
+  }
+  set last [lindex $chain end]
+  set last_net [[$last findITerm QN] getNet]
+
+  # Find the pin that takes the chain to its scan_out port
+  set out_pin ""
+  set out_port ""
+  foreach iterm [$last_net getITerms] {
+    if {[$iterm isInputSignal] && [is_link_cell [$iterm getInst]] && [reaches_scan_out $iterm]} {
+      set out_pin $iterm
+    }
+  }
+  if {[llength [$last_net getBTerms]] > 0} {
+    set out_port [lindex [$last_net getBTerms] 0]
+  }
+  if {$out_pin eq "" && $out_port eq ""} {
+    error "cts: chain ending at [$last getName] reaches no scan_out port"
+  }
+
+  # Order by leaf
+  set leaves {}
+  set position 0
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf [list $position $flop]
+    incr position
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend order [list [expr {double($sum) / [llength $members]}] $leaf]
+  }
+  set new_chain {}
+  foreach entry [lsort -real -index 0 $order] {
+    foreach member [dict get $leaves [lindex $entry 1]] {
+      lappend new_chain [lindex $member 1]
+    }
+  }
+  set previous_leaf ""
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} { incr leaf_changes_before }
+    set previous_leaf $leaf
+  }
+  set leaf_changes_after [expr {$leaf_changes_after + [dict size $leaves]}]
+
+  # Relink the scan inputs and the scan output
+  set previous_net $head_net
+  foreach flop $new_chain {
+    set pin [$flop findITerm SI]
+    set old_net [$pin getNet]
+    if {$old_net ne $previous_net} {
+      $pin disconnect
+      $pin connect $previous_net
+      drop_link_cells $old_net
+    }
+    set previous_net [[$flop findITerm QN] getNet]
+  }
+  if {$previous_net ne $last_net} {
+    if {$out_pin ne ""} {
+      $out_pin disconnect
+      $out_pin connect $previous_net
+    } else {
+      $out_port disconnect
+      $out_port connect $previous_net
+    }
+  }
+}
+puts "cts: restitched [llength $starts] chains, clock leaf changes along them from $leaf_changes_before to $leaf_changes_after, $dropped_link_cells link buffers taken out"
+estimate_parasitics -placement
+
 # Read the constraints again on the tree's wires
 # The port budgets and the rst_n bounds take the mean register latency as the SDC is read. Read
 # before the tree has parasitics, that mean was 120 ps short at the slow corner.

@@ -40,11 +40,13 @@ foreach inst [$block getInsts] {
 
 # Repair slew, setup and hold
 # The slew repair keeps 10% below the Liberty limit, since the route's extraction and sign-off's
-# differ by a few picoseconds near it.
+# differ by a few picoseconds near it. The setup margin is a setting: a margin of 10 ps on the 2-lane
+# layout ended 11.5 ps worse after extraction than none, because the larger repair moved more cells
+# and its reroute lengthened the input-port paths.
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement
@@ -75,9 +77,33 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, moved or resized; [dict size $touched] nets to route again"
 
 # Route the freed nets
+# A call that stops with markers left is followed by up to two more, which go on from its wires.
+# The second round of the 2-lane layout stopped with 91 markers over the macro beside the centre.
+proc router_markers {file} {
+  set markers 0
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+  return $markers
+}
 global_route -end_incremental -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $::env(REPORT_DIR)/${to}_drc.rpt -verbose 1
+set drc_file $::env(REPORT_DIR)/${to}_drc.rpt
+file delete $drc_file
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_file -verbose 1
+  if {![file exists $drc_file]} {
+    error "eco: the router wrote no marker report"
+  }
+  set markers [router_markers $drc_file]
+  puts "eco: router call $call left $markers markers"
+  if {$markers == 0} {
+    break
+  }
+}
 
 # Fill again
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \

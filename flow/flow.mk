@@ -47,7 +47,7 @@ export PSU_MIN_GAP ?= 2.0
 export PSU_HALO_X ?= 1.0
 export PSU_HALO_Y ?= 2.0
 # Outline height frozen at RTL freeze, in um; the width is twice the height
-export PSU_HEIGHT ?= 200.07
+export PSU_HEIGHT ?= 182.79
 
 # Power grid settings
 export PSU_MESH_PITCH ?= 6.0
@@ -67,7 +67,7 @@ export PSU_MOUTH ?= 20.0
 export PSU_BUS_REGION ?= 20.0
 export PSU_BUS_HEIGHT ?= 40.0
 # Width and height of the write-back aligner's region about mid-height, in um
-export PSU_ALIGN_REGION ?= 30.0
+export PSU_ALIGN_REGION ?= 40.0
 export PSU_ALIGN_HEIGHT ?= 60.0
 
 # Clock tree settings
@@ -79,6 +79,10 @@ export PSU_CLOCK_REACH ?= 20
 # Global route settings
 # Capacity kept back per layer beyond the obstructions that the global router counts itself
 export PSU_GRT_ADJUST ?= M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.0 M7 0.3
+
+# ECO settings
+# Setup slack that each post-route round repairs to, in ps
+export PSU_ECO_SETUP_MARGIN ?= 0
 
 # Drop trial settings
 export PSU_PEAK_MW ?= 120
@@ -153,7 +157,7 @@ $(RESULT_DIR)/7_route.spef: $(RESULT_DIR)/7_route.odb flow/extract.tcl
 	EXTRACT_STAGE=7_route $(PNR_CMD) -log $(REPORT_DIR)/7_route_extract.log flow/extract.tcl
 
 $(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),)
+	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN))
 $(RESULT_DIR)/8_eco.odb: THREADS := 8
 $(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
 	ECO_FROM=7_route ECO_TO=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
@@ -162,7 +166,7 @@ $(RESULT_DIR)/8_eco.spef: $(RESULT_DIR)/8_eco.odb flow/extract.tcl
 	EXTRACT_STAGE=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco_extract.log flow/extract.tcl
 
 $(STAMPS)/eco2: $(RESULT_DIR)/8_eco.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),)
+	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN))
 $(RESULT_DIR)/8_eco2.odb: THREADS := 8
 $(RESULT_DIR)/8_eco2.odb: $(STAMPS)/eco2
 	ECO_FROM=8_eco ECO_TO=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl

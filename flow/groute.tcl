@@ -20,8 +20,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Derate layer capacity
-# M2 and M3 lose tracks to the pin access of dense rows, M5 to M7 to the power straps and the via
-# stacks from M8 down to the rails.
+# M2 and M3 keep tracks back for the pin access of dense rows, and M4, M5 and M7 for the vias that
+# signals drop to the cells and the enclosures around the supply via stacks. M6 keeps none back. Its
+# straps and the via stacks through it are obstructions in the database, which the router already
+# takes off, and no cell pin lies on it. M6 is the one horizontal layer over the macros, and with
+# 0.3 kept back the router ran 32,000 tracks over on it while the detailed router then routed clean.
 foreach {layer share} $::env(PSU_GRT_ADJUST) {
   set_global_routing_layer_adjustment $layer $share
 }

@@ -126,27 +126,18 @@ dict for {span members} $channels {
   incr channel_count
 }
 
-# Hold the read-bus register in the mid-height gap
-# The 16 gated read words of the corner-turn buffer leave their channels into the gap between the
-# macro rows and meet in one OR before bus_word. Left free, the placer pulls the register toward
-# ch_word and the south edge, so the OR tree and the page-0 words run down into the south row. The
-# register is held in the gap just east of the stage-1 fence, where the words arrive from the west.
-set south_top [$core yMin]
-set north_bottom [$core yMax]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box yMin] < $middle_y} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-}
-set halo_y [expr {round($::env(PSU_HALO_Y) * $dbu)}]
+# Hold the read-bus register at mid-height
+# The 16 gated read words of the corner-turn buffer leave their channels and meet in one OR before
+# bus_word. Left free, the placer pulls the register toward ch_word and the south edge, so the OR
+# tree and the page-0 words run down into the south row. The register is held just east of the
+# stage-1 fence, where the words arrive from the west, in a band about mid-height that is taller
+# than the gap between the macro rows, so that the words can cross the macros on M6 as well.
 set bus_x0 [expr {$centre_x0 + 2 * $margin + $fence}]
 set bus_x1 [expr {$bus_x0 + round($::env(PSU_BUS_REGION) * $dbu)}]
+set bus_half [expr {round($::env(PSU_BUS_HEIGHT) * $dbu / 2)}]
 set region [odb::dbRegion_create $block read_bus]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $bus_x0 [expr {$south_top + $halo_y}] $bus_x1 [expr {$north_bottom - $halo_y}]
+odb::dbBox_create $region $bus_x0 [expr {$middle_y - $bus_half}] $bus_x1 [expr {$middle_y + $bus_half}]
 set group [odb::dbGroup_create $region read_bus]
 foreach inst [$block getInsts] {
   if {[string match "u_ctb.bus_word*" [$inst getName]]} {
@@ -156,6 +147,28 @@ foreach inst [$block getInsts] {
 puts "place: read-bus region at [format {%.1f to %.1f um} [expr {$bus_x0 / double($dbu)}] [expr {$bus_x1 / double($dbu)}]] holds [llength [$group getInsts]] flops"
 if {[llength [$group getInsts]] != 128} {
   error "place: expected 128 read-bus flops"
+}
+
+# Hold the write-back aligner at mid-height
+# The aligner's 512 write-back bits go to all four column banks of the basis store, north and south
+# rows alike. Left free, the placer pulls it to the north end of the centre, and the bits for banks 2
+# and 3 then cross banks 0 and 1 on the few M6 tracks at the north edge. Its registers are held just
+# west of the stage-2 fence in a band about mid-height.
+set align_x1 [expr {$centre_x1 - 2 * $margin - $fence}]
+set align_x0 [expr {$align_x1 - round($::env(PSU_ALIGN_REGION) * $dbu)}]
+set align_half [expr {round($::env(PSU_ALIGN_HEIGHT) * $dbu / 2)}]
+set region [odb::dbRegion_create $block write_back]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $align_x0 [expr {$middle_y - $align_half}] $align_x1 [expr {$middle_y + $align_half}]
+set group [odb::dbGroup_create $region write_back]
+foreach inst [$block getInsts] {
+  if {[string match "u_bstore.u_align.*" [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+puts "place: write-back region at [format {%.1f to %.1f um} [expr {$align_x0 / double($dbu)}] [expr {$align_x1 / double($dbu)}]] holds [llength [$group getInsts]] cells"
+if {[llength [$group getInsts]] == 0} {
+  error "place: no aligner cells found"
 }
 
 # Keep the closed channel mouths free

@@ -3,7 +3,7 @@
 include = "signoff/psu.limits.toml"
 design = "design.json"
 
-# A flat block of about 170,000 cells: every tool gets three times its usual time
+# A flat block of about 120,000 placed cells: every tool gets three times its usual time
 patience = 3
 
 [files]
@@ -38,7 +38,7 @@ model = ["rtl/model/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and ordered by clock leaf after the clock tree"
 
 # Reserved inputs
 [[allow]]
