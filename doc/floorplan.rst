@@ -149,12 +149,13 @@ Run 03, reference placement, mesh pitch 10 um     2.12%       1.67%
 Run 05, current RTL, mesh pitch 10 um             2.65%       1.67%
 Run 05, M7 at 5.4 um (2.7 um over the centre)     2.39%       1.40%
 Run 05, mesh pitch 6 um (this grid)               1.99%       1.37%
+Run 18, 2 lanes, frozen outline, this grid         1.86%       1.49%
 ================================================  ==========  ==========
 
 With the current RTL the logic centre is narrower, and the worst VDD point lies at
 (225.5, 177.9) um, under a VSS bump at the north end of the centre, where the nearest VDD bumps
 are 50 um away. A denser M7 would take tracks that signals need, while the 6 um mesh costs none
-and lets each landing feed three straps (192 points a rail). The drop is an estimate, since the
+and lets each landing feed three straps (192 points a rail at 4 lanes, 168 on the 2-lane outline). The drop is an estimate, since the
 power comes from default activity and the SRAM view is typical only.
 
 Clocks

@@ -30,7 +30,7 @@ UEs tracked               32
 Beams, ports, groups      32 beams, 4 ports, 64 groups of 4 PRBs
 Soundings in flight       two pages in the corner-turn buffer
 Cycles per sounding       24,576 / LANES (12,288 at 2 lanes, 10.0 us)
-Outline                   400.14 x 200.07 um (80,056 um2), frozen
+Outline                   365.58 x 182.79 um (66,824 um2), frozen
 ========================  ===========================================
 
 Channel input
@@ -335,9 +335,14 @@ ports during and after it in the interface specification.
 RTL freeze
 ----------
 
-The RTL is frozen at ``LANES`` = 4, and with it the outline of 400.14 x
-200.07 um (80,056 um2), which puts the final layout at 63.5% of the area free
+The RTL is frozen at ``LANES`` = 2, and with it the outline of 365.58 x
+182.79 um (66,824 um2), which puts the final layout at 63.5% of the area free
 of macros and halos. The derivation of the outline is in the physical plan
-(Daegu-PSU floorplan and clocking, Outline). From the freeze on, an RTL
-change needs a reason from a report, a review or a failing test, and is
-made as an ECO on the frozen design.
+(Daegu-PSU floorplan and clocking, Outline). The RTL was first frozen at 4
+lanes. It changed once after that freeze, for two reasons from reports: the
+lane count, set to 2 by the size rule once the throughput goal was corrected
+to 12,288 cycles, and the core reset of the reset synchronizer, which the
+crossing check of the mbist mode showed reaching every core register past
+the synchronizer. From this freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen
+design.

@@ -44,3 +44,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 14c_eco_rounds,2026-12-24,af1ba9b,final,4.0,0,2.3,,0,26937,176956,slew repair and a second ECO round on its own extraction; 23 far SRAM clock gates buffered; worst clock-pin slew 56.8 ps at TT; utilization 63.6%; SLVT 8.0%; equivalence and the MBIST reset and scan netlist checks pass
 16_signoff_first,2026-12-24,3cd3e2b,signoff,10.2,,5.9,,0,26576,,whole sign-off run on 14b in 138 min at -j 4: FAIL on structure (ch_tuser[7:6]) crossings (bist_active) electrical (2 pins at 0.3208 ns) and record; slack clocks sdc drc lvs routing ir power gatesim mutants coverage pass; 110.47 mW
 17_signoff_second,2026-12-24,af1ba9b,signoff,15.5,,1.5,,0,26601,165430,whole sign-off run on 14c in 124 min at -j 6 with --record: FAIL on crossings alone (reset/rst_n in mbist; 2736 registers); every other check passes; 109.22 mW; drop VDD 1.00% VSS 0.90%
+18a_two_lanes_first,2026-12-24,d56e6b4,route,-1.7,-2,6.5,46324,91,18589,,first 2-lane layout at the derived 364.50 x 182.25 um outline; growth 1.31 measured here; M6 37023 over; router markers over the north bank-0 basis-store macro; WNS and hold at global route
+18b_bands,2026-12-24,d56e6b4,route,-56.1,-298,5.2,40924,0,,,aligner in a mid-height band and read-bus band 40 um tall; M6 still 0.3 kept back; WNS and hold at global route
+18c_wrapper_channels,2026-12-24,d56e6b4,groute,-1059.4,-1074480,-149.8,259104,,,,every wrapper register held in its channel; rejected
+18g_frozen_flow,2026-12-24,f73bb69,final,-4.7,,6.6,182,0,18526,123009,frozen 365.58 x 182.79 um outline; M6 keeps no capacity back; chains ordered by clock leaf (13649 to 3291 leaf changes); flow gate slack at SS and hold at FF after two ECO rounds; utilization 63.5%; SLVT 9.8%
+19_function_and_crossings,2026-12-24,f73bb69,signoff-partial,,,,,,,,bench 12 runs pass with ue_cycles 12288; coverage 99.19/99.08; mutants 83.3% (25 of 30) against 85%; crossings 13 of 13 pass on the 2-lane final layout

@@ -78,393 +78,345 @@ reason = "fail bits are final before done rises and are read in tck only behind 
 # Bump landings
 # Each rail is fed at four points on every M9 strap of its net under each 16 um bump landing.
 # They were written by the drop trial (make ir_trial, reports/power_sources.toml) for the outline
-# frozen at RTL freeze, 400.14 x 200.07 um.
+# frozen at RTL freeze, 365.58 x 182.79 um.
 [power]
 sources.VDD = [
-  ["M9", 31.770, 19.035],
-  ["M9", 31.770, 23.035],
-  ["M9", 31.770, 27.035],
-  ["M9", 31.770, 31.035],
-  ["M9", 25.770, 19.035],
-  ["M9", 25.770, 23.035],
-  ["M9", 25.770, 27.035],
-  ["M9", 25.770, 31.035],
-  ["M9", 19.770, 19.035],
-  ["M9", 19.770, 23.035],
-  ["M9", 19.770, 27.035],
-  ["M9", 19.770, 31.035],
-  ["M9", 31.770, 119.035],
-  ["M9", 31.770, 123.035],
-  ["M9", 31.770, 127.035],
-  ["M9", 31.770, 131.035],
-  ["M9", 25.770, 119.035],
-  ["M9", 25.770, 123.035],
-  ["M9", 25.770, 127.035],
-  ["M9", 25.770, 131.035],
-  ["M9", 19.770, 119.035],
-  ["M9", 19.770, 123.035],
-  ["M9", 19.770, 127.035],
-  ["M9", 19.770, 131.035],
-  ["M9", 79.770, 69.035],
-  ["M9", 79.770, 73.035],
-  ["M9", 79.770, 77.035],
-  ["M9", 79.770, 81.035],
-  ["M9", 73.770, 69.035],
-  ["M9", 73.770, 73.035],
-  ["M9", 73.770, 77.035],
-  ["M9", 73.770, 81.035],
-  ["M9", 67.770, 69.035],
-  ["M9", 67.770, 73.035],
-  ["M9", 67.770, 77.035],
-  ["M9", 67.770, 81.035],
-  ["M9", 79.770, 169.035],
-  ["M9", 79.770, 173.035],
-  ["M9", 79.770, 177.035],
-  ["M9", 79.770, 181.035],
-  ["M9", 73.770, 169.035],
-  ["M9", 73.770, 173.035],
-  ["M9", 73.770, 177.035],
-  ["M9", 73.770, 181.035],
-  ["M9", 67.770, 169.035],
-  ["M9", 67.770, 173.035],
-  ["M9", 67.770, 177.035],
-  ["M9", 67.770, 181.035],
-  ["M9", 133.770, 19.035],
-  ["M9", 133.770, 23.035],
-  ["M9", 133.770, 27.035],
-  ["M9", 133.770, 31.035],
-  ["M9", 127.770, 19.035],
-  ["M9", 127.770, 23.035],
-  ["M9", 127.770, 27.035],
-  ["M9", 127.770, 31.035],
-  ["M9", 121.770, 19.035],
-  ["M9", 121.770, 23.035],
-  ["M9", 121.770, 27.035],
-  ["M9", 121.770, 31.035],
-  ["M9", 133.770, 119.035],
-  ["M9", 133.770, 123.035],
-  ["M9", 133.770, 127.035],
-  ["M9", 133.770, 131.035],
-  ["M9", 127.770, 119.035],
-  ["M9", 127.770, 123.035],
-  ["M9", 127.770, 127.035],
-  ["M9", 127.770, 131.035],
-  ["M9", 121.770, 119.035],
-  ["M9", 121.770, 123.035],
-  ["M9", 121.770, 127.035],
-  ["M9", 121.770, 131.035],
-  ["M9", 181.770, 69.035],
-  ["M9", 181.770, 73.035],
-  ["M9", 181.770, 77.035],
-  ["M9", 181.770, 81.035],
-  ["M9", 175.770, 69.035],
-  ["M9", 175.770, 73.035],
-  ["M9", 175.770, 77.035],
-  ["M9", 175.770, 81.035],
-  ["M9", 169.770, 69.035],
-  ["M9", 169.770, 73.035],
-  ["M9", 169.770, 77.035],
-  ["M9", 169.770, 81.035],
-  ["M9", 181.770, 169.035],
-  ["M9", 181.770, 173.035],
-  ["M9", 181.770, 177.035],
-  ["M9", 181.770, 181.035],
-  ["M9", 175.770, 169.035],
-  ["M9", 175.770, 173.035],
-  ["M9", 175.770, 177.035],
-  ["M9", 175.770, 181.035],
-  ["M9", 169.770, 169.035],
-  ["M9", 169.770, 173.035],
-  ["M9", 169.770, 177.035],
-  ["M9", 169.770, 181.035],
-  ["M9", 229.770, 19.035],
-  ["M9", 229.770, 23.035],
-  ["M9", 229.770, 27.035],
-  ["M9", 229.770, 31.035],
-  ["M9", 223.770, 19.035],
-  ["M9", 223.770, 23.035],
-  ["M9", 223.770, 27.035],
-  ["M9", 223.770, 31.035],
-  ["M9", 217.770, 19.035],
-  ["M9", 217.770, 23.035],
-  ["M9", 217.770, 27.035],
-  ["M9", 217.770, 31.035],
-  ["M9", 229.770, 119.035],
-  ["M9", 229.770, 123.035],
-  ["M9", 229.770, 127.035],
-  ["M9", 229.770, 131.035],
-  ["M9", 223.770, 119.035],
-  ["M9", 223.770, 123.035],
-  ["M9", 223.770, 127.035],
-  ["M9", 223.770, 131.035],
-  ["M9", 217.770, 119.035],
-  ["M9", 217.770, 123.035],
-  ["M9", 217.770, 127.035],
-  ["M9", 217.770, 131.035],
-  ["M9", 283.770, 69.035],
-  ["M9", 283.770, 73.035],
-  ["M9", 283.770, 77.035],
-  ["M9", 283.770, 81.035],
-  ["M9", 277.770, 69.035],
-  ["M9", 277.770, 73.035],
-  ["M9", 277.770, 77.035],
-  ["M9", 277.770, 81.035],
-  ["M9", 271.770, 69.035],
-  ["M9", 271.770, 73.035],
-  ["M9", 271.770, 77.035],
-  ["M9", 271.770, 81.035],
-  ["M9", 283.770, 169.035],
-  ["M9", 283.770, 173.035],
-  ["M9", 283.770, 177.035],
-  ["M9", 283.770, 181.035],
-  ["M9", 277.770, 169.035],
-  ["M9", 277.770, 173.035],
-  ["M9", 277.770, 177.035],
-  ["M9", 277.770, 181.035],
-  ["M9", 271.770, 169.035],
-  ["M9", 271.770, 173.035],
-  ["M9", 271.770, 177.035],
-  ["M9", 271.770, 181.035],
-  ["M9", 331.770, 19.035],
-  ["M9", 331.770, 23.035],
-  ["M9", 331.770, 27.035],
-  ["M9", 331.770, 31.035],
-  ["M9", 325.770, 19.035],
-  ["M9", 325.770, 23.035],
-  ["M9", 325.770, 27.035],
-  ["M9", 325.770, 31.035],
-  ["M9", 319.770, 19.035],
-  ["M9", 319.770, 23.035],
-  ["M9", 319.770, 27.035],
-  ["M9", 319.770, 31.035],
-  ["M9", 331.770, 119.035],
-  ["M9", 331.770, 123.035],
-  ["M9", 331.770, 127.035],
-  ["M9", 331.770, 131.035],
-  ["M9", 325.770, 119.035],
-  ["M9", 325.770, 123.035],
-  ["M9", 325.770, 127.035],
-  ["M9", 325.770, 131.035],
-  ["M9", 319.770, 119.035],
-  ["M9", 319.770, 123.035],
-  ["M9", 319.770, 127.035],
-  ["M9", 319.770, 131.035],
-  ["M9", 379.770, 69.035],
-  ["M9", 379.770, 73.035],
-  ["M9", 379.770, 77.035],
-  ["M9", 379.770, 81.035],
-  ["M9", 373.770, 69.035],
-  ["M9", 373.770, 73.035],
-  ["M9", 373.770, 77.035],
-  ["M9", 373.770, 81.035],
-  ["M9", 367.770, 69.035],
-  ["M9", 367.770, 73.035],
-  ["M9", 367.770, 77.035],
-  ["M9", 367.770, 81.035],
-  ["M9", 379.770, 169.035],
-  ["M9", 379.770, 173.035],
-  ["M9", 379.770, 177.035],
-  ["M9", 379.770, 181.035],
-  ["M9", 373.770, 169.035],
-  ["M9", 373.770, 173.035],
-  ["M9", 373.770, 177.035],
-  ["M9", 373.770, 181.035],
-  ["M9", 367.770, 169.035],
-  ["M9", 367.770, 173.035],
-  ["M9", 367.770, 177.035],
-  ["M9", 367.770, 181.035],
+  ["M9", 39.490, 10.395],
+  ["M9", 39.490, 14.395],
+  ["M9", 39.490, 18.395],
+  ["M9", 39.490, 22.395],
+  ["M9", 33.490, 10.395],
+  ["M9", 33.490, 14.395],
+  ["M9", 33.490, 18.395],
+  ["M9", 33.490, 22.395],
+  ["M9", 27.490, 10.395],
+  ["M9", 27.490, 14.395],
+  ["M9", 27.490, 18.395],
+  ["M9", 27.490, 22.395],
+  ["M9", 39.490, 110.395],
+  ["M9", 39.490, 114.395],
+  ["M9", 39.490, 118.395],
+  ["M9", 39.490, 122.395],
+  ["M9", 33.490, 110.395],
+  ["M9", 33.490, 114.395],
+  ["M9", 33.490, 118.395],
+  ["M9", 33.490, 122.395],
+  ["M9", 27.490, 110.395],
+  ["M9", 27.490, 114.395],
+  ["M9", 27.490, 118.395],
+  ["M9", 27.490, 122.395],
+  ["M9", 87.490, 60.395],
+  ["M9", 87.490, 64.395],
+  ["M9", 87.490, 68.395],
+  ["M9", 87.490, 72.395],
+  ["M9", 81.490, 60.395],
+  ["M9", 81.490, 64.395],
+  ["M9", 81.490, 68.395],
+  ["M9", 81.490, 72.395],
+  ["M9", 75.490, 60.395],
+  ["M9", 75.490, 64.395],
+  ["M9", 75.490, 68.395],
+  ["M9", 75.490, 72.395],
+  ["M9", 87.490, 160.395],
+  ["M9", 87.490, 164.395],
+  ["M9", 87.490, 168.395],
+  ["M9", 87.490, 172.395],
+  ["M9", 81.490, 160.395],
+  ["M9", 81.490, 164.395],
+  ["M9", 81.490, 168.395],
+  ["M9", 81.490, 172.395],
+  ["M9", 75.490, 160.395],
+  ["M9", 75.490, 164.395],
+  ["M9", 75.490, 168.395],
+  ["M9", 75.490, 172.395],
+  ["M9", 141.490, 10.395],
+  ["M9", 141.490, 14.395],
+  ["M9", 141.490, 18.395],
+  ["M9", 141.490, 22.395],
+  ["M9", 135.490, 10.395],
+  ["M9", 135.490, 14.395],
+  ["M9", 135.490, 18.395],
+  ["M9", 135.490, 22.395],
+  ["M9", 129.490, 10.395],
+  ["M9", 129.490, 14.395],
+  ["M9", 129.490, 18.395],
+  ["M9", 129.490, 22.395],
+  ["M9", 141.490, 110.395],
+  ["M9", 141.490, 114.395],
+  ["M9", 141.490, 118.395],
+  ["M9", 141.490, 122.395],
+  ["M9", 135.490, 110.395],
+  ["M9", 135.490, 114.395],
+  ["M9", 135.490, 118.395],
+  ["M9", 135.490, 122.395],
+  ["M9", 129.490, 110.395],
+  ["M9", 129.490, 114.395],
+  ["M9", 129.490, 118.395],
+  ["M9", 129.490, 122.395],
+  ["M9", 189.490, 60.395],
+  ["M9", 189.490, 64.395],
+  ["M9", 189.490, 68.395],
+  ["M9", 189.490, 72.395],
+  ["M9", 183.490, 60.395],
+  ["M9", 183.490, 64.395],
+  ["M9", 183.490, 68.395],
+  ["M9", 183.490, 72.395],
+  ["M9", 177.490, 60.395],
+  ["M9", 177.490, 64.395],
+  ["M9", 177.490, 68.395],
+  ["M9", 177.490, 72.395],
+  ["M9", 189.490, 160.395],
+  ["M9", 189.490, 164.395],
+  ["M9", 189.490, 168.395],
+  ["M9", 189.490, 172.395],
+  ["M9", 183.490, 160.395],
+  ["M9", 183.490, 164.395],
+  ["M9", 183.490, 168.395],
+  ["M9", 183.490, 172.395],
+  ["M9", 177.490, 160.395],
+  ["M9", 177.490, 164.395],
+  ["M9", 177.490, 168.395],
+  ["M9", 177.490, 172.395],
+  ["M9", 237.490, 10.395],
+  ["M9", 237.490, 14.395],
+  ["M9", 237.490, 18.395],
+  ["M9", 237.490, 22.395],
+  ["M9", 231.490, 10.395],
+  ["M9", 231.490, 14.395],
+  ["M9", 231.490, 18.395],
+  ["M9", 231.490, 22.395],
+  ["M9", 225.490, 10.395],
+  ["M9", 225.490, 14.395],
+  ["M9", 225.490, 18.395],
+  ["M9", 225.490, 22.395],
+  ["M9", 237.490, 110.395],
+  ["M9", 237.490, 114.395],
+  ["M9", 237.490, 118.395],
+  ["M9", 237.490, 122.395],
+  ["M9", 231.490, 110.395],
+  ["M9", 231.490, 114.395],
+  ["M9", 231.490, 118.395],
+  ["M9", 231.490, 122.395],
+  ["M9", 225.490, 110.395],
+  ["M9", 225.490, 114.395],
+  ["M9", 225.490, 118.395],
+  ["M9", 225.490, 122.395],
+  ["M9", 291.490, 60.395],
+  ["M9", 291.490, 64.395],
+  ["M9", 291.490, 68.395],
+  ["M9", 291.490, 72.395],
+  ["M9", 285.490, 60.395],
+  ["M9", 285.490, 64.395],
+  ["M9", 285.490, 68.395],
+  ["M9", 285.490, 72.395],
+  ["M9", 279.490, 60.395],
+  ["M9", 279.490, 64.395],
+  ["M9", 279.490, 68.395],
+  ["M9", 279.490, 72.395],
+  ["M9", 291.490, 160.395],
+  ["M9", 291.490, 164.395],
+  ["M9", 291.490, 168.395],
+  ["M9", 291.490, 172.395],
+  ["M9", 285.490, 160.395],
+  ["M9", 285.490, 164.395],
+  ["M9", 285.490, 168.395],
+  ["M9", 285.490, 172.395],
+  ["M9", 279.490, 160.395],
+  ["M9", 279.490, 164.395],
+  ["M9", 279.490, 168.395],
+  ["M9", 279.490, 172.395],
+  ["M9", 339.490, 10.395],
+  ["M9", 339.490, 14.395],
+  ["M9", 339.490, 18.395],
+  ["M9", 339.490, 22.395],
+  ["M9", 333.490, 10.395],
+  ["M9", 333.490, 14.395],
+  ["M9", 333.490, 18.395],
+  ["M9", 333.490, 22.395],
+  ["M9", 327.490, 10.395],
+  ["M9", 327.490, 14.395],
+  ["M9", 327.490, 18.395],
+  ["M9", 327.490, 22.395],
+  ["M9", 339.490, 110.395],
+  ["M9", 339.490, 114.395],
+  ["M9", 339.490, 118.395],
+  ["M9", 339.490, 122.395],
+  ["M9", 333.490, 110.395],
+  ["M9", 333.490, 114.395],
+  ["M9", 333.490, 118.395],
+  ["M9", 333.490, 122.395],
+  ["M9", 327.490, 110.395],
+  ["M9", 327.490, 114.395],
+  ["M9", 327.490, 118.395],
+  ["M9", 327.490, 122.395],
 ]
 sources.VSS = [
-  ["M9", 28.770, 69.035],
-  ["M9", 28.770, 73.035],
-  ["M9", 28.770, 77.035],
-  ["M9", 28.770, 81.035],
-  ["M9", 22.770, 69.035],
-  ["M9", 22.770, 73.035],
-  ["M9", 22.770, 77.035],
-  ["M9", 22.770, 81.035],
-  ["M9", 16.770, 69.035],
-  ["M9", 16.770, 73.035],
-  ["M9", 16.770, 77.035],
-  ["M9", 16.770, 81.035],
-  ["M9", 28.770, 169.035],
-  ["M9", 28.770, 173.035],
-  ["M9", 28.770, 177.035],
-  ["M9", 28.770, 181.035],
-  ["M9", 22.770, 169.035],
-  ["M9", 22.770, 173.035],
-  ["M9", 22.770, 177.035],
-  ["M9", 22.770, 181.035],
-  ["M9", 16.770, 169.035],
-  ["M9", 16.770, 173.035],
-  ["M9", 16.770, 177.035],
-  ["M9", 16.770, 181.035],
-  ["M9", 82.770, 19.035],
-  ["M9", 82.770, 23.035],
-  ["M9", 82.770, 27.035],
-  ["M9", 82.770, 31.035],
-  ["M9", 76.770, 19.035],
-  ["M9", 76.770, 23.035],
-  ["M9", 76.770, 27.035],
-  ["M9", 76.770, 31.035],
-  ["M9", 70.770, 19.035],
-  ["M9", 70.770, 23.035],
-  ["M9", 70.770, 27.035],
-  ["M9", 70.770, 31.035],
-  ["M9", 82.770, 119.035],
-  ["M9", 82.770, 123.035],
-  ["M9", 82.770, 127.035],
-  ["M9", 82.770, 131.035],
-  ["M9", 76.770, 119.035],
-  ["M9", 76.770, 123.035],
-  ["M9", 76.770, 127.035],
-  ["M9", 76.770, 131.035],
-  ["M9", 70.770, 119.035],
-  ["M9", 70.770, 123.035],
-  ["M9", 70.770, 127.035],
-  ["M9", 70.770, 131.035],
-  ["M9", 130.770, 69.035],
-  ["M9", 130.770, 73.035],
-  ["M9", 130.770, 77.035],
-  ["M9", 130.770, 81.035],
-  ["M9", 124.770, 69.035],
-  ["M9", 124.770, 73.035],
-  ["M9", 124.770, 77.035],
-  ["M9", 124.770, 81.035],
-  ["M9", 118.770, 69.035],
-  ["M9", 118.770, 73.035],
-  ["M9", 118.770, 77.035],
-  ["M9", 118.770, 81.035],
-  ["M9", 130.770, 169.035],
-  ["M9", 130.770, 173.035],
-  ["M9", 130.770, 177.035],
-  ["M9", 130.770, 181.035],
-  ["M9", 124.770, 169.035],
-  ["M9", 124.770, 173.035],
-  ["M9", 124.770, 177.035],
-  ["M9", 124.770, 181.035],
-  ["M9", 118.770, 169.035],
-  ["M9", 118.770, 173.035],
-  ["M9", 118.770, 177.035],
-  ["M9", 118.770, 181.035],
-  ["M9", 178.770, 19.035],
-  ["M9", 178.770, 23.035],
-  ["M9", 178.770, 27.035],
-  ["M9", 178.770, 31.035],
-  ["M9", 172.770, 19.035],
-  ["M9", 172.770, 23.035],
-  ["M9", 172.770, 27.035],
-  ["M9", 172.770, 31.035],
-  ["M9", 166.770, 19.035],
-  ["M9", 166.770, 23.035],
-  ["M9", 166.770, 27.035],
-  ["M9", 166.770, 31.035],
-  ["M9", 178.770, 119.035],
-  ["M9", 178.770, 123.035],
-  ["M9", 178.770, 127.035],
-  ["M9", 178.770, 131.035],
-  ["M9", 172.770, 119.035],
-  ["M9", 172.770, 123.035],
-  ["M9", 172.770, 127.035],
-  ["M9", 172.770, 131.035],
-  ["M9", 166.770, 119.035],
-  ["M9", 166.770, 123.035],
-  ["M9", 166.770, 127.035],
-  ["M9", 166.770, 131.035],
-  ["M9", 232.770, 69.035],
-  ["M9", 232.770, 73.035],
-  ["M9", 232.770, 77.035],
-  ["M9", 232.770, 81.035],
-  ["M9", 226.770, 69.035],
-  ["M9", 226.770, 73.035],
-  ["M9", 226.770, 77.035],
-  ["M9", 226.770, 81.035],
-  ["M9", 220.770, 69.035],
-  ["M9", 220.770, 73.035],
-  ["M9", 220.770, 77.035],
-  ["M9", 220.770, 81.035],
-  ["M9", 232.770, 169.035],
-  ["M9", 232.770, 173.035],
-  ["M9", 232.770, 177.035],
-  ["M9", 232.770, 181.035],
-  ["M9", 226.770, 169.035],
-  ["M9", 226.770, 173.035],
-  ["M9", 226.770, 177.035],
-  ["M9", 226.770, 181.035],
-  ["M9", 220.770, 169.035],
-  ["M9", 220.770, 173.035],
-  ["M9", 220.770, 177.035],
-  ["M9", 220.770, 181.035],
-  ["M9", 280.770, 19.035],
-  ["M9", 280.770, 23.035],
-  ["M9", 280.770, 27.035],
-  ["M9", 280.770, 31.035],
-  ["M9", 274.770, 19.035],
-  ["M9", 274.770, 23.035],
-  ["M9", 274.770, 27.035],
-  ["M9", 274.770, 31.035],
-  ["M9", 268.770, 19.035],
-  ["M9", 268.770, 23.035],
-  ["M9", 268.770, 27.035],
-  ["M9", 268.770, 31.035],
-  ["M9", 280.770, 119.035],
-  ["M9", 280.770, 123.035],
-  ["M9", 280.770, 127.035],
-  ["M9", 280.770, 131.035],
-  ["M9", 274.770, 119.035],
-  ["M9", 274.770, 123.035],
-  ["M9", 274.770, 127.035],
-  ["M9", 274.770, 131.035],
-  ["M9", 268.770, 119.035],
-  ["M9", 268.770, 123.035],
-  ["M9", 268.770, 127.035],
-  ["M9", 268.770, 131.035],
-  ["M9", 328.770, 69.035],
-  ["M9", 328.770, 73.035],
-  ["M9", 328.770, 77.035],
-  ["M9", 328.770, 81.035],
-  ["M9", 322.770, 69.035],
-  ["M9", 322.770, 73.035],
-  ["M9", 322.770, 77.035],
-  ["M9", 322.770, 81.035],
-  ["M9", 316.770, 69.035],
-  ["M9", 316.770, 73.035],
-  ["M9", 316.770, 77.035],
-  ["M9", 316.770, 81.035],
-  ["M9", 328.770, 169.035],
-  ["M9", 328.770, 173.035],
-  ["M9", 328.770, 177.035],
-  ["M9", 328.770, 181.035],
-  ["M9", 322.770, 169.035],
-  ["M9", 322.770, 173.035],
-  ["M9", 322.770, 177.035],
-  ["M9", 322.770, 181.035],
-  ["M9", 316.770, 169.035],
-  ["M9", 316.770, 173.035],
-  ["M9", 316.770, 177.035],
-  ["M9", 316.770, 181.035],
-  ["M9", 382.770, 19.035],
-  ["M9", 382.770, 23.035],
-  ["M9", 382.770, 27.035],
-  ["M9", 382.770, 31.035],
-  ["M9", 376.770, 19.035],
-  ["M9", 376.770, 23.035],
-  ["M9", 376.770, 27.035],
-  ["M9", 376.770, 31.035],
-  ["M9", 370.770, 19.035],
-  ["M9", 370.770, 23.035],
-  ["M9", 370.770, 27.035],
-  ["M9", 370.770, 31.035],
-  ["M9", 382.770, 119.035],
-  ["M9", 382.770, 123.035],
-  ["M9", 382.770, 127.035],
-  ["M9", 382.770, 131.035],
-  ["M9", 376.770, 119.035],
-  ["M9", 376.770, 123.035],
-  ["M9", 376.770, 127.035],
-  ["M9", 376.770, 131.035],
-  ["M9", 370.770, 119.035],
-  ["M9", 370.770, 123.035],
-  ["M9", 370.770, 127.035],
-  ["M9", 370.770, 131.035],
+  ["M9", 36.490, 60.395],
+  ["M9", 36.490, 64.395],
+  ["M9", 36.490, 68.395],
+  ["M9", 36.490, 72.395],
+  ["M9", 30.490, 60.395],
+  ["M9", 30.490, 64.395],
+  ["M9", 30.490, 68.395],
+  ["M9", 30.490, 72.395],
+  ["M9", 24.490, 60.395],
+  ["M9", 24.490, 64.395],
+  ["M9", 24.490, 68.395],
+  ["M9", 24.490, 72.395],
+  ["M9", 36.490, 160.395],
+  ["M9", 36.490, 164.395],
+  ["M9", 36.490, 168.395],
+  ["M9", 36.490, 172.395],
+  ["M9", 30.490, 160.395],
+  ["M9", 30.490, 164.395],
+  ["M9", 30.490, 168.395],
+  ["M9", 30.490, 172.395],
+  ["M9", 24.490, 160.395],
+  ["M9", 24.490, 164.395],
+  ["M9", 24.490, 168.395],
+  ["M9", 24.490, 172.395],
+  ["M9", 90.490, 10.395],
+  ["M9", 90.490, 14.395],
+  ["M9", 90.490, 18.395],
+  ["M9", 90.490, 22.395],
+  ["M9", 84.490, 10.395],
+  ["M9", 84.490, 14.395],
+  ["M9", 84.490, 18.395],
+  ["M9", 84.490, 22.395],
+  ["M9", 78.490, 10.395],
+  ["M9", 78.490, 14.395],
+  ["M9", 78.490, 18.395],
+  ["M9", 78.490, 22.395],
+  ["M9", 90.490, 110.395],
+  ["M9", 90.490, 114.395],
+  ["M9", 90.490, 118.395],
+  ["M9", 90.490, 122.395],
+  ["M9", 84.490, 110.395],
+  ["M9", 84.490, 114.395],
+  ["M9", 84.490, 118.395],
+  ["M9", 84.490, 122.395],
+  ["M9", 78.490, 110.395],
+  ["M9", 78.490, 114.395],
+  ["M9", 78.490, 118.395],
+  ["M9", 78.490, 122.395],
+  ["M9", 138.490, 60.395],
+  ["M9", 138.490, 64.395],
+  ["M9", 138.490, 68.395],
+  ["M9", 138.490, 72.395],
+  ["M9", 132.490, 60.395],
+  ["M9", 132.490, 64.395],
+  ["M9", 132.490, 68.395],
+  ["M9", 132.490, 72.395],
+  ["M9", 126.490, 60.395],
+  ["M9", 126.490, 64.395],
+  ["M9", 126.490, 68.395],
+  ["M9", 126.490, 72.395],
+  ["M9", 138.490, 160.395],
+  ["M9", 138.490, 164.395],
+  ["M9", 138.490, 168.395],
+  ["M9", 138.490, 172.395],
+  ["M9", 132.490, 160.395],
+  ["M9", 132.490, 164.395],
+  ["M9", 132.490, 168.395],
+  ["M9", 132.490, 172.395],
+  ["M9", 126.490, 160.395],
+  ["M9", 126.490, 164.395],
+  ["M9", 126.490, 168.395],
+  ["M9", 126.490, 172.395],
+  ["M9", 186.490, 10.395],
+  ["M9", 186.490, 14.395],
+  ["M9", 186.490, 18.395],
+  ["M9", 186.490, 22.395],
+  ["M9", 180.490, 10.395],
+  ["M9", 180.490, 14.395],
+  ["M9", 180.490, 18.395],
+  ["M9", 180.490, 22.395],
+  ["M9", 174.490, 10.395],
+  ["M9", 174.490, 14.395],
+  ["M9", 174.490, 18.395],
+  ["M9", 174.490, 22.395],
+  ["M9", 186.490, 110.395],
+  ["M9", 186.490, 114.395],
+  ["M9", 186.490, 118.395],
+  ["M9", 186.490, 122.395],
+  ["M9", 180.490, 110.395],
+  ["M9", 180.490, 114.395],
+  ["M9", 180.490, 118.395],
+  ["M9", 180.490, 122.395],
+  ["M9", 174.490, 110.395],
+  ["M9", 174.490, 114.395],
+  ["M9", 174.490, 118.395],
+  ["M9", 174.490, 122.395],
+  ["M9", 240.490, 60.395],
+  ["M9", 240.490, 64.395],
+  ["M9", 240.490, 68.395],
+  ["M9", 240.490, 72.395],
+  ["M9", 234.490, 60.395],
+  ["M9", 234.490, 64.395],
+  ["M9", 234.490, 68.395],
+  ["M9", 234.490, 72.395],
+  ["M9", 228.490, 60.395],
+  ["M9", 228.490, 64.395],
+  ["M9", 228.490, 68.395],
+  ["M9", 228.490, 72.395],
+  ["M9", 240.490, 160.395],
+  ["M9", 240.490, 164.395],
+  ["M9", 240.490, 168.395],
+  ["M9", 240.490, 172.395],
+  ["M9", 234.490, 160.395],
+  ["M9", 234.490, 164.395],
+  ["M9", 234.490, 168.395],
+  ["M9", 234.490, 172.395],
+  ["M9", 228.490, 160.395],
+  ["M9", 228.490, 164.395],
+  ["M9", 228.490, 168.395],
+  ["M9", 228.490, 172.395],
+  ["M9", 288.490, 10.395],
+  ["M9", 288.490, 14.395],
+  ["M9", 288.490, 18.395],
+  ["M9", 288.490, 22.395],
+  ["M9", 282.490, 10.395],
+  ["M9", 282.490, 14.395],
+  ["M9", 282.490, 18.395],
+  ["M9", 282.490, 22.395],
+  ["M9", 276.490, 10.395],
+  ["M9", 276.490, 14.395],
+  ["M9", 276.490, 18.395],
+  ["M9", 276.490, 22.395],
+  ["M9", 288.490, 110.395],
+  ["M9", 288.490, 114.395],
+  ["M9", 288.490, 118.395],
+  ["M9", 288.490, 122.395],
+  ["M9", 282.490, 110.395],
+  ["M9", 282.490, 114.395],
+  ["M9", 282.490, 118.395],
+  ["M9", 282.490, 122.395],
+  ["M9", 276.490, 110.395],
+  ["M9", 276.490, 114.395],
+  ["M9", 276.490, 118.395],
+  ["M9", 276.490, 122.395],
+  ["M9", 336.490, 60.395],
+  ["M9", 336.490, 64.395],
+  ["M9", 336.490, 68.395],
+  ["M9", 336.490, 72.395],
+  ["M9", 330.490, 60.395],
+  ["M9", 330.490, 64.395],
+  ["M9", 330.490, 68.395],
+  ["M9", 330.490, 72.395],
+  ["M9", 324.490, 60.395],
+  ["M9", 324.490, 64.395],
+  ["M9", 324.490, 68.395],
+  ["M9", 324.490, 72.395],
+  ["M9", 336.490, 160.395],
+  ["M9", 336.490, 164.395],
+  ["M9", 336.490, 168.395],
+  ["M9", 336.490, 172.395],
+  ["M9", 330.490, 160.395],
+  ["M9", 330.490, 164.395],
+  ["M9", 330.490, 168.395],
+  ["M9", 330.490, 172.395],
+  ["M9", 324.490, 160.395],
+  ["M9", 324.490, 164.395],
+  ["M9", 324.490, 168.395],
+  ["M9", 324.490, 172.395],
 ]
