@@ -34,7 +34,8 @@ set_max_delay [expr {1220.0 + $reset_latency}] -ignore_clock_latency -from [get_
 set_max_delay 10000.0 -ignore_clock_latency -from [get_ports trst_n]
 
 # ch_tready and res_tvalid fall as soon as rst_n falls, through the asynchronous clear of the reset
-# synchronizer, so that no handshake completes on the first edge after rst_n falls. The bound counts
-# the 410 ps budgets at both pins and the mean clock arrival, which leaves 400 ps for the path inside
-# the block.
-set_max_delay [expr {1220.0 + $reset_latency}] -from [get_ports rst_n] -to [get_ports {ch_tready res_tvalid}]
+# synchronizer's second stage, so that no handshake completes on the first edge after rst_n falls.
+# The timer follows no path through a clear pin, so the two parts are bounded apart: rst_n to the
+# clear by the bound above, and the second stage to both ports as a register-to-output path with
+# the 410 ps budget. The reset runs of the testbench check that no handshake completes while rst_n
+# is low.

@@ -10,9 +10,9 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 .. figure:: ../runs/psu_final.png
    :width: 100%
 
-   Cell density of the final layout of run 14c, the frozen outline. The macros read as full. The
-   empty square at the west side of the centre, in the gap between the rows, is the region that
-   holds the read-bus register.
+   Cell density of the final layout of run 18k, the frozen 2-lane outline. The macros read as
+   full. The dark square at the west side of the centre is the read-bus register's band, and the
+   sparse area east of the middle lies around the write-back aligner's band.
 
 Outline
 -------
@@ -215,10 +215,6 @@ The chains are stitched after the first global placement:
    through the east half.
 3. The strips are given to the ``scan_in`` ports in the order of their pins from west to east,
    and the last flop of each chain drives its ``scan_out`` port buffer.
-4. Once the clock tree is built, each chain keeps its flops and ports but takes them clock leaf by
-   clock leaf, the leaves in the order of their mean position along the chain. A link from QN to
-   SI has no logic, so every link into a later leaf needs hold buffers; the order cut the leaf
-   changes along the chains from 13,649 to 3,291 (run 18).
 
 The final layout has 25,582 scan flops in 32 chains of 799 or 800. The scan flop has only an inverted
 output, so the data inverts from flop to flop, and the expected response of each chain must count

@@ -49,34 +49,42 @@ Run                                    Global route    Route         Slack at gl
 18g, M6 0, aligner band 40 um wide     182 over        0 markers     -49.5 ps
 =====================================  ==============  ============  =====================
 
-The frozen flow is 18g. Global routing does not reach zero overflow: 182 tracks stay over the
-adjusted capacity on 175 gcell edges against the aligner band's west edge, all with free tracks,
-and the detailed router leaves no marker.
+The frozen flow is 18g without the chain order of the next section (run 18k). Global routing
+does not reach zero overflow: in 18k 173 tracks stay over the adjusted capacity on 168 gcell
+edges, all with free tracks, and the detailed router leaves no marker.
 
 Hold buffers
 ------------
 
 On the 4-lane final layout, ``make hold-report`` classed 8,445 of 13,440 hold buffers as scan
 links. Chains stitched by location before the tree change clock leaf at most links, and a link
-with nothing between QN and SI misses hold wherever the capture leaf is later. The tree stage now
-orders each chain leaf by leaf. At 2 lanes that cut the leaf changes along the chains from 13,649
-to 3,291 in the frozen flow, and took out 206 link buffers. The hold repair of the tree stage added
-3,722 buffers before the change (run 18b) and 3,409 after it (run 18g); in other placements of
-this session it added 644 to 2,695, so the tree stage's count moves with the placement more than
-with the order of the chains.
+with nothing between QN and SI misses hold wherever the capture leaf is later. A stage that
+ordered each chain leaf by leaf after the tree was tried in this run: it cut the leaf changes
+along the chains from 13,649 to 3,291 and took out 206 link buffers, but the MBIST netlist
+simulation through the TAP then read an unknown ``tdo`` on the netlist of the tree stage, while
+the placed netlist passed. The relinking broke the function, and there was no time left to find
+how, so it was taken out again and the chains stay as placement stitched them. Scan links remain
+the largest class of hold buffers.
 
 Timing
 ------
 
-The routed layout ended -99.1 ps at the slow corner and the two ECO rounds brought it to -4.7 ps
-after extraction (flow gate, every mode). A setup margin of 10 ps in the ECO rounds ended at
--16.2 ps, since the larger repair moved more cells and lengthened input-port paths on the reroute,
-so the margin stays 0. The second ECO round's router call stopped with 91 markers over a
+In 18g the routed layout ended -99.1 ps at the slow corner and the two ECO rounds brought it to
+-4.7 ps after extraction (flow gate, every mode). A setup margin of 10 ps in the ECO rounds ended
+at -16.2 ps, since the larger repair moved more cells and lengthened input-port paths on the
+reroute, so the margin stays 0. The second ECO round's router call stopped with 91 markers over a
 corner-turn macro, and a second call from its wires closed it; the ECO stage now calls the router
 up to three times.
+
+The frozen flow of 18k (no chain order) routes to -94.8 ps, and the ECO rounds end at -8.0 ps at
+SS and +6.9 ps of hold at FF after extraction, in func, capture and mbist; shift has +584 ps.
+The worst path is ``ch_tdata[35]`` to ``u_in.wr_data[35]``, an input port register. The final
+layout holds 64.0% of the free area and 7.4% SLVT cells of 125,630. On its netlist the MBIST
+simulation through the TAP (32 runs), the four-state reset check and the scan shift through all 32
+chains pass.
 
 Not done
 --------
 
 No whole sign-off run was made on this layout, so setup, hold, IR drop and power have no sign-off
-figure at 2 lanes.
+figure at 2 lanes. A sign-off slack run was started on 18g and stopped when 18g was found broken.

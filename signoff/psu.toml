@@ -38,7 +38,7 @@ model = ["rtl/model/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan, stitched by location after global placement and ordered by clock leaf after the clock tree"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # Reserved inputs
 [[allow]]

@@ -12,7 +12,7 @@ It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 ![Final layout](runs/psu_final.png)
 
 **Status: not signed off.** The block is laid out at 2 lanes to GDS in
-ASAP7 at 1228.8 MHz, with no router marker, and ends 4.7 ps short of setup
+ASAP7 at 1228.8 MHz, with no router marker, and ends 8.0 ps short of setup
 at SS in the flow's own timing of every mode. No whole sign-off run has been
 made on the 2-lane layout. The reset crossing that failed the last whole run
 (run 17, 4 lanes) is fixed in the RTL, and sign-off's crossing check passes
@@ -21,25 +21,26 @@ misses stand in `signoff/pending` with their figures.
 
 The RTL is frozen at `LANES` = 2 with the outline 365.58 x 182.79 um
 (66,824 um2); the derivation is in `doc/floorplan.rst` (Outline). The
-figures below come from commit f73bb69 (runs 18 and 19) unless the last
+figures below come from the layout of run 18 (the flow of the commit that adds this line) and run 19 unless the last
 column names an earlier run; `runs/runs.csv` names the commit of each run.
 The picture is the cell density of the final layout of run 18.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | -4.7 ps worst setup at SS in func, capture and mbist by the flow gate on the extracted final layout (shift +543 ps); sign-off's slack check not run on it | 18 |
-| Hold at FF (and every corner) | >= 0 | +6.6 ps worst hold at FF by the flow gate | 18 |
-| Port budgets | 325 / 410 / 365 ps from the mean clock arrival | the worst setup path is the bus input `ant_in_side[6]` | 18 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | -8.0 ps worst setup at SS in func, capture and mbist by the flow gate on the extracted final layout (shift +584 ps); sign-off's slack check not run on it | 18 |
+| Hold at FF (and every corner) | >= 0 | +6.9 ps worst hold at FF by the flow gate | 18 |
+| Port budgets | 325 / 410 / 365 ps from the mean clock arrival | the worst setup path is the channel input `ch_tdata[35]` to its input register | 18 |
 | Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 19 |
-| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,594 synthesized at 2 lanes; 123,009 placed on the final layout without fill | 18 |
-| Utilization of the area free of macros and halos | 63% | 63.5% of 29,176 um2 on the final layout | 18 |
-| SLVT share | <= 25% of cells | 9.8% of 123,009 cells | 18 |
-| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker; global route 182 tracks over the adjusted capacity, all with free tracks | 18 |
+| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,594 synthesized at 2 lanes; 125,630 on the final layout without taps and fill | 18 |
+| Utilization of the area free of macros and halos | 63% | 64.0% of 29,176 um2 on the final layout | 18 |
+| SLVT share | <= 25% of cells | 7.4% of 125,630 cells | 18 |
+| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker; global route 173 tracks over the adjusted capacity, all with free tracks | 18 |
 | Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items, on the 2-lane final layout | 19 |
 | Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 19 |
 | Mutants | 85% of all, 70% of control | 83.3% (25 of 30) of all, 95% of control: open | 19 |
 | Workload power and static IR drop | reported per rail; <= 2.4% at peak | not measured on the 2-lane layout; run 17 (4 lanes) gave 109.22 mW and 1.00% / 0.90% | 17 |
-| Equivalence of the final netlist to the RTL | proof | see run 18 | 18 |
+| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 18 |
+| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 17 s | 18 |
 
 ## What is closed and what is open
 
@@ -58,7 +59,7 @@ supply pins on the M9 straps and obstructions on M1 to M8, and
 
 Open, each listed in `signoff/pending`:
 
-- Setup at SS, -4.7 ps in every clk mode by the flow gate (`route_slack`).
+- Setup at SS, -8.0 ps in every clk mode by the flow gate (`route_slack`).
 - Mutants, 83.3% against 85% (`psu:mutants:all`). No survivor changes what
   the specification fixes at the ports at 2 lanes; the reasons are in the
   row.
@@ -68,12 +69,16 @@ Not done:
 - No whole sign-off run on the 2-lane layout, and `make signoff` was not
   run as one command. Only the crossing check (run 19) and the function
   checks (bench, coverage, mutants) ran under sign-off at 2 lanes.
-- Global route does not reach zero overflow: 182 tracks over the adjusted
-  capacity remain at the west edge of the aligner band (run 18).
-- The power and IR figures, the per-rail report, the MBIST netlist
-  simulation, the four-state reset check and the scan shift were not run on
-  the 2-lane final netlist; their last results are from the 4-lane layout
-  (runs 13, 14c, 17).
+- Global route does not reach zero overflow: 173 tracks over the adjusted
+  capacity remain, all with free tracks (run 18).
+- Scan links remain the largest class of hold buffers (the tree stage added
+  5,648 hold buffers at 2 lanes). Ordering the chains by clock leaf cut the
+  leaf changes by three quarters but broke the MBIST netlist simulation, and
+  it was taken out (run 18).
+- The power and IR figures of sign-off and the per-rail report were not
+  made on the 2-lane layout; the last are from the 4-lane layout (run 17).
+  The drop trial on the 2-lane placement gives 1.86% on VDD and 1.49% on VSS
+  at 120 mW (run 18).
 - The SRAM model has a typical view only, so the timing through the macros,
   their power and the IR figure are estimates.
 
