@@ -41,7 +41,7 @@ builds the other views of the final layout in ``VIEWS_DIR``, which is
 =======================  =====================================================
 File                     Contents
 =======================  =====================================================
-``psu.lef``              Abstract: outline 400.14 x 200.07 um, signal pins,
+``psu.lef``              Abstract: outline 365.58 x 182.79 um, signal pins,
                          supply pins on M9 and obstructions on M1 to M8
 ``psu.v``                Final netlist, without tap and filler cells
 ``psu.spef``             Parasitics of the final layout, one set for every
@@ -93,17 +93,17 @@ view cannot be read, a pin differs between the abstract and a model, the
 block cannot be placed, a net is left open or has router markers, a path
 through the model is unconstrained, or a section of the report is missing.
 
-On the 400.14 x 200.07 um layout, all 17 nets of the test top routed with no
-router markers and no wiring faults, and the model gave these slacks in ps:
+On the final 2-lane layout of run 18k (365.58 x 182.79 um), all 17 nets of the test top routed
+with no router markers and no wiring faults, and the model gave these slacks in ps:
 
 ========================================  ======  ======  ======  ======  ======  ======
 Path                                      SS      SS      TT      TT      FF      FF
                                           setup   hold    setup   hold    setup   hold
 ========================================  ======  ======  ======  ======  ======  ======
-Top flop to ``ch_tdata[0]`` (north)        341.9   315.0   485.0   208.8   565.4   143.6
-Top flop to ``ant_in_data[301]`` (west)    438.5   228.7   555.4   148.0   623.9    94.9
-``res_tdata[0]`` (south) to top flop       427.3   266.8   526.2   203.4   583.7   161.6
-``ant_out_data[300]`` (east) to top flop   449.8   264.2   526.2   210.5   569.2   177.0
+Top flop to ``ch_tdata[0]`` (north)        249.4   362.8   447.9   229.6   558.7   147.3
+Top flop to ``ant_in_data[301]`` (west)    478.9   185.5   582.5   122.3   641.7    83.0
+``res_tdata[0]`` (south) to top flop       434.0   259.4   529.1   197.4   582.9   159.0
+``ant_out_data[300]`` (east) to top flop   426.3   295.6   514.7   224.1   567.6   182.2
 ========================================  ======  ======  ======  ======  ======  ======
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
@@ -122,5 +122,7 @@ signal pins.
 The constraints by mode are in ``constraints/`` (``func.sdc``,
 ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps
 described in the physical plan (Daegu-PSU floorplan and clocking, Power grid),
-and the block's own static drop on the workload is about 1.0% of the supply
-(run 16), which the SoC's budget must add to its own.
+and the block's own static drop on the workload was about 1.0% of the supply
+at 4 lanes (run 16), which the SoC's budget must add to its own. The 2-lane
+layout has no sign-off drop figure yet; its drop trial at 120 mW gave 1.86%
+(run 18).

@@ -48,5 +48,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 18b_bands,2026-12-24,d56e6b4,route,-56.1,-298,5.2,40924,0,,,aligner in a mid-height band and read-bus band 40 um tall; M6 still 0.3 kept back; WNS and hold at global route
 18c_wrapper_channels,2026-12-24,d56e6b4,groute,-1059.4,-1074480,-149.8,259104,,,,every wrapper register held in its channel; rejected
 18g_chain_order,2026-12-24,f73bb69,final,-4.7,,6.6,182,0,18526,123009,frozen outline; M6 keeps no capacity back; chains ordered by clock leaf (13649 to 3291 leaf changes); MBIST netlist simulation reads tdo unknown on the tree-stage netlist: chain order taken out
-18k_frozen_flow,2026-12-24,HEAD,final,-8.0,,6.9,173,0,18669,125630,frozen 365.58 x 182.79 um outline without chain order; flow gate slack at SS and hold at FF after two ECO rounds; utilization 64.0%; SLVT 7.4%; MBIST gate reset-x and scan-shift pass on the final netlist
+18k_frozen_flow,2026-12-24,08cfff8,final,-8.0,,6.9,173,0,18669,125630,frozen 365.58 x 182.79 um outline without chain order; flow gate slack at SS and hold at FF after two ECO rounds; utilization 64.0%; SLVT 7.4%; MBIST gate reset-x and scan-shift pass on the final netlist
 19_function_and_crossings,2026-12-24,f73bb69,signoff-partial,,,,,,,,bench 12 runs pass with ue_cycles 12288; coverage 99.19/99.08; mutants 83.3% (25 of 30) against 85%; crossings 13 of 13 pass on the 2-lane final layout

@@ -21,9 +21,9 @@ misses stand in `signoff/pending` with their figures.
 
 The RTL is frozen at `LANES` = 2 with the outline 365.58 x 182.79 um
 (66,824 um2); the derivation is in `doc/floorplan.rst` (Outline). The
-figures below come from the layout of run 18 (the flow of the commit that adds this line) and run 19 unless the last
+figures below come from the final layout of commit 08cfff8 (run 18k) and from run 19 unless the last
 column names an earlier run; `runs/runs.csv` names the commit of each run.
-The picture is the cell density of the final layout of run 18.
+The picture is the cell density of the final layout of run 18k.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -103,9 +103,7 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-takes about 21 minutes, and passed from a clean clone of commit 4bfc137 with
-HOME unset; the commits after it change documents, run records and the
-`signoff-run` target only.
+took about 21 minutes at 4 lanes. CIRESULT
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
