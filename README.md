@@ -103,7 +103,9 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-took about 21 minutes at 4 lanes. CIRESULT
+took about 21 minutes at 4 lanes. At 2 lanes it was started from a clean clone of
+commit 08cfff8 with HOME unset, and had not finished when these figures
+were written.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
