@@ -165,15 +165,19 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 17):
+On the final layout (``make clock-report``, run 18k):
 
 =======  ==================================  ====================  ===================
 Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew
 =======  ==================================  ====================  ===================
-SS       296.4 / 333.2 / 372.4 ps            76.0 ps               70.3 ps
-TT       219.2 / 249.7 / 280.4 ps            61.2 ps               56.8 ps
-FF       175.6 / 203.2 / 230.6 ps            55.0 ps               52.4 ps
+SS       302.9 / 331.0 / 395.5 ps            92.5 ps               82.2 ps
+TT       225.8 / 248.5 / 303.9 ps            78.1 ps               59.0 ps
+FF       178.7 / 202.4 / 252.5 ps            73.8 ps               54.7 ps
 =======  ==================================  ====================  ===================
+
+The report also splits the arrivals by group. The corner-turn wrapper registers sit about 22 ps
+after the mean at every corner, and the SRAM clock pins 19 to 33 ps before it, on purpose, for
+the macros' input hold.
 
 The skew is the spread of every register's arrival, gated and ungated. Sign-off limits the
 clock-pin slew to 60 ps at the typical corner.

@@ -40,6 +40,8 @@ The picture is the cell density of the final layout of run 18k.
 | Mutants | 85% of all, 70% of control | 83.3% (25 of 30) of all, 95% of control: open | 19 |
 | Workload power and static IR drop | reported per rail; <= 2.4% at peak | not measured on the 2-lane layout; run 17 (4 lanes) gave 109.22 mW and 1.00% / 0.90% | 17 |
 | MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 18 |
+| Clock tree | 60 ps clock-pin slew at TT | register skew 92.5 ps at SS, 78.1 at TT, 73.8 at FF; worst clock-pin slew 59.0 ps at TT (82.2 ps at SS); the SRAM clocks lead their wrapper registers by design | 18k |
+| Hold buffers | as few as the plan allows | 10,016 on the final layout: 5,660 on scan links, 2,979 at macro inputs, 305 at ports, 1,072 others | 18k |
 | Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 17 s | 18 |
 
 ## What is closed and what is open
