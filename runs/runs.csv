@@ -50,3 +50,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 18g_chain_order,2026-12-24,f73bb69,final,-4.7,,6.6,182,0,18526,123009,frozen outline; M6 keeps no capacity back; chains ordered by clock leaf (13649 to 3291 leaf changes); MBIST netlist simulation reads tdo unknown on the tree-stage netlist: chain order taken out
 18k_frozen_flow,2026-12-24,08cfff8,final,-8.0,,6.9,173,0,18669,125630,frozen 365.58 x 182.79 um outline without chain order; flow gate slack at SS and hold at FF after two ECO rounds; utilization 64.0%; SLVT 7.4%; MBIST gate reset-x and scan-shift pass on the final netlist
 19_function_and_crossings,2026-12-24,f73bb69,signoff-partial,,,,,,,,bench 12 runs pass with ue_cycles 12288; coverage 99.19/99.08; mutants 83.3% (25 of 30) against 85%; crossings 13 of 13 pass on the 2-lane final layout
+20_signoff_slack,2026-12-24,08cfff8,signoff-partial,3.9,,6.9,,,,,signoff run --only slack -j 6 on the final layout of 18k: PASS 84 of 84 in 743 s; setup +3.9 ps at SS and hold +6.9 ps at FF in func capture and mbist; shift setup +586 ps

@@ -12,9 +12,10 @@ It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 ![Final layout](runs/psu_final.png)
 
 **Status: not signed off.** The block is laid out at 2 lanes to GDS in
-ASAP7 at 1228.8 MHz, with no router marker, and ends 8.0 ps short of setup
-at SS in the flow's own timing of every mode. No whole sign-off run has been
-made on the 2-lane layout. The reset crossing that failed the last whole run
+ASAP7 at 1228.8 MHz, with no router marker. Sign-off's slack check passes
+all 84 items on it (setup +3.9 ps at SS, hold +6.9 ps at FF, every mode),
+while the flow's own timing reads 8.0 ps short at SS. No whole sign-off run
+has been made on the 2-lane layout. The reset crossing that failed the last whole run
 (run 17, 4 lanes) is fixed in the RTL, and sign-off's crossing check passes
 on the 2-lane final layout. The mutant score is 83.3% against 85%. Both
 misses stand in `signoff/pending` with their figures.
@@ -27,8 +28,8 @@ The picture is the cell density of the final layout of run 18k.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | -8.0 ps worst setup at SS in func, capture and mbist by the flow gate on the extracted final layout (shift +584 ps); sign-off's slack check not run on it | 18 |
-| Hold at FF (and every corner) | >= 0 | +6.9 ps worst hold at FF by the flow gate | 18 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +3.9 ps worst setup at SS in func, capture and mbist (shift +586 ps); the flow gate reads -8.0 ps on its own extraction | 20, 18k |
+| Hold at FF (and every corner) | >= 0 | +6.9 ps worst hold at FF by sign-off, every mode | 20 |
 | Port budgets | 325 / 410 / 365 ps from the mean clock arrival | the worst setup path is the channel input `ch_tdata[35]` to its input register | 18 |
 | Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 19 |
 | Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,594 synthesized at 2 lanes; 125,630 on the final layout without taps and fill | 18 |
@@ -61,7 +62,9 @@ supply pins on the M9 straps and obstructions on M1 to M8, and
 
 Open, each listed in `signoff/pending`:
 
-- Setup at SS, -8.0 ps in every clk mode by the flow gate (`route_slack`).
+- Setup at SS by the flow gate's own extraction, -8.0 ps in every clk mode
+  (`route_slack`); sign-off's slack check on the same layout gives +3.9 ps
+  (run 20).
 - Mutants, 83.3% against 85% (`psu:mutants:all`). No survivor changes what
   the specification fixes at the ports at 2 lanes; the reasons are in the
   row.
@@ -69,8 +72,9 @@ Open, each listed in `signoff/pending`:
 Not done:
 
 - No whole sign-off run on the 2-lane layout, and `make signoff` was not
-  run as one command. Only the crossing check (run 19) and the function
-  checks (bench, coverage, mutants) ran under sign-off at 2 lanes.
+  run as one command. Under sign-off at 2 lanes only the function checks
+  (bench, coverage, mutants) and the crossing check (run 19), the early
+  checks, and the slack check on the final layout (run 20) ran.
 - Global route does not reach zero overflow: 173 tracks over the adjusted
   capacity remain, all with free tracks (run 18).
 - Scan links remain the largest class of hold buffers (the tree stage added
@@ -105,9 +109,8 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-took about 21 minutes at 4 lanes. At 2 lanes it was started from a clean clone of
-commit 08cfff8 with HOME unset, and had not finished when these figures
-were written.
+passed in 16 minutes from a clean clone of commit 08cfff8 with HOME unset;
+the commits after it change documents and run records only.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
