@@ -51,3 +51,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 18k_frozen_flow,2026-12-24,08cfff8,final,-8.0,,6.9,173,0,18669,125630,frozen 365.58 x 182.79 um outline without chain order; flow gate slack at SS and hold at FF after two ECO rounds; utilization 64.0%; SLVT 7.4%; MBIST gate reset-x and scan-shift pass on the final netlist
 19_function_and_crossings,2026-12-24,f73bb69,signoff-partial,,,,,,,,bench 12 runs pass with ue_cycles 12288; coverage 99.19/99.08; mutants 83.3% (25 of 30) against 85%; crossings 13 of 13 pass on the 2-lane final layout
 20_signoff_slack,2026-12-24,08cfff8,signoff-partial,3.9,,6.9,,,,,signoff run --only slack -j 6 on the final layout of 18k: PASS 84 of 84 in 743 s; setup +3.9 ps at SS and hold +6.9 ps at FF in func capture and mbist; shift setup +586 ps
+21_signoff_whole,2026-12-24,08cfff8,signoff,3.9,,6.9,173,0,18370,90254,whole signoff run -j 6 on the final layout of 18k in 67 min: SIGNOFF FAIL on clocks (port skew 43.0 ps at SS against 40.7 on 17 u_in input registers; 4 at TT and FF); mutants open; power 69.53 mW; drop 0.91% VDD 0.84% VSS; every other check passes

@@ -1,15 +1,15 @@
 name,figure,value
-psu,bench_ue_cycles,6144
-psu,cell_area_um2,26601
-psu,core_area_um2,79234.9
-psu,die_area_um2,80056
-psu,excepted_endpoints,12464
-psu,exceptions,20
-psu,hold_slack_ns,0.001455
-psu,max_delays_ns,12.343
+psu,bench_ue_cycles,12288
+psu,cell_area_um2,18370.2
+psu,core_area_um2,66074.2
+psu,die_area_um2,66824.4
+psu,excepted_endpoints,816
+psu,exceptions,19
+psu,hold_slack_ns,0.006877
+psu,max_delays_ns,12.3401
 psu,period_ns,0.8138
-psu,power_mw,109.219
-psu,setup_slack_ns,0.015456
-psu,synth_cells,133754
-psu,timed_endpoints,346528
-psu,wire_length_um,1.82783e+06
+psu,power_mw,69.5253
+psu,setup_slack_ns,0.003894
+psu,synth_cells,90254
+psu,timed_endpoints,247783
+psu,wire_length_um,1.59972e+06
