@@ -137,7 +137,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # the wire, so that the tree buffer sees half of it and the new buffer drives the rest alone. Its delay costs the macro some of its early clock, and
 # hold repair below covers what is lost.
 set reach [expr {round($::env(PSU_CLOCK_REACH) * $dbu)}]
-set repeater_master BUFx12f_ASAP7_75t_L
+set repeater_master BUFx16f_ASAP7_75t_L
 set repeaters 0
 foreach entry $sram_gates {
   lassign $entry inst gate
@@ -169,6 +169,199 @@ foreach entry $sram_gates {
   set gate_name [string map {\\ \\\\} [$gate getName]]
   puts "cts: [$inst getName] hold slack [format %.1f [macro_hold_slack $inst]] ps, gate on [[[$gate findITerm CLK] getNet] getName]"
 }
+
+# Restitch the chains leaf by leaf
+# Chains stitched by place before the tree change clock leaf at most links, and a link whose capture
+# flop is clocked later than its launch flop needs hold buffers, since nothing lies between QN and
+# SI. Each chain keeps its flops and its ports, but its flops are now taken leaf by leaf: the
+# leaves in the order of their mean position along the old chain, and the flops of one leaf
+# nearest first. Buffers and inverters that repair put on a link are taken out with it, unless
+# they also drive logic. Ordered by leaf, the chains are about 1.8 times as long (85 mm to 154 mm
+# of links at 2 lanes), and the tree stage's hold buffers fall from about 5,700 to 3,500.
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_link_cell {inst} {
+  return [regexp {^(BUF|INV)x} [[$inst getMaster] getName]]
+}
+proc link_source {flop} {
+  set net [[$flop findITerm SI] getNet]
+  while {1} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port $net]
+    }
+    set driver [scan_driver $net]
+    if {$driver eq ""} {
+      error "cts: scan input of [$flop getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    if {![is_link_cell $inst]} {
+      return [list port $net]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+proc scan_out_port {net} {
+  foreach port [$net getBTerms] {
+    if {[string match "scan_out*" [$port getName]]} {
+      return $port
+    }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![is_link_cell [$load getInst]]} {
+      continue
+    }
+    set output_net [[[$load getInst] findITerm Y] getNet]
+    if {$output_net ne "NULL"} {
+      set port [scan_out_port $output_net]
+      if {$port ne ""} {
+        return $port
+      }
+    }
+  }
+  return ""
+}
+proc drop_link_cells {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set driver [scan_driver $net]
+    if {$driver eq "" || ![is_link_cell [$driver getInst]]} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input_net
+    incr ::dropped_link_cells
+  }
+}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "SDFH*" [[$inst getMaster] getName]]} {
+    lappend scan_flops $inst
+  }
+}
+set next {}
+set starts {}
+foreach flop $scan_flops {
+  lassign [link_source $flop] kind source
+  if {$kind eq "flop"} {
+    dict set next $source $flop
+  } else {
+    lappend starts [list $flop [[$flop findITerm SI] getNet]]
+  }
+}
+if {[llength $starts] != $::env(PSU_CHAINS)} {
+  error "cts: found [llength $starts] chain heads, expected $::env(PSU_CHAINS)"
+}
+set dropped_link_cells 0
+set leaf_changes_before 0
+set leaf_changes_after 0
+foreach start $starts {
+  lassign $start first head_net
+  set chain [list $first]
+  while {[dict exists $next [lindex $chain end]]} {
+    lappend chain [dict get $next [lindex $chain end]]
+  }
+  set last [lindex $chain end]
+  set last_net [[$last findITerm QN] getNet]
+
+  # Find the cell that drives the chain's scan_out port
+  # The relink moves only the port buffer's input. A cell between the last flop and that buffer can
+  # also serve the function, so it is never moved, and it is taken out only once nothing else uses it.
+  set out_port [scan_out_port $last_net]
+  if {$out_port eq ""} {
+    error "cts: chain ending at [$last getName] reaches no scan_out port"
+  }
+  set out_pin ""
+  set out_driver [scan_driver [$out_port getNet]]
+  if {$out_driver ne "" && [is_link_cell [$out_driver getInst]]} {
+    set out_pin [[$out_driver getInst] findITerm A]
+  }
+
+  # Order by leaf
+  set leaves {}
+  set position 0
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    dict lappend leaves $leaf [list $position $flop]
+    incr position
+  }
+  set order {}
+  dict for {leaf members} $leaves {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend order [list [expr {double($sum) / [llength $members]}] $leaf]
+  }
+
+  # Take each leaf's flops nearest first, from where the chain stands
+  set new_chain {}
+  set here [$first getLocation]
+  foreach entry [lsort -real -index 0 $order] {
+    set members {}
+    foreach member [dict get $leaves [lindex $entry 1]] {
+      lappend members [lindex $member 1]
+    }
+    while {[llength $members] > 0} {
+      set best 0
+      set best_distance 1e18
+      set index 0
+      foreach flop $members {
+        lassign [$flop getLocation] x y
+        set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set flop [lindex $members $best]
+      lappend new_chain $flop
+      set here [$flop getLocation]
+      set members [lreplace $members $best $best]
+    }
+  }
+  set previous_leaf ""
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $previous_leaf} { incr leaf_changes_before }
+    set previous_leaf $leaf
+  }
+  set leaf_changes_after [expr {$leaf_changes_after + [dict size $leaves]}]
+
+  # Relink the scan inputs and the scan output
+  set previous_net $head_net
+  foreach flop $new_chain {
+    set pin [$flop findITerm SI]
+    set old_net [$pin getNet]
+    if {$old_net ne $previous_net} {
+      $pin disconnect
+      $pin connect $previous_net
+      drop_link_cells $old_net
+    }
+    set previous_net [[$flop findITerm QN] getNet]
+  }
+  if {$out_pin ne "" && [$out_pin getNet] ne $previous_net} {
+    set old_net [$out_pin getNet]
+    $out_pin disconnect
+    $out_pin connect $previous_net
+    drop_link_cells $old_net
+  } elseif {$out_pin eq "" && [$out_port getNet] ne $previous_net} {
+    error "cts: scan_out port [$out_port getName] has no buffer to relink"
+  }
+}
+puts "cts: restitched [llength $starts] chains, clock leaf changes along them from $leaf_changes_before to $leaf_changes_after, $dropped_link_cells link buffers taken out"
+estimate_parasitics -placement
 
 # Read the constraints again on the tree's wires
 # The port budgets and the rst_n bounds take the mean register latency as the SDC is read. Read
@@ -219,6 +412,210 @@ puts "cts: setup repair added [expr {$after_setup - $before}] cells, hold repair
 detailed_placement
 check_placement
 estimate_parasitics -placement
+
+# Whether a tree buffer drives a macro's clock gate or its repeater
+proc feeds_macro_clock {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[string match ICG* [[$load getMaster] getName]] || [string match sram_clock_repeater* [$load getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Bring the port registers near the mean clock arrival
+# Port budgets count from the mean clock arrival at the registers, and sign-off holds every register
+# on a port path within 5% of the period (40.7 ps) of that mean at each corner. The tree builder
+# balances its leaves against each other only, and on the layout of run 18k 17 input registers of
+# the channel port sat up to 43 ps late at SS. It runs after repair, which moved these leaves by up
+# to 16 ps, and the repair at global route takes up what the moves change. Each port register further
+# than PSU_PORT_SKEW_AIM from the mean is moved to the leaf of the ungated tree within PSU_PORT_REACH
+# that brings it nearest the mean. A move loads its new leaf, so a leaf takes at most three a round,
+# and the rounds go on until none moves.
+set clk_registers {}
+foreach cell [all_registers -cells -clock [get_clocks clk]] {
+  dict set clk_registers [get_full_name $cell] 1
+}
+set port_registers {}
+foreach port [get_ports *] {
+  set direction [get_property $port direction]
+  if {$direction eq "input"} {
+    if {[llength [find_timing_paths -from $port -path_delay max -group_path_count 1]] == 0} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![get_property $pin is_port] && [get_property $pin lib_pin_name] eq "D" && [dict exists $clk_registers $name]} {
+        dict set port_registers $name 1
+      }
+    }
+  } elseif {$direction eq "output"} {
+    if {[llength [find_timing_paths -to $port -path_delay max -group_path_count 1]] == 0} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {![get_property $pin is_port] && [dict exists $clk_registers $name]} {
+        dict set port_registers $name 1
+      }
+    }
+  }
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+set port_aim $::env(PSU_PORT_SKEW_AIM)
+set port_reach [expr {$::env(PSU_PORT_REACH) * $dbu}]
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk [$inst getName]]} {
+    lappend leaf_buffers $inst
+  }
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set mean [mean_register_arrival]
+  set leaf_arrivals {}
+  foreach buffer $leaf_buffers {
+    dict set leaf_arrivals [$buffer getName] [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+  }
+  set outside 0
+  set worst 0.0
+  set moved 0
+  set unserved {}
+  set taken {}
+  foreach name [dict keys $port_registers] {
+    set clock_pin [get_pins [string map {\\ \\\\} $name]/CLK]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    set offset [expr {$arrival - $mean}]
+    set worst [expr {max($worst, abs($offset))}]
+    if {abs($offset) <= $port_aim} {
+      continue
+    }
+    incr outside
+    set inst [$block findInst $name]
+    set pin [$inst findITerm CLK]
+    set leaf [$pin getNet]
+    if {![string match clknet_leaf_*_clk [$leaf getName]]} {
+      continue
+    }
+    set wire [expr {$arrival - [dict get $leaf_arrivals [string map {clknet_ clkbuf_} [$leaf getName]]]}]
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_offset $port_aim
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] buffer_x buffer_y
+      if {abs($buffer_x - $x) + abs($buffer_y - $y) > $port_reach} {
+        continue
+      }
+      if {[dict exists $taken [$buffer getName]] && [dict get $taken [$buffer getName]] >= 3} {
+        continue
+      }
+      set new_offset [expr {abs([dict get $leaf_arrivals [$buffer getName]] + $wire - $mean)}]
+      if {$new_offset < $best_offset} {
+        set best $buffer
+        set best_offset $new_offset
+      }
+    }
+    if {$best ne ""} {
+      $pin disconnect
+      $pin connect [[$best findITerm Y] getNet]
+      dict incr taken [$best getName]
+      incr moved
+    } else {
+      dict lappend unserved [$leaf getName] $inst
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "cts: round $round, [dict size $port_registers] port registers about a mean of [format %.1f $mean] ps, $outside beyond [format %.0f $port_aim] ps (worst [format %.1f $worst] ps), $moved moved"
+  if {$moved == 0} {
+    break
+  }
+}
+
+# Give each leaf's unserved port registers an early buffer of their own
+# Beside the north corner-turn macros every leaf within reach is late, so the port registers that
+# no leaf serves get a buffer at their centre, and it is fed from the tree net within twice the reach
+# whose arrival brings them nearest the mean. Each tree net feeds one such buffer at most, and none
+# feeds a macro's clock gate, since on the first try four buffers on one net slowed the clock edge at
+# a macro gate on it to 74 ps at TT against the 60 ps allowed.
+set tree_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_clk [$inst getName]] && ![feeds_macro_clock $inst]} {
+    lappend tree_buffers $inst
+  }
+}
+set used_sources {}
+set port_buffers 0
+dict for {leaf_name members} $unserved {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst $members {
+    lappend pins [get_pins [string map {\\ \\\\} [$inst getName]]/CLK]
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $members]}]
+  set centre_y [expr {$sum_y / [llength $members]}]
+  set leaf_arrival [get_property [get_pins [string map {clknet_ clkbuf_} $leaf_name]/Y] arrival_max_rise]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+    -location [list [expr {$centre_x / double($dbu)}] [expr {$centre_y / double($dbu)}]] \
+    -buffer_name port_clock_buffer -net_name port_clock
+  estimate_parasitics -placement
+  set first [lindex $members 0]
+  set buffer_net [[$first findITerm CLK] getNet]
+  set buffer [[scan_driver $buffer_net] getInst]
+  set delay [expr {[get_property [get_pins [string map {\\ \\\\} [$first getName]]/CLK] arrival_max_rise] - $leaf_arrival}]
+  set wanted [expr {$mean - $delay}]
+  set best ""
+  set best_error 1e9
+  foreach source $tree_buffers {
+    lassign [$source getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) > 2 * $port_reach || [dict exists $used_sources [$source getName]]} {
+      continue
+    }
+    set error [expr {abs([get_property [get_pins [$source getName]/Y] arrival_max_rise] - $wanted)}]
+    if {$error < $best_error} {
+      set best $source
+      set best_error $error
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no tree net within reach can feed the port registers of $leaf_name"
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  dict set used_sources [$best getName] 1
+  puts "cts: [llength $members] port registers of $leaf_name on [$buffer getName] from [$best getName], [format %.1f $delay] ps of buffer and wire"
+  incr port_buffers
+}
+detailed_placement
+estimate_parasitics -placement
+set mean [mean_register_arrival]
+set worst 0.0
+foreach name [dict keys $port_registers] {
+  set offset [expr {[get_property [get_pins [string map {\\ \\\\} $name]/CLK] arrival_max_rise] - $mean}]
+  set worst [expr {max($worst, abs($offset))}]
+  if {abs($offset) > $port_aim} {
+    puts "cts: port register $name stays [format %+.1f $offset] ps from the mean"
+  }
+}
+puts "cts: $port_buffers port clock buffers; port registers now within [format %.1f $worst] ps of the mean of [format %.1f $mean] ps"
 
 # Reports
 report_tree "tree after repair"

@@ -77,18 +77,25 @@ dict for {name net} $touched {
 puts "eco: $changed cells new, moved or resized; [dict size $touched] nets to route again"
 
 # Route the freed nets
-# A call that stops with markers left is followed by up to two more, which go on from its wires.
-# The second round of the 2-lane layout stopped with 91 markers over the macro beside the centre.
-proc router_markers {file} {
-  set markers 0
+# A call that stops with markers left is followed by up to two more. Before each, the wires of the
+# nets that the markers name are taken out too, so that the router can move them as well as the
+# nets of the repair. The second round of the 2-lane layout stopped with 91 markers over the macro
+# beside the centre, and with the chains in clock-leaf order 87 markers on M6 north of the centre
+# stayed through three calls that went on from their own wires.
+proc read_markers {file} {
+  set count 0
+  set names {}
   set report [open $file]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} {
-      incr markers
+      incr count
+    }
+    foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+      lappend names [string map {\\ ""} $name]
     }
   }
   close $report
-  return $markers
+  return [list $count [lsort -unique $names]]
 }
 global_route -end_incremental -allow_congestion
 set drc_file $::env(REPORT_DIR)/${to}_drc.rpt
@@ -98,11 +105,21 @@ for {set call 1} {$call <= 3} {incr call} {
   if {![file exists $drc_file]} {
     error "eco: the router wrote no marker report"
   }
-  set markers [router_markers $drc_file]
+  lassign [read_markers $drc_file] markers names
   puts "eco: router call $call left $markers markers"
-  if {$markers == 0} {
+  if {$markers == 0 || $call == 3} {
     break
   }
+  set freed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr freed
+  }
+  puts "eco: freed the wires of $freed nets named by the markers"
 }
 
 # Fill again

@@ -75,6 +75,10 @@ export PSU_CTS_SKEW ?= 30
 export PSU_SRAM_HOLD_MARGIN ?= 10
 # Longest wire from a tree buffer to a macro's clock gate without a buffer of its own, in um
 export PSU_CLOCK_REACH ?= 20
+# Largest distance of a port register's clock arrival from the mean that the tree stage leaves, and
+# how far a port register may be moved to another leaf for it, in ps and um
+export PSU_PORT_SKEW_AIM ?= 20
+export PSU_PORT_REACH ?= 40
 
 # Global route settings
 # Capacity kept back per layer beyond the obstructions that the global router counts itself
@@ -134,7 +138,7 @@ $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 
 # The tree and the route trial run at 8 threads whatever the caller sets.
 $(STAMPS)/cts: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_CLOCK_REACH))
+	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_CLOCK_REACH) $(PSU_PORT_SKEW_AIM) $(PSU_PORT_REACH))
 $(RESULT_DIR)/5_cts.odb: THREADS := 8
 $(RESULT_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(PNR_CMD) -log $(REPORT_DIR)/5_cts.log flow/cts.tcl
