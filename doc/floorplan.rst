@@ -10,7 +10,7 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 .. figure:: ../runs/psu_final.png
    :width: 100%
 
-   Cell density of the final layout of run 18k, the frozen 2-lane outline. The macros read as
+   Cell density of the final layout of run 22, the frozen 2-lane outline. The macros read as
    full. The dark square at the west side of the centre is the read-bus register's band, and the
    sparse area east of the middle lies around the write-back aligner's band.
 
@@ -165,22 +165,26 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 18k):
+On the final layout (``make clock-report``, run 22):
 
 =======  ==================================  ====================  ===================
 Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew
 =======  ==================================  ====================  ===================
-SS       302.9 / 331.0 / 395.5 ps            92.5 ps               82.2 ps
-TT       225.8 / 248.5 / 303.9 ps            78.1 ps               59.0 ps
-FF       178.7 / 202.4 / 252.5 ps            73.8 ps               54.7 ps
+SS       305.1 / 335.6 / 425.5 ps            120.4 ps              85.7 ps
+TT       228.6 / 251.9 / 323.6 ps            95.0 ps               61.9 ps
+FF       182.1 / 205.2 / 267.3 ps            85.2 ps               56.2 ps
 =======  ==================================  ====================  ===================
 
-The report also splits the arrivals by group. The corner-turn wrapper registers sit about 22 ps
-after the mean at every corner, and the SRAM clock pins 19 to 33 ps before it, on purpose, for
-the macros' input hold.
+The report also splits the arrivals by group. The corner-turn wrapper registers sit about 24 ps
+after the mean at every corner, and the SRAM clock pins 18 to 31 ps before it, on purpose, for
+the macros' input hold. The port registers lie within 34.8 ps of the mean at SS (316.4 to
+370.4 ps), and the bus stages within 25 ps.
 
 The skew is the spread of every register's arrival, gated and ungated. Sign-off limits the
-clock-pin slew to 60 ps at the typical corner.
+clock-pin slew to 60 ps at the typical corner, and its clock check passes on the final layout
+(run 22). The project's own report counts every pin that carries the clock, gate and macro pins
+included, and reads 61.9 ps at TT on two pins, the clock pin and the gate clock of corner-turn
+macro 2 of page 0.
 
 ``clk`` reaches its 36,497 flops directly or through one of 524 clock gates (``ICGx1``, and
 ``ICGx4`` at the macros):
@@ -199,9 +203,20 @@ after it. Each macro gate that leaves its macro short of the hold margin is move
 tree buffer that is early enough, so that the flop-to-macro paths meet the macro's hold with
 less hold buffering. A moved gate can sit 100 um or more from its new buffer, and such wires
 slewed by up to 132 ps at the typical corner, so each gate more than 20 um from its driver
-(``PSU_CLOCK_REACH``) gets a buffer of its own half way along the wire. Hold repair covers
+(``PSU_CLOCK_REACH``) gets a BUFx16f of its own half way along the wire. Hold repair covers
 what that buffer's delay takes back. ``tck`` reaches only the TAP's flops and gets a tree of its
 own.
+
+The port budgets count from the mean clock arrival, and sign-off holds every register on a port
+path within 5% of the period (40.7 ps) of that mean at each corner. The tree builder balances its
+leaves only against each other, and the channel input registers in the channel heads beside the
+north corner-turn macros came out 43 ps late at SS (run 21). After the tree stage's repair, each
+of the 1,422 port registers further than 20 ps from the mean (``PSU_PORT_SKEW_AIM``) is moved to
+the leaf within 40 um (``PSU_PORT_REACH``) that brings it nearest the mean, at most three to a
+leaf in each round. The registers that no leaf serves, since every leaf near them is late, get a
+BUFx4 of their own at their centre, fed from the tree net within 80 um whose arrival brings them
+to the mean. No tree net feeds two such buffers or also feeds a macro's clock gate, whose clock
+edge would then slow past 60 ps.
 
 Scan chains
 -----------
@@ -219,6 +234,16 @@ The chains are stitched after the first global placement:
    through the east half.
 3. The strips are given to the ``scan_in`` ports in the order of their pins from west to east,
    and the last flop of each chain drives its ``scan_out`` port buffer.
+4. Once the tree is built, each chain keeps its flops and ports but is relinked leaf by leaf: the
+   leaves in the order of their mean position along the first chain, and the flops of one leaf
+   nearest first. Only scan inputs and the ``scan_out`` port buffer's input are moved, and a link
+   buffer is taken out only when nothing else uses it.
+
+A link from QN to SI has no logic on it, so it misses hold wherever the capturing flop's leaf is
+later than the launching one's. Ordered by placement alone, the chains changed leaf at 13,649 of
+their links and the tree stage added about 5,700 hold buffers. Ordered by leaf, they change leaf
+3,291 times, and the tree stage adds about 4,000, most now at the macro inputs. The relinked
+chains are about 1.8 times as long (154 mm of links against 85 mm).
 
 The final layout has 25,582 scan flops in 32 chains of 799 or 800. The scan flop has only an inverted
 output, so the data inverts from flop to flop, and the expected response of each chain must count

@@ -93,18 +93,22 @@ view cannot be read, a pin differs between the abstract and a model, the
 block cannot be placed, a net is left open or has router markers, a path
 through the model is unconstrained, or a section of the report is missing.
 
-On the final 2-lane layout of run 18k (365.58 x 182.79 um), all 17 nets of the test top routed
+On the final 2-lane layout of run 22 (365.58 x 182.79 um), all 17 nets of the test top routed
 with no router markers and no wiring faults, and the model gave these slacks in ps:
 
 ========================================  ======  ======  ======  ======  ======  ======
 Path                                      SS      SS      TT      TT      FF      FF
                                           setup   hold    setup   hold    setup   hold
 ========================================  ======  ======  ======  ======  ======  ======
-Top flop to ``ch_tdata[0]`` (north)        249.4   362.8   447.9   229.6   558.7   147.3
-Top flop to ``ant_in_data[301]`` (west)    478.9   185.5   582.5   122.3   641.7    83.0
-``res_tdata[0]`` (south) to top flop       434.0   259.4   529.1   197.4   582.9   159.0
-``ant_out_data[300]`` (east) to top flop   426.3   295.6   514.7   224.1   567.6   182.2
+Top flop to ``ch_tdata[0]`` (north)        295.8   349.7   468.1   217.3   570.4   133.9
+Top flop to ``ant_in_data[301]`` (west)    479.4   187.8   578.9   126.9   634.7    89.5
+``res_tdata[0]`` (south) to top flop       415.6   278.1   517.0   210.3   575.3   167.3
+``ant_out_data[300]`` (east) to top flop   425.6   293.6   511.0   229.0   562.2   189.2
 ========================================  ======  ======  ======  ======  ======  ======
+
+Each corner's model is written in a session of its own, with no driving cell on the block's
+ports, so the fast model carries the fast corner's clock-to-output (281 ps on ``res_tvalid`` at the
+smallest load, against 477 ps in the slow model).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that
@@ -122,7 +126,6 @@ signal pins.
 The constraints by mode are in ``constraints/`` (``func.sdc``,
 ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps
 described in the physical plan (Daegu-PSU floorplan and clocking, Power grid),
-and the block's own static drop on the workload was about 1.0% of the supply
-at 4 lanes (run 16), which the SoC's budget must add to its own. The 2-lane
-layout has no sign-off drop figure yet; its drop trial at 120 mW gave 1.86%
-(run 18).
+and the block's own static drop on the workload is 0.92% of the supply on
+VDD and 0.85% on VSS at 70.7 mW (run 22), which the SoC's budget must add to
+its own.

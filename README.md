@@ -12,38 +12,37 @@ It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 ![Final layout](runs/psu_final.png)
 
 **Status: not signed off.** The block is laid out at 2 lanes to GDS in
-ASAP7 at 1228.8 MHz, with no router marker. Sign-off's slack check passes
-all 84 items on it (setup +3.9 ps at SS, hold +6.9 ps at FF, every mode),
-while the flow's own timing reads 8.0 ps short at SS. No whole sign-off run
-has been made on the 2-lane layout. The reset crossing that failed the last whole run
-(run 17, 4 lanes) is fixed in the RTL, and sign-off's crossing check passes
-on the 2-lane final layout. The mutant score is 83.3% against 85%. Both
-misses stand in `signoff/pending` with their figures.
+ASAP7 at 1228.8 MHz. `make signoff` at commit 6ef3769 (run 22) rebuilt the
+layout, ran the whole sign-off command and every own check. The command
+ended SIGNOFF OPEN: 27 checks pass in every mode at SS, TT and FF (setup
++13.0 ps at SS, hold +6.4 ps at FF), and the one open item is the mutant
+score, 83.3% against 85%, listed in `signoff/pending`. Every own check
+passed.
 
 The RTL is frozen at `LANES` = 2 with the outline 365.58 x 182.79 um
 (66,824 um2); the derivation is in `doc/floorplan.rst` (Outline). The
-figures below come from the final layout of commit 08cfff8 (run 18k) and from run 19 unless the last
-column names an earlier run; `runs/runs.csv` names the commit of each run.
-The picture is the cell density of the final layout of run 18k.
+figures below come from run 22 (commit 6ef3769) unless the last column
+names another run; `runs/runs.csv` names the commit of each run. The
+picture is the cell density of the final layout of run 22.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +3.9 ps worst setup at SS in func, capture and mbist (shift +586 ps); the flow gate reads -8.0 ps on its own extraction | 20, 18k |
-| Hold at FF (and every corner) | >= 0 | +6.9 ps worst hold at FF by sign-off, every mode | 20 |
-| Port budgets | 325 / 410 / 365 ps from the mean clock arrival | the worst setup path is the channel input `ch_tdata[35]` to its input register | 18 |
-| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 19 |
-| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,594 synthesized at 2 lanes; 125,630 on the final layout without taps and fill | 18 |
-| Utilization of the area free of macros and halos | 63% | 64.0% of 29,176 um2 on the final layout | 18 |
-| SLVT share | <= 25% of cells | 7.4% of 125,630 cells | 18 |
-| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker; global route 173 tracks over the adjusted capacity, all with free tracks | 18 |
-| Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items, on the 2-lane final layout | 19 |
-| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 19 |
-| Mutants | 85% of all, 70% of control | 83.3% (25 of 30) of all, 95% of control: open | 19 |
-| Workload power and static IR drop | reported per rail; <= 2.4% at peak | not measured on the 2-lane layout; run 17 (4 lanes) gave 109.22 mW and 1.00% / 0.90% | 17 |
-| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 18 |
-| Clock tree | 60 ps clock-pin slew at TT | register skew 92.5 ps at SS, 78.1 at TT, 73.8 at FF; worst clock-pin slew 59.0 ps at TT (82.2 ps at SS); the SRAM clocks lead their wrapper registers by design | 18k |
-| Hold buffers | as few as the plan allows | 10,016 on the final layout: 5,660 on scan links, 2,979 at macro inputs, 305 at ports, 1,072 others | 18k |
-| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 17 s | 18 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +13.0 ps worst setup at SS in func, capture and mbist (shift +545.4 ps); the flow gate reads +2.3 ps on its own extraction | 22 |
+| Hold at FF (and every corner) | >= 0 | +6.4 ps worst hold at FF by sign-off, every mode | 22 |
+| Port budgets and port-register skew | 325 / 410 / 365 ps from the mean clock arrival; port registers within 5% of the period of the mean | sign-off `clocks` PASS, 32 of 32; port registers within 34.8 ps of the mean at SS by `make clock-report` | 22 |
+| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 22 |
+| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,254 synthesized at 2 lanes; 122,955 on the final layout without taps and fill | 22 |
+| Utilization of the area free of macros and halos | 63% | 63.5% of 29,176 um2 on the final layout | 22 |
+| SLVT share | <= 25% of cells | 8.6% of 122,955 cells | 22 |
+| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker, sign-off DRC and LVS pass; global route 203 tracks over the adjusted capacity, all with free tracks | 22 |
+| Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items | 22 |
+| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 22 |
+| Mutants | 85% of all, 70% of control | 83.3% (25 of 30) of all, 95% of control: open | 22 |
+| Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 70.68 mW; VDD 0.92% at (238.2, 168.8) um, VSS 0.85% at (198.2, 178.7) um; 1.15% and 1.06% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.343 mW by Liberty | 22 |
+| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 22 |
+| Clock tree | 60 ps clock-pin slew at TT | sign-off `clocks` PASS (worst clock-pin slew 43.9 ps); the own report, which counts gate and macro clock pins too, reads 61.9 ps at TT on two pins of one corner-turn macro; register skew 120.4 ps at SS, 95.0 at TT, 85.2 at FF; the SRAM clocks lead their wrapper registers by design | 22 |
+| Hold buffers | as few as the plan allows | 7,127 on the final layout (10,016 in run 18k): 1,591 on scan links (5,660), 3,794 at macro inputs, 325 at ports, 1,417 others | 22 |
+| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 17 s | 22 |
 
 ## What is closed and what is open
 
@@ -52,39 +51,32 @@ model, the RTL of every unit at full size with 2 lanes (frozen), the
 self-checking testbench (twelve runs at 2 lanes, throughput 12,288 cycles),
 coverage, the constraints of the four modes, and the flow from synthesis
 through floorplan, scan, power grid, placement, clock tree, global and
-detailed routing, two ECO rounds and the GDS merge at 2 lanes. The reset
-crossing of the mbist mode is fixed at its cause: synthesis built the
-reset synchronizer's test mux with a consensus term, a cell arc from `rst_n`
-to the core reset with `test_mode` low, and the reset is now an OR of the
-synchronized reset and `test_mode & rst_n`. The hand-off abstract has its
-supply pins on the M9 straps and obstructions on M1 to M8, and
-`make views-check` reads the views as a top would.
+detailed routing, two ECO rounds and the GDS merge at 2 lanes. The whole
+sign-off command passes every check but the mutant score on the final
+layout, and every own check passes on it (run 22). The reset crossing of
+the mbist mode is fixed at its cause in the reset synchronizer. The tree
+stage orders the scan chains by clock leaf, which cut the hold buffers on
+scan links from 5,660 to 1,591, and it brings the port registers within
+the port-skew bar that failed the whole run of the first 2-lane layout
+(run 21). The hand-off abstract has its supply pins on the M9 straps and
+obstructions on M1 to M8, each corner's timing model is written in a
+session of its own, and `make views-check` reads the views as a top would.
 
-Open, each listed in `signoff/pending`:
+Open, listed in `signoff/pending`:
 
-- Setup at SS by the flow gate's own extraction, -8.0 ps in every clk mode
-  (`route_slack`); sign-off's slack check on the same layout gives +3.9 ps
-  (run 20).
 - Mutants, 83.3% against 85% (`psu:mutants:all`). No survivor changes what
   the specification fixes at the ports at 2 lanes; the reasons are in the
-  row.
+  row, and the command's proofs of the five ran out of time undecided.
 
 Not done:
 
-- No whole sign-off run on the 2-lane layout, and `make signoff` was not
-  run as one command. Under sign-off at 2 lanes only the function checks
-  (bench, coverage, mutants) and the crossing check (run 19), the early
-  checks, and the slack check on the final layout (run 20) ran.
-- Global route does not reach zero overflow: 173 tracks over the adjusted
-  capacity remain, all with free tracks (run 18).
-- Scan links remain the largest class of hold buffers (the tree stage added
-  5,648 hold buffers at 2 lanes). Ordering the chains by clock leaf cut the
-  leaf changes by three quarters but broke the MBIST netlist simulation, and
-  it was taken out (run 18).
-- The power and IR figures of sign-off and the per-rail report were not
-  made on the 2-lane layout; the last are from the 4-lane layout (run 17).
-  The drop trial on the 2-lane placement gives 1.86% on VDD and 1.49% on VSS
-  at 120 mW (run 18).
+- Global route does not reach zero overflow: 203 tracks over the adjusted
+  capacity remain, all with free tracks, and the detailed router leaves no
+  marker. Seven trials of the aligner's band, the placement density and the
+  router's rounds did not remove it (run 22).
+- The project's clock report reads 61.9 ps of clock slew at TT on the clock
+  pin and gate clock of one corner-turn macro; sign-off's clock check
+  passes.
 - The SRAM model has a typical view only, so the timing through the macros,
   their power and the IR figure are estimates.
 
@@ -109,8 +101,7 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-passed in 16 minutes from a clean clone of commit 08cfff8 with HOME unset;
-the commits after it change documents and run records only.
+passed in 16 minutes from a clean clone of commit 08cfff8 with HOME unset.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
