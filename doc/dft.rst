@@ -172,7 +172,9 @@ Port               Width  Use
 =================  =====  ===========================================================
 
 The 32 chains are balanced to within one flop and are stitched by placement
-after global placement. In the RTL ``scan_out`` is tied low, and after
+after global placement, then ordered by clock leaf once the clock tree is
+built, so that fewer links need hold buffers. Each chain keeps its flops and
+its ports through the reordering. In the RTL ``scan_out`` is tied low, and after
 stitching each bit is driven by the last flop of its chain. A chain can
 invert its data, because the scan flop of the PDK has only an inverted
 output, so the expected response of each chain must count the inversions
