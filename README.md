@@ -101,7 +101,8 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-passed in 16 minutes from a clean clone of commit 08cfff8 with HOME unset.
+passed in 16.5 minutes from a clean clone of commit 4f6ca53 with HOME unset,
+and its flow reproduced the final layout of run 22 (flow gate +2.3 ps).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
