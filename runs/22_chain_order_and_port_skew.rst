@@ -10,7 +10,7 @@ Chain order by clock leaf
 -------------------------
 
 The relink of run 18g had broken the MBIST netlist simulation. It was repeated on the tree-stage
-netlist in a scratch tree::
+netlist in a working copy::
 
    mbist-gate: good FAIL: tdo is x ... fail bits X04082, expected 000000
    eqcheck: NOT-EQUIVALENT, found difference for PO: ant_out_data[152]

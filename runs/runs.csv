@@ -52,9 +52,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 19_function_and_crossings,2026-12-24,f73bb69,signoff-partial,,,,,,,,bench 12 runs pass with ue_cycles 12288; coverage 99.19/99.08; mutants 83.3% (25 of 30) against 85%; crossings 13 of 13 pass on the 2-lane final layout
 20_signoff_slack,2026-12-24,08cfff8,signoff-partial,3.9,,6.9,,,,,signoff run --only slack -j 6 on the final layout of 18k: PASS 84 of 84 in 743 s; setup +3.9 ps at SS and hold +6.9 ps at FF in func capture and mbist; shift setup +586 ps
 21_signoff_whole,2026-12-24,08cfff8,signoff,3.9,,6.9,173,0,18370,90254,whole signoff run -j 6 on the final layout of 18k in 67 min: SIGNOFF FAIL on clocks (port skew 43.0 ps at SS against 40.7 on 17 u_in input registers; 4 at TT and FF); mutants open; power 69.53 mW; drop 0.91% VDD 0.84% VSS; every other check passes
-22a_leaf_order_old,2026-12-24,6ef3769,route,,,,353,79,,,scratch tree: chains by clock leaf with the port-buffer relink; flops of a leaf in their old order; links 85 to 154 mm; route left 79 markers and shorts stopped extraction
-22b_leaf_order_nearest,2026-12-24,6ef3769,final,-1.5,,6.6,133,0,,,scratch tree: flops of a leaf nearest first; ECO frees marker nets (87 markers cleared on the second call); hold buffers 6539 (scan 1365); no port balancing
-22c_band_and_density_trials,2026-12-24,6ef3769,groute,,,,1601,,,,scratch trees at 4 threads: aligner band 40x80 3370 and 40x70 1900 and 50x60 1784 tracks over; density 0.65 1601 and 0.60 1764; 200 congestion rounds 118; all rejected
-22d_port_balance_trials,2026-12-24,6ef3769,final,0.6,,7.0,129,0,,,scratch tree: port registers moved and buffered; four port buffers on one net slowed a macro gate clock to 73.7 ps at TT; one buffer a net and none on macro-gate nets adopted; trial B (moved registers kept off macro-gate leaves) gave a port register 47.5 ps late at SS and was dropped
+22a_leaf_order_old,2026-12-24,6ef3769,route,,,,353,79,,,working copy before this commit: chains by clock leaf with the port-buffer relink; flops of a leaf in their old order; links 85 to 154 mm; route left 79 markers and shorts stopped extraction
+22b_leaf_order_nearest,2026-12-24,6ef3769,final,-1.5,,6.6,133,0,,,working copy before this commit: flops of a leaf nearest first; ECO frees marker nets (87 markers cleared on the second call); hold buffers 6539 (scan 1365); no port balancing
+22c_band_and_density_trials,2026-12-24,6ef3769,groute,,,,1601,,,,working copies before this commit at 4 threads: aligner band 40x80 3370 and 40x70 1900 and 50x60 1784 tracks over; density 0.65 1601 and 0.60 1764; 200 congestion rounds 118; all rejected
+22d_port_balance_trials,2026-12-24,6ef3769,final,0.6,,7.0,129,0,,,working copy before this commit: port registers moved and buffered; four port buffers on one net slowed a macro gate clock to 73.7 ps at TT; one buffer a net and none on macro-gate nets adopted; trial B (moved registers kept off macro-gate leaves) gave a port register 47.5 ps late at SS and was dropped
 22_final,2026-12-24,6ef3769,signoff,13.0,,6.4,203,0,18220,90254,make signoff: SIGNOFF OPEN (27 passed; open: mutants) and every own check passed; flow gate +2.3 ps SS and +6.5 ps FF; hold buffers 7127 (scan 1591); utilization 63.5%; SLVT 8.6% of 122955 cells; power 70.68 mW; drop 0.92% VDD 0.85% VSS
 22_clean_clone_test,2026-12-24,4f6ca53,final,2.3,,6.5,,0,,,make test from a clean clone with HOME unset passed in 989 s; the flow reproduced the final layout of run 22
