@@ -79,6 +79,21 @@ When ``res_tready`` stays low, at most four records wait in the block; a
 sounding's lanes do not start until its record has room, so ``ch_tready``
 then falls once both pages are full.
 
+Between packets, ``ch_tready`` is registered from the pages and the
+sounding queue: it is high in a cycle exactly when, counting the beat
+accepted in the cycle before, a page is free and fewer than four soundings
+wait for the lanes. A sounding holds a page from the cycle in which its
+first beat is accepted; a configuration packet holds none. A malformed
+sounding holds its page through the cycle after the beat that ends it (an
+early ``ch_tlast``, or beat 1023 without ``ch_tlast``), so where it held
+the last free page, ``ch_tready`` is low in the two cycles after that beat
+and high in the third, unless four soundings wait. A complete sounding
+holds its page until the lanes have issued its last read: that is at least
+(64 / LANES - 1) x 384 cycles after its last beat (11,904 at 2 lanes), and
+before its record's first beat is offered. A sounding waits for the lanes
+from its first beat until the lanes start it, or until its error record is
+queued; it never waits once its record has left.
+
 Where requests meet
 -------------------
 

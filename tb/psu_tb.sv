@@ -410,11 +410,128 @@ module psu_tb #(
     end
   endfunction
 
+  // ch_tready between packets (interface specification, section Streams).
+  // The bench counts the pages that soundings hold and the soundings whose
+  // record has not left. A malformed sounding's page is free from the second
+  // cycle after the beat that ends it. A complete sounding's page is held for
+  // at least PAGE_HOLD_MIN cycles after its last beat and is free once its
+  // record has left; in between the bench cannot tell, and checks nothing.
+  // After a reset or MBIST the block is empty, and the check starts again
+  // once ch_tready is high.
+  // A run may hold the core from the start of any write of 1 to the run bit
+  // until rst_n aborts it (design-for-test guide, Running MBIST and Resets).
+  // A write that is still going when rst_n falls may start a run after it.
+  bit   bist_possible = 1'b0;
+  int   run_writes = 0;
+
+  localparam int PAGE_HOLD_MIN = (64 / LANES - 1) * 384;
+  localparam int SOUNDING_QUEUE = 4;
+
+  typedef enum {HOLD_LOADING, HOLD_MALFORMED, HOLD_COMPLETE} hold_t;
+  hold_t  hold_kind [$];
+  longint hold_cycle [$];
+  bit     ready_tracking = 1'b0;
+  bit     ready_in_packet = 1'b0;
+  bit     ready_loading = 1'b0;
+  int     ready_beats = 0;
+  int     ready_expected = -1;
+  longint ready_checks = 0;
+
+  function automatic void check_ready_rule();
+    bit quiet;
+    bit known;
+    int held;
+    quiet = !rst_n || bist_window || bist_active || bist_possible;
+
+    // The value that the cycle before decided
+    if (!quiet && ready_tracking && ready_expected >= 0) begin
+      ready_checks++;
+      if (ch_tready != 1'(ready_expected)) begin
+        report_error($sformatf("ch_tready is %0d between packets, expected %0d (%0d soundings outstanding)",
+                               ch_tready, ready_expected, hold_kind.size()));
+      end
+    end
+    ready_expected = -1;
+
+    if (quiet) begin
+      ready_tracking = 1'b0;
+      ready_in_packet = 1'b0;
+      ready_loading = 1'b0;
+      hold_kind.delete();
+      hold_cycle.delete();
+      return;
+    end
+    if (!ready_tracking) begin
+      if (!ch_tready) begin
+        return;
+      end
+      ready_tracking = 1'b1;
+    end
+
+    // A record that leaves ends its sounding's wait and frees its page
+    if (res_tvalid && res_tready && res_tlast && hold_kind.size() > 0) begin
+      hold_kind.pop_front();
+      hold_cycle.pop_front();
+    end
+
+    // The beat of this cycle
+    if (ch_tvalid && ch_tready) begin
+      if (!ready_in_packet && !ch_tuser[0]) begin
+        hold_kind.push_back(HOLD_LOADING);
+        hold_cycle.push_back(0);
+        ready_loading = 1'b1;
+        ready_beats = 0;
+      end
+      if (ready_loading) begin
+        ready_beats++;
+        if (ch_tlast && ready_beats == SOUNDING_BEATS) begin
+          hold_kind[$] = HOLD_COMPLETE;
+          hold_cycle[$] = cycle;
+          ready_loading = 1'b0;
+        end else if (ch_tlast || ready_beats == SOUNDING_BEATS) begin
+          hold_kind[$] = HOLD_MALFORMED;
+          hold_cycle[$] = cycle + 2;
+          ready_loading = 1'b0;
+        end
+      end
+      ready_in_packet = !ch_tlast;
+    end
+    if (ready_in_packet) begin
+      return;
+    end
+
+    // Pages held after this cycle
+    known = 1'b1;
+    held = 0;
+    foreach (hold_kind[n]) begin
+      case (hold_kind[n])
+        HOLD_MALFORMED: held += int'(cycle < hold_cycle[n]);
+        HOLD_COMPLETE: begin
+          if (cycle < hold_cycle[n] + PAGE_HOLD_MIN) begin
+            held++;
+          end else begin
+            known = 1'b0;
+          end
+        end
+        default: held++;
+      endcase
+    end
+    if (held > 2) begin
+      report_error($sformatf("%0d soundings hold pages of a two-page buffer", held));
+    end
+    if (known && held >= 2) begin
+      ready_expected = 0;
+    end else if (known && hold_kind.size() < SOUNDING_QUEUE) begin
+      ready_expected = 1;
+    end
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     check_bus();
     check_channel();
     check_result();
+    check_ready_rule();
     if (cycle > watchdog_cycles) begin
       report_error($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
       errors = ERROR_LIMIT;
@@ -462,6 +579,13 @@ module psu_tb #(
 
   // The TAP's run bit as the bench last wrote it
   logic run_bit = 1'b0;
+
+  // rst_n aborts a run unless a write of 1 is still going
+  always @(negedge rst_n) begin
+    if (run_writes == 0) begin
+      bist_possible = 1'b0;
+    end
+  end
   int   tap_resets = 0;
 
   task automatic tap_reset_pulse();
@@ -691,12 +815,19 @@ module psu_tb #(
     logic [63:0] captured;
     int resets_before;
     resets_before = tap_resets;
+    if (value) begin
+      bist_possible = 1'b1;
+      run_writes++;
+    end
     load_instruction(IR_MBIST_CONTROL);
     shift_dr({63'h0, value}, CONTROL_LENGTH, captured);
     if (captured[0] !== run_bit && tap_resets == resets_before) begin
       report_error($sformatf("MBIST_CTRL captured %b, run bit should be %b", captured[0], run_bit));
     end
     run_bit = tap_resets == resets_before ? value : 1'b0;
+    if (value) begin
+      run_writes--;
+    end
   endtask
 
   task automatic read_status(output logic done, output logic [MACROS-1:0] fails);
@@ -1116,6 +1247,10 @@ module psu_tb #(
     wait_cycles(4);
 
     $display("[%0d] %0d beats accepted, %0d TAP steps", cycle, beats_accepted, tap_steps);
+    $display("[%0d] ch_tready checked between packets in %0d cycles", cycle, ready_checks);
+    if (beats_accepted > 0 && ready_checks == 0) begin
+      report_error("the ch_tready rule between packets was never checked");
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
