@@ -58,3 +58,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 22d_port_balance_trials,2026-12-24,6ef3769,final,0.6,,7.0,129,0,,,working copy before this commit: port registers moved and buffered; four port buffers on one net slowed a macro gate clock to 73.7 ps at TT; one buffer a net and none on macro-gate nets adopted; trial B (moved registers kept off macro-gate leaves) gave a port register 47.5 ps late at SS and was dropped
 22_final,2026-12-24,6ef3769,signoff,13.0,,6.4,203,0,18220,90254,make signoff: SIGNOFF OPEN (27 passed; open: mutants) and every own check passed; flow gate +2.3 ps SS and +6.5 ps FF; hold buffers 7127 (scan 1591); utilization 63.5%; SLVT 8.6% of 122955 cells; power 70.68 mW; drop 0.92% VDD 0.85% VSS
 22_clean_clone_test,2026-12-24,4f6ca53,final,2.3,,6.5,,0,,,make test from a clean clone with HOME unset passed in 989 s; the flow reproduced the final layout of run 22
+23_signoff_pass,2026-12-24,90f8370,signoff,13.0,,6.4,203,0,18220,90254,make signoff on the layout of run 22 with the ready rule in the bench: SIGNOFF PASS (28 passed) and every own check passed; mutants 86.7% (26 of 30) and 95% of control; signoff/pending empty
