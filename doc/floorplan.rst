@@ -107,8 +107,17 @@ register of the corner-turn buffer (``u_ctb.bus_word``) sits in a band 20 um wid
 just east of the stage-1 fence, where the read words arrive from the west field. The write-back
 aligner's registers (``u_bstore.u_align``) sit in a band 40 um wide and 60 um tall just west of
 the stage-2 fence, so that its write data reach both rows of the basis store without crossing the
-north edge. Each wrapper's fail flop is held at the head of its channel, and the south ends of
-the south channels are kept free of cells. Run 18 gives the congestion that decided these bands.
+north edge. Synthesis flattens the aligner, so only its registers keep its name; the gates that
+serve the aligner alone, found as the input cones whose every load is already in the band (up to
+``PSU_ALIGN_LEVELS`` = 12 gates deep), join the band too. Left out, they lay in a dense strip along
+the band's west edge, and global routing overflowed in the one column of gcells there (run 24).
+Each wrapper's fail flop is held at the head of its channel, and the south ends of the south
+channels are kept free of cells. Run 18 gives the congestion that decided these bands.
+
+After placement each SRAM's clock gate is set beside its macro's clock pin, just outside the
+halo, and detailed placement takes the nearest free site. The placer had pulled some gates up to
+40 um from their pins toward the scan flops that share their test enable, one of them across the
+next macro (run 24).
 
 Power grid
 ----------

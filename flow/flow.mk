@@ -69,6 +69,8 @@ export PSU_BUS_HEIGHT ?= 40.0
 # Width and height of the write-back aligner's region about mid-height, in um
 export PSU_ALIGN_REGION ?= 40.0
 export PSU_ALIGN_HEIGHT ?= 60.0
+# Depth in gates of the aligner's input cones that join its region
+export PSU_ALIGN_LEVELS ?= 12
 
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
@@ -132,7 +134,7 @@ $(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
 
 $(STAMPS)/place: $(RESULT_DIR)/3_pdn.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH) $(PSU_BUS_REGION) $(PSU_BUS_HEIGHT) $(PSU_ALIGN_REGION) $(PSU_ALIGN_HEIGHT))
+	$(call content_stamp,$(RESULT_DIR)/3_pdn.def flow/place.tcl flow/common.tcl $(SDC_FILES),$(PSU_CHAINS) $(PSU_FENCE) $(PSU_DENSITY) $(PSU_HALO_X) $(PSU_FAIL_HEAD) $(PSU_MOUTH) $(PSU_BUS_REGION) $(PSU_BUS_HEIGHT) $(PSU_ALIGN_REGION) $(PSU_ALIGN_HEIGHT) $(PSU_ALIGN_LEVELS))
 $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 	$(PNR_CMD) -log $(REPORT_DIR)/4_place.log flow/place.tcl
 

@@ -166,10 +166,69 @@ foreach inst [$block getInsts] {
     $group addInst $inst
   }
 }
-puts "place: write-back region at [format {%.1f to %.1f um} [expr {$align_x0 / double($dbu)}] [expr {$align_x1 / double($dbu)}]] holds [llength [$group getInsts]] cells"
 if {[llength [$group getInsts]] == 0} {
   error "place: no aligner cells found"
 }
+
+# Hold the aligner's own logic with its registers
+# Synthesis flattens the aligner, so only its registers keep its name. Left outside, the gates that
+# feed them sit in a dense strip along the band's west edge, every register input and output then
+# crosses that edge, and global routing overflows in the one column of gcells there. A gate joins
+# the band when every load of its output is already in it, which takes in the input cones that serve
+# the aligner alone, level by level, at most PSU_ALIGN_LEVELS deep.
+proc align_sequential {master} {
+  return [regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP)} [$master getName]]
+}
+set absorbed 0
+set levels_taken 0
+for {set level 0} {$level < $::env(PSU_ALIGN_LEVELS)} {incr level} {
+  set added {}
+  foreach inst [$group getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver "NULL"
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq "NULL" || [$driver getGroup] ne "NULL" || [[$driver getMaster] isBlock]
+          || [align_sequential [$driver getMaster]] || [$driver isFixed]} {
+        continue
+      }
+      set exclusive 1
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+          set exclusive 0
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load isInputSignal] && [[$load getInst] getGroup] eq "NULL"} {
+            set exclusive 0
+          }
+        }
+      }
+      if {$exclusive} {
+        $group addInst $driver
+        lappend added $driver
+      }
+    }
+  }
+  if {[llength $added] == 0} {
+    break
+  }
+  incr absorbed [llength $added]
+  incr levels_taken
+}
+puts "place: write-back region at [format {%.1f to %.1f um} [expr {$align_x0 / double($dbu)}] [expr {$align_x1 / double($dbu)}]] holds [llength [$group getInsts]] cells, $absorbed of them gates of the aligner's input cones, $levels_taken levels deep (at most $::env(PSU_ALIGN_LEVELS))"
 
 # Keep the closed channel mouths free
 # A channel of the south row opens only to the north. Logic placed at its south end has to route
@@ -292,6 +351,40 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
+
+# Put each SRAM's clock gate at its macro's clock pin
+# The gate drives the macro's clock pin alone. Left to the placer, the test enable that it shares
+# with a channel's scan flops pulled gates up to 40 um from their pins, one of them across the next
+# macro, and that clock wire slowed the macro's clock edge past 60 ps at the typical corner. Each
+# gate is set just outside the halo beside its pin, and detailed placement then takes the nearest
+# free site.
+set gates_moved 0
+foreach inst $macros {
+  set pin [$inst findITerm clk]
+  set gate "NULL"
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "NULL" || ![string match "ICG*" [[$gate getMaster] getName]]} {
+    error "place: no clock gate drives the clock pin of [$inst getName]"
+  }
+  set box [$inst getBBox]
+  set pin_box [$pin getBBox]
+  set width [[$gate getMaster] getWidth]
+  set height [[$gate getMaster] getHeight]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {[$box xMin] - $halo_x - $width}]
+  } else {
+    set x [expr {[$box xMax] + $halo_x}]
+  }
+  set y [expr {([$pin_box yMin] + [$pin_box yMax] - $height) / 2}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  $gate setLocation $x $y
+  incr gates_moved
+}
+puts "place: set $gates_moved SRAM clock gates beside their macros' clock pins"
 detailed_placement
 check_placement
 
