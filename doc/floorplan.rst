@@ -10,9 +10,9 @@ the gap between the rows. The outline is a 2:1 rectangle with its long edges nor
 .. figure:: ../runs/psu_final.png
    :width: 100%
 
-   Cell density of the final layout of run 22, the frozen 2-lane outline. The macros read as
+   Cell density of the final layout of run 24, the frozen 2-lane outline. The macros read as
    full. The dark square at the west side of the centre is the read-bus register's band, and the
-   sparse area east of the middle lies around the write-back aligner's band.
+   lighter area east of the middle is the write-back aligner's band with its gates.
 
 Outline
 -------
@@ -174,26 +174,27 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 22):
+On the final layout (``make clock-report``, run 24):
 
 =======  ==================================  ====================  ===================
 Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew
 =======  ==================================  ====================  ===================
-SS       305.1 / 335.6 / 425.5 ps            120.4 ps              85.7 ps
-TT       228.6 / 251.9 / 323.6 ps            95.0 ps               61.9 ps
-FF       182.1 / 205.2 / 267.3 ps            85.2 ps               56.2 ps
+SS       286.0 / 321.3 / 369.5 ps            83.4 ps               76.1 ps
+TT       212.4 / 239.5 / 279.0 ps            66.6 ps               63.0 ps
+FF       171.6 / 194.0 / 228.4 ps            56.9 ps               58.4 ps
 =======  ==================================  ====================  ===================
 
-The report also splits the arrivals by group. The corner-turn wrapper registers sit about 24 ps
-after the mean at every corner, and the SRAM clock pins 18 to 31 ps before it, on purpose, for
-the macros' input hold. The port registers lie within 34.8 ps of the mean at SS (316.4 to
-370.4 ps), and the bus stages within 25 ps.
+The report also splits the arrivals by group. The corner-turn wrapper registers sit 9 to 11 ps
+after the mean, and the SRAM clock pins 22 to 34 ps before it, on purpose, for the macros' input
+hold. The port registers lie within 25.3 ps of the mean at SS (296.0 to 341.9 ps), and the bus
+stages within 28 ps.
 
 The skew is the spread of every register's arrival, gated and ungated. Sign-off limits the
-clock-pin slew to 60 ps at the typical corner, and its clock check passes on the final layout
-(run 22). The project's own report counts every pin that carries the clock, gate and macro pins
-included, and reads 61.9 ps at TT on two pins, the clock pin and the gate clock of corner-turn
-macro 2 of page 0.
+clock-pin slew to 60 ps at the typical corner, and its clock check passes on the final layout at
+38.6 ps (run 24). The project's own report counts every pin that carries the clock, gate and
+macro pins included, and reads 63.0 ps at TT on one pin, the clock pin of the register clock
+gate ``clockgate$_287``. Its leaf buffer also drives four SRAM clock repeaters and one macro gate,
+over about 70 um.
 
 ``clk`` reaches its 36,497 flops directly or through one of 524 clock gates (``ICGx1``, and
 ``ICGx4`` at the macros):

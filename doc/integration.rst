@@ -93,22 +93,22 @@ view cannot be read, a pin differs between the abstract and a model, the
 block cannot be placed, a net is left open or has router markers, a path
 through the model is unconstrained, or a section of the report is missing.
 
-On the final 2-lane layout of run 22 (365.58 x 182.79 um), all 17 nets of the test top routed
+On the final 2-lane layout of run 24 (365.58 x 182.79 um), all 17 nets of the test top routed
 with no router markers and no wiring faults, and the model gave these slacks in ps:
 
 ========================================  ======  ======  ======  ======  ======  ======
 Path                                      SS      SS      TT      TT      FF      FF
                                           setup   hold    setup   hold    setup   hold
 ========================================  ======  ======  ======  ======  ======  ======
-Top flop to ``ch_tdata[0]`` (north)        295.8   349.7   468.1   217.3   570.4   133.9
-Top flop to ``ant_in_data[301]`` (west)    479.4   187.8   578.9   126.9   634.7    89.5
-``res_tdata[0]`` (south) to top flop       415.6   278.1   517.0   210.3   575.3   167.3
-``ant_out_data[300]`` (east) to top flop   425.6   293.6   511.0   229.0   562.2   189.2
+Top flop to ``ch_tdata[0]`` (north)        367.4   284.2   501.2   194.1   573.3   138.4
+Top flop to ``ant_in_data[301]`` (west)    445.1   234.4   555.0   158.0   619.4   109.8
+``res_tdata[0]`` (south) to top flop       405.9   286.2   505.9   221.1   565.4   177.5
+``ant_out_data[300]`` (east) to top flop   418.0   284.0   511.8   216.9   570.2   174.0
 ========================================  ======  ======  ======  ======  ======  ======
 
 Each corner's model is written in a session of its own, with no driving cell on the block's
 ports, so the fast model carries the fast corner's clock-to-output (281 ps on ``res_tvalid`` at the
-smallest load, against 477 ps in the slow model).
+smallest load, against 477 ps in the slow model, on the views of run 22).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that
@@ -126,6 +126,6 @@ signal pins.
 The constraints by mode are in ``constraints/`` (``func.sdc``,
 ``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps
 described in the physical plan (Daegu-PSU floorplan and clocking, Power grid),
-and the block's own static drop on the workload is 0.92% of the supply on
-VDD and 0.85% on VSS at 70.7 mW (run 22), which the SoC's budget must add to
+and the block's own static drop on the workload is 0.94% of the supply on
+VDD and 0.81% on VSS at 70.9 mW (run 24), which the SoC's budget must add to
 its own.

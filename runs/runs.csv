@@ -59,3 +59,8 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 22_final,2026-12-24,6ef3769,signoff,13.0,,6.4,203,0,18220,90254,make signoff: SIGNOFF OPEN (27 passed; open: mutants) and every own check passed; flow gate +2.3 ps SS and +6.5 ps FF; hold buffers 7127 (scan 1591); utilization 63.5%; SLVT 8.6% of 122955 cells; power 70.68 mW; drop 0.92% VDD 0.85% VSS
 22_clean_clone_test,2026-12-24,4f6ca53,final,2.3,,6.5,,0,,,make test from a clean clone with HOME unset passed in 989 s; the flow reproduced the final layout of run 22
 23_signoff_pass,2026-12-24,90f8370,signoff,13.0,,6.4,203,0,18220,90254,make signoff on the layout of run 22 with the ready rule in the bench: SIGNOFF PASS (28 passed) and every own check passed; mutants 86.7% (26 of 30) and 95% of control; signoff/pending empty
+24a_m2_adjustment_trial,2026-12-24,426a17c,groute,-15.3,,6.6,104,,,,working copy at 8 threads from the tree of run 22: M2 adjustment 0.4; overflow 81 before repair and 104 after; still in the gcell column at the write-back band's west edge; not kept
+24b_aligner_cones_trial,2026-12-24,426a17c,final,0.8,,6.6,103,0,,,working copy at 8 threads: 6092 gates of the aligner's input cones join the band; west-edge column clear; overflow vertical at the band's north edge; flow gate +0.8 ps SS
+24c_macro_gates_trial,2026-12-24,426a17c,final,3.1,,7.0,71,0,,,working copy at 8 threads: 24b and each SRAM clock gate beside its macro's clock pin; flow gate +3.1 ps SS and +7.0 ps FF; own clock report 63.0 ps at TT on clockgate$_287/CLK; kept as commit 51bce26
+24d_one_gate_per_buffer_trial,2026-12-24,426a17c,final,8.3,,7.5,117,0,,,working copy at 8 threads: 24c and one moved macro gate per tree buffer; own clock report 81.6 ps at TT on a macro gate; not kept
+24_final,2026-12-24,51bce26,signoff,8.1,,6.9,71,0,18175,90254,make signoff rebuilt the layout from placement: SIGNOFF PASS (28 passed) and every own check passed; flow gate +3.1 ps SS and +7.0 ps FF; hold buffers 6459; utilization 63.3%; SLVT 7.6% of 122698 cells; power 70.90 mW; drop 0.94% VDD 0.81% VSS

@@ -12,39 +12,36 @@ It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 ![Final layout](runs/psu_final.png)
 
 **Status: signed off.** The block is laid out at 2 lanes to GDS in ASAP7
-at 1228.8 MHz. `make signoff` at commit 90f8370 (run 23) ran the whole
-sign-off command on the final layout and then every own check. The command
-ended SIGNOFF PASS: 28 checks pass in every mode at SS, TT and FF (setup
-+13.0 ps at SS, hold +6.4 ps at FF, mutants 86.7%), `signoff/pending` is
-empty, and every own check passed. The layout is the one that run 22 made
-at commit 6ef3769; run 23 changed only the interface specification and
-the bench.
+at 1228.8 MHz. `make signoff` at commit 51bce26 (run 24) rebuilt the
+layout from placement, ran the whole sign-off command and then every own
+check. The command ended SIGNOFF PASS: 28 checks pass in every mode at SS,
+TT and FF (setup +8.1 ps at SS, hold +6.9 ps at FF, mutants 86.7%),
+`signoff/pending` is empty, and every own check passed.
 
 The RTL is frozen at `LANES` = 2 with the outline 365.58 x 182.79 um
 (66,824 um2); the derivation is in `doc/floorplan.rst` (Outline). The
-layout figures below come from run 22 (commit 6ef3769), whose layout run 23
-(commit 90f8370) signed off with the same figures; the last column names
-the run, and `runs/runs.csv` names the commit of each run. The picture is
-the cell density of that final layout.
+figures below come from run 24 (commit 51bce26) unless the last column
+names another run; `runs/runs.csv` names the commit of each run. The
+picture is the cell density of the final layout of run 24.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +13.0 ps worst setup at SS in func, capture and mbist (shift +545.4 ps); the flow gate reads +2.3 ps on its own extraction | 22 |
-| Hold at FF (and every corner) | >= 0 | +6.4 ps worst hold at FF by sign-off, every mode | 22 |
-| Port budgets and port-register skew | 325 / 410 / 365 ps from the mean clock arrival; port registers within 5% of the period of the mean | sign-off `clocks` PASS, 32 of 32; port registers within 34.8 ps of the mean at SS by `make clock-report` | 22 |
-| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 22 |
-| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,254 synthesized at 2 lanes; 122,955 on the final layout without taps and fill | 22 |
-| Utilization of the area free of macros and halos | 63% | 63.5% of 29,176 um2 on the final layout | 22 |
-| SLVT share | <= 25% of cells | 8.6% of 122,955 cells | 22 |
-| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker, sign-off DRC and LVS pass; global route 203 tracks over the adjusted capacity, all with free tracks | 22 |
-| Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items | 22 |
-| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 23 |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30) of all, 95% (19 of 20) of control | 23 |
-| Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 70.68 mW; VDD 0.92% at (238.2, 168.8) um, VSS 0.85% at (198.2, 178.7) um; 1.15% and 1.06% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.343 mW by Liberty | 22 |
-| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 22 |
-| Clock tree | 60 ps clock-pin slew at TT | sign-off `clocks` PASS (worst clock-pin slew 43.9 ps); the own report, which counts gate and macro clock pins too, reads 61.9 ps at TT on two pins of one corner-turn macro; register skew 120.4 ps at SS, 95.0 at TT, 85.2 at FF; the SRAM clocks lead their wrapper registers by design | 22 |
-| Hold buffers | as few as the plan allows | 7,127 on the final layout (10,016 in run 18k): 1,591 on scan links (5,660), 3,794 at macro inputs, 325 at ports, 1,417 others | 22 |
-| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 17 s | 22 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +8.1 ps worst setup at SS in func, capture and mbist (shift +543.0 ps); the flow gate reads +3.1 ps on its own extraction | 24 |
+| Hold at FF (and every corner) | >= 0 | +6.9 ps worst hold at FF by sign-off, every mode | 24 |
+| Port budgets and port-register skew | 325 / 410 / 365 ps from the mean clock arrival; port registers within 5% of the period of the mean | sign-off `clocks` PASS, 32 of 32; port registers within 25.3 ps of the mean at SS by `make clock-report` | 24 |
+| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 24 |
+| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,254 synthesized at 2 lanes; 122,698 on the final layout without taps and fill | 24 |
+| Utilization of the area free of macros and halos | 63% | 63.3% of 29,176 um2 on the final layout | 24 |
+| SLVT share | <= 25% of cells | 7.6% of 122,698 cells | 24 |
+| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker, sign-off DRC and LVS pass; global route 71 tracks over the adjusted capacity after repair (203 in run 22), all with free tracks | 24 |
+| Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items | 24 |
+| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 24 |
+| Mutants | 85% of all, 70% of control | 86.7% (26 of 30) of all, 95% (19 of 20) of control | 24 |
+| Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 70.90 mW; VDD 0.94% at (232.3, 179.0) um, VSS 0.81% at (201.2, 179.3) um; 1.18% and 1.01% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.339 mW by Liberty | 24 |
+| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 24 |
+| Clock tree | 60 ps clock-pin slew at TT | sign-off `clocks` PASS (worst clock-pin slew 38.6 ps); the own report, which counts gate and macro clock pins too, reads 63.0 ps at TT on the clock pin of one register clock gate; register skew 83.4 ps at SS, 66.6 at TT, 56.9 at FF; the SRAM clocks lead their wrapper registers by design | 24 |
+| Hold buffers | as few as the plan allows | 6,459 on the final layout (7,127 in run 22, 10,016 in run 18k): 1,578 on scan links, 3,122 at macro inputs, 319 at ports, 1,440 others | 24 |
+| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT in 18 s | 24 |
 
 ## What is closed and what is open
 
@@ -55,14 +52,17 @@ coverage, the constraints of the four modes, and the flow from synthesis
 through floorplan, scan, power grid, placement, clock tree, global and
 detailed routing, two ECO rounds and the GDS merge at 2 lanes. The whole
 sign-off command ends SIGNOFF PASS on the final layout, and every own check
-passes on it (run 23). The interface specification gives the cycle in
+passes on it (run 24). The interface specification gives the cycle in
 which `ch_tready` rises between packets, and the bench checks it in every
 run; that caught the last mutant that the score needed. The reset crossing of
 the mbist mode is fixed at its cause in the reset synchronizer. The tree
 stage orders the scan chains by clock leaf, which cut the hold buffers on
 scan links from 5,660 to 1,591, and it brings the port registers within
 the port-skew bar that failed the whole run of the first 2-lane layout
-(run 21). The hand-off abstract has its supply pins on the M9 straps and
+(run 21). The gates that feed the write-back aligner's registers are
+placed in its band with them, and each SRAM clock gate beside its macro's
+clock pin, which took global-route overflow from 203 to 71 tracks (run 24).
+The hand-off abstract has its supply pins on the M9 straps and
 obstructions on M1 to M8, each corner's timing model is written in a
 session of its own, and `make views-check` reads the views as a top would.
 
@@ -70,17 +70,20 @@ Open in `signoff/pending`: nothing.
 
 - The mutants that survive are 3, 9, 14 and 28 of the whole draw and 101
   of the control draw. No test that follows the specification catches
-  them; the reasons are in the records of runs 19, 22 and 23.
+  them; the reasons are in the records of runs 19, 22 and 23, and the
+bench's check of the ready rule is in `tb/psu_tb.sv`.
 
 Not done:
 
-- Global route does not reach zero overflow: 203 tracks over the adjusted
-  capacity remain, all with free tracks, and the detailed router leaves no
-  marker. Seven trials of the aligner's band, the placement density and the
-  router's rounds did not remove it (run 22).
-- The project's clock report reads 61.9 ps of clock slew at TT on the clock
-  pin and gate clock of one corner-turn macro; sign-off's clock check
-  passes.
+- Global route does not reach zero overflow: 71 tracks over the adjusted
+  capacity remain after repair, all with free tracks, vertical, at the
+  north edge of the write-back band where the selector's word register
+  feeds the aligner; the detailed router leaves no marker (run 24).
+- The project's clock report reads 63.0 ps of clock slew at TT on the clock
+  pin of one register clock gate (`clockgate$_287`), whose leaf buffer also
+  drives four SRAM clock repeaters; sign-off's clock check passes at
+  38.6 ps. A trial that gave each tree buffer one moved macro gate at most
+  made it 81.6 ps and was dropped (run 24).
 - The SRAM model has a typical view only, so the timing through the macros,
   their power and the IR figure are estimates.
 
