@@ -107,8 +107,9 @@ Top flop to ``ant_in_data[301]`` (west)    445.1   234.4   555.0   158.0   619.4
 ========================================  ======  ======  ======  ======  ======  ======
 
 Each corner's model is written in a session of its own, with no driving cell on the block's
-ports, so the fast model carries the fast corner's clock-to-output (281 ps on ``res_tvalid`` at the
-smallest load, against 477 ps in the slow model, on the views of run 22).
+ports, so the fast model carries the fast corner's clock-to-output: 265.6 to 285.1 ps on
+``res_tvalid`` at the smallest load over the table's other index, against 461.3 to 501.9 ps in the
+slow model (run 24).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that

@@ -64,3 +64,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 24c_macro_gates_trial,2026-12-24,426a17c,final,3.1,,7.0,71,0,,,working copy at 8 threads: 24b and each SRAM clock gate beside its macro's clock pin; flow gate +3.1 ps SS and +7.0 ps FF; own clock report 63.0 ps at TT on clockgate$_287/CLK; kept as commit 51bce26
 24d_one_gate_per_buffer_trial,2026-12-24,426a17c,final,8.3,,7.5,117,0,,,working copy at 8 threads: 24c and one moved macro gate per tree buffer; own clock report 81.6 ps at TT on a macro gate; not kept
 24_final,2026-12-24,51bce26,signoff,8.1,,6.9,71,0,18175,90254,make signoff rebuilt the layout from placement: SIGNOFF PASS (28 passed) and every own check passed; flow gate +3.1 ps SS and +7.0 ps FF; hold buffers 6459; utilization 63.3%; SLVT 7.6% of 122698 cells; power 70.90 mW; drop 0.94% VDD 0.81% VSS
+24_clean_clone_test,2026-12-25,51bce26,final,3.1,,7.0,71,0,,,make test from a clean clone with HOME unset passed in 951 s; the flow reproduced the final layout of run 24

@@ -108,8 +108,9 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-passed in 16.5 minutes from a clean clone of commit 4f6ca53 with HOME unset,
-and its flow reproduced the final layout of run 22 (flow gate +2.3 ps).
+passed in 15.9 minutes from a clean clone of commit 51bce26 with HOME unset,
+and its flow reproduced the final layout of run 24 (global route 71 tracks
+over after repair, flow gate +3.1 ps).
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command, and then the project's own checks of what the
