@@ -69,9 +69,10 @@ session of its own, and `make views-check` reads the views as a top would.
 Open in `signoff/pending`: nothing.
 
 - The mutants that survive are 3, 9, 14 and 28 of the whole draw and 101
-  of the control draw. No test that follows the specification catches
-  them; the reasons are in the records of runs 19, 22 and 23, and the
-bench's check of the ready rule is in `tb/psu_tb.sv`.
+  of the control draw. The bench does not catch them; the records of runs
+  19, 22 and 23 give the reasons found for 3, 9, 14 and 28, none of which
+  shows a difference at the ports at 2 lanes. Survivor 101 was not
+  analysed.
 
 Not done:
 
