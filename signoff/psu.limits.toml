@@ -86,3 +86,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ue_cycles"
 max = 12288
+
+# Outline frozen with the RTL at 2 lanes: 365.58 x 182.79 um
+[[goal]]
+figure = "die_area_um2"
+max = 66825
