@@ -13,14 +13,15 @@ The relink of run 18g had broken the MBIST netlist simulation. It was repeated o
 netlist in a working copy::
 
    mbist-gate: good FAIL: tdo is x ... fail bits X04082, expected 000000
-   eqcheck: NOT-EQUIVALENT, found difference for PO: ant_out_data[152]
 
-``ant_out_data[152]``'s port buffer was fed from ``stage2_data[222]``. The last flop of chain 4 is
+The equivalence check of the same netlist found a difference at ``ant_out_data[152]`` (the
+checker's message is kept under ``tools/logs/``). ``ant_out_data[152]``'s port buffer was fed from ``stage2_data[222]``. The last flop of chain 4 is
 ``u_ant.stage2_data[152]``, and its QN drove an inverter that served both the bus output and, by
 way of repair buffers, the ``scan_out[4]`` port buffer. The relink moved that inverter's input
 to the new last flop, which rewired the bus output. The relink now moves only the input of the
 cell that drives the ``scan_out`` port, and removes a link cell only when nothing else uses it.
-With that, eqcheck proves the tree-stage netlist EQUIVALENT and the MBIST simulation passes.
+With that, the equivalence check proves the tree-stage netlist equal to the RTL and the MBIST
+simulation passes.
 
 Within each leaf the flops are now taken nearest first. The first working order kept their old
 order, which took the links from 85 mm to 154 mm and the global-route wire from 1,893 mm to
