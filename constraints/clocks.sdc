@@ -15,6 +15,12 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # TAP clock
 create_clock -name tck -period 20000.0 [get_ports tck]
 
+# Clock transition
+# The tree is built to 60 ps at the clock pins at TT. Its slew at SS is 1.16 to 1.52 times that at
+# TT, the least on long leaf wires, so 70 ps at SS holds those wires to the typical figure.
+set clock_slew_limit 70.0
+set_max_transition -clock_path $clock_slew_limit [all_clocks]
+
 # Margins
 set_clock_uncertainty -setup 25.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]

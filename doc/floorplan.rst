@@ -131,8 +131,9 @@ its column and row indices add up to an even number.
 Layer      Width                Pitch         Use
 =========  ===================  ============  =================================================
 M1, M2     0.018 um             0.54 um       rails on every row
-M5         0.12 um              2.7 um        straps over the fields, 1.35 um over the logic
-                                              centre, tying the macros' M4 supply pins
+M5         0.12 um              2.7 um        straps over the fields and the centre's east
+                                              part, 1.35 um over the rest of the centre,
+                                              tying the macros' M4 supply pins
 M6         0.288 um             10.8 um       sparse, for the bus tracks
 M7         0.544 um             10.8 um       straps over the fields, 5.4 um over the centre
 M8, M9     1.6 um               6 um          mesh under the bumps, power only
@@ -149,7 +150,12 @@ points on every M9 strap of its net under each landing. The specification's limi
 times the peak power is checked as 2.4% at the peak power itself, 16.8 mV at 0.7 V. The trial
 scales the drop to 120 mW, the top of the peak-power estimate, because the power of the workload
 run is not yet known. M5 and M7 are twice as dense over the logic centre, where the lanes draw
-most of the current.
+most of the current, except M5 over the centre's east part (``PSU_CENTRE_SPARSE``, 60 um, which
+the grid script rounds to the 57.6 um east of 219.01 um). That part holds the write-back band and
+the stage-2 fence, and in run 24 global route overflowed there on M3, M5 and M7 at the band's
+north edge. Every M5 strap has an M2 to M5 via stack under it at each rail, which blocks M3 as
+well, so the base pitch there gives back M3 and M5 tracks. The sparse straps are every other one
+of the dense set, since the floorplan keeps the north and south pins off the dense set's places.
 
 ================================================  ==========  ==========
 Trial                                             VDD drop    VSS drop
@@ -158,14 +164,21 @@ Run 03, reference placement, mesh pitch 10 um     2.12%       1.67%
 Run 05, current RTL, mesh pitch 10 um             2.65%       1.67%
 Run 05, M7 at 5.4 um (2.7 um over the centre)     2.39%       1.40%
 Run 05, mesh pitch 6 um (this grid)               1.99%       1.37%
-Run 18, 2 lanes, frozen outline, this grid         1.86%       1.49%
+Run 18, 2 lanes, frozen outline                   1.86%       1.49%
+Run 25, M5 and M7 at the base pitch east of        3.08%       2.86%
+219.01 um
+Run 25, M5 alone at the base pitch there (this     2.68%       2.45%
+grid)
 ================================================  ==========  ==========
 
-With the current RTL the logic centre is narrower, and the worst VDD point lies at
-(225.5, 177.9) um, under a VSS bump at the north end of the centre, where the nearest VDD bumps
-are 50 um away. A denser M7 would take tracks that signals need, while the 6 um mesh costs none
-and lets each landing feed three straps (192 points a rail at 4 lanes, 168 on the 2-lane outline). The drop is an estimate, since the
-power comes from default activity and the SRAM view is typical only.
+The worst point lies at the north edge of the centre, (258.8, 181.2) um on this grid, between
+the north row of bumps and the edge, where the nearest VDD bumps are 50 um away. Thinning M7 as
+well gave no further overflow relief at global route and raised the drop, so M7 stays dense. A
+denser M7 elsewhere would take tracks that signals need, while the 6 um mesh costs none and lets
+each landing feed three straps (168 points a rail on the 2-lane outline). The trial figures are
+estimates, since the power comes from default activity and the SRAM view is typical only.
+Sign-off measures the drop on the workload's own activity, and the integration notes give its
+figures.
 
 Clocks
 ------
@@ -189,15 +202,40 @@ after the mean, and the SRAM clock pins 22 to 34 ps before it, on purpose, for t
 hold. The port registers lie within 25.3 ps of the mean at SS (296.0 to 341.9 ps), and the bus
 stages within 28 ps.
 
-The skew is the spread of every register's arrival, gated and ungated. Sign-off limits the
-clock-pin slew to 60 ps at the typical corner, and its clock check passes on the final layout at
-38.6 ps (run 24). The project's own report counts every pin that carries the clock, gate and
-macro pins included, and reads 63.0 ps at TT on one pin, the clock pin of the register clock
-gate ``clockgate$_287``. Its leaf buffer also drives four SRAM clock repeaters and one macro gate,
-over about 70 um.
+The skew is the spread of every register's arrival, gated and ungated.
+
+Clock transition
+~~~~~~~~~~~~~~~~
+
+Sign-off's clock check holds the register clock pins to 60 ps of slew at TT, the kit's bar for a
+clock edge. The tree is built to that figure at every pin, buffers, gates and macro clock pins
+included. The constraints carry it to the slow corner as a clock-path limit
+(``set_max_transition -clock_path``), which sign-off's electrical check applies at SS and FF.
+On the layout of run 24 the slew at SS was 1.16 to 1.52 times that at TT over the 56 pins above
+40 ps at TT. The ratio is lowest on long leaf wires, whose RC is the same at every corner, and
+highest next to a driver, whose cell delay scales fully. A pin at 60 ps on a long wire at TT
+therefore reads about 70 ps at SS, and the limit is 70 ps. It binds the wire-dominated pins at
+SS, and the 60 ps bar binds the pins next to their drivers at TT. ``make clock-report`` reads the
+slew at every pin of the ``clk`` and ``tck`` trees at SS, TT and FF in each of the four modes and
+fails where a pin is over its corner's limit.
+
+Two changes brought the tree within these limits. In run 24 one BUFx16f drove four SRAM clock
+repeaters, one macro gate, four register clock gates and four tree buffers over 48 x 67 um, and
+the register clock gate ``clockgate$_287`` on it read 76.1 ps at SS and 63.0 ps at TT. Where a
+tree net carries two or more macro clock loads (gates or repeaters) and other loads too, a twin
+of its driver, fed from the same input net and placed beside it, now takes the macro loads. The
+macro clocks keep the same number of stages, so their early arrival for the input hold stays.
+The macro clock pins themselves read up to 68.3 ps at SS behind an ``ICGx4``, so the macro gates
+are now ``ICGx5``.
+
+The constraints set no transition limit on data paths. Liberty's own limits hold them in the
+flow's repair and in sign-off's electrical check, and the ECO stage repairs data slew to 10%
+inside those limits. A data edge only sets a cell's delay, which the timing checks already count,
+while a slow clock edge also widens the spread of the capture times that the skew budget and the
+macros' hold depend on.
 
 ``clk`` reaches its 36,497 flops directly or through one of 524 clock gates (``ICGx1``, and
-``ICGx4`` at the macros):
+``ICGx5`` at the macros):
 
 * 24 gates in the SRAM wrappers (``psu_icg``), one in each macro's channel, which open only in a
   cycle with an access.

@@ -1,7 +1,8 @@
-# Clock tree report, one corner a session
+# Clock tree report, one corner and mode a session
 
 set stage [expr {[info exists ::env(CLOCK_STAGE)] ? $::env(CLOCK_STAGE) : "9_final"}]
 set corner $::env(CLOCK_CORNER)
+set mode $::env(CLOCK_MODE)
 set corner_libs [dict create slow SLOW_LIBS fast FAST_LIBS typical TYPICAL_LIBS]
 if {![dict exists $corner_libs $corner]} {
   error "clock_report: no corner $corner, expected slow, fast or typical"
@@ -9,10 +10,16 @@ if {![dict exists $corner_libs $corner]} {
 if {![string is double -strict $::env(PSU_CLOCK_SLEW_PS)]} {
   error "clock_report: PSU_CLOCK_SLEW_PS '$::env(PSU_CLOCK_SLEW_PS)' is not a number"
 }
-set sdc_file [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : $::env(SYNTH_SDC)}]
-set row_file $::env(CLOCK_ROW_DIR)/$corner.row
+set sdc_file constraints/$mode.sdc
+if {![file isfile $sdc_file]} {
+  error "clock_report: no constraints $sdc_file for mode $mode"
+}
+set row_file $::env(CLOCK_ROW_DIR)/$corner.$mode.row
 set detail_file $::env(REPORT_DIR)/clock_tree_$corner.rpt
-file delete $row_file $detail_file
+file delete $row_file
+if {$mode eq "func"} {
+  file delete $detail_file
+}
 
 # Read the checkpoint at this corner alone
 set database $::env(RESULT_DIR)/$stage.odb
@@ -56,11 +63,22 @@ if {$spef_file ne ""} {
 }
 puts "clock_report: $database at $corner, parasitics $parasitics [expr {$spef_file ne "" ? "from $spef_file" : ""}]"
 
-# Propagate the clock under the functional constraints
+# Propagate the clocks under the mode's constraints
 set ::clock_tree_built 1
 read_sdc $sdc_file
 if {[llength [get_clocks -quiet clk]] != 1} {
   error "clock_report: $sdc_file defines no clock clk"
+}
+
+# Take the clock transition limit of this corner
+# The constraints hold the tree to their clock-path limit at SS and FF, and the kit's clock bar of
+# PSU_CLOCK_SLEW_PS holds it at TT.
+if {$corner eq "typical"} {
+  set slew_limit $::env(PSU_CLOCK_SLEW_PS)
+} elseif {[info exists ::clock_slew_limit] && [string is double -strict $::clock_slew_limit]} {
+  set slew_limit $::clock_slew_limit
+} else {
+  error "clock_report: $sdc_file sets no clock_slew_limit"
 }
 
 # Find the SRAM wrappers from their macros
@@ -170,26 +188,22 @@ proc spread {values} {
 }
 set register_mean [lindex [spread $register_arrivals] 1]
 
-# Find the worst slew on the clk tree
-# Every pin that carries clk counts: the port, tree buffers, clock gates and sink pins.
+# Find the worst slew on the clock trees
+# Every pin that carries a clock counts: the ports, tree buffers, clock gates, muxes and sink pins.
 set clock_pins 0
 set slow_pins {}
 set worst_slew -1.0
 set worst_pin ""
-foreach pin [concat [get_ports clk] [get_pins -hierarchical *]] {
+foreach pin [concat [get_ports {clk tck}] [get_pins -hierarchical *]] {
   if {![get_property $pin is_clock]} {
-    continue
-  }
-  set names {}
-  foreach clock [get_property $pin clocks] {
-    lappend names [get_name $clock]
-  }
-  if {"clk" ni $names} {
     continue
   }
   incr clock_pins
   set slew [get_property $pin slew_max]
-  if {$slew > $::env(PSU_CLOCK_SLEW_PS)} {
+  if {![string is double -strict $slew]} {
+    error "clock_report: no slew at [get_full_name $pin]"
+  }
+  if {$slew > $slew_limit} {
     lappend slow_pins [format "%.1f ps %s" $slew [get_full_name $pin]]
   }
   if {$slew > $worst_slew} {
@@ -198,12 +212,30 @@ foreach pin [concat [get_ports clk] [get_pins -hierarchical *]] {
   }
 }
 if {$worst_pin eq ""} {
-  error "clock_report: no pin carries clk"
+  error "clock_report: no pin carries a clock"
 }
-puts "clock_report: $clock_pins pins carry clk, worst slew [format %.1f $worst_slew] ps at $worst_pin"
-puts "clock_report: [llength $slow_pins] pins over $::env(PSU_CLOCK_SLEW_PS) ps at $corner"
+puts "clock_report: $clock_pins pins carry a clock in $mode, worst slew [format %.1f $worst_slew] ps at $worst_pin"
+puts "clock_report: [llength $slow_pins] pins over $slew_limit ps at $corner in $mode"
 foreach line [lsort -decreasing -real -index 0 $slow_pins] {
   puts "clock_report:   $line"
+}
+set slew_row [format "%-8s slew   %-7s worst %.1f ps at %s, %d of %d clock pins over %.1f ps" $corner $mode $worst_slew \
+  $worst_pin [llength $slow_pins] $clock_pins $slew_limit]
+
+# Other modes give the slew row alone
+if {$mode ne "func"} {
+  set report [open $row_file w]
+  puts $report $slew_row
+  close $report
+  set details [open $detail_file a]
+  puts $details $slew_row
+  foreach line [lsort -decreasing -real -index 0 $slow_pins] {
+    puts $details "  $line"
+  }
+  close $details
+  puts "clock_report: $slew_row"
+  puts "clock_report: done"
+  exit
 }
 
 # Compare each macro with its own wrapper registers
@@ -241,8 +273,7 @@ foreach group [concat $groups registers] {
   lappend rows [format "%-8s %-6s %-10s %6d %7.1f %7.1f %7.1f %6.1f %7.1f" $corner $parasitics $group \
     [llength $values] $low $mean $high [expr {$high - $low}] [expr {$mean - $register_mean}]]
 }
-lappend rows [format "%-8s slew   worst %.1f ps at %s, %d of %d clk pins over %s ps" $corner $worst_slew $worst_pin \
-  [llength $slow_pins] $clock_pins $::env(PSU_CLOCK_SLEW_PS)]
+lappend rows $slew_row
 lappend rows [format "%-8s note   SRAM clocks are early by design, as useful skew for the macro input hold: %d of 24 macros lead their wrapper registers, by %.1f ps on average (%.1f to %.1f ps)" \
   $corner $early $lead_mean $lead_min $lead_max]
 set report [open $row_file w]
@@ -256,6 +287,9 @@ foreach row $rows {
 set details [open $detail_file w]
 puts $details "$database at $corner, parasitics $parasitics, constraints $sdc_file"
 puts $details [join $rows \n]
+foreach line [lsort -decreasing -real -index 0 $slow_pins] {
+  puts $details "  $line"
+}
 puts $details ""
 puts $details [format "%-48s %7s %7s %7s" macro clk wrapper lead]
 puts $details [join $macro_lines \n]

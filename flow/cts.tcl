@@ -49,8 +49,9 @@ read_sdc $::env(FLOW_SDC)
 
 # Hang the SRAM clocks back on their gates
 # Each gate drives one macro pin through a wire along the channel, which an ICGx1 takes about 190 ps
-# to charge at the slow corner, so the gate becomes an ICGx4.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# to charge at the slow corner. The gate becomes an ICGx5, since an ICGx4 beside its macro still
+# gave up to 68 ps at the pin at SS against the 70 ps limit.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
 set sram_gates {}
 foreach entry $sram_clocks {
   lassign $entry inst net
@@ -163,6 +164,55 @@ foreach entry $sram_gates {
 }
 estimate_parasitics -placement
 puts "cts: $repeaters macro gates got a buffer of their own"
+
+# Give the macro clocks of a crowded tree net a driver of their own
+# The moves above can hang several macro gates and repeaters on one tree buffer beside its own
+# leaves and gates. On the layout of run 24 one BUFx16f drove four repeaters, one macro gate, four
+# register clock gates and four tree buffers over 48 x 67 um, and a register clock gate on it read
+# 76 ps at SS. Where a tree net carries two or more macro loads and other loads too, a twin of its
+# driver, fed from the same input net and placed beside it, takes the macro loads. The macro clocks
+# then keep the same number of stages, so their early arrival for the input hold stays.
+set twins 0
+foreach buffer $tree_buffers {
+  set output_net [[$buffer findITerm Y] getNet]
+  set macro_loads {}
+  set other_loads 0
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[string match *.u_sram.macro_gate.* [$load getName]] || [string match sram_clock_repeater* [$load getName]]} {
+      lappend macro_loads $iterm
+    } else {
+      incr other_loads
+    }
+  }
+  if {[llength $macro_loads] < 2 || $other_loads == 0} {
+    continue
+  }
+  set twin_name "[$buffer getName]_macro"
+  set twin [odb::dbInst_create $block [$buffer getMaster] $twin_name]
+  lassign [$buffer getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "${twin_name}_net"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $macro_loads {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  puts "cts: [$twin getName] takes [llength $macro_loads] macro clock loads off [$output_net getName], which keeps $other_loads"
+  incr twins
+}
+if {$twins > 0} {
+  global_connect
+  detailed_placement
+}
+estimate_parasitics -placement
+puts "cts: $twins tree buffers got a twin for their macro clocks"
 
 foreach entry $sram_gates {
   lassign $entry inst gate

@@ -48,6 +48,67 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin 0
+
+# Sharpen the clock edges near the limit
+# The tree is built on estimated wires, and later repair sizes up clock gates, which loads their
+# tree nets. On the routed layout of run 25's first try a register clock gate read 71.9 ps at SS
+# against the constraints' 70 ps, behind a BUFx12f that drove ten buffers and the gate over
+# 50 x 70 um. Each tree net with a load pin above 93% of the limit at SS has its driver taken one
+# size up, for up to three rounds.
+set clock_aim [expr {0.93 * $::clock_slew_limit}]
+set clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+proc next_size {master} {
+  foreach chain $::clock_sizes {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_L} base
+    set index [lsearch -exact $chain $base]
+    if {$index >= 0 && $index < [llength $chain] - 1} {
+      return [lindex $chain [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  set worst 0.0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew <= $clock_aim} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  puts "eco: clock round $round, worst clock-pin slew [format %.1f $worst] ps at SS, [dict size $drivers] drivers of pins over [format %.1f $clock_aim] ps"
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $name in the database"
+    }
+    set bigger [next_size [[$inst getMaster] getName]]
+    if {$bigger eq ""} {
+      puts "eco: no larger size for $name ([[$inst getMaster] getName])"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr sized
+  }
+  if {$sized == 0} {
+    break
+  }
+}
+
 detailed_placement
 check_placement
 

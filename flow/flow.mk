@@ -54,6 +54,8 @@ export PSU_MESH_PITCH ?= 6.0
 export PSU_MESH_WIDTH ?= 1.6
 export PSU_M5_PITCH ?= 2.7
 export PSU_M7_PITCH ?= 10.8
+# Width of the logic centre's east side, in um, whose M5 straps stay at the base pitch
+export PSU_CENTRE_SPARSE ?= 60.0
 
 # Placement settings
 export PSU_CHAINS ?= 32
@@ -129,7 +131,7 @@ $(RESULT_DIR)/2_scan.odb: $(STAMPS)/scan
 	$(PNR_CMD) -log $(REPORT_DIR)/2_scan.log flow/scan.tcl
 
 $(STAMPS)/pdn: $(RESULT_DIR)/2_scan.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/2_scan.def flow/pdn.tcl flow/common.tcl,$(PSU_MESH_PITCH) $(PSU_MESH_WIDTH) $(PSU_M5_PITCH) $(PSU_M7_PITCH))
+	$(call content_stamp,$(RESULT_DIR)/2_scan.def flow/pdn.tcl flow/common.tcl,$(PSU_MESH_PITCH) $(PSU_MESH_WIDTH) $(PSU_M5_PITCH) $(PSU_M7_PITCH) $(PSU_CENTRE_SPARSE))
 $(RESULT_DIR)/3_pdn.odb: $(STAMPS)/pdn
 	$(PNR_CMD) -log $(REPORT_DIR)/3_pdn.log flow/pdn.tcl
 
@@ -307,15 +309,19 @@ mbist-gate:
 	python3 tests/gate/run_mbist_gate.py --sim "$(MBIST_GATE_SIM_CMD)" --netlist $(MBIST_GATE_NETLIST) \
 	  --cells $(PLATFORM_DIR)/verilog/stdcell --out $(MBIST_GATE_DIR) --jobs $(MBIST_GATE_JOBS) $(MBIST_GATE_ARGS)
 
-# Clock tree report at every corner
-# Each corner is timed in a session of its own and writes its rows, which are checked before the
-# report is assembled, so a missing or unreadable row fails it. The checkpoint is no prerequisite,
-# so the report never starts the layout flow, and a missing checkpoint or SPEF fails it.
+# Clock tree report at every corner and mode
+# Each corner and mode is timed in a session of its own and writes its rows, which are checked before
+# the report is assembled, so a missing or unreadable row fails it. The functional mode gives the
+# insertion delays and the slew, the other modes the slew alone. The report fails where a clock pin
+# is over the corner's limit in any mode. The checkpoint is no prerequisite, so the report never
+# starts the layout flow, and a missing checkpoint or SPEF fails it.
 export CLOCK_STAGE ?= 9_final
-# Clock-pin slew above which the report lists a pin, in ps (the kit's 60 ps bar at the typical corner)
+# Clock-pin slew limit at the typical corner, in ps (the kit's 60 ps bar); SS and FF take the
+# constraints' clock-path limit
 export PSU_CLOCK_SLEW_PS ?= 60
 export CLOCK_ROW_DIR := build/views/clock
 CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func shift capture mbist
 CLOCK_GROUPS := sram bus port lane ctb bstore other registers
 
 .PHONY: clock-report
@@ -324,34 +330,42 @@ clock-report:
 	@test -s $(RESULT_DIR)/$(CLOCK_STAGE).odb || { echo "clock-report: no $(RESULT_DIR)/$(CLOCK_STAGE).odb"; exit 1; }
 	@mkdir -p $(CLOCK_ROW_DIR) $(REPORT_DIR)
 	rm -f $(REPORT_DIR)/clock_tree.rpt $(CLOCK_ROW_DIR)/*.row
-	@for corner in $(CLOCK_CORNERS); do \
-	  echo "clock-report: timing $(RESULT_DIR)/$(CLOCK_STAGE).odb at $$corner"; \
-	  CLOCK_CORNER=$$corner $(PNR_CMD) -log $(REPORT_DIR)/clock_tree_$$corner.log flow/clock_report.tcl || exit 1; \
-	done
-	@for corner in $(CLOCK_CORNERS); do \
-	  awk -v corner=$$corner -v groups='$(CLOCK_GROUPS)' ' \
-	    BEGIN { count = split(groups, names, " "); for (i = 1; i <= count; i++) wanted[names[i]] = 1 } \
+	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  echo "clock-report: timing $(RESULT_DIR)/$(CLOCK_STAGE).odb at $$corner in $$mode"; \
+	  CLOCK_CORNER=$$corner CLOCK_MODE=$$mode $(PNR_CMD) -log $(REPORT_DIR)/clock_tree_$${corner}_$$mode.log \
+	    flow/clock_report.tcl || exit 1; \
+	done; done
+	@for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	  awk -v corner=$$corner -v mode=$$mode -v groups='$(CLOCK_GROUPS)' ' \
+	    BEGIN { count = (mode == "func") ? split(groups, names, " ") : 0; for (i = 1; i <= count; i++) wanted[names[i]] = 1 } \
 	    $$1 != corner { bad = bad "\n  " $$0; next } \
-	    $$2 == "slew" && $$3 == "worst" && $$4 ~ /^[0-9.]+$$/ { slew++; next } \
-	    $$2 == "note" { note++; next } \
+	    $$2 == "slew" && $$3 == mode && $$4 == "worst" && $$5 ~ /^[0-9.]+$$/ && $$(NF-7) ~ /^[0-9]+$$/ { slew++; next } \
+	    mode == "func" && $$2 == "note" { note++; next } \
 	    NF == 9 && ($$3 in wanted) && !($$3 in seen) && $$4 ~ /^[0-9]+$$/ && $$5 $$6 $$7 $$8 $$9 ~ /^[-0-9.]+$$/ { seen[$$3] = 1; rows++; next } \
 	    { bad = bad "\n  " $$0 } \
-	    END { if (bad != "" || rows != count || slew != 1 || note != 1) { \
-	      printf "clock-report: %s rows unreadable or incomplete (%d of %d groups)%s\n", corner, rows, count, bad; exit 1 } }' \
-	    $(CLOCK_ROW_DIR)/$$corner.row || exit 1; \
-	done
+	    END { if (bad != "" || rows != count || slew != 1 || note != (mode == "func")) { \
+	      printf "clock-report: %s %s rows unreadable or incomplete (%d of %d groups)%s\n", corner, mode, rows, count, bad; exit 1 } }' \
+	    $(CLOCK_ROW_DIR)/$$corner.$$mode.row || exit 1; \
+	done; done
 	@{ echo "Clock tree of $(RESULT_DIR)/$(CLOCK_STAGE).odb: clk insertion delay in ps, late rising arrival at the clock pins"; \
 	  echo "with the functional SDC's derates. Wires: spef (extracted) or groute (estimated from the global routes)."; \
 	  echo "Each clock pin counts in the first group that takes it: sram (the macros' clock pins), bus (u_ant),"; \
 	  echo "port (D from a timed input port, or Q to a timed output port), lane (u_lane), ctb and bstore (the"; \
 	  echo "registers of the u_ctb and u_bstore SRAM wrappers), other. registers counts every register, SRAMs aside."; \
 	  echo "Skew is the spread of a group's arrivals, and offset its mean less the mean of all registers."; \
+	  echo "Slew rows count every pin of the clk and tck trees in each mode against the corner's limit."; \
 	  echo ""; \
 	  printf '%-8s %-6s %-10s %6s %7s %7s %7s %6s %7s\n' corner wires group pins min mean max skew offset; \
-	  for corner in $(CLOCK_CORNERS); do cat $(CLOCK_ROW_DIR)/$$corner.row || exit 1; done; \
+	  for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	    cat $(CLOCK_ROW_DIR)/$$corner.$$mode.row || exit 1; \
+	  done; done; \
 	} > $(REPORT_DIR)/clock_tree.rpt.new
 	mv $(REPORT_DIR)/clock_tree.rpt.new $(REPORT_DIR)/clock_tree.rpt
 	@cat $(REPORT_DIR)/clock_tree.rpt
+	@over=$$(awk '$$2 == "slew" && $$(NF-7) > 0 { print "  " $$0 }' $(REPORT_DIR)/clock_tree.rpt); \
+	if [ -n "$$over" ]; then echo "clock-report: FAIL, clock pins over the limit:"; echo "$$over"; \
+	  echo "(pins in $(REPORT_DIR)/clock_tree_<corner>.rpt)"; exit 1; fi; \
+	echo "clock-report: PASS, every clock pin within its corner's limit in every mode"
 
 # Hold buffers by the endpoints that they drive
 # HOLD_STAGE names a routed checkpoint with its SPEF, the final one by default. Like the clock

@@ -55,24 +55,42 @@ foreach left [lrange $sram_x 0 end-1] right [lrange $sram_x 1 end] {
 }
 puts "pdn: logic centre from [format %.2f $centre_x0] to [format %.2f $centre_x1] um"
 
+# Keep M5 at the base pitch over the east part of the centre
+# The write-back band and the stage-2 fence lie at the centre's east side, and the vertical routes
+# into the band's north edge overflowed on M3, M5 and M7 in run 24. Double M5 straps there, with
+# the M2 to M5 via stacks that block M3 under each of them, take twice the tracks of the base pitch.
+# M7 stays dense, since the drop trial read 3.08% at 120 mW with both layers sparse there and
+# 2.68% with M5 alone, against 1.86% before. The sparse straps are every other one of the dense
+# set, because the floorplan keeps the edge pins off the dense set's places.
+set sparse_pitches [expr {round(($centre_x1 - $::env(PSU_CENTRE_SPARSE) - $centre_x0) / $::env(PSU_M7_PITCH))}]
+set sparse_x0 [expr {$centre_x0 + $sparse_pitches * $::env(PSU_M7_PITCH)}]
+puts "pdn: base-pitch M5 straps east of [format %.2f $sparse_x0] um"
+
 # Rails and straps
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
-# Place strap sets by field: fields at the base pitch and the centre at half of it
-proc add_field_straps {layer width spacing pitch} {
+# Place strap sets by field: fields at the base pitch and the centre at half of it, up to sparse_x0
+proc add_field_straps {layer width spacing pitch sparse_x0} {
   upvar core_x0 core_x0 core_x1 core_x1 centre_x0 centre_x0 centre_x1 centre_x1
-  set fields [list [list $core_x0 $centre_x0 $pitch] [list $centre_x0 $centre_x1 [expr {$pitch / 2.0}]] [list $centre_x1 $core_x1 $pitch]]
+  set dense [expr {$pitch / 2.0}]
+  set fields [list [list $core_x0 $centre_x0 $pitch [expr {$pitch / 4.0}]] \
+                   [list $centre_x0 $sparse_x0 $dense [expr {$dense / 4.0}]] \
+                   [list $sparse_x0 $centre_x1 $pitch [expr {$dense / 4.0}]] \
+                   [list $centre_x1 $core_x1 $pitch [expr {$pitch / 4.0}]]]
   foreach field $fields {
-    lassign $field start end step
+    lassign $field start end step inset
     set count [expr {int(floor(($end - $start - $width) / $step))}]
+    if {$count < 1} {
+      continue
+    }
     add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $step \
-      -offset [expr {$start - $core_x0 + $step / 4.0}] -number_of_straps $count
+      -offset [expr {$start - $core_x0 + $inset}] -number_of_straps $count
   }
 }
-add_field_straps M5 0.12 0.072 $::env(PSU_M5_PITCH)
-add_field_straps M7 0.544 0.192 $::env(PSU_M7_PITCH)
+add_field_straps M5 0.12 0.072 $::env(PSU_M5_PITCH) $sparse_x0
+add_field_straps M7 0.544 0.192 $::env(PSU_M7_PITCH) $centre_x1
 
 # Keep M6 sparse, since the pass-through bus crosses the block on it
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.35
