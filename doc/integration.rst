@@ -4,24 +4,53 @@ Integration notes
 Daegu-PSU is one flat block with 24 SRAM macros inside. You place four copies
 in the SoC, one per 100 MHz carrier. This page lists what the SoC must
 provide and what it can rely on. Port timing, reset behaviour and the result
-record are in the interface specification; the floorplan and power grid are
-in the floorplan and clocking guide.
+record are in the interface specification, and the floorplan and power grid
+are in the floorplan and clocking guide. The figures below come from the
+layout of run 24, and each table names its run.
 
 Clocks and resets
 -----------------
 
 ``clk`` must run at 1228.8 MHz in function and at 100 MHz or less in scan
 shift. ``tck`` runs at up to 50 MHz and has no phase relation to ``clk``.
-``rst_n`` can be asserted at any time; hold it low for at least 8 ``clk``
+``rst_n`` can be asserted at any time. Hold it low for at least 8 ``clk``
 cycles with ``clk`` running. ``trst_n`` must be low for at least 40 ns after
 power-up, because the TAP has no power-on reset of its own.
+
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The block's clock tree starts at the ``clk`` pin. The port budgets of the
+interface specification count from the mean arrival of ``clk`` at the
+block's registers, so balance the SoC tree against that mean. Give it to your
+tree builder as the insertion delay behind the pin. The timing models
+already carry the delay in their arcs, so do not add it again when you time
+with them.
+
+.. table:: Insertion delay from the ``clk`` pin in ps, run 24
+
+   ======  =========================  =========================
+   Corner  Registers (25,586 pins)    SRAM clock pins (24)
+           min / mean / max           min / mean / max
+   ======  =========================  =========================
+   SS      286.0 / 321.3 / 369.5      230.2 / 287.8 / 357.2
+   TT      212.4 / 239.5 / 279.0      168.7 / 213.4 / 268.1
+   FF      171.6 / 194.0 / 228.4      134.4 / 172.0 / 218.9
+   ======  =========================  =========================
+
+The figures are late rising arrivals with the functional constraints'
+derates and the extracted parasitics of the final layout. The SRAM clocks
+arrive early on purpose, to give the macros' inputs hold margin. ``make
+clock-report`` times the final layout at each corner and writes these
+figures, with the skew of each group of registers, to ``clock_tree.rpt`` in
+the report folder (``build/psu/reports/``).
 
 Static inputs
 -------------
 
 ``test_mode`` must be 0 in function and MBIST and is static in every mode.
 ``scan_en`` must be 0 outside scan shift. ``scan_in`` is ignored in
-function; tie it off or drive it from the tester.
+function, so you can tie it off or drive it from the tester.
 
 Pass-through bus
 ----------------
@@ -31,12 +60,173 @@ The antenna-data bus enters on the west edge and leaves on the east edge two
 The bus has no reset and keeps running through ``rst_n`` and MBIST, so the
 beamformer and equalizer see no gap when the block is reset.
 
+Power and bumps
+---------------
+
+The block has one supply, ``VDD`` and ``VSS``, and each rail carries the
+whole power of the block. Sign-off measures the power on the sustained
+workload run of the testbench at TT and 0.70 V, with the activity of that run
+on every net of the extracted design.
+
+.. table:: Power on the workload, run 24
+
+   ===========================================  ============  ==============
+   Figure                                       Workload      1.25 times it
+   ===========================================  ============  ==============
+   Power, each rail                             70.90 mW      88.63 mW
+   Current, each rail                           101.28 mA     126.60 mA
+   SRAMs, from the macros' Liberty              4.339 mW
+   SRAMs, by the specification's count          1.251 mW
+   Clock network                                13.77 mW
+   Leakage                                      3.25 mW
+   ===========================================  ============  ==============
+
+Sign-off's power and drop analyses take the SRAM power from the macros'
+Liberty, 4.339 mW on the workload. The specification counts each SRAM at
+3.5 mW at one access per cycle, scaled by its access rate in the workload,
+which gives 1.251 mW. The drop analysis uses the Liberty figure because it
+is the larger, so the drop below is an upper bound as far as the SRAMs go.
+``make power-report`` reads sign-off's power and drop results and writes both
+SRAM figures, macro by macro, with the drop of each rail to ``power_ir.rpt``
+in the report folder. The macro model (``fakeram_256x128``) has typical
+timing only and no power of its own beyond its Liberty, and the activity
+comes from a simulation without cell delays, so every power and drop figure
+here is an estimate that leaves out glitch power.
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% on each rail at 1.25 times the
+peak workload power, from the supply to the cells. The drops of the block
+and of the SoC above its bumps add, so the 3% is split between them. The
+block takes 1.5% of each rail and leaves 1.5% (10.5 mV at 0.70 V) to the SoC
+grid, the bumps and the package, which must hold it while each rail of every
+copy of the block carries 126.6 mA.
+
+.. table:: Static drop per rail in % of 0.70 V, run 24
+
+   ====  ===========  =============  ===========  =====================  =========================
+   Rail  Workload     1.25 times it  Block share  SoC share above bumps  Worst point of the block
+   ====  ===========  =============  ===========  =====================  =========================
+   VDD   0.94         1.18           1.5          1.5                    (232.3, 179.0) um, M1
+   VSS   0.81         1.01           1.5          1.5                    (201.2, 179.3) um, M1
+   ====  ===========  =============  ===========  =====================  =========================
+
+The block's drop is measured with its bumps as ideal sources. Sign-off's ir
+check feeds each rail at four points on each M9 strap of that rail under
+each of its 14 landings, 168 points a rail. Note that the block's own
+sign-off checks the drop against the whole 3% (2.4% at the workload), not
+against its 1.5% share, so check the share yourself when you take a new
+layout of the block.
+
+Bump map
+~~~~~~~~
+
+Supply enters only at bumps on a 50 um pitch, ``VDD`` and ``VSS`` in a
+checkerboard over the whole outline, 7 columns by 4 rows and 14 bumps a
+rail. Each landing is a 16 um square. The table gives the rail at each
+centre, in um from the block's origin with the block in R0, north row first.
+
+.. table:: Bump landings by centre, run 24
+
+   ========  =====  =====  ======  ======  ======  ======  ======
+   y \\ x    32.79  82.79  132.79  182.79  232.79  282.79  332.79
+   ========  =====  =====  ======  ======  ======  ======  ======
+   166.395   VSS    VDD    VSS     VDD     VSS     VDD     VSS
+   116.395   VDD    VSS    VDD     VSS     VDD     VSS     VDD
+   66.395    VSS    VDD    VSS     VDD     VSS     VDD     VSS
+   16.395    VDD    VSS    VDD     VSS     VDD     VSS     VDD
+   ========  =====  =====  ======  ======  ======  ======  ======
+
+``make pdn`` writes the same map, one landing a line (rail, x, y), to
+``bumps.txt`` in the result folder (``build/psu/bumps.txt``). The power grid
+script (``flow/pdn.tcl``) derives it from the outline alone and lays the
+M8 and M9 mesh under it. Every landing spans three M9 straps of each rail,
+so the via stack from a bump down to M9 must land only on the straps of the
+bump's own rail.
+
+Test access
+-----------
+
+MBIST through the TAP
+~~~~~~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and shifts
+data LSB first. MBIST runs March C- over all 24 macros at ``clk`` speed.
+
+=========  ================  ========  ===========================================
+Code       Instruction       Length    Use
+=========  ================  ========  ===========================================
+``0001``   IDCODE            32        ``0x1D5C0001``, selected after reset
+``1000``   MBIST_CTRL        1         The run bit, read and written
+``1001``   MBIST_STATUS      25        Bit 0 done, bits 24:1 fail bits 23 to 0
+``1111``   BYPASS            1         Also taken for every other code
+=========  ================  ========  ===========================================
+
+To run MBIST and read its result:
+
+1. Hold ``test_mode`` and ``scan_en`` low, with ``clk`` running at speed and
+   both resets released.
+2. Load MBIST_CTRL and shift in 0, then shift in 1. The run starts at the
+   Update-DR of the 1.
+3. Wait at least 15,400 ``clk`` cycles and four ``tck`` cycles.
+4. Load MBIST_STATUS and shift out 25 bits. Repeat until bit 0 (done) is 1.
+5. Read the fail bits from bits 24:1. A macro has passed when its bit is 0.
+6. Shift 0 into MBIST_CTRL before you start another run.
+
+While a run lasts, the functional core is held in reset with ``ch_tready``
+and ``res_tvalid`` low, and the pass-through bus keeps running. On the final
+netlist of run 24 (``make mbist-gate``), the core was held for 15,376
+``clk`` cycles and released 15,379 cycles (12.5 us) after the Update-DR that
+set the run bit. The register layouts, the fail-bit numbering by macro and
+the effect of each reset on a run are in the DFT guide (Daegu-PSU design for
+test, sections TAP and Running MBIST).
+
+Scan
+~~~~
+
+Every ``clk`` flop of the core, except the synchronizer stages, is on one of
+32 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+===========================  =================================================
+Signal                       Shift and capture
+===========================  =================================================
+``test_mode``                1 and static in both
+``scan_en``                  1 in shift, 0 in capture
+``rst_n``                    1 in both
+``clk``                      Up to 100 MHz (10 ns) in shift, 813.8 ps in
+                             capture
+``scan_in``, ``scan_out``    40% of the 10 ns shift period outside the block
+===========================  =================================================
+
+The PDK's scan flop (``SDFHx1``) has only an inverted output, so a chain can
+invert its data. A load or unload takes as many shift cycles as the longest
+chain, 800 (8 us at 100 MHz) in run 24. The chains are stitched and ordered
+in layout, so their order changes with every layout. Take them for your
+pattern generator from the final netlist (``psu.v``).
+
+.. table:: Scan chains of the final netlist, run 24
+
+   =====  =========  ==============================================================
+   Flops  Inverting  Chains
+   =====  =========  ==============================================================
+   800    no         0, 3, 5, 7, 9, 12, 14, 16, 19, 20, 22, 27, 29, 30
+   799    yes        1, 2, 4, 6, 8, 10, 11, 13, 15, 17, 18, 21, 23, 24, 25, 26, 28, 31
+   =====  =========  ==============================================================
+
+The 32 chains hold 25,582 flops. ``make scan-shift
+SCAN_NETLIST=build/psu/9_final.v`` traces the chains from the netlist into
+``scan_trace.rpt`` in ``build/scan_shift/`` and shifts a pattern through
+every chain in simulation.
+
 Hand-off views
 --------------
 
 ``make final`` builds the GDS (``build/psu/9_final.gds``) and ``make views``
 builds the other views of the final layout in ``VIEWS_DIR``, which is
-``build/psu/views/`` unless you set it:
+``build/psu/views/`` unless you set it. The constraints by mode are in
+``constraints/`` (``func.sdc``, ``shift.sdc``, ``capture.sdc`` and
+``mbist.sdc``).
 
 =======================  =====================================================
 File                     Contents
@@ -59,17 +249,18 @@ following:
 
 * Every signal pin as placed, on M4 and M6 at the west and east edges and on
   M5 at the north and south edges.
-* ``VDD`` and ``VSS`` as the 66 M9 straps of each rail (1.6 um wide at a
-  6 um pitch), which is where the SoC grid and the bumps land.
+* ``VDD`` and ``VSS`` as the M9 straps of each rail (60 a rail in run 24,
+  1.6 um wide at a 6 um pitch), which is where the SoC grid and the bumps
+  land.
 * One obstruction over the whole outline on each of M1 to M8.
 
 M8 is obstructed as well as M1 to M7. The block keeps M8 and M9 for power,
 and its M8 straps are 1.6 um wide with gaps of only 1.4 um, so a top wire
 there would gain little and would tie the block's mesh to its present strap
-widths. M9 and the pad layer stay open between the straps. The obstructions cover the pins too, and the router
-still enters each pin from outside the outline, as the check below shows.
-The abstract carries no antenna figures, because the kit's cell views have
-none.
+widths. M9 and the pad layer stay open between the straps. The obstructions
+cover the pins too, and the router still enters each pin from outside the
+outline, as the check below shows. The abstract carries no antenna figures,
+because the kit's cell views have none.
 
 Each timing model is written in a session of its own with only its corner
 loaded, from the functional constraints without their ``set_driving_cell``
@@ -85,16 +276,18 @@ Checking the views
 (``tests/views/views_top.v``) holds one ``psu`` instance, four flops, four
 buffers and a clock ring of four buffers. The check reads the technology
 LEF, the cell LEFs and ``psu.lef``, and compares the abstract's pins with
-those of each model. It places the block at 17.28 um from each edge of a
-434.70 x 234.63 um die (a multiple of every pitch, so the pins stay on the
-top's tracks) and the cells beside the pins that they use. It then routes
-on M2 to M7 and times each corner in a session of its own. It fails when a
-view cannot be read, a pin differs between the abstract and a model, the
-block cannot be placed, a net is left open or has router markers, a path
-through the model is unconstrained, or a section of the report is missing.
+those of each model. It places the block at 17.28 um from each edge of a die
+34.56 um wider and higher than the block (a multiple of every pitch, so the
+pins stay on the top's tracks) and the cells beside the pins that they use.
+It then routes on M2 to M7 and times each corner in a session of its own. It
+fails when a view cannot be read, a pin differs between the abstract and a
+model, the block cannot be placed, a net is left open or has router markers,
+a path through the model is unconstrained, or a section of the report is
+missing.
 
-On the final 2-lane layout of run 24 (365.58 x 182.79 um), all 17 nets of the test top routed
-with no router markers and no wiring faults, and the model gave these slacks in ps:
+On the final 2-lane layout of run 24 (365.58 x 182.79 um, in a 400.14 x
+217.35 um die), all 17 nets of the test top routed with no router markers and
+no wiring faults, and the model gave these slacks in ps:
 
 ========================================  ======  ======  ======  ======  ======  ======
 Path                                      SS      SS      TT      TT      FF      FF
@@ -106,10 +299,11 @@ Top flop to ``ant_in_data[301]`` (west)    445.1   234.4   555.0   158.0   619.4
 ``ant_out_data[300]`` (east) to top flop   418.0   284.0   511.8   216.9   570.2   174.0
 ========================================  ======  ======  ======  ======  ======  ======
 
-Each corner's model is written in a session of its own, with no driving cell on the block's
-ports, so the fast model carries the fast corner's clock-to-output: 265.6 to 285.1 ps on
-``res_tvalid`` at the smallest load over the table's other index, against 461.3 to 501.9 ps in the
-slow model (run 24).
+Each corner's model is written in a session of its own, with no driving cell
+on the block's ports, so the fast model carries the fast corner's
+clock-to-output: 265.6 to 285.1 ps on ``res_tvalid`` at the smallest load
+over the table's other index, against 461.3 to 501.9 ps in the slow model
+(run 24).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that
@@ -120,13 +314,25 @@ was timed. With the setup and hold arcs of ``ch_tdata[0]`` taken out of the
 SS model, both checks of that path at SS were reported as unconstrained,
 while TT and FF passed.
 
+The last step before the report holds the bump map (``VIEWS_CHECK_BUMPS``,
+``build/psu/bumps.txt`` by default) to the abstract. ``scripts/check_bumps.py``
+reads the supply pins of ``psu.lef`` itself, takes a 16 um square at each
+centre of the map and writes one line a landing with the number of M9 shapes
+of each rail under it. It fails on a missing map or an unreadable line, on a
+landing off the 50 um grid or out of the checkerboard, on a landing outside
+the outline, and on a landing that overlaps no M9 shape of its own rail.
+Every landing spans straps of both rails, so only the checkerboard test can
+find a landing named for the wrong rail. On run 24 all 28 landings passed,
+each over three M9 straps of its own rail and three of the other.
+
+The bump step failed as expected on four spoiled inputs, each run through
+``make views-check`` with every other section passing. With the three
+``VDD`` straps cut under the landing at (132.79, 116.395) um in a copy of the
+abstract, that landing was reported with no ``VDD`` shape. With that landing
+named ``VSS`` in a copy of the map, it was reported as breaking the
+checkerboard, while its overlap test passed on three ``VSS`` straps. A line
+with an extra word and a missing map were each reported as such.
+
 The check does not build a supply grid at the top, so the join of the top's
 grid to the M9 pins is not checked, and it routes only a few of the 1,448
 signal pins.
-
-The constraints by mode are in ``constraints/`` (``func.sdc``,
-``shift.sdc``, ``capture.sdc`` and ``mbist.sdc``). Supply enters at the bumps
-described in the physical plan (Daegu-PSU floorplan and clocking, Power grid),
-and the block's own static drop on the workload is 0.94% of the supply on
-VDD and 0.81% on VSS at 70.9 mW (run 24), which the SoC's budget must add to
-its own.

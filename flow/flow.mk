@@ -404,18 +404,26 @@ views:
 # Consumer check of the views
 # A small top reads the views as a SoC would, places the block, routes a few of its pins and times
 # one path into and one out of the model at each corner. The first session places and routes, and
-# each corner is timed in a session of its own. The last step joins their sections into one report
-# and fails on a missing section or a failed step, so a session that stops early still shows there.
+# each corner is timed in a session of its own. The bump step then holds every landing of the bump
+# map to the abstract's supply pins. The last step joins their sections into one report and fails
+# on a missing section or a failed step, so a session that stops early still shows there.
 VIEWS_CHECK_TOP := tests/views/views_top.v
 VIEWS_CHECK_SDC := tests/views/views_top.sdc
+export VIEWS_CHECK_BUMPS ?= $(RESULT_DIR)/bumps.txt
 
 .PHONY: views-check
 views-check: private THREADS := 4
 views-check:
 	@mkdir -p $(VIEWS_SCRATCH)/check $(REPORT_DIR)
 	@rm -f $(VIEWS_SCRATCH)/check/*.section
-	@status=0; for part in build $(CLOCK_CORNERS) summary; do \
+	@status=0; for part in build $(CLOCK_CORNERS) bumps summary; do \
 	  echo "views-check: $$part"; \
+	  if [ $$part = bumps ]; then \
+	    python3 scripts/check_bumps.py --lef $(VIEWS_DIR)/psu.lef --macro $(DESIGN_TOP) --bumps $(VIEWS_CHECK_BUMPS) \
+	      --section $(VIEWS_SCRATCH)/check/bumps.section > $(REPORT_DIR)/views_check_bumps.log 2>&1 || status=1; \
+	    cat $(REPORT_DIR)/views_check_bumps.log; \
+	    continue; \
+	  fi; \
 	  VIEWS_CHECK_PART=$$part VIEWS_CHECK_CORNERS="$(CLOCK_CORNERS)" VIEWS_CHECK_TOP=$(VIEWS_CHECK_TOP) \
 	    VIEWS_CHECK_SDC=$(VIEWS_CHECK_SDC) $(PNR_CMD) -log $(REPORT_DIR)/views_check_$$part.log \
 	    flow/views_check.tcl || status=1; \

@@ -395,7 +395,8 @@ if {$part eq "summary"} {
   set report_file $::env(REPORT_DIR)/views_check.rpt
   set output [open $report_file w]
   puts $output "Consumer check of the views in $view_dir"
-  puts $output "Test top [file tail $::env(VIEWS_CHECK_TOP)], constraints [file tail $::env(VIEWS_CHECK_SDC)]\n"
+  puts $output "Test top [file tail $::env(VIEWS_CHECK_TOP)], constraints [file tail $::env(VIEWS_CHECK_SDC)]"
+  puts $output "Bump map $::env(VIEWS_CHECK_BUMPS)\n"
   foreach file [concat psu.lef [lmap corner $corners {string cat psu_$corner.lib}]] {
     set path $view_dir/$file
     if {[file exists $path]} {
@@ -411,6 +412,7 @@ if {$part eq "summary"} {
   foreach corner $corners {
     dict set required $corner {{path channel_in setup} {path channel_in hold} {path result_out setup} {path result_out hold}}
   }
+  dict set required bumps {{rail VDD:} {rail VSS:} {checkerboard } {landing VDD } {landing VSS }}
   dict for {section keys} $required {
     set file $check_dir/$section.section
     if {![file exists $file]} {
