@@ -110,7 +110,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-.PHONY: FORCE synth floorplan scan pdn place cts groute route eco final ir_trial picture check_floorplan
+.PHONY: FORCE synth floorplan scan pdn place cts groute route eco final ir_trial picture density-map check_floorplan
 FORCE:
 
 $(STAMPS)/synth: FORCE
@@ -233,10 +233,18 @@ check_floorplan: $(RESULT_DIR)/4_place.odb
 check_final: $(RESULT_DIR)/9_final.odb
 	$(CHECK_FLOORPLAN) --def $(RESULT_DIR)/9_final.def
 
-# Picture of the final layout
-picture: $(RESULT_DIR)/psu.png
+# Density map of the final layout, kept with the run records
+density-map: $(RESULT_DIR)/psu.png
 $(RESULT_DIR)/psu.png: $(RESULT_DIR)/9_final.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_CMD) flow/picture.tcl
+
+# Picture of the final layout
+# Like the clock report, it never starts the layout flow, and a missing DEF fails it.
+PICTURE ?= runs/psu_layout.png
+picture:
+	@test -s $(RESULT_DIR)/9_final.def || { echo "picture: no $(RESULT_DIR)/9_final.def"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py --def $(RESULT_DIR)/9_final.def $(addprefix --lef ,$(CELL_LEFS)) \
+	  --out $(PICTURE)
 
 # Equivalence of the placed netlist with the RTL
 # EQUIV_STAGE names the checkpoint whose netlist is checked, the placement by default. A copy of the

@@ -1,4 +1,4 @@
-# Picture of the final layout
+# Density map of the final layout
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
