@@ -50,12 +50,22 @@ test: model-test unit-test function place early check_floorplan final gate check
 # Sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off command, and
 # the project's own checks of what the command does not measure. Every step runs, and the target
 # fails at the end if any of them failed.
+# The run takes the release bars, under which nothing may be open, and compares its main figures
+# with runs/signoff.csv. SIGNOFF_FLAGS=--record renews that file after a change that moves them.
+# The target fails unless the command's last line is SIGNOFF PASS, since the command exits 0 on
+# SIGNOFF OPEN and SIGNOFF PARTIAL too.
 SIGNOFF_DIR ?= build/signoff/psu
 SIGNOFF_JOBS ?= 4
-# SIGNOFF_RECORD=--record renews runs/signoff.csv after a change that moves the main figures.
-SIGNOFF_RECORD ?=
+SIGNOFF_FLAGS ?= --release
 signoff-run: final
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	@set -o pipefail; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) \
+	  | tee $(SIGNOFF_DIR).log
+	@verdict=$$(sed -e '/^[[:space:]]*$$/d' $(SIGNOFF_DIR).log | tail -n 1); \
+	case "$$verdict" in \
+	  "SIGNOFF PASS "*) echo "signoff-run: $$verdict" ;; \
+	  *) echo "signoff-run: FAIL, the command ended with '$$verdict', not SIGNOFF PASS"; exit 1 ;; \
+	esac
 
 OWN_CHECKS := check_final gate clock-report hold-report power-report views-check equiv-final
 NETLIST_CHECKS := reset-x scan-shift mbist-gate
