@@ -348,6 +348,32 @@ foreach inst [$block getInsts] {
 # timing and routability aims of the placer.
 global_placement -density $::env(PSU_DENSITY) -timing_driven -incremental
 buffer_ports
+
+# Keep a buffer between every port and the logic
+# Setup repair may take out a port's buffer and leave the port on a logic gate: on the run-25
+# recording layout it did so for ch_tdata[81], which sign-off's electrical check fails. Each net
+# between a port and the buffer that buffer_ports put there is left untouched by every later
+# repair, which can still size the buffer and buffer the net behind it.
+set port_nets 0
+foreach term [[ord::get_db_block] getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {[string match "BUF*" [[$inst getMaster] getName]] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $net setDoNotTouch 1
+    incr port_nets
+  }
+}
+if {$port_nets == 0} {
+  error "place: buffer_ports left no port buffer to keep"
+}
+puts "place: $port_nets port nets kept with their buffers"
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
