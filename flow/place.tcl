@@ -351,9 +351,9 @@ buffer_ports
 
 # Keep a buffer between every port and the logic
 # Setup repair may take out a port's buffer and leave the port on a logic gate: on the run-25
-# recording layout it did so for ch_tdata[81], which sign-off's electrical check fails. Each net
-# between a port and the buffer that buffer_ports put there is left untouched by every later
-# repair, which can still size the buffer and buffer the net behind it.
+# recording layout it did so for ch_tdata[81], which sign-off's electrical check fails. Marking
+# the net alone did not stop it. Each buffer that buffer_ports put at a port, and the net between
+# them, are left untouched by every later repair, which can still buffer the net behind it.
 set port_nets 0
 foreach term [[ord::get_db_block] getBTerms] {
   set net [$term getNet]
@@ -367,6 +367,7 @@ foreach term [[ord::get_db_block] getBTerms] {
   set inst [[lindex $iterms 0] getInst]
   if {[string match "BUF*" [[$inst getMaster] getName]] && [regexp {^(input|output)[0-9]+$} [$inst getName]]} {
     $net setDoNotTouch 1
+    $inst setDoNotTouch 1
     incr port_nets
   }
 }

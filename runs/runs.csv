@@ -65,3 +65,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 24d_one_gate_per_buffer_trial,2026-12-24,426a17c,final,8.3,,7.5,117,0,,,working copy at 8 threads: 24c and one moved macro gate per tree buffer; own clock report 81.6 ps at TT on a macro gate; not kept
 24_final,2026-12-24,51bce26,signoff,8.1,,6.9,71,0,18175,90254,make signoff rebuilt the layout from placement: SIGNOFF PASS (28 passed) and every own check passed; flow gate +3.1 ps SS and +7.0 ps FF; hold buffers 6459; utilization 63.3%; SLVT 7.6% of 122698 cells; power 70.90 mW; drop 0.94% VDD 0.81% VSS
 24_clean_clone_test,2026-12-25,51bce26,final,3.1,,7.0,71,0,,,make test from a clean clone with HOME unset passed in 951 s; the flow reproduced the final layout of run 24
+25a_sparse_m5_m7_trial,2026-12-25,48677e9,route,,,,35,47,,,working copy at 8 threads: M5 and M7 at the base pitch over the centre east of 219.01 um with straps off the dense set's places; 47 router markers on M5 at north-edge pins; sparse straps then kept on the dense set's places
+25b_tree_only_trial,2026-12-25,48677e9,groute,-6.1,,,136,,,,working copy at 8 threads: clock-tree changes alone on the run-24 grid; overflow 136 to 196 over the repair passes; dropped
+25c_band_height_trial,2026-12-25,48677e9,groute,,,,911,,,,working copy at 8 threads: write-back band 70 um tall; overflow 911 or more; dropped
+25a2_sparse_m5_m7_aligned_trial,2026-12-25,48677e9,final,0.1,,,26,0,,,working copy at 8 threads: 25a with the sparse straps on the dense set's places; flow gate +0.1 ps SS; IR trial at 120 mW VDD 3.08% VSS 2.86%; not kept (drop)
+25a3_eco_slew_margin_trial,2026-12-25,48677e9,final,-17.8,,,26,,,,working copy at 8 threads: 25a2 with an ECO slew margin of 10%; flow gate -17.8 ps SS; dropped and the margin stays 0
+25c3_sparse_m5_trial,2026-12-25,48677e9,groute,,,,26,,,,working copy at 8 threads: M5 alone at the base pitch east of 219.01 um; IR trial at 120 mW VDD 2.68% at (258.8; 181.2) um VSS 2.45%
+25c4_clock_limit_trial,2026-12-25,48677e9,final,,,,26,0,,,working copy at 8 threads: 25c3 with the clock transition limit and the macro-gate twin drivers; own clock report failed at 71.9 ps SS on clockgate$_318/CLK (a BUFx12f driving 10 BUFx8 and an ICGx5 over 50 x 70 um)
+25c5_clock_eco_trial,2026-12-25,7bbc6cf,final,8.1,,6.8,26,0,,,25c4 with the ECO clock round that upsizes drivers of clock pins over 93% of the limit at SS; flow gate +8.1 ps SS and +6.8 ps FF; own clock report PASS (64.8 ps SS; 56.4 TT; 53.7 FF at clockgate$_304/CLK); register skew 69.7/54.4/45.1 ps SS/TT/FF; kept as commit 7bbc6cf
