@@ -402,9 +402,15 @@ foreach start $starts {
     set previous_net [[$flop findITerm QN] getNet]
   }
   if {$out_pin ne "" && [$out_pin getNet] ne $previous_net} {
+    # The scan_out port's buffer is kept from repairs since placement; the relink moves only its
+    # input, and the mark is set again after it.
+    set out_buffer [$out_pin getInst]
+    set kept [$out_buffer isDoNotTouch]
+    $out_buffer setDoNotTouch 0
     set old_net [$out_pin getNet]
     $out_pin disconnect
     $out_pin connect $previous_net
+    $out_buffer setDoNotTouch $kept
     drop_link_cells $old_net
   } elseif {$out_pin eq "" && [$out_port getNet] ne $previous_net} {
     error "cts: scan_out port [$out_port getName] has no buffer to relink"
