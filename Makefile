@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run
+.PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run mutant-proofs
 
 all: place
 
@@ -37,6 +37,13 @@ function:
 # Constraints and taps on the placed design, every mode
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULT_DIR)/4_place.def --out build/signoff/early
+
+# Equivalence proofs of surviving mutants: each mutant of tests/mutants/proofs.csv against the
+# frozen RTL at the listed module, from a reset (tools/mutant_proofs.sh). MUTANTS picks rows.
+# Outside make test and make signoff: rows 9 and 101 are listed misses (see the README).
+MUTANTS ?=
+mutant-proofs:
+	bash tools/mutant_proofs.sh build/mutant_proofs $(MUTANTS)
 
 # Equivalence of the final netlist with the RTL
 equiv-final: final
