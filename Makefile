@@ -7,7 +7,7 @@ PYTHON ?= python3
 
 include flow/flow.mk
 
-.PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run mutant-proofs
+.PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run mutant-proofs mutant-units
 
 all: place
 
@@ -44,6 +44,11 @@ early: place
 MUTANTS ?=
 mutant-proofs:
 	bash tools/mutant_proofs.sh build/mutant_proofs $(MUTANTS)
+
+# Unit tests against surviving mutants: each mutant of tests/mutants/unit.csv must make its unit
+# test fail (tests/mutants/run_unit.sh).
+mutant-units:
+	bash tests/mutants/run_unit.sh build/mutant_units $(MUTANTS)
 
 # Equivalence of the final netlist with the RTL
 equiv-final: final
