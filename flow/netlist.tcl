@@ -18,6 +18,11 @@ foreach port $::env(SCAN_OUTPUTS) {
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {$name eq $port || [string match "$port\\\[*" $name]} {
+      # Placement keeps port nets from repairs; this copy is only written, so the mark goes.
+      set net [$bterm getNet]
+      if {$net ne "NULL"} {
+        $net setDoNotTouch 0
+      }
       odb::dbBTerm_destroy $bterm
       incr removed
     }
