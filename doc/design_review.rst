@@ -5,7 +5,9 @@ Faults in the plan were found by working concrete cases through it against
 the requirements: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. The table keeps each fault that was shown with its failing case,
-the fix that the plan took, and the test or run that now covers it. Rows
+the fix that the plan took, and the test or run of release 1.0 (run 25, the
+release run of ``make signoff`` from a clean clone, and ``make test`` in the
+same clone) that now covers it. Rows
 R1 to R14 come from the first review of the plan and rows S1 to S3 from a
 second reading of the plan and the requirements, in which nothing was run;
 S1 to S3 were each worked through the design as built.
@@ -27,8 +29,8 @@ S1 to S3 were each worked through the design as built.
        halo. The outline comes from the first placement; below about 170 um
        the smallest outline that holds the macros is used and the
        utilization is listed as a miss.
-     - First placement with ``scripts/check_floorplan.py``; the floorplan
-       check in CI
+     - Release run 25: ``make check_final`` on the final layout and sign-off
+       ``size`` and ``placement``
    * - R2
      - serious
      - The checkerboard gives each rail one bump per 5,000 um2, half the
@@ -37,8 +39,8 @@ S1 to S3 were each worked through the design as built.
      - Power estimate added; M8/M9 mesh sized for the bump density with feed
        points under each landing; a static IR trial with bump sources on the
        first placement before the M5 to M7 straps are fixed.
-     - ``flow/ir_trial.tcl`` on the first placement; sign-off ``ir`` on the
-       first full pass
+     - Release run 25: sign-off ``grid``, ``power`` and ``ir``; the static IR
+       trial of the grid (trial 25c3)
    * - R3
      - serious
      - The last Gram product issues at cycle 319 and lands 3 to 5 cycles
@@ -47,31 +49,33 @@ S1 to S3 were each worked through the design as built.
      - Diagonal products first in each beam slot, the shift from the
        diagonal alone, the product's diagonal terms first, MAC latency at
        most 5 cycles.
-     - Bench run ``test=workload`` (``ue_cycles`` against the locked goal);
-       the lane assertion of a 384-cycle group period
+     - Release run 25: sign-off ``bench``, run ``test=workload``
+       (``bench_ue_cycles`` 12,288 against the locked goal), with the lane
+       assertion of a 384-cycle group period in every run
    * - R4
      - serious
      - Lockstep lanes finish their QRs a cycle apart while the selector
        reads lane 3 only 288 cycles later, so results of two groups mix.
      - A result hold register in each lane; the selector takes one group
        every floor(384 / LANES) cycles.
-     - Every bench run checks each record against the model; the lane's
-       overrun assertion
+     - Release run 25: every run of sign-off ``bench`` checks each record
+       against the model, with the lane's overrun assertion
    * - R5
      - moderate
      - Lockstep batches round up at 3 and 5 lanes (8,448 and 4,992 cycles
        a sounding).
      - Groups numbered continuously across soundings with a sounding tag.
-     - Bench run ``test=workload`` at the shipped 2 lanes (``ue_cycles``
-       against the locked 12,288); the sequencer's unit test at 2 to 5
-       lanes; top-level runs at 3 and 5 lanes are not made
+     - Release run 25: sign-off ``bench``, run ``test=workload`` at the
+       shipped 2 lanes; ``make test`` in the release clone, the sequencer's
+       unit test at 2 to 5 lanes. Top-level runs at 3 and 5 lanes are not
+       made
    * - R6
      - moderate
      - The basis that a second sounding of one UE used depended on when the
        first one's write-backs landed.
      - Valid set at the snapshot of each complete sounding, cleared by reset
        or a basis-reset configuration, in stream order.
-     - Bench run ``test=ordering``
+     - Release run 25: sign-off ``bench``, run ``test=ordering``
    * - R7
      - serious
      - MBIST started during traffic lost accepted beats, gave records without
@@ -79,22 +83,24 @@ S1 to S3 were each worked through the design as built.
      - While BIST is selected the core is held in reset with ready and valid
        low; soundings in flight give no record; the block leaves MBIST in its
        reset state.
-     - Bench run ``test=mbist``
+     - Release run 25: sign-off ``bench``, runs ``test=mbist`` and
+       ``test=mbist_traffic``
    * - R8
      - serious
      - ``rst_n`` alone after a passing MBIST released the core with the run
        bit still 1, and a level start re-ran March C- on live traffic.
      - A run starts only on a 0-to-1 change seen by a reference flop that
        ``rst_n`` sets; ``rst_n`` aborts a run; ``trst_n`` clears the run bit.
-     - Bench run ``test=mbist``; sign-off's gate simulation of the
-       synthesized netlist from all ones and three random starts (run 10)
+     - Release run 25: sign-off ``bench``, run ``test=mbist``, and sign-off
+       ``gatesim`` on the synthesized netlist
    * - R9
      - moderate
      - ``rst_n`` falling just after an edge left ``ch_tready`` high until the
        next edge, so a beat completed into logic in reset.
      - ``ch_tready`` and ``res_tvalid`` gated by the asynchronously asserted
        reset, with a bounded maximum delay.
-     - Bench run ``test=reset``; the bench's handshake monitor in every run
+     - Release run 25: sign-off ``bench``, run ``test=reset``, and the
+       bench's handshake monitor in every run
    * - R10
      - moderate
      - ``scan_out`` had delays only in shift, and in capture the reset bypass
@@ -102,37 +108,40 @@ S1 to S3 were each worked through the design as built.
      - Scan ports carry delays in every mode, with a false path and reason
        outside shift; ``rst_n`` held at 1 by case analysis in shift and
        capture.
-     - ``signoff run --early`` in CI, every mode
+     - Release run 25: sign-off ``sdc``, ``constrained``, ``exceptions`` and
+       ``slack`` in every mode; ``make early`` in ``make test`` in the
+       release clone
    * - R11
      - minor
      - BIST select was constant in every mode, so its 3,300-pin net was
        never timed.
      - BIST select free in ``mbist`` and gated by ``test_mode``.
-     - ``mbist`` mode in sign-off timing
+     - Release run 25: the ``mbist`` mode of sign-off ``slack``
    * - R12
      - minor
      - Done and a fail bit rising on one edge crossed through separate
        synchronizers, so a capture could read done with a clear fail bit.
      - Fail bits final before done, read as data qualified by the
        synchronized done.
-     - MBIST unit test with a fault on the last word; bench run
-       ``test=mbist +fakeram_fault=16``; ``make mbist-gate`` on the final
-       netlist, through the TAP, with a fault on the last read of a basis-store
-       macro (run 13)
+     - Release run 25: ``make mbist-gate`` on the final netlist through the
+       TAP, with a fault on the last read of a basis-store macro; sign-off
+       ``bench``, run ``test=mbist +fakeram_fault=16``; the MBIST unit test
+       in ``make test`` in the release clone
    * - R13
      - minor
      - Chains stitched by placement could end on a synchronizer's first
        stage.
      - Synchronizer flops kept out of the chains.
-     - ``scripts/check_floorplan.py`` (no synchronizer flop on a chain) in
-       CI; ``make scan-shift``; sign-off ``crossings`` on the first full pass
+     - Release run 25: ``make check_final`` (no synchronizer flop on a
+       chain), ``make scan-shift`` and sign-off ``crossings``
    * - R14
      - minor
      - A 0.2 mW top-up on each macro counted 6 to 8 mW of SRAM power where
        the requirements count 2.4 mW.
      - No top-up; the Liberty figure stays in sign-off as an upper bound, and
        the power report gives the requirements' count beside it.
-     - The per-rail power report of the first full pass
+     - Release run 25: ``make power-report`` (the specification's count
+       beside Liberty's figure)
    * - S1
      - serious
      - Anchors share no phase reference: a rank-one channel whose port vector
@@ -144,9 +153,9 @@ S1 to S3 were each worked through the design as built.
        with the same column of the previous new anchor is real and not
        negative (specification, Write-back and phase alignment), in the
        model and the RTL.
-     - Model test of the case in ``tests/model`` (the dominant eigenvalue
-       falls to 0 without the turn and stays at 0.995 with it); the
-       basis-store unit test against the model's aligned anchors
+     - ``make test`` in the release clone of run 25: the model test of the
+       case in ``tests/model`` and the basis-store unit test against the
+       model's aligned anchors
    * - S2
      - serious
      - By the plan's own figures the lanes under two bump columns draw 3.0 to
@@ -159,15 +168,15 @@ S1 to S3 were each worked through the design as built.
        was measured. Sign-off's power check on the first final layout gave
        106.75 mW on the workload and its ir check 1.00% of drop, so the lanes
        stay in the centre.
-     - ``flow/ir_trial.tcl`` (run 03); sign-off ``power`` and ``ir`` on the
-       final layout (run 14)
+     - Release run 25: sign-off ``power`` and ``ir`` on the final layout;
+       ``flow/ir_trial.tcl`` (run 03, trial 25c3)
    * - S3
      - moderate
      - At 3 or 5 lanes a sounding's last batch waits for a next sounding that
        may never come, so the block hangs.
      - The last batch runs with its unused lanes idle, and the next sounding
        starts at lane 0 of a new batch (specification, Lane arithmetic).
-     - The sequencer's unit test at 2, 3, 4 and 5 lanes, which fails unless
-       idle lanes occur. Every top-level bench run is at the shipped 2
-       lanes, where a sounding fills 32 batches exactly, so the case does
-       not arise at the top level
+     - ``make test`` in the release clone of run 25: the sequencer's unit
+       test at 2, 3, 4 and 5 lanes, which fails unless idle lanes occur.
+       Every top-level bench run is at the shipped 2 lanes, where a sounding
+       fills 32 batches exactly, so the case does not arise at the top level
