@@ -187,20 +187,21 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 24):
+On the final layout (``make clock-report``, run 25, release 1.0):
 
-=======  ==================================  ====================  ===================
-Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew
-=======  ==================================  ====================  ===================
-SS       286.0 / 321.3 / 369.5 ps            83.4 ps               76.1 ps
-TT       212.4 / 239.5 / 279.0 ps            66.6 ps               63.0 ps
-FF       171.6 / 194.0 / 228.4 ps            56.9 ps               58.4 ps
-=======  ==================================  ====================  ===================
+=======  ==================================  ====================  ====================================
+Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew (limit)
+=======  ==================================  ====================  ====================================
+SS       306.9 / 340.3 / 377.5 ps            70.6 ps               60.1 ps (70), ``clockgate$_319/CLK``
+TT       231.6 / 256.4 / 279.2 ps            47.6 ps               51.6 ps (60), ``clockgate$_292/CLK``
+FF       188.4 / 208.8 / 231.4 ps            43.1 ps               48.7 ps (70), ``clockgate$_292/CLK``
+=======  ==================================  ====================  ====================================
 
-The report also splits the arrivals by group. The corner-turn wrapper registers sit 9 to 11 ps
-after the mean, and the SRAM clock pins 22 to 34 ps before it, on purpose, for the macros' input
-hold. The port registers lie within 25.3 ps of the mean at SS (296.0 to 341.9 ps), and the bus
-stages within 28 ps.
+Run 24 read 83.4, 66.6 and 56.9 ps of skew and 76.1, 63.0 and 58.4 ps of slew. The report also
+splits the arrivals by group. The corner-turn wrapper registers sit 3 to 6 ps after the mean, and
+the SRAM clock pins 30 to 51 ps before it on average, on purpose, for the macros' input hold. The
+port registers lie within 20.2 ps of the mean at SS (320.1 to 356.6 ps), and the bus stages
+within 19.2 ps.
 
 The skew is the spread of every register's arrival, gated and ungated.
 
@@ -219,14 +220,17 @@ SS, and the 60 ps bar binds the pins next to their drivers at TT. ``make clock-r
 slew at every pin of the ``clk`` and ``tck`` trees at SS, TT and FF in each of the four modes and
 fails where a pin is over its corner's limit.
 
-Two changes brought the tree within these limits. In run 24 one BUFx16f drove four SRAM clock
+Three changes brought the tree within these limits. In run 24 one BUFx16f drove four SRAM clock
 repeaters, one macro gate, four register clock gates and four tree buffers over 48 x 67 um, and
 the register clock gate ``clockgate$_287`` on it read 76.1 ps at SS and 63.0 ps at TT. Where a
 tree net carries two or more macro clock loads (gates or repeaters) and other loads too, a twin
 of its driver, fed from the same input net and placed beside it, now takes the macro loads. The
 macro clocks keep the same number of stages, so their early arrival for the input hold stays.
 The macro clock pins themselves read up to 68.3 ps at SS behind an ``ICGx4``, so the macro gates
-are now ``ICGx5``.
+are now ``ICGx5``. With these two, trial 25c4 still read 71.9 ps at SS on ``clockgate$_318/CLK``,
+behind a BUFx12f that drove ten BUFx8 and an ``ICGx5`` over 50 x 70 um. The ECO stage therefore
+times every clock pin at SS and upsizes by one step the driver of each pin above 93% of the limit
+(65.1 ps), in up to three rounds, after its data repair.
 
 The constraints set no transition limit on data paths. Liberty's own limits hold them in the
 flow's repair and in sign-off's electrical check, and the ECO stage repairs data slew to 10%

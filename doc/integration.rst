@@ -6,7 +6,7 @@ in the SoC, one per 100 MHz carrier. This page lists what the SoC must
 provide and what it can rely on. Port timing, reset behaviour and the result
 record are in the interface specification, and the floorplan and power grid
 are in the floorplan and clocking guide. The figures below come from the
-layout of run 24, and each table names its run.
+layout of run 25 (release 1.0), and each table names its run.
 
 Clocks and resets
 -----------------
@@ -27,15 +27,15 @@ tree builder as the insertion delay behind the pin. The timing models
 already carry the delay in their arcs, so do not add it again when you time
 with them.
 
-.. table:: Insertion delay from the ``clk`` pin in ps, run 24
+.. table:: Insertion delay from the ``clk`` pin in ps, run 25
 
    ======  =========================  =========================
    Corner  Registers (25,586 pins)    SRAM clock pins (24)
            min / mean / max           min / mean / max
    ======  =========================  =========================
-   SS      286.0 / 321.3 / 369.5      230.2 / 287.8 / 357.2
-   TT      212.4 / 239.5 / 279.0      168.7 / 213.4 / 268.1
-   FF      171.6 / 194.0 / 228.4      134.4 / 172.0 / 218.9
+   SS      306.9 / 340.3 / 377.5      239.8 / 289.3 / 329.6
+   TT      231.6 / 256.4 / 279.2      178.0 / 219.0 / 248.2
+   FF      188.4 / 208.8 / 231.4      142.9 / 179.2 / 206.9
    ======  =========================  =========================
 
 The figures are late rising arrivals with the functional constraints'
@@ -68,17 +68,17 @@ whole power of the block. Sign-off measures the power on the sustained
 workload run of the testbench at TT and 0.70 V, with the activity of that run
 on every net of the extracted design.
 
-.. table:: Power on the workload, run 24
+.. table:: Power on the workload, run 25
 
    ===========================================  ============  ==============
    Figure                                       Workload      1.25 times it
    ===========================================  ============  ==============
-   Power, each rail                             70.90 mW      88.63 mW
-   Current, each rail                           101.28 mA     126.60 mA
+   Power, each rail                             69.64 mW      87.05 mW
+   Current, each rail                           99.49 mA      124.36 mA
    SRAMs, from the macros' Liberty              4.339 mW
    SRAMs, by the specification's count          1.251 mW
-   Clock network                                13.77 mW
-   Leakage                                      3.25 mW
+   Clock network                                12.17 mW
+   Leakage                                      3.26 mW
    ===========================================  ============  ==============
 
 Sign-off's power and drop analyses take the SRAM power from the macros'
@@ -101,15 +101,15 @@ peak workload power, from the supply to the cells. The drops of the block
 and of the SoC above its bumps add, so the 3% is split between them. The
 block takes 1.5% of each rail and leaves 1.5% (10.5 mV at 0.70 V) to the SoC
 grid, the bumps and the package, which must hold it while each rail of every
-copy of the block carries 126.6 mA.
+copy of the block carries 124.4 mA.
 
-.. table:: Static drop per rail in % of 0.70 V, run 24
+.. table:: Static drop per rail in % of 0.70 V, run 25
 
    ====  ===========  =============  ===========  =====================  =========================
    Rail  Workload     1.25 times it  Block share  SoC share above bumps  Worst point of the block
    ====  ===========  =============  ===========  =====================  =========================
-   VDD   0.94         1.18           1.5          1.5                    (232.3, 179.0) um, M1
-   VSS   0.81         1.01           1.5          1.5                    (201.2, 179.3) um, M1
+   VDD   1.10         1.37           1.5          1.5                    (240.0, 180.1) um, M1
+   VSS   1.07         1.34           1.5          1.5                    (274.3, 182.5) um, M1
    ====  ===========  =============  ===========  =====================  =========================
 
 The block's drop is measured with its bumps as ideal sources. Sign-off's ir
@@ -127,7 +127,7 @@ checkerboard over the whole outline, 7 columns by 4 rows and 14 bumps a
 rail. Each landing is a 16 um square. The table gives the rail at each
 centre, in um from the block's origin with the block in R0, north row first.
 
-.. table:: Bump landings by centre, run 24
+.. table:: Bump landings by centre, run 25
 
    ========  =====  =====  ======  ======  ======  ======  ======
    y \\ x    32.79  82.79  132.79  182.79  232.79  282.79  332.79
@@ -176,7 +176,7 @@ To run MBIST and read its result:
 
 While a run lasts, the functional core is held in reset with ``ch_tready``
 and ``res_tvalid`` low, and the pass-through bus keeps running. On the final
-netlist of run 24 (``make mbist-gate``), the core was held for 15,376
+netlist of run 25 (``make mbist-gate``), the core was held for 15,376
 ``clk`` cycles and released 15,379 cycles (12.5 us) after the Update-DR that
 set the run bit. The register layouts, the fail-bit numbering by macro and
 the effect of each reset on a run are in the DFT guide (Daegu-PSU design for
@@ -201,11 +201,11 @@ Signal                       Shift and capture
 
 The PDK's scan flop (``SDFHx1``) has only an inverted output, so a chain can
 invert its data. A load or unload takes as many shift cycles as the longest
-chain, 800 (8 us at 100 MHz) in run 24. The chains are stitched and ordered
+chain, 800 (8 us at 100 MHz) in run 25. The chains are stitched and ordered
 in layout, so their order changes with every layout. Take them for your
 pattern generator from the final netlist (``psu.v``).
 
-.. table:: Scan chains of the final netlist, run 24
+.. table:: Scan chains of the final netlist, run 25
 
    =====  =========  ==============================================================
    Flops  Inverting  Chains
@@ -249,7 +249,7 @@ following:
 
 * Every signal pin as placed, on M4 and M6 at the west and east edges and on
   M5 at the north and south edges.
-* ``VDD`` and ``VSS`` as the M9 straps of each rail (60 a rail in run 24,
+* ``VDD`` and ``VSS`` as the M9 straps of each rail (60 a rail in run 25,
   1.6 um wide at a 6 um pitch), which is where the SoC grid and the bumps
   land.
 * One obstruction over the whole outline on each of M1 to M8.
@@ -285,7 +285,7 @@ model, the block cannot be placed, a net is left open or has router markers,
 a path through the model is unconstrained, or a section of the report is
 missing.
 
-On the final 2-lane layout of run 24 (365.58 x 182.79 um, in a 400.14 x
+On the final 2-lane layout of run 25 (365.58 x 182.79 um, in a 400.14 x
 217.35 um die), all 17 nets of the test top routed with no router markers and
 no wiring faults, and the model gave these slacks in ps:
 
@@ -293,17 +293,17 @@ no wiring faults, and the model gave these slacks in ps:
 Path                                      SS      SS      TT      TT      FF      FF
                                           setup   hold    setup   hold    setup   hold
 ========================================  ======  ======  ======  ======  ======  ======
-Top flop to ``ch_tdata[0]`` (north)        367.4   284.2   501.2   194.1   573.3   138.4
-Top flop to ``ant_in_data[301]`` (west)    445.1   234.4   555.0   158.0   619.4   109.8
-``res_tdata[0]`` (south) to top flop       405.9   286.2   505.9   221.1   565.4   177.5
-``ant_out_data[300]`` (east) to top flop   418.0   284.0   511.8   216.9   570.2   174.0
+Top flop to ``ch_tdata[0]`` (north)        356.8   299.6   512.6   181.4   597.5   110.6
+Top flop to ``ant_in_data[301]`` (west)    522.6   156.6   606.5   106.8   652.2    72.9
+``res_tdata[0]`` (south) to top flop       394.2   304.4   498.0   232.0   557.8   186.9
+``ant_out_data[300]`` (east) to top flop   447.6   269.1   524.4   216.4   566.2   185.5
 ========================================  ======  ======  ======  ======  ======  ======
 
 Each corner's model is written in a session of its own, with no driving cell
 on the block's ports, so the fast model carries the fast corner's
-clock-to-output: 265.6 to 285.1 ps on ``res_tvalid`` at the smallest load
-over the table's other index, against 461.3 to 501.9 ps in the slow model
-(run 24).
+clock-to-output: 277.5 to 310.1 ps on ``res_tvalid`` at the smallest load
+over the table's other index (rise and fall of its first arc), against
+472.2 to 527.3 ps in the slow model (run 25).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that
@@ -322,7 +322,7 @@ of each rail under it. It fails on a missing map or an unreadable line, on a
 landing off the 50 um grid or out of the checkerboard, on a landing outside
 the outline, and on a landing that overlaps no M9 shape of its own rail.
 Every landing spans straps of both rails, so only the checkerboard test can
-find a landing named for the wrong rail. On run 24 all 28 landings passed,
+find a landing named for the wrong rail. On run 25 all 28 landings passed,
 each over three M9 straps of its own rail and three of the other.
 
 The bump step failed as expected on four spoiled inputs, each run through

@@ -338,8 +338,8 @@ RTL freeze
 ----------
 
 The RTL is frozen at ``LANES`` = 2, and with it the outline of 365.58 x
-182.79 um (66,824 um2), which puts the final layout of run 24 at 63.3% of
-the area free of macros and halos. The derivation of the outline is in the physical plan
+182.79 um (66,824 um2), which puts the final layout of run 25 (release 1.0)
+at 62.6% of the area free of macros and halos. The derivation of the outline is in the physical plan
 (Daegu-PSU floorplan and clocking, Outline). The RTL was first frozen at 4
 lanes. It changed once after that freeze, for two reasons from reports: the
 lane count, set to 2 by the size rule once the throughput goal was corrected
