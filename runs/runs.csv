@@ -75,3 +75,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 25c5_clock_eco_trial,2026-12-25,7bbc6cf,final,8.1,,6.8,26,0,,,25c4 with the ECO clock round that upsizes drivers of clock pins over 93% of the limit at SS; flow gate +8.1 ps SS and +6.8 ps FF; own clock report PASS (64.8 ps SS; 56.4 TT; 53.7 FF at clockgate$_304/CLK); register skew 69.7/54.4/45.1 ps SS/TT/FF; kept as commit 7bbc6cf
 25_record_first,2026-12-25,1698acf,signoff,8.1,,6.8,26,0,,,make signoff with --record from a fresh build (layout of trial 25c5); sign-off electrical failed port_buffers on ch_tdata[81] (setup repair had taken out its buffer); stopped before its end and its figures not kept
 25_record,2026-12-25,ed4dbc9,signoff,12.4,,6.5,21,0,17958,90254,make signoff with --record from a fresh build after placement keeps the port buffers: SIGNOFF PASS (28 passed) and runs/signoff.csv written; own check equiv-final failed on the scan_out port marks and passed after commit d7a6701; flow gate +1.2 ps SS; hold buffers 4777; utilization 62.6%; SLVT 9.0% of 120841 cells; power 69.64 mW; drop 1.10% VDD 1.07% VSS
+25_release,2026-12-25,133b9f8,signoff,12.4,,6.5,21,0,17958,90254,release 1.0: make signoff from a fresh clone with HOME unset and an empty build folder under --release: SIGNOFF PASS (29 passed; record within 2% of runs/signoff.csv) and every own check passed in 84.6 min; final DEF identical to 25_record; flow gate +1.2 ps SS and +6.6 ps FF; own clock report worst 60.1 ps SS and 51.6 ps TT; hold buffers 4777; power 69.64 mW; drop 1.10% VDD 1.07% VSS
