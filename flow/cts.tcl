@@ -77,60 +77,109 @@ proc macro_hold_slack {inst} {
   return $worst
 }
 
+# Lead of each macro's clock over its wrapper registers, fast corner
+# The lead is the mean early arrival at the clock pins of the wrapper's registers less that at the
+# macro's own clock pin. The floorplan guide derives the lead that the macro's hold needs.
+set wrapper_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(.*\.u_sram)\.} [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    regexp {^(.*\.u_sram)\.} [$inst getName] -> wrapper
+    dict lappend wrapper_flops $wrapper $inst
+  }
+}
+proc macro_lead {inst} {
+  regsub {\.macro$} [$inst getName] {} wrapper
+  set sum 0.0
+  set count 0
+  foreach flop [dict get $::wrapper_flops $wrapper] {
+    set sum [expr {$sum + [get_property [get_pins [string map {\\ \\\\} [$flop getName]]/CLK] arrival_min_rise]}]
+    incr count
+  }
+  set macro_arrival [get_property [get_pins [string map {\\ \\\\} [$inst getName]]/clk] arrival_min_rise]
+  return [expr {$sum / $count - $macro_arrival}]
+}
+
+# First pin of a macro's own clock branch
+# That is the input of the macro's clock repeater where it has one, else the clock pin of its gate.
+proc macro_branch_pin {gate} {
+  foreach iterm [[[$gate findITerm CLK] getNet] getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match sram_clock_repeater* [$driver getName]]} {
+      return [$driver findITerm A]
+    }
+  }
+  return [$gate findITerm CLK]
+}
+
 # Clock the macros early for their hold
 # The gate's own delay (80 to 110 ps at the fast corner) makes a macro on a leaf later than the flops
-# of its channel. Each macro that misses the hold margin at the fast corner has its gate moved to the
-# nearest clk tree buffer that is early enough, so that the wire stays short and the upper tree keeps
-# its balance. The flop-to-macro paths are short, so the setup that they give up is spare, and the
-# read paths gain it.
+# of its channel. Each macro that misses the hold aim at the fast corner has its clock branch moved
+# to the nearest clk tree buffer that is early enough, so that the upper tree keeps its balance. A
+# buffer up to 40 ps earlier than needed is taken, since the flop-to-macro paths have some 600 ps of
+# setup to spare at the slow corner and the read paths gain what the macro's clock leads. The first
+# pass moves the gates. The second comes after the repeaters, whose own delay costs the macro part
+# of its lead: it moves a repeater's input to any tree buffer and the repeater half way to it, and a
+# gate without a repeater within twice the repeater reach.
 set hold_aim $::env(PSU_SRAM_HOLD_MARGIN)
+set lead_window 40.0
 set tree_buffers {}
 foreach inst [$block getInsts] {
   if {[string match clkbuf_*_clk [$inst getName]]} {
     lappend tree_buffers $inst
   }
 }
-for {set round 1} {$round <= 4} {incr round} {
-  set moved 0
-  foreach entry $sram_gates {
-    lassign $entry inst gate
-    set slack [macro_hold_slack $inst]
-    if {$slack >= $hold_aim} {
-      continue
-    }
-    set gate_name [string map {\\ \\\\} [$gate getName]]
-    set clock_arrival [get_property [get_pins $gate_name/CLK] arrival_min_rise]
-    set latest [expr {$clock_arrival - ($hold_aim - $slack)}]
-    lassign [$gate getLocation] gate_x gate_y
-    set best ""
-    set best_distance 1e12
-    foreach buffer $tree_buffers {
-      set arrival [get_property [get_pins [$buffer getName]/Y] arrival_min_rise]
-      if {$arrival > $latest || $arrival < $latest - 20.0} {
+proc move_macro_clocks {pass reach} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set moved 0
+    foreach entry $::sram_gates {
+      lassign $entry inst gate
+      set slack [macro_hold_slack $inst]
+      if {$slack >= $::hold_aim} {
         continue
       }
-      lassign [$buffer getLocation] x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$distance < $best_distance} {
-        set best $buffer
-        set best_distance $distance
+      set pin [macro_branch_pin $gate]
+      set pin_inst [$pin getInst]
+      set pin_name "[string map {\\ \\\\} [$pin_inst getName]]/[[$pin getMTerm] getName]"
+      set latest [expr {[get_property [get_pins $pin_name] arrival_min_rise] - ($::hold_aim - $slack)}]
+      set repeater [string match sram_clock_repeater* [$pin_inst getName]]
+      lassign [$gate getLocation] gate_x gate_y
+      lassign [$pin_inst getLocation] pin_x pin_y
+      set best ""
+      set best_distance 1e12
+      foreach buffer $::tree_buffers {
+        set arrival [get_property [get_pins [$buffer getName]/Y] arrival_min_rise]
+        if {$arrival > $latest || $arrival < $latest - $::lead_window} {
+          continue
+        }
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance && ($repeater || $distance <= $reach)} {
+          set best $buffer
+          set best_distance $distance
+        }
       }
+      if {$best eq ""} {
+        puts "cts: pass $pass, no tree buffer in reach is early enough for [$inst getName]"
+        continue
+      }
+      $pin disconnect
+      $pin connect [[$best findITerm Y] getNet]
+      # Keep a moved repeater half way between its new driver and the gate
+      if {$repeater} {
+        lassign [$best getLocation] x y
+        $pin_inst setLocation [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]
+      }
+      incr moved
     }
-    if {$best eq ""} {
-      puts "cts: no tree buffer is early enough for [$inst getName]"
-      continue
+    estimate_parasitics -placement
+    puts "cts: pass $pass round $round moved $moved macro clocks to earlier tree buffers"
+    if {$moved == 0} {
+      break
     }
-    set clock_pin [$gate findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect [[$best findITerm Y] getNet]
-    incr moved
-  }
-  estimate_parasitics -placement
-  puts "cts: round $round moved $moved macro gates to earlier tree buffers"
-  if {$moved == 0} {
-    break
   }
 }
+move_macro_clocks 1 1e12
+
 # Drive each far macro gate from a buffer of its own
 # A gate moved to an earlier tree buffer can sit 100 um or more from it, and that wire shares the
 # buffer with the buffer's own leaves, so the gate's clock pin slewed by up to 132 ps at the typical
@@ -164,6 +213,8 @@ foreach entry $sram_gates {
 }
 estimate_parasitics -placement
 puts "cts: $repeaters macro gates got a buffer of their own"
+
+move_macro_clocks 2 [expr {2 * $reach}]
 
 # Give the macro clocks of a crowded tree net a driver of their own
 # The moves above can hang several macro gates and repeaters on one tree buffer beside its own
@@ -217,7 +268,7 @@ puts "cts: $twins tree buffers got a twin for their macro clocks"
 foreach entry $sram_gates {
   lassign $entry inst gate
   set gate_name [string map {\\ \\\\} [$gate getName]]
-  puts "cts: [$inst getName] hold slack [format %.1f [macro_hold_slack $inst]] ps, gate on [[[$gate findITerm CLK] getNet] getName]"
+  puts "cts: [$inst getName] lead [format %.1f [macro_lead $inst]] ps, hold slack [format %.1f [macro_hold_slack $inst]] ps, gate on [[[$gate findITerm CLK] getNet] getName]"
 }
 
 # Restitch the chains leaf by leaf
@@ -457,10 +508,13 @@ puts $report "endpoint pins: $pin_kinds"
 close $report
 
 # Repair setup at the slow corner and hold at the fast one
+# Hold repair mends only the ends that miss by more than the small negative margin and pads no end
+# that meets, since the wires are only estimated here. The ECO stage repairs hold on the extracted
+# route.
 set before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
 set after_setup [llength [$block getInsts]]
-repair_timing -hold
+repair_timing -hold -hold_margin $::env(PSU_HOLD_MARGIN_EARLY)
 set after_hold [llength [$block getInsts]]
 puts "cts: setup repair added [expr {$after_setup - $before}] cells, hold repair [expr {$after_hold - $after_setup}]"
 

@@ -32,10 +32,14 @@ proc slack_line {} {
 }
 puts "eco: routed [slack_line]"
 
-# Note each cell's place and master
+# Note each cell's place and layout
 set before {}
+proc layout_of {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} cell
+  return [list [$inst getLocation] $cell]
+}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  dict set before [$inst getName] [layout_of $inst]
 }
 
 # Repair slew, setup and hold
@@ -45,9 +49,102 @@ foreach inst [$block getInsts] {
 # and its reroute lengthened the input-port paths.
 remove_fillers
 global_route -start_incremental
+
+# Take out the hold buffers that the routed layout no longer needs
+# Hold repair before routing works on estimated wires. On the routed layout of run 25 the worst
+# hold path through 3,054 of its 3,546 chains of hold buffers still met hold with the chain's own
+# delay taken off. A chain (a hold buffer that no other hold buffer drives, with every hold buffer
+# downstream of it) comes out where that bare slack keeps PSU_ECO_HOLD_KEEP at the fast corner, and
+# the wires of its nets are routed again. Hold repair below mends any end that falls short.
+proc signal_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  return [list $input $output]
+}
+set hold_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict set hold_buffers [$inst getName] $inst
+  }
+}
+set spare_buffers {}
+set spare_chains 0
+set chain_count 0
+foreach {name inst} $hold_buffers {
+  lassign [signal_pins $inst] input output
+  set fed_by_hold 0
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $hold_buffers [[$iterm getInst] getName]]} {
+      set fed_by_hold 1
+    }
+  }
+  if {$fed_by_hold} {
+    continue
+  }
+  incr chain_count
+  set members {}
+  set last $name
+  set front [list $name]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach member $front {
+      lappend members $member
+      set last $member
+      lassign [signal_pins [dict get $hold_buffers $member]] member_input member_output
+      foreach iterm [[$member_output getNet] getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $hold_buffers [[$iterm getInst] getName]]} {
+          lappend next [[$iterm getInst] getName]
+        }
+      }
+    }
+    set front $next
+  }
+  set path_end [lindex [find_timing_paths -path_delay min -corner fast -through [get_pins $name/Y] -group_path_count 1] 0]
+  if {$path_end eq ""} {
+    continue
+  }
+  set delay [expr {[get_property [get_pins $last/Y] arrival_min_rise] - [get_property [get_pins $name/A] arrival_min_rise]}]
+  if {[get_property $path_end slack] - $delay >= $::env(PSU_ECO_HOLD_KEEP)} {
+    lappend spare_buffers {*}$members
+    incr spare_chains
+  }
+}
+set freed_nets {}
+foreach name $spare_buffers {
+  foreach iterm [signal_pins [dict get $hold_buffers $name]] {
+    dict set freed_nets [[$iterm getNet] getName] 1
+  }
+}
+# Name every buffer, since remove_buffers without a name takes out every buffer of the design, and
+# stop if any cell but those named went. The command leaves a buffer that it finds constrained.
+set removed 0
+if {[llength $spare_buffers] > 0} {
+  set count_before [llength [$block getInsts]]
+  remove_buffers {*}$spare_buffers
+  foreach name $spare_buffers {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  if {$count_before - [llength [$block getInsts]] != $removed} {
+    error "eco: remove_buffers took out [expr {$count_before - [llength [$block getInsts]]}] cells, of which $removed were named"
+  }
+}
+puts "eco: took out $removed of [llength $spare_buffers] hold buffers of $spare_chains spare chains (of $chain_count) with $::env(PSU_ECO_HOLD_KEEP) ps kept"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
 
 # Sharpen the clock edges near the limit
 # The tree is built on estimated wires, and later repair sizes up clock gates, which loads their
@@ -109,15 +206,60 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# Swap SLVT cells to LVT where the routed paths keep their slack
+# An SLVT cell leaks several times what its LVT twin does, and the twin has the same layout, so the
+# swap needs no new wires. Each SLVT cell outside the clock network is swapped, the one with the most
+# setup slack first, and swapped back if the worst slack through its output then falls under
+# PSU_VT_SWAP_MARGIN at the slow corner. Placement's mark that keeps port buffers from repair is
+# lifted for the swap alone, since the buffer itself stays.
+set vt_candidates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_SL $master]} {
+    continue
+  }
+  set output [lindex [signal_pins $inst] 1]
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set pin [get_pins "[string map {\\ \\\\} [$inst getName]]/[[$output getMTerm] getName]"]
+  lappend vt_candidates [list [get_property $pin slack_max] $inst $pin]
+}
+puts "eco: before the threshold swap, [slack_line]"
+set swapped 0
+foreach candidate [lsort -real -decreasing -index 0 $vt_candidates] {
+  lassign $candidate slack inst pin
+  if {$slack < $::env(PSU_VT_SWAP_MARGIN)} {
+    break
+  }
+  set master [$inst getMaster]
+  regsub {_SL$} [$master getName] {_L} twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster $twin
+  if {[get_property $pin slack_max] < $::env(PSU_VT_SWAP_MARGIN)} {
+    $inst swapMaster $master
+  } else {
+    incr swapped
+  }
+  $inst setDoNotTouch $kept
+}
+puts "eco: swapped $swapped of [llength $vt_candidates] SLVT cells to LVT with $::env(PSU_VT_SWAP_MARGIN) ps of setup slack kept, [slack_line]"
+
 detailed_placement
 check_placement
 
 # Free the wires of every net that touches a new, moved or resized cell
+# A threshold swap keeps the cell's layout, so it frees no wire.
 set touched {}
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  set now [layout_of $inst]
   if {[dict exists $before $name] && [dict get $before $name] eq $now} {
     continue
   }
@@ -127,6 +269,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $freed_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {

@@ -76,7 +76,9 @@ export PSU_ALIGN_LEVELS ?= 12
 
 # Clock tree settings
 export PSU_CTS_SKEW ?= 30
-export PSU_SRAM_HOLD_MARGIN ?= 10
+export PSU_SRAM_HOLD_MARGIN ?= 15
+# Hold margin of the repairs before routing, in ps; below 0 so that no end that meets hold is padded
+export PSU_HOLD_MARGIN_EARLY ?= -1
 # Longest wire from a tree buffer to a macro's clock gate without a buffer of its own, in um
 export PSU_CLOCK_REACH ?= 20
 # Largest distance of a port register's clock arrival from the mean that the tree stage leaves, and
@@ -91,6 +93,13 @@ export PSU_GRT_ADJUST ?= M2 0.5 M3 0.3 M4 0.2 M5 0.3 M6 0.0 M7 0.3
 # ECO settings
 # Setup slack that each post-route round repairs to, in ps
 export PSU_ECO_SETUP_MARGIN ?= 0
+# Hold slack that each post-route round repairs to, and the bare hold slack that a chain of hold
+# buffers must keep to be taken out, in ps. Any margin of 0 or more also pads the ends that meet
+# hold narrowly, which put 1,420 buffers on ends that met hold in a trial; just under 0 pads none.
+export PSU_ECO_HOLD_MARGIN ?= -0.01
+export PSU_ECO_HOLD_KEEP ?= 5
+# Setup slack at the slow corner that a cell swapped from SLVT to LVT must keep, in ps
+export PSU_VT_SWAP_MARGIN ?= 15
 
 # Drop trial settings
 export PSU_PEAK_MW ?= 120
@@ -142,13 +151,13 @@ $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 
 # The tree and the route trial run at 8 threads whatever the caller sets.
 $(STAMPS)/cts: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_CLOCK_REACH) $(PSU_PORT_SKEW_AIM) $(PSU_PORT_REACH))
+	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_HOLD_MARGIN_EARLY) $(PSU_CLOCK_REACH) $(PSU_PORT_SKEW_AIM) $(PSU_PORT_REACH))
 $(RESULT_DIR)/5_cts.odb: THREADS := 8
 $(RESULT_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(PNR_CMD) -log $(REPORT_DIR)/5_cts.log flow/cts.tcl
 
 $(STAMPS)/groute: $(RESULT_DIR)/5_cts.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/5_cts.def flow/groute.tcl flow/common.tcl $(SDC_FILES),$(PSU_GRT_ADJUST))
+	$(call content_stamp,$(RESULT_DIR)/5_cts.def flow/groute.tcl flow/common.tcl $(SDC_FILES),$(PSU_GRT_ADJUST) $(PSU_HOLD_MARGIN_EARLY))
 $(RESULT_DIR)/6_groute.odb: THREADS := 8
 $(RESULT_DIR)/6_groute.odb: $(STAMPS)/groute
 	$(PNR_CMD) -log $(REPORT_DIR)/6_groute.log flow/groute.tcl
@@ -165,7 +174,7 @@ $(RESULT_DIR)/7_route.spef: $(RESULT_DIR)/7_route.odb flow/extract.tcl
 	EXTRACT_STAGE=7_route $(PNR_CMD) -log $(REPORT_DIR)/7_route_extract.log flow/extract.tcl
 
 $(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN))
+	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN))
 $(RESULT_DIR)/8_eco.odb: THREADS := 8
 $(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
 	ECO_FROM=7_route ECO_TO=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
@@ -174,7 +183,7 @@ $(RESULT_DIR)/8_eco.spef: $(RESULT_DIR)/8_eco.odb flow/extract.tcl
 	EXTRACT_STAGE=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco_extract.log flow/extract.tcl
 
 $(STAMPS)/eco2: $(RESULT_DIR)/8_eco.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN))
+	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN))
 $(RESULT_DIR)/8_eco2.odb: THREADS := 8
 $(RESULT_DIR)/8_eco2.odb: $(STAMPS)/eco2
 	ECO_FROM=8_eco ECO_TO=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl

@@ -41,7 +41,8 @@ puts "groute: before repair WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd
 
 # Repair on the routed wires
 # Long wires that placement estimated short get buffers here, and the cells that repair adds or
-# resizes are routed again incrementally.
+# resizes are routed again incrementally. Hold keeps the tree stage's margin: a margin of 5 ps here
+# put 3,152 hold buffers into run 25, most of them on ends that already met hold.
 set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*}
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
@@ -52,7 +53,7 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $::env(PSU_HOLD_MARGIN_EARLY)
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORT_DIR)/6_groute_congestion_repair.rpt
