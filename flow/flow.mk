@@ -377,7 +377,9 @@ clock-report:
 
 # Hold buffers by the endpoints that they drive
 # HOLD_STAGE names a routed checkpoint with its SPEF, the final one by default. Like the clock
-# report, it never starts the layout flow, and a missing checkpoint or SPEF fails it.
+# report, it never starts the layout flow, and a missing checkpoint or SPEF fails it. Beside the
+# report it writes hold_buffers.tsv, every hold buffer with its chain's class, which the power
+# report reads.
 export HOLD_STAGE ?= 9_final
 
 .PHONY: hold-report
@@ -385,10 +387,11 @@ hold-report: private THREADS := 4
 hold-report:
 	@test -s $(RESULT_DIR)/$(HOLD_STAGE).odb || { echo "hold-report: no $(RESULT_DIR)/$(HOLD_STAGE).odb"; exit 1; }
 	@mkdir -p $(REPORT_DIR)
-	rm -f $(REPORT_DIR)/hold_buffers.rpt
+	rm -f $(REPORT_DIR)/hold_buffers.rpt $(REPORT_DIR)/hold_buffers.tsv
 	@echo "hold-report: reading $(RESULT_DIR)/$(HOLD_STAGE).odb"
 	$(PNR_CMD) -log $(REPORT_DIR)/hold_buffers.log flow/hold_report.tcl
 	@test -s $(REPORT_DIR)/hold_buffers.rpt || { echo "hold-report: no report, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
+	@test -s $(REPORT_DIR)/hold_buffers.tsv || { echo "hold-report: no buffer table, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
 	@cat $(REPORT_DIR)/hold_buffers.rpt
 
 # Hand-off views

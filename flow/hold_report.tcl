@@ -2,7 +2,8 @@
 
 set stage [expr {[info exists ::env(HOLD_STAGE)] ? $::env(HOLD_STAGE) : "9_final"}]
 set report_file $::env(REPORT_DIR)/hold_buffers.rpt
-file delete $report_file
+set table_file $::env(REPORT_DIR)/hold_buffers.tsv
+file delete $report_file $table_file
 
 # Read the routed checkpoint at the fast corner
 set database $::env(RESULT_DIR)/$stage.odb
@@ -383,3 +384,24 @@ set report [open $report_file w]
 puts $report [join $lines \n]
 close $report
 puts "hold_report: wrote $report_file"
+
+# Write the table of hold buffers
+# One row for each buffer, with its cell, the class of its chain and the chain's head, for the
+# power breakdown by class (scripts/power_classes.py). The report above stays as it was.
+set rows {}
+dict for {head chain} $chains {
+  foreach name [dict get $chain members] {
+    lappend rows [list $name [[[dict get $hold_buffers $name] getMaster] getName] [dict get $chain class] $head]
+  }
+}
+if {[llength $rows] != [dict size $hold_buffers]} {
+  error "hold_report: the table holds [llength $rows] rows for [dict size $hold_buffers] hold buffers"
+}
+set table [open $table_file.new w]
+puts $table [join {buffer cell class chain} \t]
+foreach row [lsort -dictionary -index 0 $rows] {
+  puts $table [join $row \t]
+}
+close $table
+file rename -force $table_file.new $table_file
+puts "hold_report: wrote $table_file, [llength $rows] buffers"
