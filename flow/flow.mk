@@ -448,11 +448,15 @@ sram-access: $(SRAM_ACCESS)
 $(SRAM_ACCESS): $(RTL_SOURCES) tb/psu_tb.sv $(wildcard tests/cases/workload/*) tests/power/sram_access.sv tests/power/sram_access.py
 	python3 tests/power/sram_access.py --out $@
 
-# Per-rail power and drop of a sign-off run
-# POWER_RUN names the output folder of a run that held the power and ir checks.
+# Per-rail power and drop of a sign-off run, and its power by class of cell
+# POWER_RUN names the output folder of a run that held the power and ir checks. HOLD_TABLE is the
+# hold report's table of the same layout, which gives each hold buffer its class; make signoff runs
+# hold-report before this target.
 POWER_RUN ?= build/signoff/psu
+HOLD_TABLE ?= $(REPORT_DIR)/hold_buffers.tsv
 
 .PHONY: power-report
 power-report: $(SRAM_ACCESS)
 	python3 scripts/power_report.py --run $(POWER_RUN) --access $(SRAM_ACCESS) --limits signoff/psu.limits.toml \
 	  --supply $(PSU_SUPPLY_V) --out $(REPORT_DIR)/power_ir.rpt
+	python3 scripts/power_classes.py --run $(POWER_RUN) --hold $(HOLD_TABLE) --out $(REPORT_DIR)/power_classes.rpt

@@ -150,9 +150,9 @@ file.
 | `make gate` | the flow gate of continuous integration on the final layout |
 | `make check_final` | floorplan, pin, orientation, routing-layer, scan, utilization and SLVT rules on the final layout |
 | `make clock-report` | insertion delay and skew by register group, and worst clock-pin slew, at SS, TT and FF |
-| `make hold-report` | hold buffers of the final layout by the endpoint class that they serve |
+| `make hold-report` | hold buffers of the final layout by the endpoint class that they serve, and a table of every hold buffer with its class (`hold_buffers.tsv`) |
 | `make views-check` | reads the views in a small top, places and routes the block's pins and times a path into and out of it at each corner |
-| `make power-report` | per-rail power and worst drop with its place from a sign-off run, and the SRAM power by the specification's count |
+| `make power-report` | per-rail power and worst drop with its place from a sign-off run, the SRAM power by the specification's count, and the power by class of cell and the leakage by threshold flavour (`scripts/power_classes.py`, after `make hold-report`) |
 | `make mbist-gate` | MBIST through the TAP on the final netlist, good and faulty macros |
 | `make reset-x` | four-state check that no control output is unknown after the minimum resets |
 | `make scan-shift` | a pattern through every scan chain of a netlist |
