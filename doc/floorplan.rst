@@ -301,6 +301,61 @@ The final layout has 25,582 scan flops in 32 chains of 799 or 800. The scan flop
 output, so the data inverts from flop to flop, and the expected response of each chain must count
 the inversions along it.
 
+Power
+-----
+
+On the workload activity, sign-off puts the block at 69.64 mW (run 25, release 1.0, the typical
+corner in the functional mode). You can read where that power goes in the table below, built from
+sign-off's power of each instance. Each cell counts in the first class that takes it, in the
+table's order, and the classes add up to sign-off's figure. The clock tree class holds the tree
+buffers of ``clk`` and ``tck``, their ``_macro`` twins, the SRAM clock repeaters and every clock
+gate; this layout has no port clock buffer. The hold buffers take the class of their chain in
+``make hold-report`` (macro, scan, bus, port, other). Most of the registers' internal power
+is that of their clock pins, but sign-off gives each instance's internal power whole, with no split
+by pin, so you cannot read the clock's full share from the table. The SRAM figure is Liberty's
+typical one (the integration notes give the specification's count beside it). Figures in mW.
+
+==============================================  =======  ========  =========  =======  ======  =====
+Class                                           Cells    Internal  Switching  Leakage  Total   Share
+==============================================  =======  ========  =========  =======  ======  =====
+**Clock tree buffers and gates**                2,055    4.156     7.995      0.017    12.168  17.5%
+Tree buffers (``clkbuf_*``)                     1,655    3.605     7.724      0.007    11.336  16.3%
+Macro twins (``clkbuf_*_macro``)                7        0.054     0.072      0.000    0.127   0.2%
+SRAM clock repeaters                            19       0.182     0.101      0.000    0.283   0.4%
+Register clock gates (``clockgate$_*``)         350      0.301     0.092      0.010    0.403   0.6%
+SRAM wrapper macro gates                        24       0.013     0.005      0.000    0.019   0.0%
+**Registers (flops)**                           25,635   27.748    3.709      0.038    31.495  45.2%
+**Hold buffers**                                4,777    0.266     0.083      0.000    0.349   0.5%
+Hold buffers, macro                             2,402    0.049     0.021      0.000    0.070   0.1%
+Hold buffers, scan                              1,210    0.085     0.023      0.000    0.109   0.2%
+Hold buffers, bus                               0        0.000     0.000      0.000    0.000   0.0%
+Hold buffers, port                              394      0.015     0.005      0.000    0.021   0.0%
+Hold buffers, other                             771      0.117     0.034      0.000    0.150   0.2%
+**Setup and slew repair**                       15,301   0.882     5.113      0.043    6.039   8.7%
+Buffers and inverters (``rebuffer*``)           12,012   0.564     3.637      0.031    4.233   6.1%
+Slew and load repair buffers (``load_slew*``)   888      0.211     1.289      0.002    1.502   2.2%
+Gates rebuilt by setup repair (``remap*``)      2,401    0.107     0.187      0.010    0.304   0.4%
+**Port buffers** (``input*``, ``output*``)      1,235    0.665     1.682      0.013    2.360   3.4%
+**Other logic**                                 61,581   4.730     8.107      0.054    12.892  18.5%
+**SRAMs** (``fakeram_256x128``)                 24       1.198     0.047      3.094    4.339   6.2%
+**Total**                                       110,608  39.645    26.736     3.260    69.641  100%
+==============================================  =======  ========  =========  =======  ======  =====
+
+The total leaves out the 10,257 tap cells and 360,054 fillers, which draw nothing. Of the
+3.260 mW of leakage, the SRAMs draw 3.094 mW and the standard cells 0.166 mW, by threshold flavour:
+
+============  =======  =============  ==================================
+Flavour       Cells    Leakage (mW)   Share of standard-cell leakage
+============  =======  =============  ==================================
+SLVT (_SL)    10,854   0.130          78.2%
+LVT (_L)      17,615   0.025          14.9%
+RVT (_R)      82,115   0.011          6.9%
+============  =======  =============  ==================================
+
+``make power-report`` prints both tables after each sign-off run with ``scripts/power_classes.py``,
+from the run's ``power/instances.tsv`` and the hold report's ``hold_buffers.tsv`` of the same
+layout, into ``build/psu/reports/power_classes.rpt``.
+
 Checks
 ------
 
