@@ -386,7 +386,9 @@ clock-report:
 
 # Hold buffers by the endpoints that they drive
 # HOLD_STAGE names a routed checkpoint with its SPEF, the final one by default. Like the clock
-# report, it never starts the layout flow, and a missing checkpoint or SPEF fails it.
+# report, it never starts the layout flow, and a missing checkpoint or SPEF fails it. Beside the
+# report it writes hold_buffers.tsv, every hold buffer with its chain's class, which the power
+# report reads.
 export HOLD_STAGE ?= 9_final
 
 .PHONY: hold-report
@@ -394,10 +396,11 @@ hold-report: private THREADS := 4
 hold-report:
 	@test -s $(RESULT_DIR)/$(HOLD_STAGE).odb || { echo "hold-report: no $(RESULT_DIR)/$(HOLD_STAGE).odb"; exit 1; }
 	@mkdir -p $(REPORT_DIR)
-	rm -f $(REPORT_DIR)/hold_buffers.rpt
+	rm -f $(REPORT_DIR)/hold_buffers.rpt $(REPORT_DIR)/hold_buffers.tsv
 	@echo "hold-report: reading $(RESULT_DIR)/$(HOLD_STAGE).odb"
 	$(PNR_CMD) -log $(REPORT_DIR)/hold_buffers.log flow/hold_report.tcl
 	@test -s $(REPORT_DIR)/hold_buffers.rpt || { echo "hold-report: no report, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
+	@test -s $(REPORT_DIR)/hold_buffers.tsv || { echo "hold-report: no buffer table, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
 	@cat $(REPORT_DIR)/hold_buffers.rpt
 
 # Hand-off views
@@ -454,11 +457,15 @@ sram-access: $(SRAM_ACCESS)
 $(SRAM_ACCESS): $(RTL_SOURCES) tb/psu_tb.sv $(wildcard tests/cases/workload/*) tests/power/sram_access.sv tests/power/sram_access.py
 	python3 tests/power/sram_access.py --out $@
 
-# Per-rail power and drop of a sign-off run
-# POWER_RUN names the output folder of a run that held the power and ir checks.
+# Per-rail power and drop of a sign-off run, and its power by class of cell
+# POWER_RUN names the output folder of a run that held the power and ir checks. HOLD_TABLE is the
+# hold report's table of the same layout, which gives each hold buffer its class; make signoff runs
+# hold-report before this target.
 POWER_RUN ?= build/signoff/psu
+HOLD_TABLE ?= $(REPORT_DIR)/hold_buffers.tsv
 
 .PHONY: power-report
 power-report: $(SRAM_ACCESS)
 	python3 scripts/power_report.py --run $(POWER_RUN) --access $(SRAM_ACCESS) --limits signoff/psu.limits.toml \
 	  --supply $(PSU_SUPPLY_V) --out $(REPORT_DIR)/power_ir.rpt
+	python3 scripts/power_classes.py --run $(POWER_RUN) --hold $(HOLD_TABLE) --out $(REPORT_DIR)/power_classes.rpt
