@@ -421,6 +421,17 @@ views:
 	done
 	@cat $(REPORT_DIR)/views_abstract.rpt $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/views_$(corner).rpt)
 
+# Abstract against a release
+# The SoC's floorplan and grid are drawn on a released abstract, so a later release must keep its
+# outline, pins and supply pins. ABSTRACT_REFERENCE names that release's LEF and has no default.
+# The obstructions change with the layout under the pins and are only counted.
+ABSTRACT_CANDIDATE ?= $(VIEWS_DIR)/psu.lef
+
+.PHONY: abstract-compare
+abstract-compare:
+	@test -n "$(strip $(ABSTRACT_REFERENCE))" || { echo "abstract-compare: set ABSTRACT_REFERENCE to the released abstract (LEF)"; exit 1; }
+	python3 scripts/compare_abstract.py --reference $(ABSTRACT_REFERENCE) --candidate $(ABSTRACT_CANDIDATE) --macro $(DESIGN_TOP)
+
 # Consumer check of the views
 # A small top reads the views as a SoC would, places the block, routes a few of its pins and times
 # one path into and one out of the model at each corner. The first session places and routes, and

@@ -152,6 +152,7 @@ file.
 | `make clock-report` | insertion delay and skew by register group, and worst clock-pin slew, at SS, TT and FF |
 | `make hold-report` | hold buffers of the final layout by the endpoint class that they serve, and a table of every hold buffer with its class (`hold_buffers.tsv`) |
 | `make views-check` | reads the views in a small top, places and routes the block's pins and times a path into and out of it at each corner |
+| `make abstract-compare` | the abstract in `build/psu/views/` (or `ABSTRACT_CANDIDATE`) against a released one named by `ABSTRACT_REFERENCE`, which must match in outline, pin names, each pin's direction, use and shapes, and supply pins (obstructions are only counted) |
 | `make power-report` | per-rail power and worst drop with its place from a sign-off run, the SRAM power by the specification's count, and the power by class of cell and the leakage by threshold flavour (`scripts/power_classes.py`, after `make hold-report`) |
 | `make mbist-gate` | MBIST through the TAP on the final netlist, good and faulty macros |
 | `make reset-x` | four-state check that no control output is unknown after the minimum resets |
