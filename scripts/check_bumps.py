@@ -31,10 +31,16 @@ def statement(stream):
 
 
 def skip_to_end(stream, name):
-    for word in stream:
+    # An OBS section closes with a bare END just before END name, so a word after END that is
+    # END again starts the next test.
+    word = next(stream, None)
+    while word is not None:
         if word == "END":
-            if next(stream, None) == name:
+            word = next(stream, None)
+            if word == name:
                 return
+            continue
+        word = next(stream, None)
     raise LefError(f"no END {name}")
 
 
