@@ -32,6 +32,38 @@ proc slack_line {} {
 }
 puts "eco: routed [slack_line]"
 
+# Take back the changes of this round on the worst setup paths
+# A cell is checked by the slack through its own output when it changes, but a later change can
+# load or slow a path through it, so the worst path is read again after all changes, and every
+# changed cell on it gets its old master back, until the worst slack keeps the ECO's setup margin.
+proc restore_on_worst_paths {changes} {
+  set restored 0
+  for {set round 1} {$round <= 500} {incr round} {
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    if {$path_end eq "" || [get_property $path_end slack] >= $::env(PSU_ECO_SETUP_MARGIN)} {
+      break
+    }
+    set found 0
+    foreach point [get_property $path_end points] {
+      set name [get_full_name [get_cells -of_objects [get_property $point pin]]]
+      if {[dict exists $changes $name]} {
+        lassign [dict get $changes $name] inst master
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $kept
+        dict unset changes $name
+        incr found
+      }
+    }
+    if {$found == 0} {
+      break
+    }
+    incr restored $found
+  }
+  return [list $restored $changes]
+}
+
 # Note each cell's place and layout
 set before {}
 proc layout_of {inst} {
@@ -42,11 +74,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [layout_of $inst]
 }
 
-# Repair slew, setup and hold
-# The slew repair keeps 10% below the Liberty limit, since the route's extraction and sign-off's
-# differ by a few picoseconds near it. The setup margin is a setting: a margin of 10 ps on the 2-lane
-# layout ended 11.5 ps worse after extraction than none, because the larger repair moved more cells
-# and its reroute lengthened the input-port paths.
+# Open the route for changes
 remove_fillers
 global_route -start_incremental
 
@@ -142,9 +170,76 @@ if {[llength $spare_buffers] > 0} {
 }
 puts "eco: took out $removed of [llength $spare_buffers] hold buffers of $spare_chains spare chains (of $chain_count) with $::env(PSU_ECO_HOLD_KEEP) ps kept"
 
+# Size down cells with spare slack
+# Setup repair before routing sizes cells up on estimated wires, and many of them keep 50 ps and
+# more of setup slack on the route. Each logic cell outside the clock network whose output keeps
+# PSU_DOWNSIZE_MARGIN of setup slack at the slow corner takes the next smaller cell of its family
+# and flavour, the most slack first, and goes back if the slack through it falls under the margin
+# or its output slews slower than PSU_DOWNSIZE_SLEW. Cell names that the repairs may not use
+# (x1p5, xp33 and the like) do not match the family pattern, so no cell takes one. The slew and
+# setup repairs below then see the smaller cells, and the nets of each resized cell are routed
+# again.
+set size_steps {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    set name [$master getName]
+    if {![regexp {^(.+?)x([0-9]+f?)_ASAP7_75t_(L|R|SL)$} $name -> base drive flavour]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|TAP|FILL|DECAP|TIE)} $base]} {
+      continue
+    }
+    dict lappend size_steps "$base $flavour" [list [expr {[$master getWidth] * [$master getHeight]}] $master]
+  }
+}
+set smaller {}
+dict for {family members} $size_steps {
+  set previous ""
+  foreach member [lsort -integer -index 0 $members] {
+    set master [lindex $member 1]
+    if {$previous ne "" && [llength [get_lib_cells -quiet [$previous getName]]] > 0} {
+      dict set smaller [$master getName] $previous
+    }
+    set previous $master
+  }
+}
+set size_candidates {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![dict exists $smaller $master_name] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set output [lindex [signal_pins $inst] 1]
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+    continue
+  }
+  set pin [get_pins "[string map {\\ \\\\} [$inst getName]]/[[$output getMTerm] getName]"]
+  lappend size_candidates [list [get_property $pin slack_max] $inst $pin]
+}
+set downsized {}
+foreach candidate [lsort -real -decreasing -index 0 $size_candidates] {
+  lassign $candidate slack inst pin
+  if {$slack < $::env(PSU_DOWNSIZE_MARGIN)} {
+    break
+  }
+  set master [$inst getMaster]
+  $inst swapMaster [dict get $smaller [$master getName]]
+  if {[get_property $pin slack_max] < $::env(PSU_DOWNSIZE_MARGIN) || [get_property $pin slew_max] > $::env(PSU_DOWNSIZE_SLEW)} {
+    $inst swapMaster $master
+  } else {
+    dict set downsized [string map {\\ ""} [$inst getName]] [list $inst $master]
+  }
+}
+lassign [restore_on_worst_paths $downsized] restored downsized
+puts "eco: sized down [dict size $downsized] of [llength $size_candidates] cells with $::env(PSU_DOWNSIZE_MARGIN) ps of setup slack kept ($restored taken back on the worst paths), [slack_line]"
+
+# Repair slew and setup
+# The slew repair keeps 10% below the Liberty limit, since the route's extraction and sign-off's
+# differ by a few picoseconds near it. The setup margin is a setting: a margin of 10 ps on the 2-lane
+# layout ended 11.5 ps worse after extraction than none, because the larger repair moved more cells
+# and its reroute lengthened the input-port paths.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
 
 # Sharpen the clock edges near the limit
 # The tree is built on estimated wires, and later repair sizes up clock gates, which loads their
@@ -206,49 +301,72 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# Swap SLVT cells to LVT where the routed paths keep their slack
-# An SLVT cell leaks several times what its LVT twin does, and the twin has the same layout, so the
-# swap needs no new wires. Each SLVT cell outside the clock network is swapped, the one with the most
-# setup slack first, and swapped back if the worst slack through its output then falls under
-# PSU_VT_SWAP_MARGIN at the slow corner. Placement's mark that keeps port buffers from repair is
-# lifted for the swap alone, since the buffer itself stays.
-set vt_candidates {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $master]} {
-    continue
+# Repair hold after the clock edges are sized, since larger clock drivers move the capture times
+repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
+
+# Move cells to a slower threshold flavour where the routed paths keep their slack
+# An SLVT cell leaks several times what its LVT twin does and spends about a third more energy in
+# each switching edge, and an LVT cell about a tenth more than its RVT twin. The twins have the same
+# layout, so a swap needs no new wires. Each logic cell and scan flop outside the clock network is
+# swapped, the one with the most setup slack first, and swapped back if the worst setup slack at
+# any of its pins then falls under the pass's margin at the slow corner: SLVT to LVT first
+# (PSU_VT_SWAP_MARGIN), then LVT to RVT (PSU_RVT_SWAP_MARGIN). Placement's mark that keeps port
+# buffers from repair is lifted for the swap alone, since the buffer itself stays.
+proc cell_slack {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set slack [get_property [get_pins "[string map {\\ \\\\} [$inst getName]]/[[$iterm getMTerm] getName]"] slack_max]
+    if {[string is double -strict $slack]} {
+      set worst [expr {min($worst, $slack)}]
+    }
   }
-  set output [lindex [signal_pins $inst] 1]
-  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
-    continue
-  }
-  set pin [get_pins "[string map {\\ \\\\} [$inst getName]]/[[$output getMTerm] getName]"]
-  lappend vt_candidates [list [get_property $pin slack_max] $inst $pin]
+  return $worst
 }
-puts "eco: before the threshold swap, [slack_line]"
-set swapped 0
-foreach candidate [lsort -real -decreasing -index 0 $vt_candidates] {
-  lassign $candidate slack inst pin
-  if {$slack < $::env(PSU_VT_SWAP_MARGIN)} {
-    break
+proc swap_flavour {from to margin} {
+  set candidates {}
+  foreach inst [$::block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_$from $master] || [regexp {^(DFF|DHL|DLL|ICG|TAP|FILL|DECAP)} $master]} {
+      continue
+    }
+    set output [lindex [signal_pins $inst] 1]
+    if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    lappend candidates [list [cell_slack $inst] $inst]
   }
-  set master [$inst getMaster]
-  regsub {_SL$} [$master getName] {_L} twin_name
-  set twin [[ord::get_db] findMaster $twin_name]
-  if {$twin eq "NULL"} {
-    continue
+  set swapped {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate slack inst
+    if {$slack < $margin} {
+      break
+    }
+    set master [$inst getMaster]
+    regsub "_$from\$" [$master getName] "_$to" twin_name
+    set twin [[ord::get_db] findMaster $twin_name]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    if {[cell_slack $inst] < $margin} {
+      $inst swapMaster $master
+    } else {
+      dict set swapped [string map {\\ ""} [$inst getName]] [list $inst $master]
+    }
+    $inst setDoNotTouch $kept
   }
-  set kept [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $twin
-  if {[get_property $pin slack_max] < $::env(PSU_VT_SWAP_MARGIN)} {
-    $inst swapMaster $master
-  } else {
-    incr swapped
-  }
-  $inst setDoNotTouch $kept
+  lassign [restore_on_worst_paths $swapped] restored swapped
+  puts "eco: swapped [dict size $swapped] of [llength $candidates] cells from _$from to _$to with $margin ps of setup slack kept ($restored taken back on the worst paths), [slack_line]"
 }
-puts "eco: swapped $swapped of [llength $vt_candidates] SLVT cells to LVT with $::env(PSU_VT_SWAP_MARGIN) ps of setup slack kept, [slack_line]"
+puts "eco: before the threshold swaps, [slack_line]"
+swap_flavour SL L $::env(PSU_VT_SWAP_MARGIN)
+swap_flavour L R $::env(PSU_RVT_SWAP_MARGIN)
 
 detailed_placement
 check_placement
