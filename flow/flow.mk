@@ -409,6 +409,19 @@ hold-report:
 	@test -s $(REPORT_DIR)/hold_buffers.tsv || { echo "hold-report: no buffer table, see $(REPORT_DIR)/hold_buffers.log"; exit 1; }
 	@cat $(REPORT_DIR)/hold_buffers.rpt
 
+# SRAM clock lead and timing
+# Each macro's clock lead over the register that launches its worst hold path, the launch delay, and
+# the hold slack into the macro and the setup slack into and out of it, at FF and SS. Like the
+# clock report, it never starts the layout flow, and a missing checkpoint or SPEF fails it.
+.PHONY: macro-report
+macro-report: private THREADS := 4
+macro-report:
+	@mkdir -p $(REPORT_DIR)
+	@for corner in fast slow; do \
+	  MACRO_CORNER=$$corner $(PNR_CMD) -log $(REPORT_DIR)/macro_timing_$$corner.log flow/macro_report.tcl || exit 1; \
+	  cat $(REPORT_DIR)/macro_timing_$$corner.rpt; \
+	done
+
 # Hand-off views
 # The abstract, netlist, SPEF and SDC come from one session, and each corner's timing model from a
 # session of its own that reads that SPEF. Like the clock report, they never start the layout flow.
