@@ -250,14 +250,10 @@ The library's clock-gating checks time the enable of every gate. The gate is clo
 its flops, so its enable loses the insertion delay behind the gate. Sign-off's gating checks pass
 on the final layout (run 16).
 
-The SRAM clock pins are taken off their gates while the register tree is built and hung back
-after it. Each macro gate that leaves its macro short of the hold margin is moved to the nearest
-tree buffer that is early enough, so that the flop-to-macro paths meet the macro's hold with
-less hold buffering. A moved gate can sit 100 um or more from its new buffer, and such wires
-slewed by up to 132 ps at the typical corner, so each gate more than 20 um from its driver
-(``PSU_CLOCK_REACH``) gets a BUFx16f of its own half way along the wire. Hold repair covers
-what that buffer's delay takes back. ``tck`` reaches only the TAP's flops and gets a tree of its
-own.
+``tck`` reaches only the TAP's flops and gets a tree of its own.
+
+Port registers
+~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival, and sign-off holds every register on a port
 path within 5% of the period (40.7 ps) of that mean at each corner. The tree builder balances its
@@ -270,6 +266,42 @@ BUFx4 of their own at their centre, fed from the tree net within 80 um whose arr
 to the mean. No tree net feeds two such buffers or also feeds a macro's clock gate, whose clock
 edge would then slow past 60 ps.
 
+The SRAM clock pins are taken off their gates while the register tree is built and hung back
+after it. Each macro's clock must then lead the wrapper registers that drive its inputs, since
+those paths hold no logic but an inverter and the macro needs 50 ps of hold.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The hold check at a macro input at FF asks for
+
+* the macro's hold of 50 ps, read as 55 ps with the 10% check derate of its typical-only view,
+* the 8 ps of hold uncertainty,
+* about 12 ps of on-chip variation on the two clock paths below their common tree buffer (5%
+  late on the macro's branch, 5% early on the register's, over 100 to 130 ps each at FF),
+
+in all 75 ps, against the shortest launch, which is the register's clock-to-QN and the inverter or
+wire to the macro pin: 57 to 64 ps at FF with the early derate on the final layout. The macro's
+clock must therefore lead the launching register by at least 75 - 57 = 18 ps at FF. The tree stage
+aims at 15 ps of hold slack at every macro on estimated wires (``PSU_SRAM_HOLD_MARGIN``), which asks
+for a lead of about 30 ps, and the route keeps most of it.
+
+The lead is built in two passes. The first moves each macro gate that misses the aim to the
+nearest ``clk`` tree buffer whose early arrival is up to 40 ps ahead of what the aim needs, so that
+the upper tree keeps its balance. A gate more than 20 um from its new driver
+(``PSU_CLOCK_REACH``) then gets a BUFx16f of its own half way along the wire, since such wires
+slewed by up to 132 ps at TT. That repeater's delay takes back part of the lead, so the second
+pass moves the repeater's input to an earlier tree buffer where the aim is still missed, and the
+repeater to half way along the new wire. A macro gate without a repeater is moved within twice
+the reach only. On release 1.0 the second pass did not exist, the repeaters cost up to 30 ps of
+lead, and hold repair put 2,402 buffers on the macro inputs.
+
+A lead costs the write paths into the macro its own size in setup slack, and gives it to the
+read paths out of it. Both have room at SS: the flop-to-macro paths are a register, an inverter
+and a short wire against the 813.8 ps period, and the read paths start with the macro's 240 ps
+clock-to-output. ``make macro-report`` gives, for each macro, the lead over the register that
+launches its worst hold path, that path's launch delay and hold slack at FF, and the worst setup
+slack into and out of the macro at SS.
 Scan chains
 -----------
 
