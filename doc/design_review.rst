@@ -5,12 +5,13 @@ Faults in the plan were found by working concrete cases through it against
 the requirements: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. The table keeps each fault that was shown with its failing case,
-the fix that the plan took, and the test or run of release 1.0 (run 25, the
+the fix that the plan took, and the test or run of release 1.1 (run 26, the
 release run of ``make signoff`` from a clean clone, and ``make test`` in the
 same clone) that now covers it. Rows
 R1 to R14 come from the first review of the plan and rows S1 to S3 from a
 second reading of the plan and the requirements, in which nothing was run;
-S1 to S3 were each worked through the design as built.
+S1 to S3 were each worked through the design as built. Row S4 comes from
+the clock plan of release 1.1, worked through the release 1.0 layout.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ S1 to S3 were each worked through the design as built.
        halo. The outline comes from the first placement; below about 170 um
        the smallest outline that holds the macros is used and the
        utilization is listed as a miss.
-     - Release run 25: ``make check_final`` on the final layout and sign-off
+     - Release run 26: ``make check_final`` on the final layout and sign-off
        ``size`` and ``placement``
    * - R2
      - serious
@@ -39,7 +40,7 @@ S1 to S3 were each worked through the design as built.
      - Power estimate added; M8/M9 mesh sized for the bump density with feed
        points under each landing; a static IR trial with bump sources on the
        first placement before the M5 to M7 straps are fixed.
-     - Release run 25: sign-off ``grid``, ``power`` and ``ir``; the static IR
+     - Release run 26: sign-off ``grid``, ``power`` and ``ir``; the static IR
        trial of the grid (trial 25c3)
    * - R3
      - serious
@@ -49,7 +50,7 @@ S1 to S3 were each worked through the design as built.
      - Diagonal products first in each beam slot, the shift from the
        diagonal alone, the product's diagonal terms first, MAC latency at
        most 5 cycles.
-     - Release run 25: sign-off ``bench``, run ``test=workload``
+     - Release run 26: sign-off ``bench``, run ``test=workload``
        (``bench_ue_cycles`` 12,288 against the locked goal), with the lane
        assertion of a 384-cycle group period in every run
    * - R4
@@ -58,14 +59,14 @@ S1 to S3 were each worked through the design as built.
        reads lane 3 only 288 cycles later, so results of two groups mix.
      - A result hold register in each lane; the selector takes one group
        every floor(384 / LANES) cycles.
-     - Release run 25: every run of sign-off ``bench`` checks each record
+     - Release run 26: every run of sign-off ``bench`` checks each record
        against the model, with the lane's overrun assertion
    * - R5
      - moderate
      - Lockstep batches round up at 3 and 5 lanes (8,448 and 4,992 cycles
        a sounding).
      - Groups numbered continuously across soundings with a sounding tag.
-     - Release run 25: sign-off ``bench``, run ``test=workload`` at the
+     - Release run 26: sign-off ``bench``, run ``test=workload`` at the
        shipped 2 lanes; ``make test`` in the release clone, the sequencer's
        unit test at 2 to 5 lanes. Top-level runs at 3 and 5 lanes are not
        made
@@ -75,7 +76,7 @@ S1 to S3 were each worked through the design as built.
        first one's write-backs landed.
      - Valid set at the snapshot of each complete sounding, cleared by reset
        or a basis-reset configuration, in stream order.
-     - Release run 25: sign-off ``bench``, run ``test=ordering``
+     - Release run 26: sign-off ``bench``, run ``test=ordering``
    * - R7
      - serious
      - MBIST started during traffic lost accepted beats, gave records without
@@ -83,7 +84,7 @@ S1 to S3 were each worked through the design as built.
      - While BIST is selected the core is held in reset with ready and valid
        low; soundings in flight give no record; the block leaves MBIST in its
        reset state.
-     - Release run 25: sign-off ``bench``, runs ``test=mbist`` and
+     - Release run 26: sign-off ``bench``, runs ``test=mbist`` and
        ``test=mbist_traffic``
    * - R8
      - serious
@@ -91,7 +92,7 @@ S1 to S3 were each worked through the design as built.
        bit still 1, and a level start re-ran March C- on live traffic.
      - A run starts only on a 0-to-1 change seen by a reference flop that
        ``rst_n`` sets; ``rst_n`` aborts a run; ``trst_n`` clears the run bit.
-     - Release run 25: sign-off ``bench``, run ``test=mbist``, and sign-off
+     - Release run 26: sign-off ``bench``, run ``test=mbist``, and sign-off
        ``gatesim`` on the synthesized netlist
    * - R9
      - moderate
@@ -99,7 +100,7 @@ S1 to S3 were each worked through the design as built.
        next edge, so a beat completed into logic in reset.
      - ``ch_tready`` and ``res_tvalid`` gated by the asynchronously asserted
        reset, with a bounded maximum delay.
-     - Release run 25: sign-off ``bench``, run ``test=reset``, and the
+     - Release run 26: sign-off ``bench``, run ``test=reset``, and the
        bench's handshake monitor in every run
    * - R10
      - moderate
@@ -108,7 +109,7 @@ S1 to S3 were each worked through the design as built.
      - Scan ports carry delays in every mode, with a false path and reason
        outside shift; ``rst_n`` held at 1 by case analysis in shift and
        capture.
-     - Release run 25: sign-off ``sdc``, ``constrained``, ``exceptions`` and
+     - Release run 26: sign-off ``sdc``, ``constrained``, ``exceptions`` and
        ``slack`` in every mode; ``make early`` in ``make test`` in the
        release clone
    * - R11
@@ -116,14 +117,14 @@ S1 to S3 were each worked through the design as built.
      - BIST select was constant in every mode, so its 3,300-pin net was
        never timed.
      - BIST select free in ``mbist`` and gated by ``test_mode``.
-     - Release run 25: the ``mbist`` mode of sign-off ``slack``
+     - Release run 26: the ``mbist`` mode of sign-off ``slack``
    * - R12
      - minor
      - Done and a fail bit rising on one edge crossed through separate
        synchronizers, so a capture could read done with a clear fail bit.
      - Fail bits final before done, read as data qualified by the
        synchronized done.
-     - Release run 25: ``make mbist-gate`` on the final netlist through the
+     - Release run 26: ``make mbist-gate`` on the final netlist through the
        TAP, with a fault on the last read of a basis-store macro; sign-off
        ``bench``, run ``test=mbist +fakeram_fault=16``; the MBIST unit test
        in ``make test`` in the release clone
@@ -132,7 +133,7 @@ S1 to S3 were each worked through the design as built.
      - Chains stitched by placement could end on a synchronizer's first
        stage.
      - Synchronizer flops kept out of the chains.
-     - Release run 25: ``make check_final`` (no synchronizer flop on a
+     - Release run 26: ``make check_final`` (no synchronizer flop on a
        chain), ``make scan-shift`` and sign-off ``crossings``
    * - R14
      - minor
@@ -140,7 +141,7 @@ S1 to S3 were each worked through the design as built.
        the requirements count 2.4 mW.
      - No top-up; the Liberty figure stays in sign-off as an upper bound, and
        the power report gives the requirements' count beside it.
-     - Release run 25: ``make power-report`` (the specification's count
+     - Release run 26: ``make power-report`` (the specification's count
        beside Liberty's figure)
    * - S1
      - serious
@@ -153,7 +154,7 @@ S1 to S3 were each worked through the design as built.
        with the same column of the previous new anchor is real and not
        negative (specification, Write-back and phase alignment), in the
        model and the RTL.
-     - ``make test`` in the release clone of run 25: the model test of the
+     - ``make test`` in the release clone of run 26: the model test of the
        case in ``tests/model`` and the basis-store unit test against the
        model's aligned anchors
    * - S2
@@ -168,7 +169,7 @@ S1 to S3 were each worked through the design as built.
        was measured. Sign-off's power check on the first final layout gave
        106.75 mW on the workload and its ir check 1.00% of drop, so the lanes
        stay in the centre.
-     - Release run 25: sign-off ``power`` and ``ir`` on the final layout;
+     - Release run 26: sign-off ``power`` and ``ir`` on the final layout;
        ``flow/ir_trial.tcl`` (run 03, trial 25c3)
    * - S3
      - moderate
@@ -176,7 +177,24 @@ S1 to S3 were each worked through the design as built.
        may never come, so the block hangs.
      - The last batch runs with its unused lanes idle, and the next sounding
        starts at lane 0 of a new batch (specification, Lane arithmetic).
-     - ``make test`` in the release clone of run 25: the sequencer's unit
+     - ``make test`` in the release clone of run 26: the sequencer's unit
        test at 2, 3, 4 and 5 lanes, which fails unless idle lanes occur.
        Every top-level bench run is at the shipped 2 lanes, where a sounding
        fills 32 batches exactly, so the case does not arise at the top level
+   * - S4
+     - moderate
+     - The tree stage moved each late macro gate to an earlier tree buffer
+       and then gave every gate more than 20 um from it a BUFx16f repeater,
+       whose delay took back part of the lead. After the tree stage of
+       release 1.0, 11 of the 24 macros missed hold at FF on estimated wires
+       (down to -9.5 ps), and hold repair before routing, with a 5 ps margin
+       and padding of ends that met hold, put 2,402 buffers on the macro
+       inputs. On the routed layout 1,429 of their 1,713 chains met hold
+       without them.
+     - A second pass after the repeaters moves each repeater's input to an
+       earlier tree buffer and the repeater half way to it, until every
+       macro meets a 15 ps hold aim on estimated wires (floorplan and
+       clocking guide, SRAM clock lead).
+     - Release run 26: ``make macro-report`` (the lead, launch delay and
+       hold slack of every macro at FF, and the write and read setup at SS)
+       and ``make hold-report`` (hold buffers at macro inputs)

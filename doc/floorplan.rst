@@ -277,10 +277,10 @@ The hold check at a macro input at FF asks for
 
 * the macro's hold of 50 ps, read as 55 ps with the 10% check derate of its typical-only view,
 * the 8 ps of hold uncertainty,
-* about 12 ps of on-chip variation on the two clock paths below their common tree buffer (5%
-  late on the macro's branch, 5% early on the register's, over 100 to 130 ps each at FF),
+* the on-chip variation on the two clock paths below their common tree buffer (5% late on the
+  macro's branch, 5% early on the register's), which comes to 11 to 12 ps on the final layout,
 
-in all 75 ps, against the shortest launch, which is the register's clock-to-QN and the inverter or
+in all about 75 ps, against the shortest launch, which is the register's clock-to-QN and the inverter or
 wire to the macro pin: 57 to 64 ps at FF with the early derate on the final layout. The macro's
 clock must therefore lead the launching register by at least 75 - 57 = 18 ps at FF. The tree stage
 aims at 15 ps of hold slack at every macro on estimated wires (``PSU_SRAM_HOLD_MARGIN``), which asks
@@ -293,8 +293,8 @@ the upper tree keeps its balance. A gate more than 20 um from its new driver
 slewed by up to 132 ps at TT. That repeater's delay takes back part of the lead, so the second
 pass moves the repeater's input to an earlier tree buffer where the aim is still missed, and the
 repeater to half way along the new wire. A macro gate without a repeater is moved within twice
-the reach only. On release 1.0 the second pass did not exist, the repeaters cost up to 30 ps of
-lead, and hold repair put 2,402 buffers on the macro inputs.
+the reach only. Release 1.0 had the first pass alone: 11 of its 24 macros still missed hold on
+estimated wires after the tree stage, and hold repair put 2,402 buffers on the macro inputs.
 
 A lead costs the write paths into the macro its own size in setup slack, and gives it to the
 read paths out of it. Both have room at SS: the flop-to-macro paths are a register, an inverter
@@ -387,6 +387,38 @@ RVT (_R)      82,115   0.011          6.9%
 ``make power-report`` prints both tables after each sign-off run with ``scripts/power_classes.py``,
 from the run's ``power/instances.tsv`` and the hold report's ``hold_buffers.tsv`` of the same
 layout, into ``build/psu/reports/power_classes.rpt``.
+
+Recovery plan
+~~~~~~~~~~~~~
+
+Release 1.1 keeps the function, outline, pins and bumps of 1.0 and recovers power and area in the
+layout alone. The registers (31.5 mW) and the SRAMs (4.3 mW) are fixed by the RTL and the macro's
+Liberty, and so is most of the tree's switching, which is the clock pins of the registers. The
+plan ranks what is left by the gain expected from the table above:
+
+1. Threshold flavour. An SLVT cell spends about a third more energy in each switching edge than its
+   LVT twin, and an LVT cell about a tenth more than its RVT twin (the kit's internal power tables
+   for BUFx8 at TT), and the SLVT cells draw 0.130 of the 0.166 mW of standard-cell leakage. Cells
+   on paths with slack move to the slower flavour in the ECO stage, where the routed slack is
+   known, and the twins share a layout, so no wire changes. Expected 0.5 to 1 mW.
+2. Hold buffers. 3,054 of the 3,546 chains still met hold on the routed layout with their own
+   delay taken off, and the macros' 2,402 buffers come from their clocks arriving late. A tree
+   built to the lead that the macro hold needs, repairs before routing that pad no end which
+   meets hold, and an ECO step that takes out chains the route no longer needs remove most of
+   them. Expected 0.3 mW and about 350 um2.
+3. Cell sizes. Setup repair before routing sizes cells up on estimated wires, and many keep 50 ps
+   of slack on the route. Sizing them down in the ECO stage saves area and the input capacitance
+   that their drivers switch. Expected 0.1 to 0.3 mW and 50 to 100 um2.
+4. Clock tree. The leaf buffers spend 2.5 mW of internal power. A higher slew aim for the tree, or
+   smaller buffers where the loads see sharp edges, would cut that, but it moves every capture
+   time, so it comes last. Expected up to 0.5 mW.
+5. Clock gating in synthesis of register sets under 32 bits (1,105 bits at 2 lanes). Expected up
+   to 0.5 mW, against more cells.
+
+Each step was judged at placement, after the tree or on the routed trial with the flow's own slack
+and hold figures, and its power with sign-off's power check alone (``signoff run --only power``).
+The run record of release 1.1 gives the trials and their figures. No step changes the power grid,
+so the drop trial was not run again.
 
 Checks
 ------
