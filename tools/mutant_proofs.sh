@@ -98,6 +98,7 @@ threads: $threads
 budget_wall_s: $budget
 report_json: 'report.json'
 log_file: 'check.log'
+trace_vcd: 'trace.vcd'
 EOF
   start=$(date +%s)
   (cd "$dir" && eqcheck --config job.yaml > run.log 2>&1)
