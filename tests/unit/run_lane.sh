@@ -125,6 +125,27 @@ PYTHON
     "psu_lane: anchor loaded at cycle -1" +vectors="$build/vectors_1" +anchor_early=1
 fi
 
+# Replay the equivalence checker's counterexample of mutant 9 (tests/mutants/README.rst): its
+# control inputs, taken from the checker's waves by lane_trace.py, and the results that the frozen
+# RTL delivers on them. Free inputs break the lane's contract, so its assertions are left out.
+echo "== checker's counterexample of mutant 9"
+trace_bench=tb_psu_lane_trace
+rm -rf "$build/$trace_bench"
+if verilator --binary --timing -j "$threads" -Wno-fatal -DSYNTHESIS --top-module "$trace_bench" \
+    --Mdir "$build/$trace_bench" -o "$trace_bench" "$root/tests/unit/$trace_bench.sv" "${sources[@]}" \
+    >"$build/$trace_bench.build.log" 2>&1; then
+  run_bench "$trace_bench" "counterexample of mutant 9" "$build/$trace_bench.run" \
+    +inputs="$root/tests/unit/lane_trace/mutant9_inputs.hex" +results="$root/tests/unit/lane_trace/mutant9_results.txt"
+  cp "$root/tests/unit/lane_trace/mutant9_results.txt" "$build/trace_results_broken.txt"
+  sed -i -e '$d' "$build/trace_results_broken.txt"
+  run_must_fail "$trace_bench" "counterexample with its last result struck from the list" \
+    "$build/$trace_bench.broken.run" "is not in the list" \
+    +inputs="$root/tests/unit/lane_trace/mutant9_inputs.hex" +results="$build/trace_results_broken.txt"
+else
+  grep '^%Error' "$build/$trace_bench.build.log" | head -20
+  fail "$trace_bench does not build (see $build/$trace_bench.build.log)"
+fi
+
 if [ "$failures" -ne 0 ]; then
   echo "lane tests: $failures failed"
   exit 1
