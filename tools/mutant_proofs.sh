@@ -8,7 +8,10 @@
 # (tests/mutants/NNN.patch) is synthesized to a netlist, and the equivalence checker compares
 # the two from a reset, with registers free (sequential equivalence at the module's ports, for
 # any inputs). A module-level proof covers the whole design, since the module's outputs are
-# then unchanged under any inputs. The row's expect column says what must come out:
+# then unchanged under any inputs. The listed module may also be a wrapper of tests/mutants/*.sv
+# (read beside the RTL, unpatched, in both designs) that passes a unit's free inputs through the
+# rules by which the top drives it; its proof then covers the unit as far as those rules hold.
+# The row's expect column says what must come out:
 #   equivalent  the checker exits 0 with the verdict EQUIVALENT
 #   differs     the checker exits 1 (a control mutant that the benches catch)
 # Anything else fails: another exit, a missing report, an unparsed verdict, a time-out or an
@@ -21,6 +24,9 @@ root=$(pwd)
 list=${MUTANT_PROOF_LIST:-$root/tests/mutants/proofs.csv}
 budget=${MUTANT_PROOF_BUDGET_S:-1800}
 threads=${MUTANT_PROOF_THREADS:-4}
+# Further lines for each job, one key each, to try other settings of the checker (for example
+# 'mode: replace'); each replaces the job's line of the same key
+job_extra=${MUTANT_PROOF_JOB_EXTRA:-}
 lib_dir=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}/lib/NLDM
 libs=(
   "$lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib"
@@ -70,8 +76,8 @@ while IFS=, read -r number module parameters expect note; do
   fi
   param_args=()
   for parameter in $parameters; do param_args+=(-G "$parameter"); done
-  sources=$(ls "$root"/rtl/*.sv)
-  mutated=$(ls "$dir"/in/src/rtl/*.sv)
+  sources=$(ls "$root"/rtl/*.sv "$root"/tests/mutants/*.sv)
+  mutated="$(ls "$dir"/in/src/rtl/*.sv) $(ls "$root"/tests/mutants/*.sv)"
   if ! gatesyn ref --top "$module" "${param_args[@]}" "${lib_args[@]}" --findings "$dir/in/ref.findings" \
       -o "$dir/in/ref.v" $sources > "$dir/ref.log" 2>&1; then
     echo "mutant $number: FAIL, the reference was not written (see $dir/ref.log)"; failed=1; continue
@@ -100,6 +106,13 @@ report_json: 'report.json'
 log_file: 'check.log'
 trace_vcd: 'trace.vcd'
 EOF
+  # A key of the further lines takes the place of the same key in the job
+  while IFS= read -r line; do
+    [ -z "$line" ] && continue
+    key=${line%%:*}
+    sed -i -e "/^$key:/d" "$dir/job.yaml"
+    printf '%s\n' "$line" >> "$dir/job.yaml"
+  done <<< "$job_extra"
   start=$(date +%s)
   (cd "$dir" && eqcheck --config job.yaml > run.log 2>&1)
   code=$?
