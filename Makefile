@@ -57,7 +57,7 @@ equiv-final: final
 # The test command of continuous integration
 # The flow runs at full size through detailed routing and the ECO, the gate holds the final layout
 # to its constraints, routing and slack, and the final netlist is proved equal to the RTL.
-test: model-test unit-test function place early check_floorplan final gate check_final equiv-final
+test: model-test unit-test mutant-units function place early check_floorplan final gate check_final equiv-final
 
 # Sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off command, and
 # the project's own checks of what the command does not measure. Every step runs, and the target
