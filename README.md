@@ -97,13 +97,15 @@ Not done:
   field; the detailed router leaves no marker
   (run 25). Trials that also thinned M7 or made the band taller are in the
   run-25 record.
-- Mutants 9 and 14 are neither caught by a test nor proved. For 9 the
-  equivalence check at the lane finds a difference at the lane's ports after
-  5,040 cycles of free inputs; whether the top can drive a lane that way was
-  not analysed. For 14 the check compares the macro at its pins, which the
-  mutant changes. The proof of 101 stays undecided, so `make mutant-proofs`
-  fails on rows 9 and 101, which stay in as listed misses (Surviving
-  mutants, in `tests/mutants/`).
+- Mutants 9, 14, 28 and 101 are caught by unit tests only, and only 3 is
+  proved. 9 differs at the lane only under a lane reset of 1 to 4 cycles
+  (the lane test replays the checker's counterexample), which the top never
+  gives, since `rst_n` is held for 8 cycles or more and MBIST holds the core
+  longer; its proof under those rules stays undecided, as does that of 101,
+  so `make mutant-proofs` fails on rows 9 and 101, which stay in as listed
+  misses. 14 is caught by the basis-store access test and not proved, since
+  the check compares the macros at their pins (Surviving mutants, in
+  `tests/mutants/`).
 - The SRAM model has a typical view only, so the timing through the macros,
   their power and the IR figure are estimates.
 - The views check does not build a supply grid at a top, so the join of a
