@@ -3,7 +3,7 @@
 #
 # Usage: tests/unit/run_front.sh
 # Writes its vectors, builds and logs under build/front/ and prints PASS or FAIL for each
-# lane count (FRONT_LANES, default 2 3 4 5).
+# lane count (FRONT_LANES, default 2 3 4 5), then runs the basis-store access test (run_bstore.sh).
 
 set -u
 
@@ -66,6 +66,12 @@ for lanes in "${lane_counts[@]}"; do
     failures=$((failures + 1))
   fi
 done
+
+# The basis store's macro accesses against the specification's count, at 2 lanes
+echo "== basis-store accesses"
+if ! bash "$root/tests/unit/run_bstore.sh"; then
+  failures=$((failures + 1))
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "front unit test: $failures failed"

@@ -98,10 +98,10 @@ Not done:
   (run 25). Trials that also thinned M7 or made the band taller are in the
   run-25 record.
 - Mutants 9, 14, 28 and 101 are caught by unit tests only, and only 3 is
-  proved. 9 differs at the lane only under a lane reset of 1 to 4 cycles
-  (the lane test replays the checker's counterexample), which the top never
-  gives, since `rst_n` is held for 8 cycles or more and MBIST holds the core
-  longer; its proof under those rules stays undecided, as does that of 101,
+  proved. The checker's counterexample of 9, which the lane test replays,
+  needs a lane reset of one cycle, which the top never gives, since `rst_n`
+  is held for 8 cycles or more and MBIST holds the core longer; its proof
+  under those rules stays undecided, as does that of 101,
   so `make mutant-proofs` fails on rows 9 and 101, which stay in as listed
   misses. 14 is caught by the basis-store access test and not proved, since
   the check compares the macros at their pins (Surviving mutants, in
@@ -124,7 +124,8 @@ The test command, which continuous integration runs, is:
 
     make test
 
-It runs the model tests, the unit benches, the sign-off function checks
+It runs the model tests, the unit benches, the survivors' unit tests
+(`make mutant-units`, about 2.5 minutes), the sign-off function checks
 (lock, design, bench, coverage and mutants), the layout flow at full size
 through detailed routing, both ECO rounds and the GDS, the early sign-off on
 the placed design, the floorplan check on the placed and the final layout,
