@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Turn the equivalence checker's waves of a lane difference into lane unit-test inputs.
 
-The checker (eqcheck, with trace_vcd in its job) writes the waves of a difference with one time step a
+The equivalence checker writes the waves of a difference with one time step a
 half clock cycle, the inputs changing as clk rises, and steps where clk stands still. A register takes
 the inputs of the step before each rising edge of clk. This script writes, for each rising edge, the
 control inputs of psu_lane that the edge takes, one line each in hex:
