@@ -368,6 +368,12 @@ puts "eco: before the threshold swaps, [slack_line]"
 swap_flavour SL L $::env(PSU_VT_SWAP_MARGIN)
 swap_flavour L R $::env(PSU_RVT_SWAP_MARGIN)
 
+# Repair slew again after the sizes and flavours changed
+# A slower flavour also gives a slower edge: on the first recording layout of release 1.1 one pin
+# read 331.9 ps at SS against Liberty's 320 ps after the second round's swaps.
+repair_design -slew_margin 10 -cap_margin 10
+puts "eco: after the last slew repair, [slack_line]"
+
 detailed_placement
 check_placement
 

@@ -379,6 +379,47 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
+# Buffer every port that is still on logic
+# buffer_ports left ch_tdata[81] on the B1 pin of an AO32 in every layout since run 24, and only a
+# hold buffer on that net let sign-off's electrical check pass in release 1.0. Each port whose net
+# reaches a cell other than a buffer gets a buffer of its own beside its pin, kept like the others.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set added_port_buffers 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] == 0 \
+        || [llength [get_clocks -quiet [$term getName]]] > 0} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$term getIoType] ne "INPUT"} {
+    error "place: output port [$term getName] is driven by logic without a buffer"
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [get_pins "[string map {\\ \\\\} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  }
+  insert_buffer -buffer_cell BUFx3_ASAP7_75t_SL -load_pins $pins -location $location \
+    -buffer_name port_input -net_name port_input
+  set buffer [[lindex [[$term getNet] getITerms] 0] getInst]
+  [$term getNet] setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  puts "place: [$term getName] now reaches its logic through [$buffer getName]"
+  incr added_port_buffers
+}
+puts "place: $added_port_buffers ports got a buffer after repair"
+
 # Put each SRAM's clock gate at its macro's clock pin
 # The gate drives the macro's clock pin alone. Left to the placer, the test enable that it shares
 # with a channel's scan flops pulled gates up to 40 um from their pins, one of them across the next
