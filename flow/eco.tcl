@@ -26,6 +26,18 @@ foreach corner {slow fast} {
 }
 read_sdc $::env(FLOW_SDC)
 
+# Keep hold in hand at the macro inputs
+# Sign-off's extraction read the hold at 36 macro inputs of the second recording layout of release
+# 1.1 up to 7.3 ps worse than this stage's (-2.9 ps against +4.4 ps at one write-data pin, whose
+# macro clock comes through a long repeater wire). The repairs of this stage therefore see
+# PSU_ECO_MACRO_HOLD_MARGIN more hold uncertainty at the macro clock pins than the constraints give;
+# sign-off's modes keep the constraints' 8 ps.
+set macro_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x128" *] -filter "lib_pin_name == clk"]
+if {[llength $macro_clock_pins] != 24} {
+  error "eco: found [llength $macro_clock_pins] macro clock pins, expected 24"
+}
+set_clock_uncertainty -hold [expr {8.0 + $::env(PSU_ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+
 set block [ord::get_db_block]
 proc slack_line {} {
   return "WNS [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]] ps, TNS [format %.0f [expr {1e12 * [sta::total_negative_slack_cmd max]}]] ps, worst hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] ps"

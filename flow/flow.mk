@@ -98,6 +98,8 @@ export PSU_ECO_SETUP_MARGIN ?= 0
 # hold narrowly, which put 1,420 buffers on ends that met hold in a trial; just under 0 pads none.
 export PSU_ECO_HOLD_MARGIN ?= -0.01
 export PSU_ECO_HOLD_KEEP ?= 5
+# Hold uncertainty in ps that the ECO repairs add at the macro clock pins to the constraints' 8 ps
+export PSU_ECO_MACRO_HOLD_MARGIN ?= 10
 # Setup slack at the slow corner that a cell swapped from SLVT to LVT, or from LVT to RVT, must
 # keep, in ps
 export PSU_VT_SWAP_MARGIN ?= 15
@@ -180,7 +182,7 @@ $(RESULT_DIR)/7_route.spef: $(RESULT_DIR)/7_route.odb flow/extract.tcl
 	EXTRACT_STAGE=7_route $(PNR_CMD) -log $(REPORT_DIR)/7_route_extract.log flow/extract.tcl
 
 $(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
+	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
 $(RESULT_DIR)/8_eco.odb: THREADS := 8
 $(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
 	ECO_FROM=7_route ECO_TO=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
@@ -189,7 +191,7 @@ $(RESULT_DIR)/8_eco.spef: $(RESULT_DIR)/8_eco.odb flow/extract.tcl
 	EXTRACT_STAGE=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco_extract.log flow/extract.tcl
 
 $(STAMPS)/eco2: $(RESULT_DIR)/8_eco.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
+	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
 $(RESULT_DIR)/8_eco2.odb: THREADS := 8
 $(RESULT_DIR)/8_eco2.odb: $(STAMPS)/eco2
 	ECO_FROM=8_eco ECO_TO=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl
