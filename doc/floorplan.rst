@@ -187,21 +187,20 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 25, release 1.0):
+On the final layout (``make clock-report``, run 26, release 1.1):
 
 =======  ==================================  ====================  ====================================
 Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew (limit)
 =======  ==================================  ====================  ====================================
-SS       306.9 / 340.3 / 377.5 ps            70.6 ps               60.1 ps (70), ``clockgate$_319/CLK``
-TT       231.6 / 256.4 / 279.2 ps            47.6 ps               51.6 ps (60), ``clockgate$_292/CLK``
-FF       188.4 / 208.8 / 231.4 ps            43.1 ps               48.7 ps (70), ``clockgate$_292/CLK``
+SS       318.4 / 349.7 / 398.5 ps            80.2 ps               60.1 ps (70), ``clockgate$_217/CLK``
+TT       241.1 / 263.9 / 303.8 ps            62.7 ps               48.3 ps (60), ``clockgate$_217/CLK``
+FF       195.8 / 215.4 / 249.8 ps            54.1 ps               43.6 ps (70), ``clockgate$_217/CLK``
 =======  ==================================  ====================  ====================================
 
-Run 24 read 83.4, 66.6 and 56.9 ps of skew and 76.1, 63.0 and 58.4 ps of slew. The report also
-splits the arrivals by group. The corner-turn wrapper registers sit 3 to 6 ps after the mean, and
-the SRAM clock pins 30 to 51 ps before it on average, on purpose, for the macros' input hold. The
-port registers lie within 20.2 ps of the mean at SS (320.1 to 356.6 ps), and the bus stages
-within 19.2 ps.
+Run 25 (release 1.0) read 70.6, 47.6 and 43.1 ps of skew and a mean arrival of 340.3 ps at SS.
+The report also splits the arrivals by group. The SRAM clock pins arrive 69.2 ps before the mean
+at SS on average, on purpose, for the macros' input hold. The port registers lie within 23.8 ps
+of the mean at SS (334.2 to 373.5 ps).
 
 The skew is the spread of every register's arrival, gated and ungated.
 
@@ -326,7 +325,8 @@ The chains are stitched after the first global placement:
 A link from QN to SI has no logic on it, so it misses hold wherever the capturing flop's leaf is
 later than the launching one's. Ordered by placement alone, the chains changed leaf at 13,649 of
 their links and the tree stage added about 5,700 hold buffers. Ordered by leaf, they change leaf
-3,291 times, and the tree stage adds about 4,000, most now at the macro inputs. The relinked
+3,291 times. The final layout of run 26 holds 578 hold buffers on scan links, against 1,210 in
+run 25, since the repairs before routing no longer pad links that meet hold. The relinked
 chains are about 1.8 times as long (154 mm of links against 85 mm).
 
 The final layout has 25,582 scan flops in 32 chains of 799 or 800. The scan flop has only an inverted
@@ -419,6 +419,35 @@ Each step was judged at placement, after the tree or on the routed trial with th
 and hold figures, and its power with sign-off's power check alone (``signoff run --only power``).
 The run record of release 1.1 gives the trials and their figures. No step changes the power grid,
 so the drop trial was not run again.
+
+Result
+~~~~~~
+
+Release 1.1 (run 26) took the workload power from 69.64 to 68.67 mW and the cell area from
+17,958.4 to 17,696.8 um2. The table gives the classes whose figures moved, in mW:
+
+=========================================  =============  =============
+Class                                      Run 25         Run 26
+=========================================  =============  =============
+Clock tree buffers and gates               12.168         12.491
+Registers                                  31.495         31.170
+Hold buffers                               0.349 (4,777)  0.102 (2,235)
+Setup and slew repair                      6.039          5.688
+Port buffers                               2.360          2.145
+Other logic                                12.892         12.735
+SRAMs                                      4.339          4.338
+Leakage, standard cells                    0.166          0.070
+Leakage, SLVT cells                        0.130 (10,854) 0.038 (2,534)
+**Total**                                  **69.641**     **68.669**
+=========================================  =============  =============
+
+The flavour swaps gave most of the gain, in the registers, the repair buffers, the port buffers
+and the leakage. The hold buffers gave 0.25 mW. The tree of run 26 costs 0.32 mW more than run 25's:
+the macro branches reach further up the tree for their lead. The goal of 67.5 mW was not reached;
+trial 26e read 67.96 mW before the port buffers and the extra hold buffers at the macro inputs,
+which sign-off then asked for. Steps 4 and 5 of the plan were tried and not kept (run record of
+release 1.1, Trials).
+
 
 Checks
 ------

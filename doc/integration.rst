@@ -6,7 +6,19 @@ in the SoC, one per 100 MHz carrier. This page lists what the SoC must
 provide and what it can rely on. Port timing, reset behaviour and the result
 record are in the interface specification, and the floorplan and power grid
 are in the floorplan and clocking guide. The figures below come from the
-layout of run 25 (release 1.0), and each table names its run.
+layout of run 26 (release 1.1), and each table names its run. Tables that
+name run 25 (release 1.0) describe the block's boundary, scan and test
+access, which release 1.1 keeps, and were not measured again.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes nothing at the block's boundary: the outline, every pin and its shapes, the
+supply pins and the bump map are those of release 1.0, so your floorplan and grid need no change.
+The layout inside is new, so take the new timing models, netlist, SPEF and GDS. The mean clock
+insertion delay to the registers is 9.4 ps longer at SS (349.7 ps against 340.3 ps), so balance
+your tree against the new figure below. The workload power fell from 69.64 to 68.67 mW, and the
+block's drop with it.
 
 Clocks and resets
 -----------------
@@ -27,15 +39,15 @@ tree builder as the insertion delay behind the pin. The timing models
 already carry the delay in their arcs, so do not add it again when you time
 with them.
 
-.. table:: Insertion delay from the ``clk`` pin in ps, run 25
+.. table:: Insertion delay from the ``clk`` pin in ps, run 26
 
    ======  =========================  =========================
    Corner  Registers (25,586 pins)    SRAM clock pins (24)
            min / mean / max           min / mean / max
    ======  =========================  =========================
-   SS      306.9 / 340.3 / 377.5      239.8 / 289.3 / 329.6
-   TT      231.6 / 256.4 / 279.2      178.0 / 219.0 / 248.2
-   FF      188.4 / 208.8 / 231.4      142.9 / 179.2 / 206.9
+   SS      318.4 / 349.7 / 398.5      235.2 / 280.5 / 317.6
+   TT      241.1 / 263.9 / 303.8      177.6 / 214.9 / 247.5
+   FF      195.8 / 215.4 / 249.8      144.7 / 178.0 / 209.7
    ======  =========================  =========================
 
 The figures are late rising arrivals with the functional constraints'
@@ -68,21 +80,21 @@ whole power of the block. Sign-off measures the power on the sustained
 workload run of the testbench at TT and 0.70 V, with the activity of that run
 on every net of the extracted design.
 
-.. table:: Power on the workload, run 25
+.. table:: Power on the workload, run 26
 
    ===========================================  ============  ==============
    Figure                                       Workload      1.25 times it
    ===========================================  ============  ==============
-   Power, each rail                             69.64 mW      87.05 mW
-   Current, each rail                           99.49 mA      124.36 mA
-   SRAMs, from the macros' Liberty              4.339 mW
+   Power, each rail                             68.67 mW      85.84 mW
+   Current, each rail                           98.10 mA      122.63 mA
+   SRAMs, from the macros' Liberty              4.338 mW
    SRAMs, by the specification's count          1.251 mW
-   Clock network                                12.17 mW
-   Leakage                                      3.26 mW
+   Clock network                                12.49 mW
+   Leakage                                      3.16 mW
    ===========================================  ============  ==============
 
 Sign-off's power and drop analyses take the SRAM power from the macros'
-Liberty, 4.339 mW on the workload. The specification counts each SRAM at
+Liberty, 4.338 mW on the workload. The specification counts each SRAM at
 3.5 mW at one access per cycle, scaled by its access rate in the workload,
 which gives 1.251 mW. The drop analysis uses the Liberty figure because it
 is the larger, so the drop below is an upper bound as far as the SRAMs go.
@@ -101,15 +113,15 @@ peak workload power, from the supply to the cells. The drops of the block
 and of the SoC above its bumps add, so the 3% is split between them. The
 block takes 1.5% of each rail and leaves 1.5% (10.5 mV at 0.70 V) to the SoC
 grid, the bumps and the package, which must hold it while each rail of every
-copy of the block carries 124.4 mA.
+copy of the block carries 122.6 mA.
 
-.. table:: Static drop per rail in % of 0.70 V, run 25
+.. table:: Static drop per rail in % of 0.70 V, run 26
 
    ====  ===========  =============  ===========  =====================  =========================
    Rail  Workload     1.25 times it  Block share  SoC share above bumps  Worst point of the block
    ====  ===========  =============  ===========  =====================  =========================
-   VDD   1.10         1.37           1.5          1.5                    (240.0, 180.1) um, M1
-   VSS   1.07         1.34           1.5          1.5                    (274.3, 182.5) um, M1
+   VDD   1.04         1.30           1.5          1.5                    (238.8, 179.6) um, M1
+   VSS   1.02         1.28           1.5          1.5                    (274.3, 182.5) um, M1
    ====  ===========  =============  ===========  =====================  =========================
 
 The block's drop is measured with its bumps as ideal sources. Sign-off's ir
@@ -285,25 +297,25 @@ model, the block cannot be placed, a net is left open or has router markers,
 a path through the model is unconstrained, or a section of the report is
 missing.
 
-On the final 2-lane layout of run 25 (365.58 x 182.79 um, in a 400.14 x
-217.35 um die), all 17 nets of the test top routed with no router markers and
-no wiring faults, and the model gave these slacks in ps:
+On the final 2-lane layout of run 26 (365.58 x 182.79 um, in a 400.14 x
+217.35 um die), the nets of the test top routed with no router markers and no
+wiring faults, and the model gave these slacks in ps:
 
 ========================================  ======  ======  ======  ======  ======  ======
 Path                                      SS      SS      TT      TT      FF      FF
                                           setup   hold    setup   hold    setup   hold
 ========================================  ======  ======  ======  ======  ======  ======
-Top flop to ``ch_tdata[0]`` (north)        356.8   299.6   512.6   181.4   597.5   110.6
-Top flop to ``ant_in_data[301]`` (west)    522.6   156.6   606.5   106.8   652.2    72.9
-``res_tdata[0]`` (south) to top flop       394.2   304.4   498.0   232.0   557.8   186.9
-``ant_out_data[300]`` (east) to top flop   447.6   269.1   524.4   216.4   566.2   185.5
+Top flop to the channel input (north)     394.5   258.3   536.1   155.6   614.6   93.3
+Top flop to the bus input (west)          400.5   232.7   532.3   159.5   605.6   111.1
+Result output (south) to top flop         354.4   338.1   474.0   253.1   542.5   200.5
+Bus output (east) to top flop             358.8   345.6   461.5   273.4   522.2   227.9
 ========================================  ======  ======  ======  ======  ======  ======
 
 Each corner's model is written in a session of its own, with no driving cell
 on the block's ports, so the fast model carries the fast corner's
 clock-to-output: 277.5 to 310.1 ps on ``res_tvalid`` at the smallest load
 over the table's other index (rise and fall of its first arc), against
-472.2 to 527.3 ps in the slow model (run 25).
+472.2 to 527.3 ps in the slow model (run 25, not read again in run 26).
 
 The slacks depend on the test top's own clock ring, whose flops are clocked
 100 to 360 ps after the block's clock pin at SS, so read them as a sign that

@@ -85,3 +85,10 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 26g_tree_slew_aim,2026-12-25,uncommitted,eco,-67.2,-134,0.9,,,,,trial on commit 15b08d8 with an uncommitted change: tree built with -max_slew 76 ps (leaf aim 63.0 ps): 1093 leaves against 1409 but 93.4 ps of register clock slew at SS on estimates and 60 ps of skew; global route WNS -74.1 ps at two basis-store write-data registers; stopped in the ECO; not kept
 26h_swap_margins_8,2026-12-25,uncommitted,final,,,,,,,,trial on commit 15b08d8 with an uncommitted change: 26e with swap margins of 8 ps and a downsizing margin of 15 ps (14168 LVT to RVT against 13671); its final layout was overwritten by a rebuild at the default margins before its power was read, so it was not measured; not kept
 26i_tree_downsize,2026-12-25,uncommitted,route,,,,,58,,,trial on commit 15b08d8 with an uncommitted change: tree stage sizes down 170 of 691 tree buffers whose loads saw under 40 ps at SS; detailed routing left 58 markers and extraction found 46 shorts; stopped; not kept
+26j_port_buffers,2026-12-25,cbaed51,final,5.2,,2.4,,0,,,trial: buffer on every port left on logic (58 ports) and slew repair after the swaps; the tree changed and seven north corner-turn macros missed hold after the tree stage (down to -23.1 ps); hold buffers 1542 (macro 754); kept as commit cbaed51
+26k_longer_second_pass,2026-12-25,uncommitted,eco,-85.0,-1678,-0.9,,,,,trial on commit cbaed51 with an uncommitted change: second pass of macro moves with 8 rounds and a 10 ps allowance; three macros still short (down to -19.1 ps) and global route WNS -49.7 ps on the read bus; stopped; not kept
+26l_hold_aim_25,2026-12-25,uncommitted,route,,,,,,,,trial on commit cbaed51 with PSU_SRAM_HOLD_MARGIN=25: four macros still short after the tree stage (down to -13.2 ps); detailed routing left shorts and extraction stopped (146 faults); not kept
+26m_macro_hold_margin,2026-12-25,1eb98ea,final,10.9,,3.2,27,0,17697,,trial: ECO repairs add 10 ps of hold uncertainty at the 24 macro clock pins; flow gate +10.9 ps SS +3.2 ps FF; macro inputs +13.5 ps at FF by the flow; hold buffers 2235 (macro 1446); kept as commit 1eb98ea
+26_record_first,2026-12-25,484b7d1,signoff,,,,22,0,17531,,make signoff with --record from a fresh build (layout of trial 26e): sign-off electrical failed on slew (remap28658/A 331.9 ps against 320 ps at SS) and port_buffers (ch_tdata[81] on an AO32); slack passed; stopped before its end
+26_record_second,2026-12-25,cbaed51,signoff,,,-2.9,,0,,,make signoff with --record from a fresh build (layout of trial 26j): electrical passed; slack failed on hold at FF at 36 macro inputs (worst -2.9 ps at u_ctb page 0 macro 2 wd_in[117]); stopped
+26_record,2026-12-25,1eb98ea,signoff,3.8,,1.6,27,0,17697,90254,make signoff with --record from a fresh build: SIGNOFF PASS (28 passed) and runs/signoff.csv written in 103.2 min; every own check passed; flow gate +10.9 ps SS +3.2 ps FF; hold buffers 2235; utilization 61.7%; SLVT 2.1% of 118425 cells; power 68.67 mW; drop 1.04% VDD 1.02% VSS

@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.0.** Daegu-PSU is the uplink non-codebook precoder selector of a
+**Release 1.1.** Daegu-PSU is the uplink non-codebook precoder selector of a
 massive-MIMO baseband SoC, one block per 100 MHz carrier. It takes sounding
 channel estimates on a 256-bit AXI4-Stream, refines each UE's
 four-dimensional signal subspace by one step of subspace iteration (Gram
@@ -10,43 +10,61 @@ and reports them on a 64-bit AXI4-Stream. A 520-bit antenna-data bus passes
 through in two cycles. It is one flat block in ASAP7 at 1228.8 MHz with 24
 SRAM macros.
 
-![Final layout of run 25: SRAM macros in tan, placed cells in blue, pins in red; north is up](runs/psu_layout.png)
+![Final layout of run 26: SRAM macros in tan, placed cells in blue, pins in red; north is up](runs/psu_layout.png)
 
-**Status: released as 1.0 at commit 133b9f8 (run 25).** `make signoff`
-from a fresh clone of 133b9f8, with an empty build folder, HOME unset and the
-layout stages at 8 threads, rebuilt the block from RTL to GDS and the
-hand-off views, ran the whole sign-off command under `--release` and then
-every own check, in 84.6 minutes. The command ended `SIGNOFF PASS psu: 29
-passed; not applicable: frozen, antenna, rebuilt, levels, faults`: every check
-passes in every mode at SS, TT and FF, nothing is open, and the `record`
-check found the run's figures within 2% of `runs/signoff.csv`. Every own
-check passed, the clock-transition limit included. The run's record is in
-`runs/` (Release 1.0).
+**Status: release 1.1 at commit eb916b0 (run 26).** The recording run of
+`make signoff SIGNOFF_FLAGS=--record` at commit 1eb98ea, from a fresh clone
+with an empty build folder and HOME unset, rebuilt the block from RTL to GDS
+and ended `SIGNOFF PASS psu: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and every own check passed. Commit eb916b0
+adds the figures of that run (`runs/signoff.csv`) and nothing that a layout
+stage reads. The release run of `make signoff` under `--release` from a
+fresh clone of eb916b0 had not ended when this was written; the run-26
+record says how it ended.
 
-The RTL is frozen at `LANES` = 2 with the outline 365.58 x 182.79 um
-(66,824 um2, the locked `die_area_um2` goal of at most 66,825); the
-derivation is in the floorplan and clocking guide (Daegu-PSU floorplan and
-clocking, Outline). The figures below come from
-run 25 (commit 133b9f8). `runs/runs.csv` names the commit of every run.
+Release 1.1 recovers power and area in the layout of release 1.0 with the
+RTL, the testbench, the outline, every pin and the bump landings unchanged:
+the abstract of this release has the same outline, pins, pin shapes and
+supply pins as that of 1.0 (`make abstract-compare`), and the bump map is
+the same. To rebuild release 1.0, check out commit 133b9f8 and run `make
+signoff` there. What changed from 1.0:
 
-| Target | Specification | Measured | Run |
+- Hold buffers fell from 4,777 to 2,235. The tree stage builds each SRAM
+  clock's lead over its wrapper registers in two passes (floorplan and
+  clocking guide, Clocks, SRAM clock lead), the repairs before routing pad
+  no end that meets hold, and the ECO stage takes out the hold chains that
+  the route no longer needs.
+- The ECO stage sizes down cells with spare setup slack and moves cells from
+  SLVT to LVT and from LVT to RVT where every pin keeps 15 ps of slack: the
+  SLVT share fell from 9.0% to 2.1% and the workload power from 69.64 to
+  68.67 mW.
+- Placement buffers every port that repair left on logic (58 ports), and the
+  ECO stage repairs slew again after its changes.
+- New reports: `make macro-report` (the SRAM clock lead and the timing into
+  and out of each macro), the power by class of cell in `make power-report`,
+  and `make abstract-compare`. `make mutant-units` runs in `make test` and
+  catches all five surviving mutants.
+
+The figures below come from run 26 (the recording run at commit 1eb98ea). `runs/runs.csv` names the
+commit of every run.
+
+| Target | Specification or release goal | Measured | Run |
 |---|---|---|---|
-| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +12.4 ps worst setup at SS in func, capture and mbist (shift +470.2 ps) | 25 |
-| Hold at FF (and every corner) | >= 0 | +6.5 ps worst hold at FF by sign-off, every mode | 25 |
-| Port budgets and port-register skew | 325 / 410 / 365 ps from the mean clock arrival; port registers within 5% of the period of the mean | sign-off `clocks` PASS, 32 of 32; port registers within 20.2 ps of the mean at SS by `make clock-report` | 25 |
-| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 25 |
-| Cells | about 80,000 at 2 to 5 lanes, nearest count chosen | 90,254 synthesized at 2 lanes; 120,841 on the final layout without taps and fill | 25 |
-| Utilization of the area free of macros and halos | 63% | 62.6% of 29,176 um2 on the final layout | 25 |
-| SLVT share | <= 25% of cells | 9.0% of 120,841 cells | 25 |
-| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker, sign-off DRC and LVS pass; global route 21 tracks over the adjusted capacity after repair (71 in run 24), all with free tracks | 25 |
-| Clock-domain crossings | sign-off `crossings` | PASS, 13 of 13 items | 25 |
-| Coverage of the RTL | 90% of lines and branches | 99.2% of lines, 99.1% of branches | 25 |
-| Mutants | 85% of all, 70% of control | 86.7% (26 of 30) of all, 95% (19 of 20) of control | 25 |
-| Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 69.64 mW; VDD 1.10% at (240.0, 180.1) um, VSS 1.07% at (274.3, 182.5) um; 1.37% and 1.34% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.339 mW by Liberty | 25 |
-| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 25 |
-| Clock tree | 60 ps clock slew at TT; the constraints' 70 ps clock-path limit at SS and FF | every pin of the `clk` and `tck` trees within its limit in every mode by `make clock-report`: worst 60.1 ps at SS, 51.6 ps at TT, 48.7 ps at FF; sign-off `clocks` and `electrical` PASS (worst register clock-pin slew 42.7 ps); register skew 70.6 ps at SS, 47.6 at TT, 43.1 at FF; the SRAM clocks lead their wrapper registers by design | 25 |
-| Hold buffers | as few as the plan allows | 4,777 on the final layout (6,459 in run 24): 1,210 on scan links, 2,402 at macro inputs, 394 at ports, 771 others | 25 |
-| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT | 25 |
+| Main clock at SS, 0.63 V, 100 C, 5% OCV | 813.8 ps, slack >= 0 in every mode | sign-off `slack` PASS, 84 of 84: +3.8 ps worst setup at SS in func and mbist (shift +431.9 ps) | 26 |
+| Hold at FF (and every corner) | >= 0 | +1.6 ps worst hold at FF by sign-off, every mode | 26 |
+| Port budgets and port-register skew | 325 / 410 / 365 ps from the mean clock arrival; port registers within 5% of the period of the mean | sign-off `clocks` PASS; port registers within 23.8 ps of the mean at SS (334.2 to 373.5 ps about 349.7 ps) by `make clock-report` | 26 |
+| Throughput (`bench_ue_cycles`) | <= 12,288 cycles a UE at 2 lanes | 12,288 | 26 |
+| Utilization of the area free of macros and halos | 63% | 61.7% of 29,176 um2 on the final layout | 26 |
+| SLVT share | <= 25% of cells | 2.1% of 118,425 cells | 26 |
+| Signal routing | M1 to M7, M8 and M9 power only | routed on M2 to M7, no router marker, sign-off DRC and LVS pass; global route 27 tracks over the adjusted capacity after repair (21 in run 25), all with free tracks | 26 |
+| Coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% of control | 99.2% of lines, 99.1% of branches; 86.7% (26 of 30) of all mutants, 95% (19 of 20) of control | 26 |
+| Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 68.67 mW; VDD 1.04% at (238.8, 179.6) um, VSS 1.02% at (274.3, 182.5) um; 1.30% and 1.28% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.338 mW by Liberty | 26 |
+| MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 26 |
+| Clock tree | 60 ps clock slew at TT; the constraints' 70 ps clock-path limit at SS and FF | every pin of the `clk` and `tck` trees within its limit in every mode by `make clock-report`: worst 60.1 ps at SS, 48.3 ps at TT, 43.6 ps at FF; sign-off `clocks` and `electrical` PASS; register skew 80.2 ps at SS, 62.7 at TT, 54.1 at FF; the SRAM clocks lead their wrapper registers by design | 26 |
+| Hold buffers (release 1.1 goal) | at most 2,400, at most 600 at macro inputs | 2,235: 1,446 at macro inputs (goal missed), 578 on scan links, 142 at ports, 69 others | 26 |
+| Workload power (release 1.1 goal) | at most 67.5 mW | 68.67 mW (goal missed; 69.64 mW in run 25) | 26 |
+| Cell area (release 1.1 goal) | at most 17,600 um2 | 17,696.8 um2 (goal missed; 17,958.4 um2 in run 25) | 26 |
+| Equivalence of the final netlist to the RTL | proof | proved EQUIVALENT | 26 |
 
 ## What is closed and what is open
 
@@ -56,56 +74,49 @@ self-checking testbench (twelve runs at 2 lanes, throughput 12,288 cycles),
 coverage, the constraints of the four modes, and the flow from synthesis
 through floorplan, scan, power grid, placement, clock tree, global and
 detailed routing, two ECO rounds and the GDS merge at 2 lanes. Release 1.0
-adds these (run 25):
-
-- The locked limits carry the frozen outline as the `die_area_um2` goal.
-- `make signoff` runs the command with `--release` and fails unless its last
-  line is SIGNOFF PASS; it failed as it must on a run that ended SIGNOFF
-  PARTIAL.
-- The constraints hold the clock tree to a transition limit of 70 ps at SS
-  and FF (`set_max_transition -clock_path`), derived in the floorplan and
-  clocking guide (Clocks, Clock transition) from the 60 ps bar at TT; the
-  tree gives each tree net with macro clock loads a twin driver for them, the macro gates are
-  `ICGx5`, and the ECO stage sizes up the drivers of clock pins near the
-  limit. `make clock-report` checks every pin of both trees at SS, TT and FF
-  in every mode and fails over the limit; it failed as it must on the run-24
-  layout (76.1 ps at SS, 63.0 ps at TT).
-- M5 over the centre's east part runs at the base pitch, which took
-  global-route overflow from 71 to 21 tracks; the workload drop on VDD rose
-  from 0.94% to 1.10% (1.37% at 1.25 times, against the 3% limit and the
-  block's 1.5% share).
-- Placement keeps a buffer on every port, after setup repair had left one
-  port on a logic gate, which sign-off's electrical check failed.
-- The integration notes give the clock insertion delay, per-rail power with
-  both SRAM figures, the drop budget split, the bump map, MBIST through the
-  TAP, the scan protocol and the resets' minimum lengths; `make
-  views-check` holds every bump landing to a supply pin of its own rail.
-- Survivors 28 and 101 are caught by the selector's unit test and 3 by the
-  front unit test at 3 and 5 lanes (`make mutant-units`); 3 is proved
-  equivalent at 2 lanes (`make mutant-proofs`). The sign-off score does not
-  count unit tests and stays 26 of 30.
+(run 25, commit 133b9f8) signed off; release 1.1 keeps its outline, pins,
+bumps and constraints, and adds no timing exception. The record of each
+release is in `runs/` (Release 1.0, Release 1.1).
 
 Open in `signoff/pending`: nothing.
 
 Not done:
 
-- Global route does not reach zero overflow: 21 tracks over the adjusted
-  capacity remain after repair, all with free tracks and vertical; the
-  repair report places all but 2 of its edges at the north edge of the
-  write-back band (y 119 to 123 um, x 215 to 294 um), where the selector's
-  word register feeds the aligner, and 2 at y 25 um in the corner-turn
-  field; the detailed router leaves no marker
-  (run 25). Trials that also thinned M7 or made the band taller are in the
-  run-25 record.
-- Mutants 9, 14, 28 and 101 are caught by unit tests only, and only 3 is
-  proved. The checker's counterexample of 9, which the lane test replays,
-  needs a lane reset of one cycle, which the top never gives, since `rst_n`
-  is held for 8 cycles or more and MBIST holds the core longer; its proof
-  under those rules stays undecided, as does that of 101,
-  so `make mutant-proofs` fails on rows 9 and 101, which stay in as listed
-  misses. 14 is caught by the basis-store access test and not proved, since
-  the check compares the macros at their pins (Surviving mutants, in
-  `tests/mutants/`).
+- Three goals of release 1.1 are missed (the run-26 record gives the
+  trials):
+  - Workload power is 68.67 mW against the goal of 67.5 mW. The threshold
+    swaps, the downsizing and the hold buffers saved 0.97 mW. A trial with
+    smaller register sets gated in synthesis grew the cell area past the
+    frozen outline, a higher slew aim for the tree broke setup by 74 ps at
+    global route, and smaller tree buffers left shorts in the route.
+    Trial 26e reached 67.96 mW before the two fixes that sign-off then
+    asked for.
+  - Cell area is 17,696.8 um2 against 17,600 um2. Trial 26e reached
+    17,530.7 um2; the buffers of 58 ports and the extra hold buffers at the
+    macro inputs cost the rest. No further attempt on the area was made
+    after those two fixes, for lack of time in this release.
+  - 1,446 hold buffers sit at macro inputs against the goal of 600 (17 in
+    trial 26e). With the port buffers, the tree changed and seven north
+    corner-turn macros could no longer be given their lead on estimated
+    wires; a longer second pass and a higher hold aim did not settle it,
+    and sign-off's extraction reads the macro input hold up to 7.3 ps worse
+    than the flow's, so the ECO keeps 10 ps more there.
+- Global route does not reach zero overflow: 27 tracks over the adjusted
+  capacity remain after repair (21 in run 25), all with free tracks; 21 of
+  them lie at the north edge of the write-back band (y 114 to 126 um,
+  x 200 to 300 um), and the detailed router leaves no marker.
+- Mutants 9, 14, 28 and 101 are caught by unit tests only (`make
+  mutant-units`), and only 3 is proved. The checker's counterexample of 9,
+  which the lane test replays, needs a lane reset of one cycle, which the
+  top never gives, since `rst_n` is held for 8 cycles or more and MBIST
+  holds the core longer; its proof under those rules stays undecided, as
+  does that of 101, so `make mutant-proofs` fails on rows 9 and 101, which
+  stay in as listed misses. 14 is caught by the basis-store access test and
+  not proved, since the check compares the macros at their pins (Surviving
+  mutants, in `tests/mutants/`). Sign-off's score counts only the top-level
+  bench and stays 26 of 30.
+- The flow gate reads the hold at the macro inputs better than sign-off
+  does (see above); the gate is not held to that difference.
 - The SRAM model has a typical view only, so the timing through the macros,
   their power and the IR figure are estimates.
 - The views check does not build a supply grid at a top, so the join of a
@@ -153,6 +164,7 @@ file.
 | `make gate` | the flow gate of continuous integration on the final layout |
 | `make check_final` | floorplan, pin, orientation, routing-layer, scan, utilization and SLVT rules on the final layout |
 | `make clock-report` | insertion delay and skew by register group, and worst clock-pin slew, at SS, TT and FF |
+| `make macro-report` | each SRAM's clock lead over the register of its worst hold path, that path's launch delay and hold slack at FF, and the worst setup slack into and out of the macro at SS |
 | `make hold-report` | hold buffers of the final layout by the endpoint class that they serve, and a table of every hold buffer with its class (`hold_buffers.tsv`) |
 | `make views-check` | reads the views in a small top, places and routes the block's pins and times a path into and out of it at each corner |
 | `make abstract-compare` | the abstract in `build/psu/views/` (or `ABSTRACT_CANDIDATE`) against a released one named by `ABSTRACT_REFERENCE`, which must match in outline, pin names, each pin's direction, use and shapes, and supply pins (obstructions are only counted) |
