@@ -5,9 +5,9 @@ Faults in the plan were found by working concrete cases through it against
 the requirements: area and pin counts against the floorplan, timing budgets
 across boundaries and corners, the clock and power plans, and the design's
 own hazards. The table keeps each fault that was shown with its failing case,
-the fix that the plan took, and the test or run of release 1.1 (run 26, the
-release run of ``make signoff`` from a clean clone, and ``make test`` in the
-same clone) that now covers it. Rows
+the fix that the plan took, and the test or run of release 1.1 (run 26: the
+recording and release runs of ``make signoff`` from clean clones, and ``make
+test`` in the recording clone) that now covers it. Rows
 R1 to R14 come from the first review of the plan and rows S1 to S3 from a
 second reading of the plan and the requirements, in which nothing was run;
 S1 to S3 were each worked through the design as built. Row S4 comes from
@@ -154,7 +154,7 @@ the clock plan of release 1.1, worked through the release 1.0 layout.
        with the same column of the previous new anchor is real and not
        negative (specification, Write-back and phase alignment), in the
        model and the RTL.
-     - ``make test`` in the release clone of run 26: the model test of the
+     - ``make test`` in the recording clone of run 26 (commit 1eb98ea): the model test of the
        case in ``tests/model`` and the basis-store unit test against the
        model's aligned anchors
    * - S2
@@ -177,7 +177,7 @@ the clock plan of release 1.1, worked through the release 1.0 layout.
        may never come, so the block hangs.
      - The last batch runs with its unused lanes idle, and the next sounding
        starts at lane 0 of a new batch (specification, Lane arithmetic).
-     - ``make test`` in the release clone of run 26: the sequencer's unit
+     - ``make test`` in the recording clone of run 26 (commit 1eb98ea): the sequencer's unit
        test at 2, 3, 4 and 5 lanes, which fails unless idle lanes occur.
        Every top-level bench run is at the shipped 2 lanes, where a sounding
        fills 32 batches exactly, so the case does not arise at the top level

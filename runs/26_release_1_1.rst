@@ -127,7 +127,8 @@ fresh clone with an empty build folder:
   in the ECO's repairs). The command ended ``SIGNOFF PASS psu: 28 passed; not applicable: frozen,
   antenna, rebuilt, levels, faults, record`` after 5,066 s and wrote ``runs/signoff.csv``; the
   target took 103.2 minutes, and every own check passed. The release commit eb916b0 adds that file
-  to 1eb98ea, and no layout stage reads it.
+  to 1eb98ea, and no layout stage reads it. ``make test`` then passed in the same clone in 15.1
+  minutes with HOME unset, reusing the layout, while the release run took the other cores.
 
 The command's lines of the recording run at 1eb98ea::
 

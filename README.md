@@ -144,10 +144,12 @@ the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
 router markers and negative slack in every mode, against
 `signoff/pending`), and the equivalence proof of the final netlist. It
-passed in 10.5 minutes in the release clone of commit 133b9f8 with HOME
-unset, after `make signoff` there had built the layout (run 25). From an
-empty build folder it runs the flow too: the whole target took 15.9 minutes
-in the clean-clone test of commit 51bce26 (run 24).
+passed in 15.1 minutes in the recording clone of commit 1eb98ea with HOME
+unset, after `make signoff` there had built the layout (run 26), while the
+release run took the other cores; all five surviving mutants were caught.
+From an empty build folder it runs the flow too: the whole target took 15.9
+minutes in the clean-clone test of commit 51bce26 (run 24), before the
+mutant unit tests joined it.
 
 `make signoff` rebuilds the layout to GDS and the hand-off views, runs the
 whole sign-off command with `--release`, and then the project's own checks
