@@ -36,8 +36,9 @@ signoff` there. What changed from 1.0:
   the route no longer needs.
 - The ECO stage sizes down cells with spare setup slack and moves cells from
   SLVT to LVT and from LVT to RVT where every pin keeps 15 ps of slack: the
-  SLVT share fell from 9.0% to 2.1% and the workload power from 69.64 to
-  68.67 mW.
+  SLVT share fell from 9.0% to 2.1%. With the hold buffers, the workload
+  power fell from 69.64 to 68.67 mW and the cell area from 17,958.4 to
+  17,696.8 um2.
 - Placement buffers every port that repair left on logic (58 ports), and the
   ECO stage repairs slew again after its changes.
 - New reports: `make macro-report` (the SRAM clock lead and the timing into
