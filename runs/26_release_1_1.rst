@@ -108,6 +108,25 @@ Trial    Change                                           Hold      Cell area  P
 * 26l: with a 25 ps hold aim, four macros still missed hold after the tree stage (down to
   -13.2 ps), and detailed routing left shorts that stopped extraction. Stopped.
 
+The release run
+---------------
+
+Commit eb916b0 was cloned from the repository into an empty folder, with ``build`` a link to an
+empty folder, and run with HOME unset::
+
+   git clone REPOSITORY rel && cd rel && git checkout eb916b0 && ln -s EMPTY_FOLDER build
+   env -u HOME make signoff SIGNOFF_JOBS=8 MBIST_GATE_JOBS=4
+
+``make signoff`` passes ``--release`` and no ``--record``, so nothing may be open and the
+``record`` check compares the run's figures with ``runs/signoff.csv``. It took 105.9 minutes.
+The flow rebuilt the layout from synthesis, and its final DEF was byte for byte the recording
+run's (SHA-256 ``158b9a94b4e2...`` for both). The command's last line and the target's verdict::
+
+   SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: the command and every own check passed
+
+``make test`` was not run in this clone; it ran in the recording clone (above).
+
 Recording runs
 --------------
 

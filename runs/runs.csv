@@ -92,3 +92,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 26_record_first,2026-12-25,484b7d1,signoff,,,,22,0,17531,,make signoff with --record from a fresh build (layout of trial 26e): sign-off electrical failed on slew (remap28658/A 331.9 ps against 320 ps at SS) and port_buffers (ch_tdata[81] on an AO32); slack passed; stopped before its end
 26_record_second,2026-12-25,cbaed51,signoff,,,-2.9,,0,,,make signoff with --record from a fresh build (layout of trial 26j): electrical passed; slack failed on hold at FF at 36 macro inputs (worst -2.9 ps at u_ctb page 0 macro 2 wd_in[117]); stopped
 26_record,2026-12-25,1eb98ea,signoff,3.8,,1.6,27,0,17697,90254,make signoff with --record from a fresh build: SIGNOFF PASS (28 passed) and runs/signoff.csv written in 103.2 min; every own check passed; flow gate +10.9 ps SS +3.2 ps FF; hold buffers 2235; utilization 61.7%; SLVT 2.1% of 118425 cells; power 68.67 mW; drop 1.04% VDD 1.02% VSS
+26_release,2026-12-25,eb916b0,signoff,3.8,,1.6,27,0,17697,90254,release 1.1: make signoff from a fresh clone with HOME unset and an empty build folder under --release: SIGNOFF PASS (29 passed; record within 2% of runs/signoff.csv) and every own check passed in 105.9 min; final DEF identical to 26_record; hold buffers 2235; power 68.67 mW; cell area 17696.8 um2; SLVT 2.1%

@@ -12,15 +12,16 @@ SRAM macros.
 
 ![Final layout of run 26: SRAM macros in tan, placed cells in blue, pins in red; north is up](runs/psu_layout.png)
 
-**Status: release 1.1 at commit eb916b0 (run 26).** The recording run of
-`make signoff SIGNOFF_FLAGS=--record` at commit 1eb98ea, from a fresh clone
-with an empty build folder and HOME unset, rebuilt the block from RTL to GDS
-and ended `SIGNOFF PASS psu: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and every own check passed. Commit eb916b0
-adds the figures of that run (`runs/signoff.csv`) and nothing that a layout
-stage reads. The release run of `make signoff` under `--release` from a
-fresh clone of eb916b0 had not ended when this was written; the run-26
-record says how it ended.
+**Status: released as 1.1 at commit eb916b0 (run 26).** `make signoff`
+from a fresh clone of eb916b0, with an empty build folder, HOME unset and the
+layout stages at 8 threads, rebuilt the block from RTL to GDS and the
+hand-off views, ran the whole sign-off command under `--release` and then
+every own check, in 105.9 minutes. The command ended `SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`:
+every check passes in every mode at SS, TT and FF, nothing is open, and the
+`record` check found the run's figures within 2% of `runs/signoff.csv`,
+which the recording run at commit 1eb98ea wrote. Every own check passed. The release
+build's final DEF is byte for byte the recording run's. The run's record is
+in `runs/` (Release 1.1).
 
 Release 1.1 recovers power and area in the layout of release 1.0 with the
 RTL, the testbench, the outline, every pin and the bump landings unchanged:
@@ -46,7 +47,7 @@ signoff` there. What changed from 1.0:
   and `make abstract-compare`. `make mutant-units` runs in `make test` and
   catches all five surviving mutants.
 
-The figures below come from run 26 (the recording run at commit 1eb98ea). `runs/runs.csv` names the
+The figures below come from run 26 (the recording run at commit 1eb98ea, whose layout the release run rebuilt byte for byte). `runs/runs.csv` names the
 commit of every run.
 
 | Target | Specification or release goal | Measured | Run |
