@@ -6,6 +6,7 @@ CONFIG := signoff/psu.toml
 PYTHON ?= python3
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: all test ci model-test unit-test bench cases function early equiv-final signoff signoff-run mutant-proofs mutant-units
 
@@ -56,11 +57,14 @@ equiv-final: final
 
 # The test command of continuous integration
 # The flow runs at full size through detailed routing and the ECO, the gate holds the final layout
-# to its constraints, routing and slack, and the final netlist is proved equal to the RTL.
-test: model-test unit-test mutant-units function place early check_floorplan final gate check_final equiv-final
+# to its constraints, routing and slack, and the final netlist is proved equal to the RTL. The rank
+# cap change of release 1.2 then runs on that layout through detailed routing, with its own gate,
+# the proof of its netlist against the patched RTL and the patched bench (eco/eco.mk).
+test: model-test unit-test mutant-units function place early check_floorplan final gate check_final equiv-final eco-ci
 
 # Sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off command, and
-# the project's own checks of what the command does not measure. Every step runs, and the target
+# the project's own checks of what the command does not measure, first for release 1.1 and then for
+# the rank cap change on its layout (eco-signoff in eco/eco.mk). Every step runs, and the target
 # fails at the end if any of them failed.
 # The run takes the release bars, under which nothing may be open, and compares its main figures
 # with runs/signoff.csv. SIGNOFF_FLAGS=--record renews that file after a change that moves them.
@@ -89,7 +93,8 @@ signoff: final views
 	  $(MAKE) $$target RESET_X_NETLIST=$(RESULT_DIR)/9_final.v SCAN_NETLIST=$(RESULT_DIR)/9_final.v \
 	    MBIST_GATE_NETLIST=$(RESULT_DIR)/9_final.v || failed="$$failed $$target"; \
 	done; \
+	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the command and every own check passed"
+	echo "signoff: the command and every own check passed, for release 1.1 and for the rank cap change"
 
 ci: test

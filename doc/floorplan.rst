@@ -456,3 +456,139 @@ Checks
 orientations and channels, the halos, the utilization, the pin edges and layers, the bus pin
 heights, the top routing layer (M7), the chains and their balance, the absence of synchronizer
 flops from the chains, and ``scan_en`` on the test enable of every gate and scan flop.
+
+
+Rank cap change (release 1.2)
+-----------------------------
+
+Release 1.2 adds the per-UE rank cap of the specification (section Configuration packets and
+section Capacity) to the routed layout of release 1.1 as an engineering change. The release 1.1
+RTL, layout scripts and settings are left as they are, so ``make`` still rebuilds that layout
+exactly, and the change is applied to its final database by the scripts in ``eco/``. This
+section is the plan of the change. The figures in it come from the synthesis of the patched RTL
+and from the trial of the change on the layout of run 26, and they are estimates until the
+change's own run record replaces them.
+
+Registers and cones
+~~~~~~~~~~~~~~~~~~~
+
+The RTL patch (``eco/rtl.patch``) keeps every register of release 1.1 under its name and bit
+index, and adds the new state in registers of its own, so that synthesis pairs the two netlists
+register by register.
+
+=========  ===============================  =====  ==================================================
+Unit       Registers                        Flops  Function
+=========  ===============================  =====  ==================================================
+psu_in     ``cap_table[32][1:0]``           64     rank cap code of each UE, written by every
+                                                   configuration beat from bits 34:33, cleared by
+                                                   reset; free clock, since its sets of 2 bits stay
+                                                   below the 32 bits that get a clock gate
+psu_in     ``queue_cap[4][1:0]``            8      the code beside each sounding queue entry, taken
+                                                   with the snapshot at the last beat, 0 for a
+                                                   malformed sounding; behind the queue entries'
+                                                   clock gates
+psu_seq    ``ctx_cap[1:0]``                 2      the code of the context pushed to the selector;
+                                                   behind the context register's clock gate
+psu_sel    ``entry_cap[4][1:0]``            8      the code of each record entry; behind the record
+                                                   store's clock gates
+psu_sel    ``chosen_rank[1:0]``             (2)    next state changes: the rank comparison stops at
+                                                   the cap of the entry being processed
+=========  ===============================  =====  ==================================================
+
+Every other register keeps its function. The change is computed, not written by hand: the patched
+RTL is synthesized with the release's script and settings, and ``eco/netlist_patch.py`` evaluates
+every register input of both syntheses on the same random register and port values through the
+cells' Liberty functions. Synthesis maps unchanged logic differently from run to run, so the
+netlists are compared by function and not by structure. The comparison finds the 82 new
+registers and the two inputs of ``chosen_rank`` and nothing else. The fan-in cones of those 84
+inputs are copied from the new synthesis into the routed database down to the registers, ports
+and macros where they start, which exist in both under the same names. The cells of the old
+``chosen_rank`` cone that then drive nothing are removed, with any buffer on them.
+
+Cells
+~~~~~
+
+==========================================  ==========  ===========================================
+Item                                        Estimate    Source
+==========================================  ==========  ===========================================
+New registers (``SDFHx1``)                  82          synthesis of the patched RTL
+Cells of the copied cones                   597         synthesis of the patched RTL
+Repair, slew and hold buffers               about 150   trial of the change (130 before routing,
+                                                        10 after)
+**Cells added**                             **830**     goal of the sign-off configuration: 1,245
+Cells removed                               197         the old ``chosen_rank`` cone of the start
+                                                        layout, 150 gates and 47 inverters
+Cells moved                                 0           every start cell is locked
+==========================================  ==========  ===========================================
+
+Placement against the data flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell is locked, and fill is taken out and put back at the end. Each new cell is first
+put at the mean place of the cells that it connects to, in rounds from the start cells inward.
+A gated register is then taken to the leaf driver of its clock gate that lies nearest that
+place, and the rounds are repeated so that its logic follows it. The legalizer puts each new cell
+on the nearest free site. The cells therefore land where the data flows:
+
+* the cap table and its write and read logic in the input stage at the north of the logic
+  centre, between the stage registers that hold the configuration beat and the sounding queue
+  (x 110 to 146 um, y 87 to 135 um);
+* the queue codes beside the sounding queue, the context code beside the sequencer's context
+  registers, and the record codes beside the selector's record store in the south of the centre;
+* the new ``chosen_rank`` cone beside the selector's capacity registers (x 245 to 256 um, y 18 to
+  45 um), which it reads.
+
+The logic centre is full near the input stage, so the legalizer moved about 350 new cells more
+than 12 rows from their first place, the farthest 57 um. The repairs after placement and after
+routing bring those paths back (section Timing of the change).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+No tree buffer is added. Each of the 64 cap-table registers joins the nearest leaf of the free
+clock tree that drives start registers and has room (fewer sinks than the largest leaf, 64), at
+most 14 um from its leaf buffer in the trial. Each of the 18 gated registers joins the clock
+net below the gate that its sibling registers of the same enable use in the start layout: the
+queue gates, the context gate and the record store gates. The release 1.1 tree keeps its cells
+and places, and the new registers are its only new sinks.
+
+Each new register is the scan twin ``SDFHx1`` of the synthesized ``DFFHQNx1``, with its test
+enable on the ``scan_en`` net of the nearest start scan flop. It is stitched into one of the
+shortest chains, so that the 32 chains stay within one flop of each other (799 or 800 flops
+before, 802 after), at the link of that chain whose detour it lengthens least. The chains are
+strips from west to east, so a new register in the centre joins a west or east chain with a
+detour of up to 350 um of scan wire. Each new flop adds one inversion to its chain.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The change is timed with sign-off's own extraction of the start layout for every net that it
+leaves alone, and with an estimate (before routing) or the flow's own extraction (after routing)
+for the nets that it touches. The flow's extraction sets no resistance on the vias, and
+sign-off's does, which is the likely cause of the up to 7.3 ps of macro input hold by which
+release 1.1's flow read kinder than sign-off. Repairs size and buffer only new cells and the new
+branches of the nets that they join, and keep the macro clock pins' 10 ps of extra hold
+uncertainty of release 1.1. Two repair rounds follow the routed change, each on the previous
+round's extraction.
+
+Frozen layout
+~~~~~~~~~~~~~
+
+The sign-off configuration of the change (``signoff/psu_eco.toml``) compares the final layout of
+the change with the final layout of release 1.1:
+
+=============  ==============================================================================
+Kept           What it holds
+=============  ==============================================================================
+pins           pin shapes
+pin_order      pin edges and order
+outline        die and core
+placement      no start cell moved or removed
+clock_tree     tree cells, places and sinks
+layers         M8, V8 and M9, the mesh under the bumps
+except         the 197 removed cells, by name; the new sinks ``u_in.cap_table*``,
+               ``u_in.queue_cap*``, ``u_seq.ctx_cap*`` and ``u_sel.entry_cap*``
+=============  ==============================================================================
+
+The goals of the configuration hold the cells added and removed to 1.5 times the estimates above,
+the cells moved to none, and record the nets routed again.

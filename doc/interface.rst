@@ -1,7 +1,11 @@
 Daegu-PSU interface specification
 =================================
 
-This is what you see at the ports of ``psu``. Together with the arithmetic
+This is what you see at the ports of ``psu``, release 1.2. Release 1.2
+adds a per-UE rank cap to release 1.1 through a new field of the
+configuration packet (bits 34:33 of its first beat, section Configuration
+packets of the Daegu-PSU specification). The ports and their timing are
+those of release 1.1. Together with the arithmetic
 and record layout of the Daegu-PSU specification it is enough to verify the
 block from outside. Every port is synchronous to ``clk`` unless the table
 says otherwise.
@@ -100,8 +104,9 @@ Where requests meet
 =================================================  ==============================================
 Case                                               Outcome
 =================================================  ==============================================
-Configuration of UE u while a sounding of u is     The configuration affects only soundings whose
-queued or in the lanes                             last beat is accepted after it.
+Configuration of UE u while a sounding of u is     The configuration, noise variance and rank cap
+queued or in the lanes                             alike, affects only soundings whose last beat
+                                                   is accepted after it.
 Basis reset of u between two soundings of u        The second sounding uses the identity basis and
                                                    reports the identity flag.
 Two soundings of one UE back to back               The second interpolates the anchors that the
@@ -127,8 +132,8 @@ Resets
 Reset        Minimum length              Effect
 ===========  ==========================  ===================================================
 ``rst_n``    8 ``clk`` cycles, ``clk``   Core state: pages free, queues and records empty,
-             running                     every noise variance ``0x0001_0000``, every valid
-                                         flag clear, MBIST aborted with done and fail bits
+             running                     every noise variance ``0x0001_0000``, every rank
+                                         cap code 0 (no cap), every valid flag clear, MBIST aborted with done and fail bits
                                          clear. The TAP and its run bit are untouched; a run
                                          bit left at 1 does not start MBIST.
 ``trst_n``   40 ns                       TAP in Test-Logic-Reset with IDCODE selected, run

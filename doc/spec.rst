@@ -17,6 +17,13 @@ register maps that a user sees are collected in the interface
 specification (Daegu-PSU interface specification). The floorplan and the
 clocking are in the physical plan (Daegu-PSU floorplan and clocking).
 
+This text describes release 1.2. It differs from release 1.1 only in the
+per-UE rank cap (section Configuration packets and section Capacity),
+which release 1.2 adds to the release 1.1 RTL as an engineering change on
+the release 1.1 layout. The change is a patch in ``eco/`` that the build
+applies to a copy of ``rtl/``, ``model/`` and ``tb/``. Those folders and the
+layout scripts stay as released, so that the build still gives release 1.1.
+
 Sizes
 -----
 
@@ -71,16 +78,20 @@ Bits         Meaning
              units of the Gram matrix (below); 0 is taken as 1
 32           basis reset: the UE's next sounding starts from the
              identity basis
-255:33       ignored
+34:33        rank cap code of the UE: 0 for no cap (ranks 1 to 4),
+             1, 2 or 3 to cap the rank at that value (release 1.2)
+255:35       ignored
 ===========  =====================================================
 
 Stream order
 ~~~~~~~~~~~~
 
-Every UE has a noise variance (``0x0001_0000`` after ``rst_n``) and a
-valid-basis flag (clear after ``rst_n``). A complete sounding takes a
-snapshot of its UE's noise variance and of ``use_identity = not valid``
-when its last beat is accepted, and the snapshot sets the UE's valid flag.
+Every UE has a noise variance (``0x0001_0000`` after ``rst_n``), a rank
+cap code (0 after ``rst_n``) and a valid-basis flag (clear after
+``rst_n``). Every configuration packet writes the noise variance and the
+rank cap code. A complete sounding takes a snapshot of its UE's noise
+variance, of its rank cap code and of ``use_identity = not valid`` when its
+last beat is accepted, and the snapshot sets the UE's valid flag.
 A basis-reset configuration clears the flag. A write-back never changes it.
 Configuration therefore acts in stream order: a configuration accepted
 after a sounding's last beat changes nothing for that sounding, even while
@@ -267,8 +278,10 @@ beyond the end of ``X``)::
     L(X) = 1024 * e + T[m],   T[m] = round(1024 * log2(1 + m / 256))
 
 ``T`` rises from 0 to 1021, so ``L`` never falls as ``X`` rises, and every
-``C[n]`` is a non-negative number below ``2^24``. The rank is the ``n`` with
-the largest ``C[n]``; a tie goes to the lower rank.
+``C[n]`` is a non-negative number below ``2^24``. With ``cap`` the
+sounding's rank cap (its snapshot's code, or 4 for code 0), the rank is the
+``n`` from 1 to ``cap`` with the largest ``C[n]``; a tie goes to the lower
+rank. All four ``C[n]`` are computed and reported whatever the cap.
 
 SRS resources
 ~~~~~~~~~~~~~

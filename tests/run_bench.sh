@@ -4,11 +4,25 @@
 # Usage: tests/run_bench.sh [plusargs entry ...]
 # Builds tb/psu_tb.sv with Verilator into build/bench/ and runs each entry,
 # for example tests/run_bench.sh "+test=reset +seed=2".
+# BENCH_SOURCE names a tree with its own rtl/ and tb/, such as the patched
+# copy build/eco/src, which is then built into build/bench_eco/ unless
+# BENCH_BUILD names another folder.
 
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+
+# Pick the sources and the build folder
+source="$root"
 build="$root/build/bench"
+if [ -n "${BENCH_SOURCE:-}" ]; then
+  source=$(cd "$BENCH_SOURCE" && pwd) || exit 1
+  build="$root/build/bench_eco"
+fi
+if [ -n "${BENCH_BUILD:-}" ]; then
+  mkdir -p "$BENCH_BUILD" || exit 1
+  build=$(cd "$BENCH_BUILD" && pwd)
+fi
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 cells="$flow_home/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 period_ns=0.8138
@@ -39,11 +53,12 @@ fi
 # Build the bench
 mkdir -p "$build"
 echo "building the bench in $build"
+[ "$source" = "$root" ] || echo "sources from $source"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module psu_tb --Mdir "$build/obj" -o psu_tb \
-    "$root/tests/unit/kit.vlt" "$root/tb/psu_tb.sv" "$root"/rtl/*.sv \
-    "$root/rtl/model/fakeram_256x128.sv" "$cells" >"$build/build.log" 2>&1; then
+    "$root/tests/unit/kit.vlt" "$source/tb/psu_tb.sv" "$source"/rtl/*.sv \
+    "$source/rtl/model/fakeram_256x128.sv" "$cells" >"$build/build.log" 2>&1; then
   grep '^%Error' "$build/build.log" | head -20
   echo "FAIL: the bench does not build (see $build/build.log)"
   exit 1

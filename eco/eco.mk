@@ -1,0 +1,131 @@
+# Release 1.2: the rank cap change on the release 1.1 layout
+#
+# The change keeps to its own folder. Its layout stages run in a make of their own in which
+# RESULT_DIR is that folder, so the flow's rules for the final database, netlist, GDS, parasitics,
+# views and reports serve the change as they serve release 1.1. RELEASE_DIR stays release 1.1's.
+
+RELEASE_DIR := build/psu
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_START := $(RELEASE_DIR)/9_final
+ECO_SPEF_DIR ?= build/signoff/psu/parasitics
+ECO_CONFIG := signoff/psu_eco.toml
+ECO_SIGNOFF_DIR ?= build/signoff/psu_eco
+
+# Make of the change
+ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=12_repair \
+  RTL_SOURCES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" VIEWS_SCRATCH=$(ECO_DIR)/views_scratch \
+  CLOCK_ROW_DIR=$(ECO_DIR)/views_scratch/clock CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+  POWER_RUN=$(ECO_SIGNOFF_DIR) MBIST_GATE_DIR=build/gates/mbist_gate/eco RESET_X_DIR=build/gates/reset_x_eco \
+  SCAN_DIR=build/scan_shift_eco
+
+.PHONY: eco-sources eco-synth eco-layout eco eco-gate eco-bench eco-signoff eco-ci eco-check
+
+# Patched copy of the RTL, model and testbench
+# The copy is made afresh whenever a source or a patch changes, and a patch that does not apply
+# cleanly fails the build.
+$(ECO_STAMPS)/sources: FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call content_stamp,rtl/*.sv rtl/model/*.sv model/*.py tb/psu_tb.sv design.json $(ECO_PATCHES) eco/design.py,$(ECO_PATCHES))
+$(ECO_SRC)/design.json: $(ECO_STAMPS)/sources
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/model/__pycache__
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-sources: applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	python3 eco/design.py --design design.json --source $(ECO_SRC) --out $@
+eco-sources: $(ECO_SRC)/design.json
+
+# Cases of the patched bench, written by the patched model into tests/cases/cap
+.PHONY: eco-cases
+eco-cases: $(ECO_SRC)/design.json
+	$(PYTHON) tests/cases/make_cap_cases.py --source $(ECO_SRC)
+
+# Sign-off's extraction of the start layout
+# The change's timing reads it for every net that the change leaves alone. A sign-off run of
+# release 1.1 writes it; without one, a run of that check alone does.
+$(ECO_SPEF_DIR)/SS.spef: | $(ECO_START).odb
+	$(SIGNOFF) run signoff/psu.toml --only parasitics --out $(dir $(ECO_SPEF_DIR))
+
+# Synthesis of the patched RTL and the layout of the change, in the change's own make
+eco-synth: eco-sources
+	$(ECO_MAKE) synth
+eco-layout: final eco-sources $(ECO_SPEF_DIR)/SS.spef
+	$(ECO_MAKE) final $(ECO_DIR)/9_final.spef
+
+# Edits of the change, computed from the two syntheses and the netlist of the start layout
+$(ECO_DIR)/edits.tcl: $(ECO_DIR)/1_synth.v $(RELEASE_DIR)/1_synth.v $(ECO_START).v eco/netlist_patch.py
+	python3 eco/netlist_patch.py --old $(RELEASE_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v --final $(ECO_START).v \
+	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --tcl $@ --summary $(ECO_DIR)/edits.json
+
+# Change, placement of the new cells, hookups, repair and routing
+$(ECO_STAMPS)/change: $(ECO_DIR)/edits.tcl FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call content_stamp,$(ECO_START).def $(ECO_DIR)/edits.tcl $(ECO_SPEF_DIR)/SS.spef eco/change.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_CHAINS))
+$(ECO_DIR)/10_change.odb: THREADS := 8
+$(ECO_DIR)/10_change.odb: $(ECO_STAMPS)/change
+	ECO_START=$(ECO_START).odb ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_DIR) \
+	  $(PNR_CMD) -log $(ECO_DIR)/reports/10_change.log eco/change.tcl
+
+# Extraction of a routed stage of the change
+$(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/extract.tcl
+	RESULT_DIR=$(ECO_DIR) EXTRACT_STAGE=$* $(PNR_CMD) -log $(ECO_DIR)/reports/$*_extract.log flow/extract.tcl
+
+# Two repair rounds on the routed change, each on the previous route and its extraction
+ECO_REPAIR_SETTINGS = $(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN)
+$(ECO_STAMPS)/repair: $(ECO_DIR)/10_change.spef FORCE
+	$(call content_stamp,$(ECO_DIR)/10_change.def $(ECO_DIR)/10_change.spef eco/repair.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
+$(ECO_DIR)/11_repair.odb: THREADS := 8
+$(ECO_DIR)/11_repair.odb: $(ECO_STAMPS)/repair
+	ECO_FROM=10_change ECO_TO=11_repair ECO_OUT=$(ECO_DIR) ECO_START_DEF=$(ECO_START).def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_TOUCHED=$(ECO_DIR)/touched_nets.txt $(PNR_CMD) -log $(ECO_DIR)/reports/11_repair.log eco/repair.tcl
+
+$(ECO_STAMPS)/repair2: $(ECO_DIR)/11_repair.spef FORCE
+	$(call content_stamp,$(ECO_DIR)/11_repair.def $(ECO_DIR)/11_repair.spef eco/repair.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
+$(ECO_DIR)/12_repair.odb: THREADS := 8
+$(ECO_DIR)/12_repair.odb: $(ECO_STAMPS)/repair2
+	ECO_FROM=11_repair ECO_TO=12_repair ECO_OUT=$(ECO_DIR) ECO_START_DEF=$(ECO_START).def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
+	  ECO_TOUCHED="$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/11_repair_touched_nets.txt" \
+	  $(PNR_CMD) -log $(ECO_DIR)/reports/12_repair.log eco/repair.tcl
+
+# Flow gate of the change: constraints, placement, supplies, routing and slack of its final layout
+# in every mode, and the markers of its last router call
+eco-gate: eco-layout
+	$(ECO_MAKE) $(foreach mode,$(GATE_MODES),$(ECO_DIR)/reports/gate_$(mode).log)
+	python3 scripts/flow_gate.py $(foreach mode,$(GATE_MODES),--log $(mode)=$(ECO_DIR)/reports/gate_$(mode).log) \
+	  --drc $(ECO_DIR)/12_repair_drc.rpt --pending signoff/pending
+
+# Bench of the patched RTL as sign-off judges it
+eco-bench: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco_bench
+
+# Test command of the change in continuous integration: the change through detailed routing, its
+# flow gate, the proof of its final netlist against the patched RTL, and the patched bench
+eco-ci: eco-gate eco-bench
+	$(ECO_MAKE) equiv-final
+
+# Sign-off of the change
+# Like make signoff for release 1.1, every step runs and the target fails at the end if any failed.
+# The abstract and the bump map are compared with release 1.1's.
+ECO_OWN_CHECKS := check_final clock-report hold-report power-report views-check equiv-final
+ECO_NETLIST_CHECKS := reset-x scan-shift mbist-gate
+eco-signoff: eco-layout
+	cp $(RELEASE_DIR)/bumps.txt $(ECO_DIR)/bumps.txt
+	$(ECO_MAKE) views
+	@failed=""; \
+	$(ECO_MAKE) signoff-run || failed="$$failed signoff-run"; \
+	for target in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$target || failed="$$failed $$target"; done; \
+	$(MAKE) eco-gate || failed="$$failed eco-gate"; \
+	for target in $(ECO_NETLIST_CHECKS); do \
+	  $(ECO_MAKE) $$target RESET_X_NETLIST=$(ECO_DIR)/9_final.v SCAN_NETLIST=$(ECO_DIR)/9_final.v \
+	    MBIST_GATE_NETLIST=$(ECO_DIR)/9_final.v || failed="$$failed $$target"; \
+	done; \
+	$(ECO_MAKE) abstract-compare ABSTRACT_REFERENCE=$(RELEASE_DIR)/views/psu.lef || failed="$$failed abstract-compare"; \
+	cmp $(RELEASE_DIR)/bumps.txt $(ECO_DIR)/bumps.txt || failed="$$failed bump-map"; \
+	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
+	echo "eco-signoff: the command and every own check passed"
