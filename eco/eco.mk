@@ -21,7 +21,7 @@ ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FRO
   POWER_RUN=$(ECO_SIGNOFF_DIR) MBIST_GATE_DIR=build/gates/mbist_gate/eco RESET_X_DIR=build/gates/reset_x_eco \
   SCAN_DIR=build/scan_shift_eco
 
-.PHONY: eco-sources eco-synth eco-layout eco eco-gate eco-bench eco-signoff eco-ci eco-check
+.PHONY: eco-sources eco-synth eco-layout eco-gate eco-bench eco-signoff eco-ci eco-mutant-units
 
 # Patched copy of the RTL, model and testbench
 # The copy is made afresh whenever a source or a patch changes, and a patch that does not apply
@@ -105,8 +105,9 @@ eco-bench: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j 8 --out build/signoff/eco_bench
 
 # Test command of the change in continuous integration: the change through detailed routing, its
-# flow gate, the proof of its final netlist against the patched RTL, and the patched bench
-eco-ci: eco-gate eco-bench
+# flow gate, the proof of its final netlist against the patched RTL, the patched bench, and the unit
+# tests of the surviving mutants on the patched RTL
+eco-ci: eco-gate eco-bench eco-mutant-units
 	$(ECO_MAKE) equiv-final
 
 # Sign-off of the change
@@ -129,3 +130,15 @@ eco-signoff: eco-layout
 	cmp $(RELEASE_DIR)/bumps.txt $(ECO_DIR)/bumps.txt || failed="$$failed bump-map"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: the command and every own check passed"
+
+# Unit tests of the surviving mutants on the patched RTL
+# Each unit test must pass on the patched RTL as it is and fail on it with the mutant's patch.
+ECO_UNIT_SCRIPTS := run_front.sh run_sel.sh run_bstore.sh run_lane.sh
+eco-mutant-units: eco-sources
+	@for script in $(ECO_UNIT_SCRIPTS); do \
+	  dir=$(ECO_DIR)/unit/$${script%.sh}; rm -rf $$dir; mkdir -p $$dir; \
+	  cp -r tests scripts tb model $$dir/; cp -r $(ECO_SRC)/rtl $$dir/rtl; \
+	  echo "eco-mutant-units: tests/unit/$$script on the patched RTL"; \
+	  (cd $$dir && bash tests/unit/$$script > unit.log 2>&1) || { echo "eco-mutant-units: FAIL, $$script fails on the patched RTL (see $$dir/unit.log)"; exit 1; }; \
+	done
+	MUTANT_UNIT_RTL=$(ECO_SRC)/rtl bash tests/mutants/run_unit.sh $(ECO_DIR)/mutant_units

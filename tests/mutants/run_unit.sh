@@ -8,7 +8,8 @@
 # row's unit test script (tests/unit/SCRIPT) runs there. The row passes only when the script
 # fails on the mutated copy, that is, when the unit test catches the mutant. A patch that does
 # not apply, a missing script or a script that passes fails the row. make test runs the same
-# scripts on the unmutated sources, where they pass.
+# scripts on the unmutated sources, where they pass. MUTANT_UNIT_RTL names another RTL folder to
+# copy in place of rtl/, such as the patched copy of the rank cap change.
 set -u -o pipefail
 
 out=${1:?usage: tests/mutants/run_unit.sh OUT_DIR [NUMBER ...]}
@@ -32,6 +33,10 @@ while IFS=, read -r number script note; do
   rm -rf "$dir"
   mkdir -p "$dir"
   cp -r "$root/rtl" "$root/tests" "$root/scripts" "$root/tb" "$root/model" "$dir/"
+  if [ -n "${MUTANT_UNIT_RTL:-}" ]; then
+    rm -rf "$dir/rtl"
+    cp -r "$MUTANT_UNIT_RTL" "$dir/rtl"
+  fi
   patch_file=$root/tests/mutants/$(printf '%03d' "$number").patch
   result=FAIL
   if [ ! -f "$dir/tests/unit/$script" ]; then

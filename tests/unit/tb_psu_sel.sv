@@ -23,6 +23,9 @@ module tb_psu_sel;
   logic [31:0]             ctx_noise;
   logic                    ctx_identity;
   logic                    ctx_error;
+
+  // Rank cap of release 1.2, left at 0 (no cap), so the same bench serves both releases
+  logic [1:0]              ctx_cap = 2'd0;
   logic                    rec_space;
   logic [LANES-1:0]        lane_valid;
   logic [LANES-1:0]        lane_take;
