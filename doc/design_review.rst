@@ -13,6 +13,14 @@ second reading of the plan and the requirements, in which nothing was run;
 S1 to S3 were each worked through the design as built. Row S4 comes from
 the clock plan of release 1.1, worked through the release 1.0 layout.
 
+Rows E1 to E6 come from one review of the release 1.2 rank cap change and
+its plan (floorplan and clocking guide, Rank cap change), by a reviewer who
+had no part in either, worked through the RTL patch, the change's scripts
+and the trial layouts of the change, with its own lint, netlist traces and
+timing sessions. The review found no fault in the RTL patch. Row E7 comes
+from the trial layouts of the change itself. Each of these rows names the
+run 27 check that covers it (run record of release 1.2).
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 30 22
@@ -198,3 +206,76 @@ the clock plan of release 1.1, worked through the release 1.0 layout.
      - Release run 26: ``make macro-report`` (the lead, launch delay and
        hold slack of every macro at FF, and the write and read setup at SS)
        and ``make hold-report`` (hold buffers at macro inputs)
+   * - E1
+     - serious
+     - The change copied each new register's fan-in cone from the patched
+       synthesis down to the ports, so the core reset was rebuilt as
+       ``(rst_n | stage2) & ((stage2 & ~bist_active) | test_mode)``. In
+       the functional and MBIST modes ``rst_n`` then reached the D pins of
+       all 64 ``cap_table`` registers without the reset synchronizer, a
+       path that release 1.1 blocks, and sign-off timed it as the worst
+       setup path of the trial.
+     - The patch takes every net of the patched synthesis whose value, or
+       its inverse, equals a net of the start layout from the start layout
+       instead of copying it (``eco/netlist_patch.py``), so the new
+       registers use the start layout's core reset net. The copied cells
+       fell from 597 to 291, and no port net takes a new load.
+     - Run 27: sign-off ``crossings`` of the change (13 of 13)
+   * - E2
+     - serious
+     - The copied reset cone added a load to the ``test_mode`` port buffer's
+       net, which the repairs could not size, and three pins on it read
+       325 to 333 ps of slew at SS against Liberty's 320 ps.
+     - As E1; a start net that feeds more than one new load does so through
+       a branch buffer of its own, so the start paths see one new load.
+     - Run 27: sign-off ``electrical`` of the change
+   * - E3
+     - serious
+     - The new registers were created without the escapes of the database's
+       names (``u_in.cap_table[0][0]`` against ``u_sel.capacity\[0\]``),
+       and the repair rounds read the start cells' names unescaped, so they
+       saw no start cell and resized six start flops, and sign-off read 410
+       nets of the trial without their wires (a false -19.3 ps of hold).
+     - Every register name of the edits is escaped as the database holds it,
+       and the repair rounds take the start cells' names from the start DEF
+       as written. The change stops with an error if any start cell leaves
+       its place.
+     - Run 27: sign-off ``parasitics`` and ``frozen`` (placement) of the
+       change
+   * - E4
+     - moderate
+     - The frozen table's ``u_sel.entry_cap*`` also matched the 384
+       registers ``u_sel.entry_capacity*``, so a move or a new clock of one
+       of them would have passed.
+     - The table lists every new sink and removed cell by name, written by
+       ``eco/frozen_table.py`` from the change's edits, and the change's
+       sign-off fails where the committed table differs from them.
+     - Run 27: sign-off ``frozen`` (82 sinks and 87 removed cells allowed)
+       and ``make eco-frozen-check``
+   * - E5
+     - moderate
+     - The integration notes gave the chain lengths and inversions of
+       release 1.1, while each new flop adds one inversion to its chain:
+       the 18 chains of 799 flops gain three flops each and stop inverting.
+     - The integration notes give the chains of release 1.2 from the trace
+       of the change's final netlist.
+     - Run 27: ``make scan-shift`` on the change's final netlist
+   * - E6
+     - minor
+     - The plan's cell figures did not add up (82 + 597 + 150 is 829, not
+       830) and its places and scan detours did not match the trial.
+     - The plan's figures are taken from the run of the change.
+     - Run 27: sign-off ``goals`` of the change (cells added, removed and
+       moved)
+   * - E7
+     - serious
+     - With the cap, the rank choice compared and selected in a chain of
+       three 24-bit steps, and on the routed change the path from
+       ``u_sel.capacity`` to ``u_sel.chosen_rank`` missed setup by 33 ps
+       at SS. The start flops that launch it could not grow in place.
+     - The RTL patch compares the four capacities pairwise, side by side,
+       and picks the rank that beats every lower allowed rank and ties or
+       beats every higher one (section Capacity of the specification is
+       unchanged).
+     - Run 27: sign-off ``slack`` of the change; the bench's tie cases
+       (``edges``) and the capped ranks of ``ordering``

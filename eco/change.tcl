@@ -25,12 +25,19 @@ set start_cells {}
 set kept_cells {}
 foreach inst [$block getInsts] {
   if {![string match "FILLER*" [[$inst getMaster] getName]]} {
-    dict set start_cells [$inst getName] 1
+    dict set start_cells [$inst getName] [$inst getLocation]
   }
   if {[$inst isDoNotTouch]} {
     dict set kept_cells [$inst getName] 1
   }
 }
+set handle [open $out/start_nets.txt w]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    puts $handle [$net getName]
+  }
+}
+close $handle
 puts "change: [dict size $start_cells] cells in the start layout, fill aside"
 
 # Open the route for changes
@@ -262,18 +269,99 @@ dict for {name hook} $clock_hooks {
 }
 spread_new_cells $pinned
 
+# Feed the new loads of a start net through a buffer of their own beside its driver
+# A start net that takes more than three new loads, or one beyond PSU_BRANCH_REACH of its driver,
+# feeds them from a new buffer placed at the driver, so the start paths through it see one short
+# new load and the new wire belongs to a new net.
+proc cell_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+set branches 0
+set new_names {}
+foreach inst $new_cells {
+  dict set new_names [$inst getName] 1
+}
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[dict exists $new_names [$inst getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [dict exists $new_names [$driver getName]] || [llength $loads] == 0} {
+    continue
+  }
+  set far 0
+  foreach iterm $loads {
+    if {[cell_distance $driver [$iterm getInst]] > $::env(PSU_BRANCH_REACH) * 1000} {
+      set far 1
+    }
+  }
+  if {[llength $loads] <= 3 && !$far} {
+    continue
+  }
+  set buffer [eco_add_cell "eco_cap_branch_$branches" BUFx2_ASAP7_75t_R]
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  set branch [odb::dbNet_create $block "eco_cap_branch_net_$branches"]
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  touch $branch
+  dict set pinned [$buffer getName] 1
+  dict set new_names [$buffer getName] 1
+  incr branches
+}
+puts "change: $branches start nets feed their new loads through a branch buffer"
+spread_new_cells $pinned
+
 # Legalize the new cells with every start cell locked
+# Fail on any start cell that has left its place
+proc check_start_places {step} {
+  set moved {}
+  dict for {name location} $::start_cells {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+      lappend moved "$name ($location to [$inst getLocation])"
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "change: [llength $moved] start cells moved by $step: [lrange $moved 0 4]"
+  }
+}
+
 proc lock_start_cells {status} {
   foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} {
-      $inst setPlacementStatus $status
+    set name [$inst getName]
+    if {![dict exists $::start_cells $name]} {
+      continue
+    }
+    if {$status eq "LOCKED"} {
+      dict set ::start_status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus [dict get $::start_status $name]
     }
   }
 }
 lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells RESTORE
 check_placement
+check_start_places "the placement of the new cells"
 puts "change: placed [llength $new_cells] new cells"
 
 # Trace the scan chains
@@ -403,6 +491,17 @@ foreach flop $new_flops {
   set link [$si getNet]
   touch $link
   $si disconnect
+
+  # Drive a long link from a buffer beside the chain, so the start flop's output keeps its load
+  if {[distance $after $flop] > $::env(PSU_SCAN_REACH) * 1000} {
+    set buffer [eco_add_cell "eco_cap_scan_buffer_[llength $stitched]" BUFx2_ASAP7_75t_R]
+    $buffer setLocation {*}[$after getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $link
+    set link [odb::dbNet_create $block "eco_cap_scan_link_[llength $stitched]"]
+    [$buffer findITerm Y] connect $link
+    touch $link
+  }
   [$flop findITerm SI] connect $link
   set output [[$flop findITerm QN] getNet]
   if {$output eq "NULL"} {
@@ -499,7 +598,9 @@ foreach inst [$block getInsts] {
 }
 puts "change: [dict size $free_leaves] leaves on the free clock, the largest with [expr {$largest - 1}] sinks"
 
+# Choose the nearest leaf of each new register
 set sinks_report {}
+set leaf_groups {}
 foreach flop $new_flops {
   lassign [dict get $clock_hooks [$flop getName]] kind names
   set candidates {}
@@ -525,14 +626,72 @@ foreach flop $new_flops {
   if {$best eq ""} {
     error "change: no clock leaf with room for [$flop getName]"
   }
-  [$flop findITerm CLK] connect $best
-  touch $best
-  lappend sinks_report "[$flop getName] [$best getName] [[leaf_driver $best] getName] [format %.1f [expr {$best_distance / 1000.0}]]"
+  dict lappend leaf_groups [$best getName] $flop
+}
+
+# Give a leaf that would take many new sinks a buffer of its own
+# A leaf takes up to PSU_LEAF_NEW_SINKS new registers itself. Beyond that its new registers hang
+# on new leaf buffers of the leaf driver's cell, driven from the leaf driver's input and placed
+# among them, at most PSU_LEAF_SINKS to a buffer, so the start registers on the leaf keep their
+# clock arrival and the new ones arrive as a sibling leaf's do.
+set tree_cells {}
+dict for {name flops} $leaf_groups {
+  set leaf [$block findNet $name]
+  set driver [leaf_driver $leaf]
+  if {[llength $flops] <= $::env(PSU_LEAF_NEW_SINKS)} {
+    foreach flop $flops {
+      [$flop findITerm CLK] connect $leaf
+      lappend sinks_report "[$flop getName] [$leaf getName] [$driver getName] [format %.1f [expr {[distance $driver $flop] / 1000.0}]]"
+    }
+    touch $leaf
+    continue
+  }
+  set input_net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_net [$iterm getNet]
+    }
+  }
+  if {$input_net eq "" || $input_net eq "NULL"} {
+    error "change: leaf driver [$driver getName] has no input net"
+  }
+  set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops]
+  set count [expr {([llength $flops] + $::env(PSU_LEAF_SINKS) - 1) / $::env(PSU_LEAF_SINKS)}]
+  set size [expr {([llength $flops] + $count - 1) / $count}]
+  for {set part 0} {$part < $count} {incr part} {
+    set members [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    set index [llength $tree_cells]
+    set buffer [eco_add_cell "eco_cap_clock_leaf_$index" [[$driver getMaster] getName]]
+    set sum_x 0
+    set sum_y 0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] connect $input_net
+    set net [odb::dbNet_create $block "eco_cap_clock_leaf_net_$index"]
+    $net setSigType CLOCK
+    [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
+    foreach flop $members {
+      [$flop findITerm CLK] connect $net
+      lappend sinks_report "[$flop getName] [$net getName] [$buffer getName] [format %.1f [expr {[distance $buffer $flop] / 1000.0}]]"
+    }
+    touch $input_net
+    touch $net
+    lappend tree_cells [$buffer getName]
+  }
 }
 set report [open $out/new_sinks.txt w]
 puts $report "# register clock_net leaf_driver distance_um"
 puts $report [join $sinks_report "\n"]
 close $report
+set report [open $out/new_tree_cells.txt w]
+puts $report [join $tree_cells "\n"]
+close $report
+puts "change: [llength $new_flops] new registers on [dict size $leaf_groups] leaves, [llength $tree_cells] new leaf buffers"
 
 # Read the timing of the start layout
 # Sign-off's own extraction of the start layout gives the wires of every net that the change
@@ -573,23 +732,39 @@ read_start_parasitics place
 puts "change: placed, [slack_line]"
 
 # Repair the new logic only
-# Start cells keep their size and place, so repairs buffer and size the new cells and the new
-# branches of the nets that they join.
+# Start cells keep their size and place, and start nets their wiring, so repairs buffer and size
+# only the new cells and the new nets; a start net that feeds several new loads does so through
+# its branch buffer.
+# The repairs shift neighbours to make room for what they insert, and setup repair moves cells and
+# may change the clock tree, so the start cells stay locked until the last placement and setup
+# repair leaves the tree alone.
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
+set handle [open $out/start_nets.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+  }
+}
+close $handle
+lock_start_cells LOCKED
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
+check_start_places "the slew repair"
+repair_timing -setup -setup_margin $::env(PSU_CHANGE_SETUP_MARGIN) -skip_last_gasp
+check_start_places "the setup repair"
 puts "change: after setup repair, [slack_line]"
 repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
+check_start_places "the hold repair"
 puts "change: after hold repair, [slack_line]"
 
-lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells RESTORE
 check_placement
+check_start_places "the placement of the repair cells"
 
 # Route the touched nets again
 touch_new_cells
@@ -626,6 +801,15 @@ proc read_markers {file} {
   return [list $count [lsort -unique $names]]
 }
 
+# Keep the wires of every start net that the change leaves alone
+# The router otherwise moves sound wires out of the way of the new ones; in a trial it wired 14,447
+# start nets again, and their new detours slowed start paths that the repairs may not touch.
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 0
+  }
+}
 global_route -end_incremental -allow_congestion
 set drc_file $out/change_drc.rpt
 file delete $drc_file
@@ -646,6 +830,7 @@ for {set call 1} {$call <= 3} {incr call} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
+    $net setDoNotTouch 0
     incr freed
   }
   puts "change: freed the wires of $freed nets named by the markers"
@@ -656,9 +841,13 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement
+check_start_places "the route and fill"
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [dict exists $kept_cells [$inst getName]]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
 write_db $out/10_change.odb
 write_def $out/10_change.def

@@ -14,6 +14,20 @@ ECO_SPEF_DIR ?= build/signoff/psu/parasitics
 ECO_CONFIG := signoff/psu_eco.toml
 ECO_SIGNOFF_DIR ?= build/signoff/psu_eco
 
+# Setup slack in ps that the change's repairs aim at on the paths that they can mend
+# Their timing reads the flow's extraction for the touched nets, which sign-off read up to a few
+# ps worse on the trials of the change.
+export PSU_CHANGE_SETUP_MARGIN ?= 5
+
+# Longest scan link in um from a start flop to a new flop without a buffer of its own, and longest
+# wire from a start net's driver to a single new load without a branch buffer
+export PSU_SCAN_REACH ?= 20
+export PSU_BRANCH_REACH ?= 10
+
+# New registers that an existing clock leaf may take, and sinks of a new leaf buffer
+export PSU_LEAF_NEW_SINKS ?= 4
+export PSU_LEAF_SINKS ?= 24
+
 # Make of the change
 ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=12_repair \
   RTL_SOURCES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" VIEWS_SCRATCH=$(ECO_DIR)/views_scratch \
@@ -21,7 +35,7 @@ ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FRO
   POWER_RUN=$(ECO_SIGNOFF_DIR) MBIST_GATE_DIR=build/gates/mbist_gate/eco RESET_X_DIR=build/gates/reset_x_eco \
   SCAN_DIR=build/scan_shift_eco
 
-.PHONY: eco-sources eco-synth eco-layout eco-gate eco-bench eco-signoff eco-ci eco-mutant-units
+.PHONY: eco-sources eco-synth eco-layout eco-gate eco-bench eco-signoff eco-ci eco-mutant-units eco-frozen-table eco-frozen-check
 
 # Patched copy of the RTL, model and testbench
 # The copy is made afresh whenever a source or a patch changes, and a patch that does not apply
@@ -55,7 +69,7 @@ $(ECO_SPEF_DIR)/SS.spef: | $(ECO_START).odb
 # Synthesis of the patched RTL and the layout of the change, in the change's own make
 eco-synth: eco-sources
 	$(ECO_MAKE) synth
-eco-layout: final eco-sources $(ECO_SPEF_DIR)/SS.spef
+eco-layout: final $(ECO_START).spef eco-sources $(ECO_SPEF_DIR)/SS.spef
 	$(ECO_MAKE) final $(ECO_DIR)/9_final.spef
 
 # Edits of the change, computed from the two syntheses and the netlist of the start layout
@@ -63,10 +77,17 @@ $(ECO_DIR)/edits.tcl: $(ECO_DIR)/1_synth.v $(RELEASE_DIR)/1_synth.v $(ECO_START)
 	python3 eco/netlist_patch.py --old $(RELEASE_DIR)/1_synth.v --new $(ECO_DIR)/1_synth.v --final $(ECO_START).v \
 	  $(addprefix --lef ,$(CELL_LEFS)) $(addprefix --liberty ,$(SLOW_LIBS)) --tcl $@ --summary $(ECO_DIR)/edits.json
 
+# Frozen table of the sign-off configuration, from the edits
+# make eco-frozen-table writes it; the change's sign-off fails where the committed table differs.
+eco-frozen-table: $(ECO_DIR)/10_change.odb
+	python3 eco/frozen_table.py --edits $(ECO_DIR)/edits.json --tree $(ECO_DIR)/new_tree_cells.txt --out signoff/psu_eco_frozen.toml
+eco-frozen-check: $(ECO_DIR)/10_change.odb
+	python3 eco/frozen_table.py --edits $(ECO_DIR)/edits.json --tree $(ECO_DIR)/new_tree_cells.txt --out signoff/psu_eco_frozen.toml --check
+
 # Change, placement of the new cells, hookups, repair and routing
 $(ECO_STAMPS)/change: $(ECO_DIR)/edits.tcl FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call content_stamp,$(ECO_START).def $(ECO_DIR)/edits.tcl $(ECO_SPEF_DIR)/SS.spef eco/change.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_CHAINS))
+	$(call content_stamp,$(ECO_START).def $(ECO_DIR)/edits.tcl $(ECO_SPEF_DIR)/SS.spef eco/change.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(PSU_CHANGE_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_CHAINS) $(PSU_SCAN_REACH) $(PSU_BRANCH_REACH) $(PSU_LEAF_NEW_SINKS) $(PSU_LEAF_SINKS))
 $(ECO_DIR)/10_change.odb: THREADS := 8
 $(ECO_DIR)/10_change.odb: $(ECO_STAMPS)/change
 	ECO_START=$(ECO_START).odb ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_DIR) \
@@ -77,20 +98,20 @@ $(ECO_DIR)/%.spef: $(ECO_DIR)/%.odb flow/extract.tcl
 	RESULT_DIR=$(ECO_DIR) EXTRACT_STAGE=$* $(PNR_CMD) -log $(ECO_DIR)/reports/$*_extract.log flow/extract.tcl
 
 # Two repair rounds on the routed change, each on the previous route and its extraction
-ECO_REPAIR_SETTINGS = $(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN)
+ECO_REPAIR_SETTINGS = $(PSU_CHANGE_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN)
 $(ECO_STAMPS)/repair: $(ECO_DIR)/10_change.spef FORCE
-	$(call content_stamp,$(ECO_DIR)/10_change.def $(ECO_DIR)/10_change.spef eco/repair.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
+	$(call content_stamp,$(ECO_DIR)/10_change.def $(ECO_DIR)/10_change.spef $(ECO_START).spef eco/repair.tcl eco/filter_spef.py eco/rerouted_nets.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
 $(ECO_DIR)/11_repair.odb: THREADS := 8
 $(ECO_DIR)/11_repair.odb: $(ECO_STAMPS)/repair
 	ECO_FROM=10_change ECO_TO=11_repair ECO_OUT=$(ECO_DIR) ECO_START_DEF=$(ECO_START).def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	  ECO_TOUCHED=$(ECO_DIR)/touched_nets.txt $(PNR_CMD) -log $(ECO_DIR)/reports/11_repair.log eco/repair.tcl
+	  ECO_START_NETS=$(ECO_DIR)/start_nets.txt ECO_START_SPEF=$(ECO_START).spef ECO_TOUCHED=$(ECO_DIR)/touched_nets.txt $(PNR_CMD) -log $(ECO_DIR)/reports/11_repair.log eco/repair.tcl
 
 $(ECO_STAMPS)/repair2: $(ECO_DIR)/11_repair.spef FORCE
-	$(call content_stamp,$(ECO_DIR)/11_repair.def $(ECO_DIR)/11_repair.spef eco/repair.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
+	$(call content_stamp,$(ECO_DIR)/11_repair.def $(ECO_DIR)/11_repair.spef $(ECO_START).spef eco/repair.tcl eco/filter_spef.py eco/rerouted_nets.py flow/common.tcl $(SDC_FILES),$(ECO_REPAIR_SETTINGS))
 $(ECO_DIR)/12_repair.odb: THREADS := 8
 $(ECO_DIR)/12_repair.odb: $(ECO_STAMPS)/repair2
 	ECO_FROM=11_repair ECO_TO=12_repair ECO_OUT=$(ECO_DIR) ECO_START_DEF=$(ECO_START).def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
-	  ECO_TOUCHED="$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/11_repair_touched_nets.txt" \
+	  ECO_START_NETS=$(ECO_DIR)/start_nets.txt ECO_START_SPEF=$(ECO_START).spef ECO_TOUCHED="$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/11_repair_touched_nets.txt" \
 	  $(PNR_CMD) -log $(ECO_DIR)/reports/12_repair.log eco/repair.tcl
 
 # Flow gate of the change: constraints, placement, supplies, routing and slack of its final layout
@@ -119,6 +140,7 @@ eco-signoff: eco-layout
 	cp $(RELEASE_DIR)/bumps.txt $(ECO_DIR)/bumps.txt
 	$(ECO_MAKE) views
 	@failed=""; \
+	$(ECO_MAKE) eco-frozen-check || failed="$$failed eco-frozen-check"; \
 	$(ECO_MAKE) signoff-run || failed="$$failed signoff-run"; \
 	for target in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) eco-gate || failed="$$failed eco-gate"; \

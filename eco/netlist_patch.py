@@ -189,6 +189,7 @@ class Netlist:
 
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
+SUPPORT_LIMIT = 4
 
 
 def random_word(label):
@@ -330,6 +331,69 @@ def main():
             matches[value] = (rank, net)
     progress(f'{len(matches)} values of the start layout indexed')
 
+    # Find the logic that reaches an input port
+    # Only such logic with at most SUPPORT_LIMIT inputs, which is the core reset, is taken from the
+    # start layout; logic between registers, and logic that mixes the reset with data, is copied,
+    # so that it can be placed and sized for the new registers.
+    port_memo = {}
+
+    def reaches_port(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in port_memo:
+                stack.pop()
+                continue
+            source = new.driver.get(current)
+            if source is None:
+                port_memo[current] = False
+                stack.pop()
+                continue
+            if source[0] == 'PORT':
+                port_memo[current] = source[1] not in ('clk', 'tck')
+                stack.pop()
+                continue
+            if new.sequential(source[0]):
+                port_memo[current] = False
+                stack.pop()
+                continue
+            inputs = [n for _, n in new.inputs(source[0], directions)]
+            pending = [n for n in inputs if n not in port_memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            port_memo[current] = any(port_memo[n] for n in inputs)
+            stack.pop()
+        return port_memo[net]
+
+    # Inputs of the logic behind a net: ports, registers and macros
+    support_memo = {}
+
+    def support(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in support_memo:
+                stack.pop()
+                continue
+            source = new.driver.get(current)
+            if source is None:
+                support_memo[current] = frozenset()
+                stack.pop()
+                continue
+            if source[0] == 'PORT' or new.sequential(source[0]):
+                support_memo[current] = frozenset([source[0] if source[0] != 'PORT' else source[1]])
+                stack.pop()
+                continue
+            inputs = [n for _, n in new.inputs(source[0], directions)]
+            pending = [n for n in inputs if n not in support_memo]
+            if pending:
+                stack.extend(pending)
+                continue
+            support_memo[current] = frozenset().union(*(support_memo[n] for n in inputs))
+            stack.pop()
+        return support_memo[net]
+
     # Collect the cones to carry over
     endpoints = [(name, pin, new.insts[name][1][pin]) for name, pin in changed]
     for name in new_registers:
@@ -354,13 +418,14 @@ def main():
         if name == 'PORT' or new.sequential(name):
             boundary.add(net)
             continue
-        value = new.value(net, functions)
-        if value in matches:
-            reused[net] = ('net', matches[value][1])
-            continue
-        if value ^ MASK in matches:
-            reused[net] = ('inverse', matches[value ^ MASK][1])
-            continue
+        if reaches_port(net) and len(support(net)) <= SUPPORT_LIMIT:
+            value = new.value(net, functions)
+            if value in matches:
+                reused[net] = ('net', matches[value][1])
+                continue
+            if value ^ MASK in matches:
+                reused[net] = ('inverse', matches[value ^ MASK][1])
+                continue
         if name not in carried_set:
             carried_set.add(name)
             carried.append(name)

@@ -33,9 +33,27 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+set start_places {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
     dict set kept_cells [$inst getName] 1
+  }
+  if {[dict exists $start_cells [$inst getName]]} {
+    dict set start_places [$inst getName] [$inst getLocation]
+  }
+}
+
+# Fail on any start cell that has left its place
+proc check_start_places {step} {
+  set moved {}
+  dict for {name location} $::start_places {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL" && [$inst getLocation] ne $location} {
+      lappend moved "$name ($location to [$inst getLocation])"
+    }
+  }
+  if {[llength $moved] > 0} {
+    error "repair: [llength $moved] start cells moved by $step: [lrange $moved 0 4]"
   }
 }
 
@@ -61,6 +79,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that the router took up and wired again are read from the round's own extraction too
+exec python3 eco/rerouted_nets.py --start $::env(ECO_START_SPEF) --now $out/$from.spef \
+  --out $out/${to}_rerouted_nets.txt >@ stdout
+set handle [open $out/${to}_rerouted_nets.txt]
+foreach name [split [string trim [read $handle]] "\n"] {
+  if {$name ne ""} {
+    dict set touched $name 1
+  }
+}
+close $handle
 set list_file $out/${to}_touched_before.txt
 set handle [open $list_file w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
@@ -85,97 +113,60 @@ if {[llength $macro_clock_pins] != 24} {
 }
 set_clock_uncertainty -hold [expr {8.0 + $::env(PSU_ECO_MACRO_HOLD_MARGIN)}] $macro_clock_pins
 
-# Repair in place
-# A start cell may take another size where the new size fits on its own site, since it then keeps
-# its place; a resize that would overlap a neighbour is taken back. Everything else that the
-# repairs add is new.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-foreach name [dict keys $kept_cells] {
-  [$block findInst $name] setDoNotTouch 1
-}
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
-puts "repair: after setup repair, [slack_line]"
-
-proc take_back_misfits {} {
-  set rows {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
-      continue
-    }
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst [$box yMax]]
-  }
-  set kept 0
-  set taken 0
+proc lock_start_cells {status} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![dict exists $::start_cells $name]} {
       continue
     }
-    lassign [dict get $::before $name] location master
-    if {[[$inst getMaster] getName] eq $master} {
-      continue
-    }
-    set box [$inst getBBox]
-    set clash 0
-    foreach y [dict keys $rows] {
-      if {$y >= [$box yMax]} {
-        continue
-      }
-      foreach entry [dict get $rows $y] {
-        lassign $entry x0 x1 other y1
-        if {$other eq $inst || $y1 <= [$box yMin] || $y >= [$box yMax]} {
-          continue
-        }
-        if {$x0 < [$box xMax] && $x1 > [$box xMin]} {
-          set clash 1
-          break
-        }
-      }
-      if {$clash} {
-        break
-      }
-    }
-    if {$clash} {
-      $inst swapMaster [$::db findMaster $master]
-      incr taken
+    if {$status eq "LOCKED"} {
+      dict set ::start_status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     } else {
-      incr kept
+      $inst setPlacementStatus [dict get $::start_status $name]
     }
   }
-  puts "repair: $kept start cells resized in place, $taken resizes taken back"
 }
-set db [ord::get_db]
-take_back_misfits
-puts "repair: after the resizes that fit, [slack_line]"
+
+# Repair the new logic only
+# Start cells keep their size and place, and start nets their wiring, so repairs buffer and size
+# only the new cells and the new nets; a start net that feeds new loads does so through its branch
+# buffer. The start cells stay locked, since the repairs move cells, and setup repair leaves the
+# clock tree alone.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set start_nets [open $::env(ECO_START_NETS)]
+set kept_nets 0
+foreach name [split [string trim [read $start_nets]] "\n"] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  }
+}
+close $start_nets
 foreach inst [$block getInsts] {
   if {[dict exists $start_cells [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
-repair_timing -setup -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
+puts "repair: [dict size $start_cells] start cells and $kept_nets start nets kept"
+remove_fillers
+global_route -start_incremental
+lock_start_cells LOCKED
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(PSU_CHANGE_SETUP_MARGIN) -skip_last_gasp
 puts "repair: after setup repair of the new cells, [slack_line]"
 repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
 puts "repair: after hold repair, [slack_line]"
 repair_design -slew_margin 10 -cap_margin 10
 
-proc lock_start_cells {status} {
-  foreach inst [$::block getInsts] {
-    if {[dict exists $::start_cells [$inst getName]]} {
-      $inst setPlacementStatus $status
-    }
-  }
-}
-lock_start_cells LOCKED
 detailed_placement
-lock_start_cells PLACED
+lock_start_cells RESTORE
 check_placement
+check_start_places "the repairs"
 
 # Route the nets of new, moved or resized cells again
 set freed {}
@@ -196,6 +187,7 @@ dict for {name net} $freed {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  $net setDoNotTouch 0
 }
 set handle [open $out/${to}_touched_nets.txt w]
 puts $handle [join [lsort [dict keys $freed]] "\n"]
@@ -218,6 +210,7 @@ proc read_markers {file} {
   return [list $count [lsort -unique $names]]
 }
 
+# The start nets that no repair touched keep their wires
 global_route -end_incremental -allow_congestion
 set drc_file $out/${to}_drc.rpt
 file delete $drc_file
@@ -238,6 +231,7 @@ for {set call 1} {$call <= 3} {incr call} {
       continue
     }
     odb::dbWire_destroy [$net getWire]
+    $net setDoNotTouch 0
     incr count
   }
   puts "repair: freed the wires of $count nets named by the markers"
@@ -248,9 +242,13 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 check_placement
+check_start_places "the route and fill"
 
 foreach inst [$block getInsts] {
   $inst setDoNotTouch [dict exists $kept_cells [$inst getName]]
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
 }
 write_db $out/$to.odb
 write_def $out/$to.def
