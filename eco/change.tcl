@@ -492,10 +492,28 @@ foreach flop $new_flops {
   touch $link
   $si disconnect
 
-  # Drive a long link from a buffer beside the chain, so the start flop's output keeps its load
-  if {[distance $after $flop] > $::env(PSU_SCAN_REACH) * 1000} {
+  # Feed the new flop from a buffer of its own where the link also carries data, or runs far
+  # A link that a start flop's output shares with its data loads takes the buffer beside its
+  # driver, so the data paths see one small input on a short stub instead of the wire to the new
+  # flop. A long link that carries only scan data takes it beside the chain.
+  set driver ""
+  set data_loads 0
+  foreach iterm [$link getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr data_loads
+    }
+  }
+  set place ""
+  if {$data_loads > 0 && $driver ne ""} {
+    set place [$driver getLocation]
+  } elseif {[distance $after $flop] > $::env(PSU_SCAN_REACH) * 1000} {
+    set place [$after getLocation]
+  }
+  if {$place ne ""} {
     set buffer [eco_add_cell "eco_cap_scan_buffer_[llength $stitched]" BUFx2_ASAP7_75t_R]
-    $buffer setLocation {*}[$after getLocation]
+    $buffer setLocation {*}$place
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $link
     set link [odb::dbNet_create $block "eco_cap_scan_link_[llength $stitched]"]
@@ -629,16 +647,21 @@ foreach flop $new_flops {
   dict lappend leaf_groups [$best getName] $flop
 }
 
-# Give a leaf that would take many new sinks a buffer of its own
-# A leaf takes up to PSU_LEAF_NEW_SINKS new registers itself. Beyond that its new registers hang
-# on new leaf buffers of the leaf driver's cell, driven from the leaf driver's input and placed
-# among them, at most PSU_LEAF_SINKS to a buffer, so the start registers on the leaf keep their
-# clock arrival and the new ones arrive as a sibling leaf's do.
+# Give the new registers leaf buffers of their own
+# A register on the free clock, and a gated one whose gate's leaf would take more than
+# PSU_LEAF_NEW_SINKS new registers, hangs on a new leaf buffer of the leaf driver's cell, at most
+# PSU_LEAF_SINKS to a buffer, placed among its registers. The new leaf buffers under one tree net
+# share one small tap buffer beside the nearest start leaf driver on that net, so the tree net
+# takes one small input and a short stub instead of the wires to the new registers, and the start
+# registers below it keep their clock arrival. A gated register that joins its gate's leaf itself
+# adds one clock pin and its wire there.
 set tree_cells {}
+set pools {}
 dict for {name flops} $leaf_groups {
   set leaf [$block findNet $name]
   set driver [leaf_driver $leaf]
-  if {[llength $flops] <= $::env(PSU_LEAF_NEW_SINKS)} {
+  set kind [lindex [dict get $clock_hooks [[lindex $flops 0] getName]] 0]
+  if {$kind ne "root" && [llength $flops] <= $::env(PSU_LEAF_NEW_SINKS)} {
     foreach flop $flops {
       [$flop findITerm CLK] connect $leaf
       lappend sinks_report "[$flop getName] [$leaf getName] [$driver getName] [format %.1f [expr {[distance $driver $flop] / 1000.0}]]"
@@ -655,13 +678,54 @@ dict for {name flops} $leaf_groups {
   if {$input_net eq "" || $input_net eq "NULL"} {
     error "change: leaf driver [$driver getName] has no input net"
   }
+  dict lappend pools [$input_net getName] [list $driver $flops]
+}
+dict for {input_name entries} $pools {
+  set input_net [$block findNet $input_name]
+  set flops {}
+  set drivers {}
+  foreach entry $entries {
+    lassign $entry driver members
+    lappend drivers $driver
+    lappend flops {*}$members
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
+  set nearest ""
+  foreach driver $drivers {
+    lassign [$driver getLocation] x y
+    set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$nearest eq "" || $d < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $d
+    }
+  }
+  set leaf_master [[lindex $drivers 0] getMaster]
+  set index [llength $tree_cells]
+  set tap [eco_add_cell "eco_cap_clock_tap_$index" BUFx4_ASAP7_75t_L]
+  $tap setLocation {*}[$nearest getLocation]
+  $tap setPlacementStatus PLACED
+  [$tap findITerm A] connect $input_net
+  set tap_net [odb::dbNet_create $block "eco_cap_clock_tap_net_$index"]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  touch $input_net
+  touch $tap_net
+  lappend tree_cells [$tap getName]
   set flops [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $flops]
   set count [expr {([llength $flops] + $::env(PSU_LEAF_SINKS) - 1) / $::env(PSU_LEAF_SINKS)}]
   set size [expr {([llength $flops] + $count - 1) / $count}]
   for {set part 0} {$part < $count} {incr part} {
     set members [lrange $flops [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
     set index [llength $tree_cells]
-    set buffer [eco_add_cell "eco_cap_clock_leaf_$index" [[$driver getMaster] getName]]
+    set buffer [eco_add_cell "eco_cap_clock_leaf_$index" [$leaf_master getName]]
     set sum_x 0
     set sum_y 0
     foreach flop $members {
@@ -671,7 +735,7 @@ dict for {name flops} $leaf_groups {
     }
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
-    [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] connect $input_net
+    [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] connect $tap_net
     set net [odb::dbNet_create $block "eco_cap_clock_leaf_net_$index"]
     $net setSigType CLOCK
     [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $net
@@ -679,7 +743,6 @@ dict for {name flops} $leaf_groups {
       [$flop findITerm CLK] connect $net
       lappend sinks_report "[$flop getName] [$net getName] [$buffer getName] [format %.1f [expr {[distance $buffer $flop] / 1000.0}]]"
     }
-    touch $input_net
     touch $net
     lappend tree_cells [$buffer getName]
   }
@@ -691,7 +754,7 @@ close $report
 set report [open $out/new_tree_cells.txt w]
 puts $report [join $tree_cells "\n"]
 close $report
-puts "change: [llength $new_flops] new registers on [dict size $leaf_groups] leaves, [llength $tree_cells] new leaf buffers"
+puts "change: [llength $new_flops] new registers, [llength $tree_cells] new tree cells (taps and leaf buffers) on [dict size $pools] tree nets"
 
 # Read the timing of the start layout
 # Sign-off's own extraction of the start layout gives the wires of every net that the change

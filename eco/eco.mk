@@ -64,7 +64,7 @@ eco-cases: $(ECO_SRC)/design.json
 # The change's timing reads it for every net that the change leaves alone. A sign-off run of
 # release 1.1 writes it; without one, a run of that check alone does.
 $(ECO_SPEF_DIR)/SS.spef: | $(ECO_START).odb
-	$(SIGNOFF) run signoff/psu.toml --only parasitics --out $(dir $(ECO_SPEF_DIR))
+	$(SIGNOFF) run signoff/psu.toml --only parasitics -j 8 --out $(dir $(ECO_SPEF_DIR))
 
 # Synthesis of the patched RTL and the layout of the change, in the change's own make
 eco-synth: eco-sources

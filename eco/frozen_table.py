@@ -9,8 +9,8 @@ HEADER = """# Frozen table of the rank cap change
 # Written by eco/frozen_table.py from build/eco/edits.json; regenerate, do not edit.
 # The start is the final layout of release 1.1 as the flow rebuilds it. The change removes the
 # cells of the old rank choice that no register reads any more, adds the rank cap registers as
-# new clock sinks of the release 1.1 tree, and gives the leaves that would take many of them new
-# leaf buffers of their own.
+# new clock sinks of the release 1.1 tree, and gives them new leaf buffers of their own, fed from
+# the tree through small tap buffers.
 """
 
 
@@ -39,7 +39,7 @@ def main():
              'keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]',
              'layers = ["M8", "V8", "M9"]',
              f'reason = "the {len(sinks)} rank cap registers are new sinks of the release 1.1 tree, '
-             f'the {len(tree)} eco_cap_clock_leaf buffers are new leaves of it that they need, '
+             f'the {len(tree)} eco_cap_clock tap and leaf buffers are the new branches of it that they need, '
              f'and the {len(removed)} other cells are the old rank choice logic that the change removes"',
              'except = [']
     lines += quoted(sinks)

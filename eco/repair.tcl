@@ -163,6 +163,122 @@ repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
 puts "repair: after hold repair, [slack_line]"
 repair_design -slew_margin 10 -cap_margin 10
 
+# Threshold swaps of start cells on paths that still miss
+# The new sinks, taps and wires near the change slow some start paths by a few ps, and the repairs
+# above may not mend them, since start cells keep their size and place. A cell's twin of a lower
+# threshold has the same layout, so a swap needs no new wire, as in the flow's own swaps. On each
+# path that misses the change's setup margin, every start cell of the data path (logic cells and
+# scan flops outside the clock network, as the flow's swaps take them) moves one step, RVT to LVT
+# or LVT to SLVT, in rounds until the path meets the margin or has no cell left to swap. A swap
+# on a path that then misses hold at the fast corner is taken back.
+proc swap_twin {master faster} {
+  set name [$master getName]
+  if {$faster} {
+    set map {_R _L _L _SL}
+  } else {
+    set map {_SL _L _L _R}
+  }
+  foreach {from to} $map {
+    if {[regsub "${from}\$" $name $to twin_name]} {
+      return [[ord::get_db] findMaster $twin_name]
+    }
+  }
+  return NULL
+}
+proc swappable {inst} {
+  set name [$inst getName]
+  if {![dict exists $::start_cells $name] || [dict exists $::kept_cells $name]} {
+    return 0
+  }
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL|ICG|TAP|FILL|DECAP)} $master] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+set swaps {}
+set margin $::env(PSU_CHANGE_SETUP_MARGIN)
+for {set round 1} {$round <= 3} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      if {[dict exists $swaps $name] && [lindex [dict get $swaps $name] 2] == $round} {
+        continue
+      }
+      if {![swappable $inst]} {
+        continue
+      }
+      set master [$inst getMaster]
+      set twin [swap_twin $master 1]
+      if {$twin eq "NULL"} {
+        continue
+      }
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch 1
+      if {![dict exists $swaps $name]} {
+        dict set swaps $name [list $inst $master $round]
+      } else {
+        dict set swaps $name [list $inst [lindex [dict get $swaps $name] 1] $round]
+      }
+      incr count
+    }
+  }
+  puts "repair: threshold swap round $round, $count start cells one step faster, [slack_line]"
+  if {$count == 0} {
+    break
+  }
+}
+# Take back swaps on paths that miss hold
+set restored 0
+for {set round 1} {$round <= 200} {incr round} {
+  set found 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max 0 -sort_by_slack] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [[sta::sta_to_db_inst [$pin instance]] getName]
+      if {[dict exists $swaps $name]} {
+        lassign [dict get $swaps $name] inst master
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+        dict unset swaps $name
+        incr found
+      }
+    }
+  }
+  if {$found == 0} {
+    break
+  }
+  incr restored $found
+}
+set report [open $out/${to}_swaps.txt w]
+dict for {name entry} $swaps {
+  lassign $entry inst master
+  puts $report "$name [$master getName] [[$inst getMaster] getName]"
+}
+close $report
+puts "repair: [dict size $swaps] start cells swapped to a lower threshold ($restored taken back for hold), [slack_line]"
+repair_timing -setup -setup_margin $::env(PSU_CHANGE_SETUP_MARGIN) -skip_last_gasp
+puts "repair: after setup repair of the new cells again, [slack_line]"
+repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
+puts "repair: after the second hold repair, [slack_line]"
+
 detailed_placement
 lock_start_cells RESTORE
 check_placement
@@ -172,8 +288,15 @@ check_start_places "the repairs"
 set freed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location master
+    regsub {_(R|L|SL)$} $master {} master_base
+    regsub {_(R|L|SL)$} [[$inst getMaster] getName] {} now_base
+    # A start cell swapped to another threshold keeps its pins and its wires
+    if {$location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
+        || ([dict exists $start_cells $name] && $master_base eq $now_base))} {
+      continue
+    }
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

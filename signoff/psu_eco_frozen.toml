@@ -2,13 +2,13 @@
 # Written by eco/frozen_table.py from build/eco/edits.json; regenerate, do not edit.
 # The start is the final layout of release 1.1 as the flow rebuilds it. The change removes the
 # cells of the old rank choice that no register reads any more, adds the rank cap registers as
-# new clock sinks of the release 1.1 tree, and gives the leaves that would take many of them new
-# leaf buffers of their own.
+# new clock sinks of the release 1.1 tree, and gives them new leaf buffers of their own, fed from
+# the tree through small tap buffers.
 [frozen]
 start = "build/psu/9_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-reason = "the 82 rank cap registers are new sinks of the release 1.1 tree, the 7 eco_cap_clock_leaf buffers are new leaves of it that they need, and the 197 other cells are the old rank choice logic that the change removes"
+reason = "the 82 rank cap registers are new sinks of the release 1.1 tree, the 9 eco_cap_clock tap and leaf buffers are the new branches of it that they need, and the 197 other cells are the old rank choice logic that the change removes"
 except = [
   "u_in.cap_table[0][0]$_DFFE_PP_",
   "u_in.cap_table[0][1]$_DFFE_PP_",
@@ -92,13 +92,15 @@ except = [
   "u_sel.entry_cap[3][1]$_DFFE_PP_",
   "u_seq.ctx_cap[0]$_DFFE_PP_",
   "u_seq.ctx_cap[1]$_DFFE_PP_",
-  "eco_cap_clock_leaf_0",
   "eco_cap_clock_leaf_1",
-  "eco_cap_clock_leaf_2",
   "eco_cap_clock_leaf_3",
-  "eco_cap_clock_leaf_4",
   "eco_cap_clock_leaf_5",
-  "eco_cap_clock_leaf_6",
+  "eco_cap_clock_leaf_7",
+  "eco_cap_clock_leaf_8",
+  "eco_cap_clock_tap_0",
+  "eco_cap_clock_tap_2",
+  "eco_cap_clock_tap_4",
+  "eco_cap_clock_tap_6",
   "_096231_",
   "_096244_",
   "_096258_",
