@@ -545,31 +545,58 @@ routing bring those paths back (section Timing of the change).
 Clock and scan
 ~~~~~~~~~~~~~~
 
-No tree buffer is added. Each of the 64 cap-table registers joins the nearest leaf of the free
-clock tree that drives start registers and has room (fewer sinks than the largest leaf, 64), at
-most 14 um from its leaf buffer in the trial. Each of the 18 gated registers joins the clock
-net below the gate that its sibling registers of the same enable use in the start layout: the
-queue gates, the context gate and the record store gates. The release 1.1 tree keeps its cells
-and places, and the new registers are its only new sinks.
+The release 1.1 tree keeps its cells, places and sinks; the change adds new branches
+below it and no start sink moves to another leaf.
+
+* Each of the 64 cap-table registers on the free clock first finds the nearest leaf of the free
+  tree that drives start registers and has room (fewer sinks than the largest leaf, 64). The new
+  registers whose leaf drivers share one tree net are pooled: that net gets one tap buffer
+  (``BUFx4``, 0.53 fF of input) beside the pool's nearest start leaf driver, and the tap drives
+  new leaf buffers of the start leaf driver's cell, at most 24 registers each
+  (``PSU_LEAF_SINKS``), placed among their registers. The tree net thus takes one small input on
+  a short stub. A first version hung the new leaf buffers on the tree net directly: their wires
+  added 7.8 fF to one level-7 tree net, and the start registers below it launched 11.8 ps later.
+  The new registers arrive one tap later than their start neighbours, which helps the paths into
+  them and costs the paths out of them, all of which run through new logic that the repairs mend.
+* Each of the 18 gated registers joins the clock net below the gate that its sibling registers of
+  the same enable use in the start layout (the queue gates, the context gate and the record store
+  gates), up to ``PSU_LEAF_NEW_SINKS`` (4) on one net; more would get a tap and leaf buffer as
+  above.
 
 Each new register is the scan twin ``SDFHx1`` of the synthesized ``DFFHQNx1``, with its test
 enable on the ``scan_en`` net of the nearest start scan flop. It is stitched into one of the
 shortest chains, so that the 32 chains stay within one flop of each other (799 or 800 flops
-before, 802 after), at the link of that chain whose detour it lengthens least. The chains are
-strips from west to east, so a new register in the centre joins a west or east chain with a
-detour of up to 350 um of scan wire. Each new flop adds one inversion to its chain.
+before, 802 after), at the link of that chain whose detour it lengthens least. Where that link
+is a start flop's data output, which also feeds logic, the new flop takes it through a buffer
+beside the driver, so the data paths see one small input instead of the wire to the new flop: in
+a first version without it, one such output in the QR engine took 1.9 fF more and its path lost
+13.8 ps. A link that carries only scan data takes a buffer beside the chain where the new flop
+lies more than ``PSU_SCAN_REACH`` (20 um) from its successor. The chains' inversions change
+with the new flops' ``QN`` outputs; the integration notes give them from the trace of the final
+netlist.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
 
 The change is timed with sign-off's own extraction of the start layout for every net that it
 leaves alone, and with an estimate (before routing) or the flow's own extraction (after routing)
-for the nets that it touches. The flow's extraction sets no resistance on the vias, and
-sign-off's does, which is the likely cause of the up to 7.3 ps of macro input hold by which
-release 1.1's flow read kinder than sign-off. Repairs size and buffer only new cells and the new
-branches of the nets that they join, and keep the macro clock pins' 10 ps of extra hold
-uncertainty of release 1.1. Two repair rounds follow the routed change, each on the previous
-round's extraction.
+for the nets that it touches and for the start nets that the router wired again (those whose
+extracted capacitance moved by more than 0.5%). The router takes up and rewires start nets beside
+the new wires even where they are marked to stay: about 12,500 of 115,000 nets in the runs of the
+change. The flow's extraction sets no resistance on the vias, and sign-off's does, which is the
+likely cause of the up to 7.3 ps of macro input hold by which release 1.1's flow read kinder than
+sign-off.
+
+Repairs size and buffer only new cells and the new branches of the nets that they join, and keep
+the macro clock pins' 10 ps of extra hold uncertainty of release 1.1. A start path that still
+misses the repairs' setup margin (``PSU_CHANGE_SETUP_MARGIN``, 10 ps) has its start cells of the
+data path, logic cells and scan flops outside the clock network, swapped one step to a lower
+threshold in place (RVT to LVT, LVT to SLVT), as the flow's own threshold swaps do in the other
+direction: the twins share their layout, so no wire changes. A swap on a path that then misses
+hold at FF is taken back. Two repair rounds follow the routed change, each on the previous
+round's extraction. The margin of 10 ps covers the gap between the repairs' view and the flow
+gate's, which reads the flow's extraction for every net: at 5 ps the repairs read +5.4 ps and the
+gate -3.0 ps on the same layout.
 
 Frozen layout
 ~~~~~~~~~~~~~

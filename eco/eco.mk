@@ -5,7 +5,7 @@
 # views and reports serve the change as they serve release 1.1. RELEASE_DIR stays release 1.1's.
 
 RELEASE_DIR := build/psu
-ECO_DIR := build/eco
+ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
 ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
@@ -15,9 +15,10 @@ ECO_CONFIG := signoff/psu_eco.toml
 ECO_SIGNOFF_DIR ?= build/signoff/psu_eco
 
 # Setup slack in ps that the change's repairs aim at on the paths that they can mend
-# Their timing reads the flow's extraction for the touched nets, which sign-off read up to a few
-# ps worse on the trials of the change.
-export PSU_CHANGE_SETUP_MARGIN ?= 5
+# Their timing reads sign-off's extraction of the start layout for the nets that the change leaves
+# alone and the flow's for the others, while the flow gate reads the flow's for all: at 5 ps the
+# repairs' view read +5.4 ps and the gate -3.0 ps on the same layout, at 10 ps the gate read +0.6.
+export PSU_CHANGE_SETUP_MARGIN ?= 10
 
 # Longest scan link in um from a start flop to a new flop without a buffer of its own, and longest
 # wire from a start net's driver to a single new load without a branch buffer
