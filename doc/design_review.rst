@@ -17,7 +17,7 @@ Rows E1 to E6 come from one review of the release 1.2 rank cap change and
 its plan (floorplan and clocking guide, Rank cap change), by a reviewer who
 had no part in either, worked through the RTL patch, the change's scripts
 and the trial layouts of the change, with its own lint, netlist traces and
-timing sessions. The review found no fault in the RTL patch. Row E7 comes
+timing sessions. The review found no fault in the RTL patch. Rows E7 and E8 come
 from the trial layouts of the change itself. Each of these rows names the
 run 27 check that covers it (run record of release 1.2).
 
@@ -215,12 +215,20 @@ run 27 check that covers it (run record of release 1.2).
        all 64 ``cap_table`` registers without the reset synchronizer, a
        path that release 1.1 blocks, and sign-off timed it as the worst
        setup path of the trial.
-     - The patch takes every net of the patched synthesis whose value, or
-       its inverse, equals a net of the start layout from the start layout
-       instead of copying it (``eco/netlist_patch.py``), so the new
-       registers use the start layout's core reset net. The copied cells
-       fell from 597 to 291, and no port net takes a new load.
-     - Run 27: sign-off ``crossings`` of the change (13 of 13)
+     - Logic of the patched synthesis that reaches an input port other than
+       the clocks, with at most four inputs behind it (the core reset), is
+       taken from the start layout's net of the same value or its inverse
+       over the same inputs instead of being copied
+       (``eco/netlist_patch.py``), so the new registers use the start
+       layout's core reset nets; logic between registers is still copied,
+       so that it can be placed and sized for the new registers (602 cells
+       and 2 reused nets in run 27). The first version matched values
+       alone, on 2,048 random words, and took a start net of the lanes'
+       cycle counters that differs from the reset only in rare states;
+       the first recording run's sign-off ``equiv`` found the 64 cap-table
+       registers wrong, and the match now also needs equal inputs.
+     - Run 27: sign-off ``crossings`` (13 of 13) and ``equiv`` of the
+       change, and ``make equiv-final`` on its final netlist
    * - E2
      - serious
      - The copied reset cone added a load to the ``test_mode`` port buffer's
@@ -250,8 +258,8 @@ run 27 check that covers it (run record of release 1.2).
      - The table lists every new sink and removed cell by name, written by
        ``eco/frozen_table.py`` from the change's edits, and the change's
        sign-off fails where the committed table differs from them.
-     - Run 27: sign-off ``frozen`` (82 sinks and 87 removed cells allowed)
-       and ``make eco-frozen-check``
+     - Run 27: sign-off ``frozen`` (82 sinks, 9 tree cells and 197 removed
+       cells allowed) and ``make eco-frozen-check``
    * - E5
      - moderate
      - The integration notes gave the chain lengths and inversions of
@@ -279,3 +287,19 @@ run 27 check that covers it (run record of release 1.2).
        unchanged).
      - Run 27: sign-off ``slack`` of the change; the bench's tie cases
        (``edges``) and the capped ranks of ``ordering``
+   * - E8
+     - serious
+     - On a routed trial of the change, the new leaf buffers hung on a
+       level-7 tree net with their wires (7.8 fF more), and a new scan flop
+       took its link from a QR engine flop's data output (1.9 fF more). The
+       start path from ``stage_x[2][6]`` to ``stage_y[3][20]`` launched
+       11.8 ps later and its first stage took 13.8 ps longer: -12.2 ps in
+       the repairs' view, which the repairs could not mend since start
+       cells keep their size (sign-off read +0.1 ps).
+     - One small tap buffer per tree net feeds the new leaf buffers; a scan
+       link that also carries data feeds the new flop through a buffer
+       beside its driver; start cells of the data path on a path that
+       still misses are swapped to a lower threshold in place, and the
+       repairs aim at 10 ps (floorplan and clocking guide, Rank cap change).
+     - Run 27: sign-off ``slack`` and ``frozen`` of the change, and the
+       change's flow gate

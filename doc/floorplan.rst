@@ -508,17 +508,25 @@ and macros where they start, which exist in both under the same names. The cells
 Cells
 ~~~~~
 
+The estimate is the plan's, from the synthesis of the patched RTL and the first trials of the
+change; the goals of the change's sign-off configuration hold the cells added and removed to 1.5
+times it. The last column is the layout of run 27 (run record of release 1.2), counted against
+the start layout with fill aside.
+
 ==========================================  ==========  ===========================================
-Item                                        Estimate    Source
+Item                                        Estimate    Run 27
 ==========================================  ==========  ===========================================
-New registers (``SDFHx1``)                  82          synthesis of the patched RTL
-Cells of the copied cones                   597         synthesis of the patched RTL
-Repair, slew and hold buffers               about 150   trial of the change (130 before routing,
-                                                        10 after)
-**Cells added**                             **830**     goal of the sign-off configuration: 1,245
-Cells removed                               197         the old ``chosen_rank`` cone of the start
-                                                        layout, 150 gates and 47 inverters
-Cells moved                                 0           every start cell is locked
+New registers (``SDFHx1``)                  82          82
+Cells of the copied cones                   597         602
+Branch buffers on start nets                (none)      72
+Scan link buffers                           (none)      74
+Clock taps and leaf buffers                 (none)      9 (4 taps, 5 leaf buffers)
+Repair, slew and hold buffers               about 150   69 (slew and setup), no hold buffer
+**Cells added**                             **830**     **908**; goal at most 1,245
+Cells removed                               197         197, the old ``chosen_rank`` cone of the
+                                                        start layout; goal at most 295
+Cells moved                                 0           0, every start cell locked; goal 0
+Start cells swapped to a lower threshold    (none)      393 (235 RVT to LVT, 158 LVT to SLVT)
 ==========================================  ==========  ===========================================
 
 Placement against the data flow
@@ -530,16 +538,19 @@ A gated register is then taken to the leaf driver of its clock gate that lies ne
 place, and the rounds are repeated so that its logic follows it. The legalizer puts each new cell
 on the nearest free site. The cells therefore land where the data flows:
 
-* the cap table and its write and read logic in the input stage at the north of the logic
-  centre, between the stage registers that hold the configuration beat and the sounding queue
-  (x 110 to 146 um, y 87 to 135 um);
-* the queue codes beside the sounding queue, the context code beside the sequencer's context
-  registers, and the record codes beside the selector's record store in the south of the centre;
+* the cap table and its write and read logic beside the sounding queue, which the start layout
+  holds in the middle channel west of the logic centre (x 136 to 148 um, y 90 to 96 um): the
+  registers landed at x 137 to 160 um and y 86 to 155 um in run 27, mostly in the column channel
+  above the queue, where free sites were left (picture ``runs/psu_eco_layout.png``, the change's
+  cells in orange);
+* the queue codes beside the sounding queue (x 141 to 152 um, y 87 to 91 um), the context code
+  beside the sequencer's context registers, and the record codes beside the selector's record
+  store in the south-east of the centre (x 223 to 246 um, y 47 to 62 um);
 * the new ``chosen_rank`` cone beside the selector's capacity registers (x 245 to 256 um, y 18 to
   45 um), which it reads.
 
-The logic centre is full near the input stage, so the legalizer moved about 350 new cells more
-than 12 rows from their first place, the farthest 57 um. The repairs after placement and after
+The logic centre is full near the input stage, so the legalizer moved 345 new cells more than
+12 rows from their first place in run 27, the farthest (a cap-table register) 36.1 um. The repairs after placement and after
 routing bring those paths back (section Timing of the change).
 
 Clock and scan
@@ -613,8 +624,10 @@ outline        die and core
 placement      no start cell moved or removed
 clock_tree     tree cells, places and sinks
 layers         M8, V8 and M9, the mesh under the bumps
-except         the 197 removed cells, by name; the new sinks ``u_in.cap_table*``,
-               ``u_in.queue_cap*``, ``u_seq.ctx_cap*`` and ``u_sel.entry_cap*``
+except         by name, as ``eco/frozen_table.py`` writes them from the change's edits
+               (``signoff/psu_eco_frozen.toml``): the 82 new registers, which are new sinks
+               of the tree, the 9 new tree cells (4 taps and 5 leaf buffers) that they need,
+               and the 197 removed cells
 =============  ==============================================================================
 
 The goals of the configuration hold the cells added and removed to 1.5 times the estimates above,

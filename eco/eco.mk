@@ -165,3 +165,10 @@ eco-mutant-units: eco-sources
 	  (cd $$dir && bash tests/unit/$$script > unit.log 2>&1) || { echo "eco-mutant-units: FAIL, $$script fails on the patched RTL (see $$dir/unit.log)"; exit 1; }; \
 	done
 	MUTANT_UNIT_RTL=$(ECO_SRC)/rtl bash tests/mutants/run_unit.sh $(ECO_DIR)/mutant_units
+
+# Layout picture of the change: the cells that the start layout lacks in orange
+.PHONY: eco-picture
+eco-picture:
+	@test -s $(ECO_DIR)/9_final.def || { echo "eco-picture: no $(ECO_DIR)/9_final.def"; exit 1; }
+	$(PYTHON_KLAYOUT) scripts/layout_picture.py --def $(ECO_DIR)/9_final.def --start $(ECO_START).def \
+	  $(addprefix --lef ,$(CELL_LEFS)) --out runs/psu_eco_layout.png

@@ -327,8 +327,7 @@ def main():
         if ones < WIDTH // 32 or ones > WIDTH - WIDTH // 32:
             continue
         rank = 1 if final.insts[name][0].startswith(('HB', 'BUF')) else 0
-        if value not in matches or rank < matches[value][0]:
-            matches[value] = (rank, net)
+        matches.setdefault(value, []).append((rank, net))
     progress(f'{len(matches)} values of the start layout indexed')
 
     # Find the logic that reaches an input port
@@ -366,33 +365,50 @@ def main():
             stack.pop()
         return port_memo[net]
 
-    # Inputs of the logic behind a net: ports, registers and macros
-    support_memo = {}
+    # Inputs of the logic behind a net: ports, registers and macros, by name
+    # A net of the patched synthesis is taken from the start layout only where the start net has
+    # the same inputs: random words alone can miss a difference that needs many of the start net's
+    # other inputs at once (a trial took a start net of the lanes' cycle counters for the core
+    # reset, and the sign-off equivalence check found the 64 cap-table registers wrong). Over
+    # at most SUPPORT_LIMIT common inputs the 2048 words give every combination.
+    def make_support(netlist):
+        memo = {}
 
-    def support(net):
-        stack = [net]
-        while stack:
-            current = stack[-1]
-            if current in support_memo:
+        def support(net):
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in memo:
+                    stack.pop()
+                    continue
+                source = netlist.driver.get(current)
+                if source is None:
+                    memo[current] = frozenset()
+                    stack.pop()
+                    continue
+                if source[0] == 'PORT' or netlist.sequential(source[0]):
+                    label = source[1] if source[0] == 'PORT' else source[0]
+                    memo[current] = frozenset([label.replace('\\', '')])
+                    stack.pop()
+                    continue
+                inputs = [n for _, n in netlist.inputs(source[0], directions)]
+                pending = [n for n in inputs if n not in memo]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                memo[current] = frozenset().union(*(memo[n] for n in inputs))
                 stack.pop()
-                continue
-            source = new.driver.get(current)
-            if source is None:
-                support_memo[current] = frozenset()
-                stack.pop()
-                continue
-            if source[0] == 'PORT' or new.sequential(source[0]):
-                support_memo[current] = frozenset([source[0] if source[0] != 'PORT' else source[1]])
-                stack.pop()
-                continue
-            inputs = [n for _, n in new.inputs(source[0], directions)]
-            pending = [n for n in inputs if n not in support_memo]
-            if pending:
-                stack.extend(pending)
-                continue
-            support_memo[current] = frozenset().union(*(support_memo[n] for n in inputs))
-            stack.pop()
-        return support_memo[net]
+            return memo[net]
+        return support
+
+    support = make_support(new)
+    final_support = make_support(final)
+
+    def start_net(value, inputs):
+        for _, candidate in sorted(matches.get(value, [])):
+            if final_support(candidate) == inputs:
+                return candidate
+        return None
 
     # Collect the cones to carry over
     endpoints = [(name, pin, new.insts[name][1][pin]) for name, pin in changed]
@@ -420,11 +436,14 @@ def main():
             continue
         if reaches_port(net) and len(support(net)) <= SUPPORT_LIMIT:
             value = new.value(net, functions)
-            if value in matches:
-                reused[net] = ('net', matches[value][1])
+            inputs = support(net)
+            candidate = start_net(value, inputs)
+            if candidate is not None:
+                reused[net] = ('net', candidate)
                 continue
-            if value ^ MASK in matches:
-                reused[net] = ('inverse', matches[value ^ MASK][1])
+            candidate = start_net(value ^ MASK, inputs)
+            if candidate is not None:
+                reused[net] = ('inverse', candidate)
                 continue
         if name not in carried_set:
             carried_set.add(name)

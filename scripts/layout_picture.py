@@ -22,6 +22,7 @@ STYLE = {
     "cells": (0x7fa7c9, 0x7fa7c9),
     "macros": (0xe8d9a8, 0x8a6d1e),
     "pins": (0xc0282d, 0xc0282d),
+    "changed": (0xe07b00, 0xe07b00),
     "outline": (None, 0x000000),
 }
 
@@ -105,6 +106,8 @@ def main():
     # Length of a pin mark into the outline, and its least width, in um
     parser.add_argument("--pin-length", type=float, default=4.0)
     parser.add_argument("--pin-width", type=float, default=0.5)
+    # With a start DEF, the cells that it lacks are drawn in their own colour: the cells of a change
+    parser.add_argument("--start", help="DEF of the start layout of a change")
     args = parser.parse_args()
 
     # Read the views
@@ -112,6 +115,10 @@ def main():
     print(f"picture: {len(sizes)} LEF macros read", flush=True)
     units, die, components, pins = read_def(args.def_path)
     print(f"picture: {len(components)} instances and {len(pins)} pins in {args.def_path}", flush=True)
+    start_names = None
+    if args.start:
+        start_names = {component[0] for component in read_def(args.start)[2]}
+        print(f"picture: {len(start_names)} instances in the start layout {args.start}", flush=True)
 
     # Draw the outline, the cells, the macros and the pins
     layout = db.Layout()
@@ -135,6 +142,8 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         layer = "macros" if kind == "BLOCK" else "cells"
+        if start_names is not None and layer == "cells" and name not in start_names:
+            layer = "changed"
         top.shapes(layers[layer]).insert(db.Box(x, y, x + width, y + height))
         counts[layer] += 1
     if missing:
@@ -165,6 +174,9 @@ def main():
           flush=True)
     if counts["macros"] == 0 or counts["cells"] == 0 or counts["pins"] == 0:
         print("picture: no macros, cells or pins drawn", file=sys.stderr)
+        return 1
+    if start_names is not None and counts["changed"] == 0:
+        print("picture: no cell of the change drawn", file=sys.stderr)
         return 1
 
     # Render the layers in their colours

@@ -180,6 +180,12 @@ file.
 | `make picture` | the layout picture `runs/psu_layout.png` from the final DEF; `make density-map` draws the cell density |
 | `make mutant-units` | each survivor of `tests/mutants/unit.csv` applied to a copy; its unit test must fail |
 | `make mutant-proofs` | each survivor of `tests/mutants/proofs.csv` against the frozen RTL in the equivalence check; rows 9 and 101 fail as listed misses |
+| `make eco-layout` | the rank cap change of release 1.2 on release 1.1's final layout (`eco/eco.mk`): patched sources, their synthesis, the edits, placement, clock and scan hook-up, routing, two repair rounds, GDS and SPEF in `build/eco/` |
+| `make eco-gate` | the flow gate on the change's final layout, with the router markers of its last round |
+| `make eco-bench`, `make eco-mutant-units`, `make eco-cases` | the patched bench as sign-off runs it; the survivors' unit tests on the patched RTL; the cap cases from the patched model |
+| `make eco-frozen-table` | writes `signoff/psu_eco_frozen.toml` from the change's edits and new tree cells; the change's sign-off fails where the committed table differs |
+| `make eco-signoff` | the change's views, the sign-off command on `signoff/psu_eco.toml`, and the own checks on the change's layout, its abstract and bump map against release 1.1's |
+| `make eco-picture` | the picture `runs/psu_eco_layout.png`, the change's cells in orange |
 
 | Folder | Contents |
 |---|---|
