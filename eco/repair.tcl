@@ -279,6 +279,29 @@ puts "repair: after setup repair of the new cells again, [slack_line]"
 repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
 puts "repair: after the second hold repair, [slack_line]"
 
+# Hold misses on start nets
+# A start flop whose scan link now feeds a new flop through a buffer drives less wire, so it
+# launches earlier: in a recording run of the change one such flop missed hold at an SRAM input by
+# 1.2 ps at FF, and the repairs above may not pad a start net. The net into each end that still
+# misses the hold margin is freed for one more hold repair, which pads it with a new buffer.
+set hold_nets {}
+foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(PSU_ECO_HOLD_MARGIN) -sort_by_slack] {
+  set points [get_property $path_end points]
+  set iterm [sta::sta_to_db_pin [get_property [lindex $points end] pin]]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [$net isDoNotTouch] && [$net getSigType] ne "CLOCK"} {
+    $net setDoNotTouch 0
+    dict set hold_nets [$net getName] $net
+  }
+}
+if {[dict size $hold_nets] > 0} {
+  repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
+}
+puts "repair: [dict size $hold_nets] start nets into ends that missed hold freed for hold repair, [slack_line]"
+
 detailed_placement
 lock_start_cells RESTORE
 check_placement
