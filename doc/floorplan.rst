@@ -521,12 +521,12 @@ Cells of the copied cones                   597         602
 Branch buffers on start nets                (none)      72
 Scan link buffers                           (none)      74
 Clock taps and leaf buffers                 (none)      9 (4 taps, 5 leaf buffers)
-Repair, slew and hold buffers               about 150   69 (slew and setup), no hold buffer
-**Cells added**                             **830**     **908**; goal at most 1,245
+Repair, slew and hold buffers               about 150   73: 69 slew and setup, 4 hold
+**Cells added**                             **830**     **912**; goal at most 1,245
 Cells removed                               197         197, the old ``chosen_rank`` cone of the
                                                         start layout; goal at most 295
 Cells moved                                 0           0, every start cell locked; goal 0
-Start cells swapped to a lower threshold    (none)      393 (235 RVT to LVT, 158 LVT to SLVT)
+Start cells swapped to a lower threshold    (none)      410 (245 RVT to LVT, 165 LVT to SLVT)
 ==========================================  ==========  ===========================================
 
 Placement against the data flow
@@ -604,7 +604,10 @@ misses the repairs' setup margin (``PSU_CHANGE_SETUP_MARGIN``, 10 ps) has its st
 data path, logic cells and scan flops outside the clock network, swapped one step to a lower
 threshold in place (RVT to LVT, LVT to SLVT), as the flow's own threshold swaps do in the other
 direction: the twins share their layout, so no wire changes. A swap on a path that then misses
-hold at FF is taken back. Two repair rounds follow the routed change, each on the previous
+hold at FF is taken back. The net into each end that still misses hold after that, a start net
+too where a start flop now launches earlier, is freed for one more hold repair (4 hold buffers in
+run 27: a start flop whose scan link now feeds a new flop through a buffer drives 10 fF less
+wire and launched 1.2 ps early into an SRAM input at FF in a recording run). Two repair rounds follow the routed change, each on the previous
 round's extraction. The margin of 10 ps covers the gap between the repairs' view and the flow
 gate's, which reads the flow's extraction for every net: at 5 ps the repairs read +5.4 ps and the
 gate -3.0 ps on the same layout.

@@ -10,6 +10,26 @@ layout of run 26 (release 1.1), and each table names its run. Tables that
 name run 25 (release 1.0) describe the block's boundary, scan and test
 access, which release 1.1 keeps, and were not measured again.
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the per-UE rank cap, made as an engineering change on the routed layout of
+release 1.1. Bits 34:33 of a configuration packet's first beat are the UE's rank cap code (0 no
+cap, 1 to 3 the highest rank); every configuration packet writes it, ``rst_n`` clears it, and a
+sounding takes it with its noise variance when its last beat is accepted (interface
+specification, Configuration packets). Software that leaves those bits at 0 sees release 1.1's
+behaviour. The record's format does not change.
+
+Nothing changes at the boundary: the outline, every pin and its shapes, the supply pins and the
+bump map are release 1.1's (``make abstract-compare`` and the bump map compared in run 27), so
+your floorplan and grid need no change. The cells inside changed, so take the new netlist, SPEF,
+GDS and timing models of the change (``build/eco/views/``). The scan chains changed: each holds
+802 flops, and the chain table below gives their inversions. The figures of release 1.2 are in
+the run record of release 1.2 (run 27); the tables further down that name run 26 describe
+release 1.1.
+
+INTEGRATION_FIGURES
+
 Changes in release 1.1
 ----------------------
 

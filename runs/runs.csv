@@ -76,14 +76,14 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 25_record_first,2026-12-25,1698acf,signoff,8.1,,6.8,26,0,,,make signoff with --record from a fresh build (layout of trial 25c5); sign-off electrical failed port_buffers on ch_tdata[81] (setup repair had taken out its buffer); stopped before its end and its figures not kept
 25_record,2026-12-25,ed4dbc9,signoff,12.4,,6.5,21,0,17958,90254,make signoff with --record from a fresh build after placement keeps the port buffers: SIGNOFF PASS (28 passed) and runs/signoff.csv written; own check equiv-final failed on the scan_out port marks and passed after commit d7a6701; flow gate +1.2 ps SS; hold buffers 4777; utilization 62.6%; SLVT 9.0% of 120841 cells; power 69.64 mW; drop 1.10% VDD 1.07% VSS
 25_release,2026-12-25,133b9f8,signoff,12.4,,6.5,21,0,17958,90254,release 1.0: make signoff from a fresh clone with HOME unset and an empty build folder under --release: SIGNOFF PASS (29 passed; record within 2% of runs/signoff.csv) and every own check passed in 84.6 min; final DEF identical to 25_record; flow gate +1.2 ps SS and +6.6 ps FF; own clock report worst 60.1 ps SS and 51.6 ps TT; hold buffers 4777; power 69.64 mW; drop 1.10% VDD 1.07% VSS
-26a_macro_lead_first,2026-12-25,uncommitted,eco,,,,,,,,trial before commit 4c32770 (first pass only): macro clock moves widened to 40 ps and the hold aim to 15 ps, early repairs at -1 ps, ECO takes out spare hold chains and repairs hold at +2 ps; 11 macros still short after the tree (no second pass yet); the ECO's hold repair padded 1651 ends that met hold with 1420 buffers and the second round stopped on its own removal count check; not kept
-26b_hold_and_slvt,2026-12-25,4c32770,final,5.7,,2.4,22,0,17585,,trial: second pass of macro clock moves after the repeaters, ECO hold margin just under 0, SLVT to LVT at 15 ps; flow gate +5.7 ps SS +2.4 ps FF; hold buffers 579 (macro 16, scan 296, port 206, other 61); SLVT 1.7%; sign-off power alone 68.57 mW; own clock report PASS (63.0 ps SS); kept as commit 4c32770
+26a_macro_lead_first,2026-12-25,uncommitted,eco,,,,,,,,"trial before commit 4c32770 (first pass only): macro clock moves widened to 40 ps and the hold aim to 15 ps, early repairs at -1 ps, ECO takes out spare hold chains and repairs hold at +2 ps; 11 macros still short after the tree (no second pass yet); the ECO's hold repair padded 1651 ends that met hold with 1420 buffers and the second round stopped on its own removal count check; not kept"
+26b_hold_and_slvt,2026-12-25,4c32770,final,5.7,,2.4,22,0,17585,,"trial: second pass of macro clock moves after the repeaters, ECO hold margin just under 0, SLVT to LVT at 15 ps; flow gate +5.7 ps SS +2.4 ps FF; hold buffers 579 (macro 16, scan 296, port 206, other 61); SLVT 1.7%; sign-off power alone 68.57 mW; own clock report PASS (63.0 ps SS); kept as commit 4c32770"
 26c_recover_power,2026-12-25,uncommitted,groute,6.1,,5.2,,,,,trial on commit 4c32770 with an uncommitted change: repair_timing -recover_power 100 at global route with a 15 ps setup margin: no cell changed (also none on the routed 26b layout); not kept
 26d_downsize,2026-12-25,uncommitted,final,7.7,,2.8,22,0,17531,,trial on commit 8ed6733 with an uncommitted change: ECO sizes down logic cells that keep 25 ps (2755 in round 1); flow gate +7.7 ps SS +2.8 ps FF; sign-off power alone 68.40 mW
-26e_lvt_to_rvt,2026-12-25,15b08d8,final,1.8,,3.0,22,0,17531,,trial: 26d with LVT to RVT at 15 ps, the slack of every pin checked, changes on worst paths taken back, hold repaired after the clock sizing; flow gate +1.8 ps SS +3.0 ps FF; hold buffers 555; sign-off power alone 67.96 mW; kept as commit 15b08d8; a rerun from the same inputs gave the same layout
-26f_gating_8_bits,2026-12-25,uncommitted,floorplan,,,,,,,91427,trial on commit 15b08d8 with an uncommitted change: synthesis gates register sets of 8 bits and more (1450 gates for 11525 bits, 350 for 10794 at 32); synthesized cell area 14462 um2 against 14185, so the floorplan refused the frozen outline (derived height 183.60 um against 182.79); stopped; not kept
+26e_lvt_to_rvt,2026-12-25,15b08d8,final,1.8,,3.0,22,0,17531,,"trial: 26d with LVT to RVT at 15 ps, the slack of every pin checked, changes on worst paths taken back, hold repaired after the clock sizing; flow gate +1.8 ps SS +3.0 ps FF; hold buffers 555; sign-off power alone 67.96 mW; kept as commit 15b08d8; a rerun from the same inputs gave the same layout"
+26f_gating_8_bits,2026-12-25,uncommitted,floorplan,,,,,,,91427,"trial on commit 15b08d8 with an uncommitted change: synthesis gates register sets of 8 bits and more (1450 gates for 11525 bits, 350 for 10794 at 32); synthesized cell area 14462 um2 against 14185, so the floorplan refused the frozen outline (derived height 183.60 um against 182.79); stopped; not kept"
 26g_tree_slew_aim,2026-12-25,uncommitted,eco,-67.2,-134,0.9,,,,,trial on commit 15b08d8 with an uncommitted change: tree built with -max_slew 76 ps (leaf aim 63.0 ps): 1093 leaves against 1409 but 93.4 ps of register clock slew at SS on estimates and 60 ps of skew; global route WNS -74.1 ps at two basis-store write-data registers; stopped in the ECO; not kept
-26h_swap_margins_8,2026-12-25,uncommitted,final,,,,,,,,trial on commit 15b08d8 with an uncommitted change: 26e with swap margins of 8 ps and a downsizing margin of 15 ps (14168 LVT to RVT against 13671); its final layout was overwritten by a rebuild at the default margins before its power was read, so it was not measured; not kept
+26h_swap_margins_8,2026-12-25,uncommitted,final,,,,,,,,"trial on commit 15b08d8 with an uncommitted change: 26e with swap margins of 8 ps and a downsizing margin of 15 ps (14168 LVT to RVT against 13671); its final layout was overwritten by a rebuild at the default margins before its power was read, so it was not measured; not kept"
 26i_tree_downsize,2026-12-25,uncommitted,route,,,,,58,,,trial on commit 15b08d8 with an uncommitted change: tree stage sizes down 170 of 691 tree buffers whose loads saw under 40 ps at SS; detailed routing left 58 markers and extraction found 46 shorts; stopped; not kept
 26j_port_buffers,2026-12-25,cbaed51,final,5.2,,2.4,,0,,,trial: buffer on every port left on logic (58 ports) and slew repair after the swaps; the tree changed and seven north corner-turn macros missed hold after the tree stage (down to -23.1 ps); hold buffers 1542 (macro 754); kept as commit cbaed51
 26k_longer_second_pass,2026-12-25,uncommitted,eco,-85.0,-1678,-0.9,,,,,trial on commit cbaed51 with an uncommitted change: second pass of macro moves with 8 rounds and a 10 ps allowance; three macros still short (down to -19.1 ps) and global route WNS -49.7 ps on the read bus; stopped; not kept
@@ -93,3 +93,9 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 26_record_second,2026-12-25,cbaed51,signoff,,,-2.9,,0,,,make signoff with --record from a fresh build (layout of trial 26j): electrical passed; slack failed on hold at FF at 36 macro inputs (worst -2.9 ps at u_ctb page 0 macro 2 wd_in[117]); stopped
 26_record,2026-12-25,1eb98ea,signoff,3.8,,1.6,27,0,17697,90254,make signoff with --record from a fresh build: SIGNOFF PASS (28 passed) and runs/signoff.csv written in 103.2 min; every own check passed; flow gate +10.9 ps SS +3.2 ps FF; hold buffers 2235; utilization 61.7%; SLVT 2.1% of 118425 cells; power 68.67 mW; drop 1.04% VDD 1.02% VSS
 26_release,2026-12-25,eb916b0,signoff,3.8,,1.6,27,0,17697,90254,release 1.1: make signoff from a fresh clone with HOME unset and an empty build folder under --release: SIGNOFF PASS (29 passed; record within 2% of runs/signoff.csv) and every own check passed in 105.9 min; final DEF identical to 26_record; hold buffers 2235; power 68.67 mW; cell area 17696.8 um2; SLVT 2.1%
+27_start,2026-12-25,5356190,final,,,,,0,17696.8,,release 1.1 rebuilt from committed files in an empty build folder by make eco-layout (26 min at 8 threads): final DEF byte for byte run 26's (SHA-256 158b9a94b4e25d84...)
+27a,2026-12-25,5356190,eco,-12.2,,,,0,,,wns is the repairs' view; rank cap change trial: new leaf buffers on tree nets and scan links straight from data outputs; repairs' view -12.2 ps setup; sign-off slack PASS (+0.1 ps setup SS; +2.2 ps hold FF) and frozen PASS; replaced
+27b,2026-12-25,dcbed6c,eco,5.4,,,,0,,,wns is the repairs' view; taps for new leaf buffers; scan link buffers at data drivers; threshold swaps of start cells; 5 ps aim; flow gate -3.0 ps SS
+27c,2026-12-25,e7c3019,eco,10.4,,,,0,,,wns is the repairs' view; 27b with a 10 ps aim: flow gate +0.6 ps SS +1.0 ps FF; first recording attempt failed sign-off equiv on 64 cap-table registers (a start net reused by value alone); stopped
+27d,2026-12-26,ee4a5ce,signoff,10.7,,-1.2,,0,,,wns is the repairs' view; start nets reused only over the same inputs: eqcheck EQUIVALENT; second recording attempt: every check reached passed but slack (hold -1.2 ps at FF at one SRAM input)
+27e,2026-12-26,c622b65,eco,3.1,,0.6,,0,,,wns and hold by sign-off; 27d and a hold repair of the start nets into ends that still miss hold (4 hold buffers): sign-off slack 84/84 (+3.1 ps SS; +0.6 ps FF); equiv and frozen PASS; flow gate +1.2 ps SS +1.0 ps FF; 912 cells added 197 removed 0 moved

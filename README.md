@@ -1,18 +1,67 @@
 # Daegu-PSU
 
-**Release 1.1.** Daegu-PSU is the uplink non-codebook precoder selector of a
-massive-MIMO baseband SoC, one block per 100 MHz carrier. It takes sounding
-channel estimates on a 256-bit AXI4-Stream, refines each UE's
-four-dimensional signal subspace by one step of subspace iteration (Gram
-matrix, interpolated basis, CORDIC Givens QR) in two lanes, chooses the rank
-with the best post-MMSE capacity and the SRS resources with the most energy,
-and reports them on a 64-bit AXI4-Stream. A 520-bit antenna-data bus passes
-through in two cycles. It is one flat block in ASAP7 at 1228.8 MHz with 24
-SRAM macros.
+**Release 1.2 (in progress, not signed off).** Daegu-PSU is the uplink
+non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
+100 MHz carrier. It takes sounding channel estimates on a 256-bit
+AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
+of subspace iteration (Gram matrix, interpolated basis, CORDIC Givens QR) in
+two lanes, chooses the rank with the best post-MMSE capacity within the UE's
+rank cap and the SRS resources with the most energy, and reports them on a
+64-bit AXI4-Stream. A 520-bit antenna-data bus passes through in two cycles.
+It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 
-![Final layout of run 26: SRAM macros in tan, placed cells in blue, pins in red; north is up](runs/psu_layout.png)
+![Layout of the rank cap change (run 27): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
 
-**Status: released as 1.1 at commit eb916b0 (run 26).** `make signoff`
+## Release 1.2: the per-UE rank cap, as an ECO
+
+Release 1.2 adds a rank cap code to each UE (bits 34:33 of a configuration
+packet's first beat; 0 is no cap): a sounding takes its UE's code with its
+noise variance, and the rank is chosen among 1 to the cap (specification,
+section Configuration packets and section Capacity). It is built the way a
+block team makes a late change: as an engineering change on release 1.1's
+signed-off routed database. The release 1.1 RTL, testbench, cases and
+layout scripts are unchanged, so `make` still rebuilds release 1.1 exactly
+(its final DEF was byte for byte run 26's in run 27); the change is a patch
+in `eco/` (RTL, model, testbench) applied to a copy under `build/eco/`, its
+layout is computed and placed on the locked start layout by the scripts in
+`eco/` (floorplan and clocking guide, Rank cap change), and its sign-off
+configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
+is release 1.1's final layout. Nothing changes at the pins.
+
+**Status at commit COMMIT (run 27): not signed off.** The change's
+layout of run 27 (trial 27e) passes sign-off's `slack` in all 84 items
+(setup +3.1 ps at SS, hold +0.6 ps at FF, every mode), `equiv` and `frozen`,
+and the flow gate, and eqcheck proves its netlist equal to the patched RTL.
+The whole sign-off command and the own checks have not yet run on that
+layout: the last recording attempt (trial 27d, which lacked 4 hold buffers)
+passed every check of the command that it reached but `slack`, which one
+SRAM input missed by 1.2 ps of hold at FF, and that miss is what 27e mends.
+Still to do for release 1.2: the `--record` run of `make eco-signoff` on
+27e, which writes the change's rows of `runs/signoff.csv`, and then the
+release run of `make signoff` from a fresh clone under `--release`, for
+`psu` and for the change. Until then the signed-off release is 1.1, whose
+figures follow the table below. The run record is `runs/27_release_1_2.rst`.
+
+To rebuild release 1.1, run `make signoff` here: it builds and signs off
+release 1.1 first, exactly as at eb916b0, then the change (or check out
+eb916b0). To rebuild release 1.0, check out 133b9f8 and run `make signoff`
+there. The hand-off views of release 1.2 are the change's, in
+`build/eco/views/` (`make eco-signoff` writes them); the integration notes
+say what changed for the SoC.
+
+| Target | Limit or goal | Release 1.2 change (run 27) | Layout |
+|---|---|---|---|
+| Setup at SS, every mode | slack >= 0 | +3.1 ps by sign-off (release 1.1: +3.8 ps); flow gate +1.2 ps | 27e |
+| Hold at FF, every mode | slack >= 0 | +0.6 ps by sign-off (release 1.1: +1.6 ps); flow gate +1.0 ps | 27e |
+| Equivalence | final netlist equal to the patched RTL | sign-off `equiv` PASS; eqcheck EQUIVALENT | 27e |
+| Frozen layout | pins, pin order, outline, placement, clock tree and the M8/M9 grid of release 1.1 | sign-off `frozen` PASS (9 of 9) | 27e |
+| Cells added, removed, moved | at most 1,245 and 295 (1.5 times the plan); 0 moved | 912 added, 197 removed, 0 moved; 410 start cells swapped to a lower threshold in place; 2,782 nets rerouted | 27e |
+| Scan chains | 32 chains within one flop | 802 flops in each | 27e |
+| Bench, coverage, crossings, LVS, power, IR, routing and the other checks of the command | as for release 1.1 | passed on 27d (see the run record); not yet run on 27e | 27d |
+
+## Release 1.1
+
+**Released as 1.1 at commit eb916b0 (run 26).** `make signoff`
 from a fresh clone of eb916b0, with an empty build folder, HOME unset and the
 layout stages at 8 threads, rebuilt the block from RTL to GDS and the
 hand-off views, ran the whole sign-off command under `--release` and then
@@ -80,9 +129,35 @@ detailed routing, two ECO rounds and the GDS merge at 2 lanes. Release 1.0
 bumps and constraints, and adds no timing exception. The record of each
 release is in `runs/` (Release 1.0, Release 1.1).
 
+Release 1.2 (the rank cap change): closed are the specification and
+interface text, the RTL, model and testbench patches in `eco/` (the bench's
+twelve runs pass on the patched RTL with the nine cap cases and 12,288
+cycles a UE, and fail on release 1.1's RTL), the ECO plan and its review
+(design review, rows E1 to E8), and the change's layout scripts through
+routing, repair, GDS and views. On the patched RTL, sign-off's `coverage`
+and `mutants` pass with the same five survivors as release 1.1 (3, 9, 14,
+28, 101), and `make eco-mutant-units` catches all five on the patched RTL.
+
 Open in `signoff/pending`: nothing.
 
 Not done:
+
+- Release 1.2 is not signed off: the recording run of the change's
+  sign-off on its final layout (27e) and the release run of `make signoff`
+  from a fresh clone have not been made (run 27 record). The whole
+  sign-off command, the own checks (clock, hold, power and views reports,
+  scan shift, four-state reset, MBIST through the TAP, abstract and bump
+  map against release 1.1) and `make test` with the change's CI target have
+  not run on 27e. The time of the change's part of `make test` (about 30
+  minutes asked) has not been measured from an empty build folder; its
+  steps took about 25 minutes for sign-off's extraction of the start
+  layout (at 4 jobs; the rule now passes 8), 12 minutes for the change,
+  4 for its gate, 1 for eqcheck and 1 for the bench on this machine.
+- The change's repairs read sign-off's extraction of the start layout for
+  untouched nets and the flow's for the others; the flow gate read 8.4 ps
+  worse than the repairs on one layout, so the repairs aim at 10 ps. The
+  router wires about 12,500 start nets again beside the new wires, and the
+  hold at FF keeps only 0.6 ps by sign-off.
 
 - Three goals of release 1.1 are missed (the run-26 record gives the
   trials):
