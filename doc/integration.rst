@@ -24,11 +24,17 @@ Nothing changes at the boundary: the outline, every pin and its shapes, the supp
 bump map are release 1.1's (``make abstract-compare`` and the bump map compared in run 27), so
 your floorplan and grid need no change. The cells inside changed, so take the new netlist, SPEF,
 GDS and timing models of the change (``build/eco/views/``). The scan chains changed: each holds
-802 flops, and the chain table below gives their inversions. The figures of release 1.2 are in
-the run record of release 1.2 (run 27); the tables further down that name run 26 describe
-release 1.1.
+802 flops and none inverts (the chain table further down is release 1.0's). The figures of
+release 1.2 are in the run record of release 1.2 (run 27); the tables further down that name run
+26 describe release 1.1.
 
-INTEGRATION_FIGURES
+On the change's layout of run 27 (trial 27e), by the project's own reports: the mean clock
+insertion delay to the registers is 350.0 ps at SS (349.7 ps in release 1.1), the register skew
+80.3 ps at SS, 62.8 ps at TT and 54.2 ps at FF, and the worst clock-pin slew 62.9 ps at SS,
+48.3 ps at TT and 43.6 ps at FF (``make clock-report``); the port registers' insertion delays lie
+from 334.1 to 373.5 ps at SS. ``make scan-shift`` traced 32 chains of 802 flops, none inverting,
+and shifted a pattern through each. The tables further down give release 1.1's figures and were
+not measured again, except where they name run 27.
 
 Changes in release 1.1
 ----------------------

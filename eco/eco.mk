@@ -5,6 +5,8 @@
 # views and reports serve the change as they serve release 1.1. RELEASE_DIR stays release 1.1's.
 
 RELEASE_DIR := build/psu
+# ECO_DIR may name a trial folder; the patched design.json names the folder that it was made in,
+# so a trial folder cannot be renamed into build/eco (sign-off then finds no design files).
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps

@@ -77,7 +77,7 @@ Trial  Change                                           Repairs' view    Flow ga
 27c    27b with a 10 ps aim                             +10.4            +0.6             sign-off
                                                                                           equiv
                                                                                           failed
-27d    27c with start nets reused only over the same    +10.7            GATE_SS          sign-off
+27d    27c with start nets reused only over the same    +10.7            not run          sign-off
        inputs                                                                             hold
                                                                                           -1.2 ps
 27e    27d and a hold repair of the start nets into     +10.7            +1.2 / +1.0 FF   sign-off
@@ -139,7 +139,8 @@ other check that had ended when this record was written::
    PASS  power        4 of 4 items passed, 4143 s
    PASS  ir           2 of 2 items passed, 4644 s
    PASS  routing      5 of 5 items passed, 6341 s
-RECORD_REST
+RECORD_TAIL
+
 
 On that path the start flop ``request_wdata[41]`` drove 11.8 fF in release 1.1, its scan link
 among it; the change took that link for a new flop through a buffer beside the flop, so its
@@ -163,6 +164,33 @@ and the flow gate (``make eco-gate``) passed: setup +1.2 ps at SS and hold +1.0 
 func, capture and mbist, shift +419.2 ps, no router marker. The eqcheck proof of the
 change's final netlist against the patched RTL (``equiv-final`` in the change's make, as ``make
 eco-ci`` runs it) ended EQUIVALENT in 40 s on 27d and again on 27e.
+
+Own checks on 27e, run one by one in the change's make with its folder set to that of 27e
+(``make views check_final clock-report hold-report scan-shift reset-x views-check mbist-gate``
+and ``abstract-compare`` against release 1.1's abstract), all passed:
+
+* ``check_final``: floorplan, pins, routing layers, scan (every scan flop on a chain, no
+  synchronizer on one, every clock gate and scan flop takes ``scan_en``), utilization 62.0% of the
+  29,176 um2 free of macros and halos, SLVT 2.3% of 119,140 cells.
+* ``clock-report``: every clock pin within its corner's limit in every mode; worst clock-pin slew
+  62.9 ps at SS (``u_in.queue[3][28]``, a start register on a queue gate that took two new
+  sinks), 48.3 ps at TT, 43.6 ps at FF; mean register insertion 350.0 ps at SS, register skew
+  80.3 / 62.8 / 54.2 ps at SS / TT / FF; port registers 334.1 to 373.5 ps at SS, within 16 ps of
+  the mean; the 24 SRAM clocks lead their wrapper registers by 39.6 to 117.0 ps at SS.
+* ``hold-report``: 2,239 hold buffers (release 1.1's 2,235 and the change's 4), 1,450 at macro
+  inputs.
+* ``scan-shift``: 32 chains of 802 flops, none inverting, 27,744 bits compared.
+* ``reset-x``: no control output unknown in 200 cycles after the minimum resets.
+* ``views-check``: the change's views read, placed, routed and timed in the test top at each
+  corner, every path met (setup 354.2 to 400.5 ps and hold 232.7 to 345.5 ps at SS), the bump
+  landings on the right rails.
+* ``mbist-gate``: MBIST through the TAP on the final netlist, 32 simulations in 165 s, each
+  faulty macro's bit set and no other.
+* ``abstract-compare``: outline, 1,450 pins, 1,568 pin shapes and the supply pins the same as
+  release 1.1's; the bump map (``bumps.txt``) byte for byte the same.
+
+``make power-report`` reads a sign-off run with the ``power`` and ``ir`` checks, which has not
+been made on 27e.
 
 Worst paths of 27e
 ~~~~~~~~~~~~~~~~~~
@@ -206,9 +234,33 @@ The three worst paths of sign-off's setup report at SS and hold report at FF in 
 Before and after
 ~~~~~~~~~~~~~~~~
 
-BEFORE_AFTER
+=================================  ==========================  ==========================
+Figure                             Release 1.1 (run 26)        Change (run 27)
+=================================  ==========================  ==========================
+Setup at SS, sign-off              +3.8 ps                     +3.1 ps (27e)
+Hold at FF, sign-off               +1.6 ps                     +0.6 ps (27e)
+Flow gate SS / FF                  +10.9 / +3.2 ps             +1.2 / +1.0 ps (27e)
+Workload power                     68.67 mW                    POWER27D
+Static drop VDD / VSS              1.04% / 1.02%               DROP27D
+Cells                              118,425                     119,140 (27e, check_final)
+Cell area, sign-off               17,696.8 um2                CELLAREA27D
+Utilization                        61.7%                       62.0% (27e)
+SLVT share                         2.1%                        2.3% (27e)
+Hold buffers                       2,235                       2,239 (27e)
+Worst clock-pin slew SS/TT/FF      60.1 / 48.3 / 43.6 ps       62.9 / 48.3 / 43.6 ps (27e)
+Register skew SS/TT/FF             80.2 / 62.7 / 54.1 ps       80.3 / 62.8 / 54.2 ps (27e)
+Mean register insertion at SS      349.7 ps                    350.0 ps (27e)
+Scan chains                        799 or 800 flops            802 flops (27e)
+=================================  ==========================  ==========================
 
 What was not checked
 --------------------
 
-NOT_CHECKED
+* The whole sign-off command on 27e: only ``slack``, ``equiv`` and ``frozen`` ran on it. The
+  other checks ran on 27d, which differs by the 4 hold buffers and their wires.
+* ``make power-report`` on 27e, and the power and drop of 27e (those above are 27d's).
+* The recording run that writes the change's rows of ``runs/signoff.csv``, and the release run
+  of ``make signoff`` from a fresh clone: release 1.2 is not signed off.
+* ``make test`` with the change's CI target from an empty build folder, and its time.
+* The sign-off configuration's goals were read from the ``frozen`` figures of 27e (cells added
+  912, removed 197, moved 0, rerouted 2,782 nets); sign-off's ``goals`` check ran on 27d only.

@@ -28,7 +28,7 @@ layout is computed and placed on the locked start layout by the scripts in
 configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
 is release 1.1's final layout. Nothing changes at the pins.
 
-**Status at commit COMMIT (run 27): not signed off.** The change's
+**Status at commit c622b65 (run 27; later commits change documents only): not signed off.** The change's
 layout of run 27 (trial 27e) passes sign-off's `slack` in all 84 items
 (setup +3.1 ps at SS, hold +0.6 ps at FF, every mode), `equiv` and `frozen`,
 and the flow gate, and eqcheck proves its netlist equal to the patched RTL.
