@@ -437,7 +437,7 @@ Port buffers                               2.360          2.145
 Other logic                                12.892         12.735
 SRAMs                                      4.339          4.338
 Leakage, standard cells                    0.166          0.070
-Leakage, SLVT cells                        0.130 (10,854) 0.038 (2,534)
+Leakage, SLVT cells                        0.130 (10854)  0.038 (2534)
 **Total**                                  **69.641**     **68.669**
 =========================================  =============  =============
 

@@ -9,7 +9,7 @@ layout scripts are unchanged, and ``make`` rebuilds release 1.1 as before; the c
 at 8 threads. The plan is in the floorplan and clocking guide (Rank cap change), and the review
 rows of the change in the design review (rows E1 to E8).
 
-Status of this record: the recording run of the change (below) is the last run of this session.
+Status of this record: the recording attempts of the change are described below.
 The release run of ``make signoff`` from a fresh clone of the release commit has not been made,
 so release 1.2 is not signed off.
 
@@ -139,7 +139,12 @@ other check that had ended when this record was written::
    PASS  power        4 of 4 items passed, 4143 s
    PASS  ir           2 of 2 items passed, 4644 s
    PASS  routing      5 of 5 items passed, 6341 s
-RECORD_TAIL
+   PASS  drc          3 of 3 items passed, 9050 s
+
+The run was still in its last checks (``mutants`` and the constraint audit: ``exceptions``,
+``clocks``, ``constrained`` and ``sdc``) when this record was written, 2.6 hours after it started;
+it was not awaited, so its verdict, the figures of its report and the own checks that ``make
+eco-signoff`` runs after the command are not recorded for 27d. Nothing of it was committed.
 
 
 On that path the start flop ``request_wdata[41]`` drove 11.8 fF in release 1.1, its scan link
@@ -240,10 +245,16 @@ Figure                             Release 1.1 (run 26)        Change (run 27)
 Setup at SS, sign-off              +3.8 ps                     +3.1 ps (27e)
 Hold at FF, sign-off               +1.6 ps                     +0.6 ps (27e)
 Flow gate SS / FF                  +10.9 / +3.2 ps             +1.2 / +1.0 ps (27e)
-Workload power                     68.67 mW                    POWER27D
-Static drop VDD / VSS              1.04% / 1.02%               DROP27D
+Workload power                     68.67 mW                    68.89 mW (27d: the sum of the
+                                                               ``total_w`` column of sign-off's
+                                                               per-instance power table; the
+                                                               command's own figure not read)
+Static drop VDD / VSS              1.04% / 1.02%               1.03% / 1.02% (27d: from sign-off's
+                                                               voltage files at 0.7 V; ``ir``
+                                                               PASS)
 Cells                              118,425                     119,140 (27e, check_final)
-Cell area, sign-off               17,696.8 um2                CELLAREA27D
+Cell area, sign-off                17,696.8 um2                not read (27e: 18,075 um2 of
+                                                               cells and taps by check_final)
 Utilization                        61.7%                       62.0% (27e)
 SLVT share                         2.1%                        2.3% (27e)
 Hold buffers                       2,235                       2,239 (27e)
