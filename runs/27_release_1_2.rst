@@ -140,11 +140,13 @@ other check that had ended when this record was written::
    PASS  ir           2 of 2 items passed, 4644 s
    PASS  routing      5 of 5 items passed, 6341 s
    PASS  drc          3 of 3 items passed, 9050 s
+   PASS  mutants      2 of 2 items passed, 9415 s
 
-The run was still in its last checks (``mutants`` and the constraint audit: ``exceptions``,
-``clocks``, ``constrained`` and ``sdc``) when this record was written, 2.6 hours after it started;
-it was not awaited, so its verdict, the figures of its report and the own checks that ``make
-eco-signoff`` runs after the command are not recorded for 27d. Nothing of it was committed.
+The run was stopped in its last checks, the constraint audit (``exceptions``, ``clocks``,
+``constrained`` and ``sdc``), 2.8 hours after it started, since the layout that it judged had
+already been replaced by 27e; its verdict, the figures of its report and the own checks that
+``make eco-signoff`` runs after the command are not recorded for 27d, and it wrote nothing to
+``runs/signoff.csv``.
 
 
 On that path the start flop ``request_wdata[41]`` drove 11.8 fF in release 1.1, its scan link
