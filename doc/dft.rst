@@ -19,7 +19,9 @@ Mode         ``test_mode``  ``scan_en``  ``rst_n``  BIST select  ``clk``
 ===========  =============  ===========  =========  ===========  ==========
 
 ``test_mode`` must be held constant within a mode. It forces BIST select to
-0, so MBIST can run only with ``test_mode`` low.
+0 and stops a run in progress, so MBIST can run only with ``test_mode`` low.
+A run bit set while ``test_mode`` is high starts no run, and done stays as
+it was. A run bit still 1 when ``test_mode`` falls starts no run either.
 
 TAP
 ---
@@ -29,8 +31,9 @@ instruction register captures ``0101`` in Capture-IR. Test-Logic-Reset,
 entered by ``trst_n`` or by five ``tck`` cycles with ``tms`` high, selects
 IDCODE. Data shift in at ``tdi`` and out at ``tdo`` LSB first. ``tdo`` and
 ``tdo_en`` change on the falling edge of ``tck``, and ``tdo_en`` is high only
-in Shift-IR and Shift-DR. The instruction and the run bit are updated on the
-falling edge of ``tck`` in Update-IR and Update-DR.
+in Shift-IR and Shift-DR. ``trst_n`` sets ``tdo_en`` low at once. The
+instruction and the run bit are updated on the falling edge of ``tck`` in
+Update-IR and Update-DR.
 
 =========  ================  ============  ===========================================
 Code       Instruction       Register      Use
@@ -62,7 +65,9 @@ MBIST_CTRL
 
 Capture-DR loads the present run bit, and Update-DR writes the shifted bit
 into the run bit. ``trst_n`` and Test-Logic-Reset clear it. Clearing the run
-bit does not stop a run in progress.
+bit does not stop a run in progress. A run bit cleared by ``trst_n`` within
+two ``clk`` cycles of the Update-DR that set it may or may not start a run;
+a run that starts completes.
 
 MBIST_STATUS
 ^^^^^^^^^^^^
@@ -77,23 +82,26 @@ Bits     Value captured in Capture-DR
 =======  =============================================================
 
 The fail bits are final before done rises and are read as plain data behind
-the synchronized done, so a capture with bit 0 set always gives the final
-fail bits.
+the synchronized done. Only the start of a run clears them, so they stay
+final while a done that ``rst_n`` has cleared still reads 1 in ``tck``. A
+capture with bit 0 set therefore always gives the final fail bits.
 
 Running MBIST
 -------------
 
 A run starts only on a 0-to-1 change of the run bit, seen in the ``clk``
-domain after ``rst_n`` and ``trst_n`` have both been released. To run MBIST
-and read its result:
+domain after ``rst_n`` and ``trst_n`` have both been released, with
+``test_mode`` low. A 0-to-1 change within six ``clk`` cycles of the release
+of ``rst_n`` may or may not start a run. To run MBIST and read its result:
 
 1. Hold ``test_mode`` and ``scan_en`` low, with ``clk`` running at speed.
 2. Load MBIST_CTRL and shift in 0, so the run bit is 0.
 3. Shift in 1. The run starts at Update-DR, and ``ch_tready`` and
-   ``res_tvalid`` fall within a few ``clk`` cycles.
+   ``res_tvalid`` fall by the fourth rising ``clk`` edge after the falling
+   ``tck`` edge in Update-DR.
 4. Wait at least 15,400 ``clk`` cycles (12.5 µs at 1228.8 MHz) and four
    ``tck`` cycles.
-5. Load MBIST_STATUS and shift out 25 bits. Repeat this step until bit 0 is 1.
+5. Load MBIST_STATUS and shift out 25 bits. Bit 0 (done) is then 1.
 6. Read the fail bits from bits 24:1. A macro has passed when its bit is 0.
 7. Shift 0 into MBIST_CTRL before you start another run.
 
@@ -102,8 +110,8 @@ While a run is in progress the functional core is held in reset, with
 cleared. Soundings in flight are lost without a record. The block leaves
 MBIST in its reset state, and the pass-through bus keeps running throughout.
 
-A new 0-to-1 change of the run bit during a run clears the fail bits and
-starts the run again from the beginning.
+Every start of a run clears done and the fail bits. A new 0-to-1 change of
+the run bit during a run starts the run again from the beginning.
 
 March sequence
 ^^^^^^^^^^^^^^
@@ -145,16 +153,19 @@ Resets
 ============  ==========================================  ==================================
 Reset         Minimum length                              Effect on test logic
 ============  ==========================================  ==================================
-``rst_n``     8 ``clk`` cycles, with ``clk`` running      Aborts a run, clears done and the
-                                                          fail bits. The run bit is kept.
+``rst_n``     8 ``clk`` cycles, with ``clk`` running      Aborts a run and clears done, so
+                                                          MBIST_STATUS reads 0 two ``tck``
+                                                          edges later. The fail bits and the
+                                                          run bit are kept.
 ``trst_n``    40 ns                                       TAP to Test-Logic-Reset, IDCODE
                                                           selected, run bit cleared. A run
                                                           in progress goes on.
 ============  ==========================================  ==================================
 
 A run bit left at 1 across ``rst_n`` does not start a run, because the start
-detector takes the run bit as 1 when ``rst_n`` is released. Neither reset can
-start a run on its own. After either reset you must write 0 and then 1 to the
+detector takes the run bit as 1 until three ``clk`` cycles after the core
+reset ends. By then the run synchronizer, which ``rst_n`` clears directly,
+has left its clear and settled. Neither reset can start a run on its own. After either reset you must write 0 and then 1 to the
 run bit to start a run.
 
 Scan
@@ -163,8 +174,8 @@ Scan
 =================  =====  ===========================================================
 Port               Width  Use
 =================  =====  ===========================================================
-``test_mode``      1      Scan modes. Takes the core reset from ``rst_n`` directly
-                          and forces BIST select to 0.
+``test_mode``      1      Scan modes. Takes the core reset from ``rst_n`` directly,
+                          forces BIST select to 0 and stops MBIST.
 ``scan_en``        1      Shift enable. Also opens every clock gate, the SRAM clock
                           gates included.
 ``scan_in``        32     Chain inputs

@@ -208,7 +208,7 @@ To run MBIST and read its result:
 2. Load MBIST_CTRL and shift in 0, then shift in 1. The run starts at the
    Update-DR of the 1.
 3. Wait at least 15,400 ``clk`` cycles and four ``tck`` cycles.
-4. Load MBIST_STATUS and shift out 25 bits. Repeat until bit 0 (done) is 1.
+4. Load MBIST_STATUS and shift out 25 bits. Bit 0 (done) is then 1.
 5. Read the fail bits from bits 24:1. A macro has passed when its bit is 0.
 6. Shift 0 into MBIST_CTRL before you start another run.
 

@@ -79,9 +79,9 @@ leaves every 12,288 cycles. The workload figure ``ue_cycles`` is the mean
 interval between the last beats of consecutive records once the first two
 records have left.
 
-When ``res_tready`` stays low, at most four records wait in the block; a
-sounding's lanes do not start until its record has room, so ``ch_tready``
-then falls once both pages are full.
+The result buffer holds four records, so when ``res_tready`` stays low, four
+records wait in the block. A sounding's lanes do not start until its record
+has room, so ``ch_tready`` then falls once both pages are full.
 
 Between packets, ``ch_tready`` is registered from the pages and the
 sounding queue: it is high in a cycle exactly when, counting the beat
@@ -119,10 +119,11 @@ Malformed sounding between good ones               Its error record keeps its pl
                                                    with ``rst_n``.
 ``rst_n`` falls during a record                    The record is lost; ``res_tvalid`` falls with
                                                    ``rst_n``. No partial record follows the reset.
-MBIST started during traffic                       ``ch_tready`` and ``res_tvalid`` fall at once;
-                                                   soundings in flight and waiting records are lost
-                                                   without a record; after MBIST the core is as
-                                                   after ``rst_n``.
+MBIST started during traffic                       ``ch_tready`` and ``res_tvalid`` fall as the DFT
+                                                   guide gives (Daegu-PSU design for test, Running
+                                                   MBIST, step 3). Soundings in flight and waiting
+                                                   records are lost without a record, and after
+                                                   MBIST the core is as after ``rst_n``.
 =================================================  ==============================================
 
 Resets
@@ -133,9 +134,9 @@ Reset        Minimum length              Effect
 ===========  ==========================  ===================================================
 ``rst_n``    8 ``clk`` cycles, ``clk``   Core state: pages free, queues and records empty,
              running                     every noise variance ``0x0001_0000``, every rank
-                                         cap code 0 (no cap), every valid flag clear, MBIST aborted with done and fail bits
-                                         clear. The TAP and its run bit are untouched; a run
-                                         bit left at 1 does not start MBIST.
+                                         cap code 0 (no cap), every valid flag clear, MBIST
+                                         aborted with done clear. The TAP and its run bit are
+                                         untouched; a run bit left at 1 does not start MBIST.
 ``trst_n``   40 ns                       TAP in Test-Logic-Reset with IDCODE selected, run
                                          bit clear. A running MBIST is not stopped; the core
                                          is untouched.

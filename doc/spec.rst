@@ -109,10 +109,9 @@ with ``j = k mod 4``, both at address ``(k div 4) * 32 + b``.
 A page is taken when a sounding's first beat is accepted and must then be
 free. It is released when the lanes have issued its last read, or, when
 the sounding turns out malformed, at the end of the cycle after the beat
-that ends it. ``ch_tready`` is low at the start of a sounding while no page
-is free, and at the start of any packet while the sounding queue (four
-entries) is full; the Daegu-PSU interface specification, section Streams,
-gives the cycle in which it rises.
+that ends it. ``ch_tready`` is low at the start of any packet while no page
+is free or the sounding queue (four entries) is full. The Daegu-PSU
+interface specification, section Streams, gives the cycle in which it rises.
 
 Lane arithmetic
 ---------------

@@ -10,7 +10,7 @@ RELEASE_DIR := build/psu
 ECO_DIR ?= build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_STAMPS := $(ECO_DIR)/stamps
-ECO_PATCHES ?= eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES ?= eco/rtl.patch eco/mbist.patch eco/model.patch eco/tb.patch
 ECO_START := $(RELEASE_DIR)/9_final
 ECO_SPEF_DIR ?= build/signoff/psu/parasitics
 ECO_CONFIG := signoff/psu_eco.toml
@@ -156,13 +156,16 @@ eco-signoff: eco-layout
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: the command and every own check passed"
 
-# Unit tests of the surviving mutants on the patched RTL
-# Each unit test must pass on the patched RTL as it is and fail on it with the mutant's patch.
-ECO_UNIT_SCRIPTS := run_front.sh run_sel.sh run_bstore.sh run_lane.sh
+# Unit tests on the patched RTL, and those of the surviving mutants
+# Each unit test must pass on the patched RTL as it is, and each mutant's unit test must fail on
+# it with the mutant's patch. The MBIST unit tests take the change's ports and fail-flag rule from
+# eco/unit.patch, which also adds the test of the run start after rst_n.
+ECO_UNIT_SCRIPTS := run.sh run_front.sh run_sel.sh run_bstore.sh run_lane.sh
 eco-mutant-units: eco-sources
 	@for script in $(ECO_UNIT_SCRIPTS); do \
 	  dir=$(ECO_DIR)/unit/$${script%.sh}; rm -rf $$dir; mkdir -p $$dir; \
 	  cp -r tests scripts tb model $$dir/; cp -r $(ECO_SRC)/rtl $$dir/rtl; \
+	  patch -d $$dir -p1 --forward --no-backup-if-mismatch --reject-file=- < eco/unit.patch > /dev/null || exit 1; \
 	  echo "eco-mutant-units: tests/unit/$$script on the patched RTL"; \
 	  (cd $$dir && bash tests/unit/$$script > unit.log 2>&1) || { echo "eco-mutant-units: FAIL, $$script fails on the patched RTL (see $$dir/unit.log)"; exit 1; }; \
 	done

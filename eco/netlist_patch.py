@@ -105,6 +105,9 @@ class Netlist:
     def __init__(self, path, directions):
         self.path = path
         self.insts, self.ports = parse(path)
+        self.index(directions)
+
+    def index(self, directions):
         self.driver = {}
         self.loads = defaultdict(list)
         for name, direction in self.ports.items():
@@ -127,6 +130,31 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.memo = {}
+
+    # Give registers of the start synthesis back their names
+    # Synthesis names a register after its RTL name and the kind of flop that it infers, so a
+    # register that gains or loses a synchronous reset or an enable changes its name. It keeps its
+    # place in the start layout, under the start name.
+    def rename_registers(self, start, directions):
+        base = re.compile(r'\$_[A-Z0-9_]+_$')
+        start_names = defaultdict(list)
+        for name in start.insts:
+            if start.sequential(name) and name not in self.insts:
+                start_names[base.sub('', name)].append(name)
+        renamed = {}
+        for name in sorted(self.insts):
+            if not self.sequential(name) or name in start.insts:
+                continue
+            candidates = start_names.get(base.sub('', name), [])
+            if len(candidates) != 1:
+                continue
+            if start.insts[candidates[0]][0] != self.insts[name][0]:
+                sys.exit(f'netlist_patch: FAIL, {name} is a {self.insts[name][0]} and its start register '
+                         f'{candidates[0]} a {start.insts[candidates[0]][0]}')
+            renamed[name] = candidates[0]
+        self.insts = {renamed.get(name, name): entry for name, entry in self.insts.items()}
+        self.index(directions)
+        return renamed
 
     def sequential(self, name):
         return bool(SEQUENTIAL.match(self.insts[name][0]))
@@ -270,6 +298,9 @@ def main():
     new = Netlist(args.new, directions)
     final = Netlist(args.final, directions)
     progress(f'read {len(old.insts)} cells of {args.old}, {len(new.insts)} of {args.new}, {len(final.insts)} of {args.final}')
+    renamed = new.rename_registers(old, directions)
+    for name in sorted(renamed):
+        progress(f'  register {name} keeps its start name {renamed[name]}')
 
     # Find the changed register inputs and output ports
     new_registers = sorted(n for n in new.insts if new.sequential(n) and n not in old.insts
@@ -595,6 +626,7 @@ def main():
 
     summary = {
         'new_registers': new_registers,
+        'renamed_registers': {start: name for name, start in sorted(renamed.items())},
         'changed_inputs': [f'{n}/{p}' for n, p in changed],
         'carried_cells': len(carried),
         'carried_by_type': {},

@@ -35,13 +35,6 @@ what = "unread_input"
 names = ["ch_tuser[6]", "ch_tuser[7]"]
 reason = "ch_tuser bits 7:6 are reserved and zero on the channel stream; the block reads no logic from them"
 
-# Core reset
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func", "mbist"]
-reason = "rst_n asserts asynchronously and is released through the reset synchronizer; the run synchronizer takes it as its clear, and test_mode alone lets the pin past the synchronizer"
-
 # TAP reset
 [[crossing]]
 scheme = "other"
@@ -58,11 +51,6 @@ reason = "run bit from the TAP into clk through psu_sync; a run starts only on i
 scheme = "synchroniser"
 from = ["u_mbist.done"]
 reason = "done from clk into tck through psu_sync"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctb.*.u_sram.fail", "u_bstore.*.u_sram.fail"]
-reason = "fail bits are final before done rises and are read in tck only behind the synchronized done"
 
 # Bump landings
 # Each rail is fed at four points on every M9 strap of its net under each 16 um bump landing.

@@ -26,3 +26,15 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
+
+# Core reset and MBIST fail bits
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "mbist"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizer; test_mode alone lets the pin past the synchronizer. The run synchronizer takes it as its clear and can leave it up to two clk edges after the reset synchronizer, so the MBIST start detector holds its reference set until three cycles after the core reset ends, and a run bit left at 1 starts no run"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctb.*.u_sram.fail", "u_bstore.*.u_sram.fail"]
+reason = "fail bits are final before done rises and only the start of a run clears them, so they are final whenever the synchronized done reads 1, also for the two tck edges after a reset has cleared done"
