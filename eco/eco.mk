@@ -137,6 +137,9 @@ eco-ci: eco-gate eco-bench eco-mutant-units
 # Sign-off of the change
 # Like make signoff for release 1.1, every step runs and the target fails at the end if any failed.
 # The abstract and the bump map are compared with release 1.1's.
+# ECO_SIGNOFF_FLAGS gives the change's sign-off run flags of its own, such as --record for the first
+# run that writes its rows of runs/signoff.csv under the release bars.
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO_OWN_CHECKS := check_final clock-report hold-report power-report views-check equiv-final
 ECO_NETLIST_CHECKS := reset-x scan-shift mbist-gate
 eco-signoff: eco-layout
@@ -144,7 +147,7 @@ eco-signoff: eco-layout
 	$(ECO_MAKE) views
 	@failed=""; \
 	$(ECO_MAKE) eco-frozen-check || failed="$$failed eco-frozen-check"; \
-	$(ECO_MAKE) signoff-run || failed="$$failed signoff-run"; \
+	$(ECO_MAKE) signoff-run SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)" || failed="$$failed signoff-run"; \
 	for target in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$target || failed="$$failed $$target"; done; \
 	$(MAKE) eco-gate || failed="$$failed eco-gate"; \
 	for target in $(ECO_NETLIST_CHECKS); do \

@@ -13,7 +13,17 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    localparam int EXPECTED_DEPTH = 192;
    localparam int ERROR_LIMIT = 10;
  
-@@ -155,7 +156,7 @@
+@@ -29,6 +30,9 @@
+   localparam int BIST_START_CYCLES = 8;
+   localparam int BIST_HOLD_CYCLES = 15300;
+ 
++  // Cycles from the run bit update to the end of a whole run
++  localparam int BIST_RUN_CYCLES = 15600;
++
+   // TAP instructions and registers
+   localparam int IR_LENGTH = 4;
+   localparam logic [3:0] IR_IDCODE = 4'h1;
+@@ -155,7 +159,7 @@
  
    task automatic load_segment(int index);
      string folder;
@@ -22,7 +32,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      foreach (stimulus[n]) begin
        stimulus[n] = '1;
      end
-@@ -305,7 +306,9 @@
+@@ -305,7 +309,9 @@
  
    function automatic void compare_record();
      bit same;
@@ -32,7 +42,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      if (record_index >= expected_count) begin
        report_error($sformatf("segment %0d: unexpected record %0d: %h %h %h (%s)", segment, record_index,
                               record[0], record[1], record[2], describe(record[0])));
-@@ -315,7 +318,8 @@
+@@ -315,7 +321,8 @@
          same &= record[n] == expected[RECORD_BEATS * record_index + n];
        end
        if (same) begin
@@ -42,7 +52,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
        end else begin
          report_error($sformatf("segment %0d record %0d differs: got %h %h %h (%s), expected %h %h %h (%s)",
                                 segment, record_index, record[0], record[1], record[2], describe(record[0]),
-@@ -410,6 +414,150 @@
+@@ -410,6 +417,150 @@
      end
    endfunction
  
@@ -193,7 +203,15 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    // ch_tready between packets (interface specification, section Streams).
    // The bench counts the pages that soundings hold and the soundings whose
    // record has not left. A malformed sounding's page is free from the second
-@@ -530,6 +678,7 @@
+@@ -421,6 +572,7 @@
+   // A run may hold the core from the start of any write of 1 to the run bit
+   // until rst_n aborts it (design-for-test guide, Running MBIST and Resets).
+   // A write that is still going when rst_n falls may start a run after it.
++  // A write made while test_mode is high starts nothing (Modes).
+   bit   bist_possible = 1'b0;
+   int   run_writes = 0;
+ 
+@@ -530,6 +682,7 @@
      cycle++;
      check_bus();
      check_channel();
@@ -201,7 +219,124 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      check_result();
      check_ready_rule();
      if (cycle > watchdog_cycles) begin
-@@ -952,9 +1101,9 @@
+@@ -814,8 +967,10 @@
+   task automatic write_run_bit(logic value);
+     logic [63:0] captured;
+     int resets_before;
++    bit may_start;
+     resets_before = tap_resets;
+-    if (value) begin
++    may_start = value && !test_mode;
++    if (may_start) begin
+       bist_possible = 1'b1;
+       run_writes++;
+     end
+@@ -825,7 +980,7 @@
+       report_error($sformatf("MBIST_CTRL captured %b, run bit should be %b", captured[0], run_bit));
+     end
+     run_bit = tap_resets == resets_before ? value : 1'b0;
+-    if (value) begin
++    if (may_start) begin
+       run_writes--;
+     end
+   endtask
+@@ -838,6 +993,95 @@
+     fails = captured[MACROS:1];
+   endtask
+ 
++  // Capture MBIST_STATUS with rst_n falling about lead_ns before the capturing
++  // tck edge. Done must come with the final fail bits, or the word must be 0.
++  task automatic read_status_across_reset(real lead_ns, int next_segment);
++    logic [63:0] captured;
++    logic done;
++    logic [MACROS-1:0] fails;
++    realtime capture_time;
++    realtime fall_time;
++    real lead;
++    load_instruction(IR_MBIST_STATUS);
++    fork
++      shift_dr(64'h0, STATUS_LENGTH, captured);
++      begin
++        // Find the capture, on the third rising edge of shift_dr
++        @(negedge tck);
++        capture_time = $realtime + 2.5 * 20.0;
++
++        // Start one clk period early, as core_reset waits for an edge first
++        #(2.5 * 20.0 - lead_ns - period_ns);
++        core_reset(next_segment);
++      end
++      begin
++        @(negedge rst_n);
++        fall_time = $realtime;
++      end
++    join
++
++    // Check the fall time, then every bit of the word
++    lead = capture_time - fall_time;
++    if (lead < 1.0 || lead > 2.5 * 20.0) begin
++      report_error($sformatf("rst_n fell %0.2f ns before the status capture, outside the test window", lead));
++    end
++    done = captured[0];
++    fails = captured[MACROS:1];
++    if (done ? fails != expected_fails : fails != '0) begin
++      report_error($sformatf("status captured %0.2f ns after rst_n fell: done %0d fails %h, expected fails %h", lead,
++                             done, fails, expected_fails));
++    end else begin
++      $display("[%0d] status captured %0.2f ns after rst_n fell: done %0d fails %h", cycle, lead, done, fails);
++    end
++  endtask
++
++  // Request MBIST in scan capture mode and check that no run starts, then or
++  // when test_mode falls with the run bit still 1
++  task automatic request_bist_in_scan_mode();
++    logic done;
++    logic [MACROS-1:0] fails;
++    int low;
++    @(negedge clk);
++    test_mode = 1'b1;
++    $display("[%0d] test_mode high, run bit written 0 then 1", cycle);
++    write_run_bit(1'b0);
++    write_run_bit(1'b1);
++
++    // Wait for a whole run with the core in normal operation
++    low = 0;
++    repeat (BIST_RUN_CYCLES) begin
++      @(posedge clk);
++      low += int'(!ch_tready);
++    end
++    if (low > 0) begin
++      report_error($sformatf("ch_tready low in %0d cycles after a run bit write with test_mode high", low));
++    end
++    read_status(done, fails);
++    if (done || fails != '0) begin
++      report_error($sformatf("status after a run bit write with test_mode high: done %0d fails %h", done, fails));
++    end else begin
++      $display("[%0d] no MBIST run with test_mode high", cycle);
++    end
++
++    // Drop test_mode with the run bit left at 1
++    @(negedge clk);
++    test_mode = 1'b0;
++    low = 0;
++    repeat (2 * BIST_START_CYCLES) begin
++      @(posedge clk);
++      low += int'(!ch_tready);
++    end
++    read_status(done, fails);
++    if (low > 0 || !ch_tready) begin
++      report_error($sformatf("ch_tready low in %0d cycles after test_mode fell with the run bit at 1", low));
++    end
++    if (done || fails != '0) begin
++      report_error($sformatf("status after test_mode fell with the run bit at 1: done %0d fails %h", done, fails));
++    end else begin
++      $display("[%0d] no MBIST run when test_mode fell with the run bit at 1", cycle);
++    end
++  endtask
++
+   // MBIST control
+ 
+   // Start a run and hold the handshake checks open until the core is held
+@@ -952,9 +1196,9 @@
    endtask
  
    task automatic run_ordering();
@@ -213,7 +348,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
  
      // Repeat with gaps and result stalls, which must give the same records.
      // The pauses and stalls are fractions of a sounding period, so that the
-@@ -964,7 +1113,7 @@
+@@ -964,7 +1208,7 @@
      gap_percent = 20;
      fork
        begin
@@ -222,7 +357,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
        end
        begin
          while (record_index < expected_count) begin
-@@ -986,9 +1135,9 @@
+@@ -986,9 +1230,9 @@
    endtask
  
    task automatic run_edges();
@@ -234,7 +369,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    endtask
  
    task automatic run_backpressure();
-@@ -1017,7 +1166,7 @@
+@@ -1017,7 +1261,7 @@
    endtask
  
    task automatic run_reset();
@@ -243,7 +378,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      gap_percent = 50;
      power_up(0);
  
-@@ -1031,7 +1180,7 @@
+@@ -1031,7 +1275,7 @@
      gap_percent = 0;
      core_reset(1);
      ready_mode = READY_ON;
@@ -252,7 +387,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
  
      // Resets at random points of the next loads
      gap_percent = 30;
-@@ -1039,7 +1188,7 @@
+@@ -1039,7 +1283,7 @@
        wait_cycles($urandom_range(2500, 20));
        core_reset(1);
      end
@@ -261,7 +396,43 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    endtask
  
    task automatic run_tap();
-@@ -1248,6 +1397,7 @@
+@@ -1151,8 +1395,9 @@
+     finish_bist(30000);
+     wait_segment(UE_CYCLES_GOAL * 13 / 2);
+ 
+-    // rst_n alone with the run bit left at 1 starts nothing
+-    core_reset(0);
++    // rst_n alone with the run bit left at 1 starts nothing. A status capture
++    // 30 ns after its fall must still give the final fail bits.
++    read_status_across_reset(30.0, 0);
+     wait_segment(4000);
+     read_status(done, fails);
+     if (done || fails != '0) begin
+@@ -1162,7 +1407,11 @@
+     core_reset(1);
+     wait_segment(4000);
+ 
+-    // rst_n aborts a run
++    // No run in scan capture mode
++    request_bist_in_scan_mode();
++
++    // rst_n aborts a run. The start also shows that the run bit starts runs
++    // again once test_mode is low.
+     write_run_bit(1'b0);
+     start_bist(1);
+     wait_cycles(3000);
+@@ -1187,6 +1436,10 @@
+       report_error($sformatf("restarted MBIST done after %0d cycles", cycle - restart_cycle));
+     end
+     wait_segment(4000);
++
++    // Capture the status 5 ns after a fall of rst_n
++    read_status_across_reset(5.0, 0);
++    wait_segment(4000);
+   endtask
+ 
+   task automatic run_mbist_traffic();
+@@ -1248,6 +1501,7 @@
  
      $display("[%0d] %0d beats accepted, %0d TAP steps", cycle, beats_accepted, tap_steps);
      $display("[%0d] ch_tready checked between packets in %0d cycles", cycle, ready_checks);
