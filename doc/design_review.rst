@@ -21,6 +21,11 @@ timing sessions. The review found no fault in the RTL patch. Rows E7 and E8 come
 from the trial layouts of the change itself. Each of these rows names the
 run 27 check that covers it (run record of release 1.2).
 
+Rows M1 to M3 come from a review of the MBIST start and status logic of
+release 1.2, worked through the RTL with unit-level simulations. Their mends
+are part of the change's RTL patch, and each row names the test that fails
+before the mend and passes after it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 8 35 30 22
@@ -303,3 +308,43 @@ run 27 check that covers it (run record of release 1.2).
        repairs aim at 10 ps (floorplan and clocking guide, Rank cap change).
      - Run 27: sign-off ``slack`` and ``frozen`` of the change, and the
        change's flow gate
+   * - M1
+     - serious
+     - A run has finished, so the run bit is 1, and ``rst_n`` is held low
+       and released. The run synchronizer takes the ``rst_n`` pin as its
+       clear and the start detector's reference is set by the core reset,
+       so when the run synchronizer leaves its clear one edge after the
+       reset synchronizer, the reference loads a run bit of 0 and the next
+       edge sees a rising run bit. March C- runs for 12.5 us, the first beat
+       taken after the release is lost, and MBIST_STATUS shows a run that
+       was never requested. A zero-delay simulation of the block cannot
+       show it.
+     - The start detector keeps its reference set for three cycles after
+       the core reset ends. The ``rst_n`` bound puts the run synchronizer's
+       release at most two edges after the reset synchronizer's.
+     - Unit test ``tb_psu_run_start`` (``make eco-mutant-units``), which
+       releases the run synchronizer's clear 0, 1 and 2 edges late: it
+       fails at 1 and 2 without the mend
+   * - M2
+     - moderate
+     - A run with a faulty macro ends, MBIST_STATUS is loaded, and ``rst_n``
+       falls within the two ``tck`` edges before the capture. The core
+       reset clears done and every fail flag at the next ``clk`` edge while
+       the synchronized done still reads 1, so the capture gives done with
+       the faulty macro's bit clear.
+     - Only the start of a run clears the fail flags. Done 0 masks them, so
+       MBIST_STATUS still reads 0 after ``rst_n``.
+     - The bench's ``mbist`` run with faulty macro 16, which captures the
+       status about 30 ns and about 5 ns after a fall of ``rst_n``; unit
+       test ``tb_psu_sram`` on the patched RTL
+   * - M3
+     - moderate
+     - With ``test_mode`` high (scan capture) a 0-to-1 change of the run
+       bit starts the controller, which runs to the end with every wrapper
+       deselected and sets done with no fail bit, so MBIST_STATUS reads
+       "all 24 macros pass" for macros that were never tested.
+     - ``test_mode`` high stops a run and blocks its start; a run bit that
+       rose while it was high starts nothing when it falls.
+     - The bench's ``mbist`` run, which requests a run in scan capture
+       mode and then lowers ``test_mode`` with the run bit at 1; unit test
+       ``tb_psu_run_start``

@@ -165,8 +165,9 @@ Reset         Minimum length                              Effect on test logic
 A run bit left at 1 across ``rst_n`` does not start a run, because the start
 detector takes the run bit as 1 until three ``clk`` cycles after the core
 reset ends. By then the run synchronizer, which ``rst_n`` clears directly,
-has left its clear and settled. Neither reset can start a run on its own. After either reset you must write 0 and then 1 to the
-run bit to start a run.
+has left its clear and settled. Neither reset can start a run on its own.
+After either reset you must write 0 and then 1 to the run bit to start a
+run.
 
 Scan
 ----

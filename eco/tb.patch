@@ -240,19 +240,20 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
        run_writes--;
      end
    endtask
-@@ -838,6 +993,95 @@
+@@ -838,6 +993,96 @@
      fails = captured[MACROS:1];
    endtask
  
-+  // Capture MBIST_STATUS with rst_n falling about lead_ns before the capturing
-+  // tck edge. Done must come with the final fail bits, or the word must be 0.
-+  task automatic read_status_across_reset(real lead_ns, int next_segment);
++  // Capture MBIST_STATUS with rst_n falling about advance_ns before the
++  // capturing tck edge. Done must come with the final fail bits, or the word
++  // must be 0.
++  task automatic read_status_across_reset(real advance_ns, int next_segment);
 +    logic [63:0] captured;
 +    logic done;
 +    logic [MACROS-1:0] fails;
 +    realtime capture_time;
 +    realtime fall_time;
-+    real lead;
++    real advance;
 +    load_instruction(IR_MBIST_STATUS);
 +    fork
 +      shift_dr(64'h0, STATUS_LENGTH, captured);
@@ -262,7 +263,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
 +        capture_time = $realtime + 2.5 * 20.0;
 +
 +        // Start one clk period early, as core_reset waits for an edge first
-+        #(2.5 * 20.0 - lead_ns - period_ns);
++        #(2.5 * 20.0 - advance_ns - period_ns);
 +        core_reset(next_segment);
 +      end
 +      begin
@@ -272,17 +273,17 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
 +    join
 +
 +    // Check the fall time, then every bit of the word
-+    lead = capture_time - fall_time;
-+    if (lead < 1.0 || lead > 2.5 * 20.0) begin
-+      report_error($sformatf("rst_n fell %0.2f ns before the status capture, outside the test window", lead));
++    advance = capture_time - fall_time;
++    if (advance < 1.0 || advance > 2.5 * 20.0) begin
++      report_error($sformatf("rst_n fell %0.2f ns before the status capture, outside the test window", advance));
 +    end
 +    done = captured[0];
 +    fails = captured[MACROS:1];
 +    if (done ? fails != expected_fails : fails != '0) begin
-+      report_error($sformatf("status captured %0.2f ns after rst_n fell: done %0d fails %h, expected fails %h", lead,
++      report_error($sformatf("status captured %0.2f ns after rst_n fell: done %0d fails %h, expected fails %h", advance,
 +                             done, fails, expected_fails));
 +    end else begin
-+      $display("[%0d] status captured %0.2f ns after rst_n fell: done %0d fails %h", cycle, lead, done, fails);
++      $display("[%0d] status captured %0.2f ns after rst_n fell: done %0d fails %h", cycle, advance, done, fails);
 +    end
 +  endtask
 +
@@ -336,7 +337,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    // MBIST control
  
    // Start a run and hold the handshake checks open until the core is held
-@@ -952,9 +1196,9 @@
+@@ -952,9 +1197,9 @@
    endtask
  
    task automatic run_ordering();
@@ -348,7 +349,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
  
      // Repeat with gaps and result stalls, which must give the same records.
      // The pauses and stalls are fractions of a sounding period, so that the
-@@ -964,7 +1208,7 @@
+@@ -964,7 +1209,7 @@
      gap_percent = 20;
      fork
        begin
@@ -357,7 +358,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
        end
        begin
          while (record_index < expected_count) begin
-@@ -986,9 +1230,9 @@
+@@ -986,9 +1231,9 @@
    endtask
  
    task automatic run_edges();
@@ -369,7 +370,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    endtask
  
    task automatic run_backpressure();
-@@ -1017,7 +1261,7 @@
+@@ -1017,7 +1262,7 @@
    endtask
  
    task automatic run_reset();
@@ -378,7 +379,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      gap_percent = 50;
      power_up(0);
  
-@@ -1031,7 +1275,7 @@
+@@ -1031,7 +1276,7 @@
      gap_percent = 0;
      core_reset(1);
      ready_mode = READY_ON;
@@ -387,7 +388,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
  
      // Resets at random points of the next loads
      gap_percent = 30;
-@@ -1039,7 +1283,7 @@
+@@ -1039,7 +1284,7 @@
        wait_cycles($urandom_range(2500, 20));
        core_reset(1);
      end
@@ -396,7 +397,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    endtask
  
    task automatic run_tap();
-@@ -1151,8 +1395,9 @@
+@@ -1151,8 +1396,9 @@
      finish_bist(30000);
      wait_segment(UE_CYCLES_GOAL * 13 / 2);
  
@@ -408,12 +409,12 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      wait_segment(4000);
      read_status(done, fails);
      if (done || fails != '0) begin
-@@ -1162,7 +1407,11 @@
+@@ -1162,7 +1408,11 @@
      core_reset(1);
      wait_segment(4000);
  
 -    // rst_n aborts a run
-+    // No run in scan capture mode
++    // Request a run in scan capture mode
 +    request_bist_in_scan_mode();
 +
 +    // rst_n aborts a run. The start also shows that the run bit starts runs
@@ -421,7 +422,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
      write_run_bit(1'b0);
      start_bist(1);
      wait_cycles(3000);
-@@ -1187,6 +1436,10 @@
+@@ -1187,6 +1437,10 @@
        report_error($sformatf("restarted MBIST done after %0d cycles", cycle - restart_cycle));
      end
      wait_segment(4000);
@@ -432,7 +433,7 @@ diff -ru a/tb/psu_tb.sv b/tb/psu_tb.sv
    endtask
  
    task automatic run_mbist_traffic();
-@@ -1248,6 +1501,7 @@
+@@ -1248,6 +1502,7 @@
  
      $display("[%0d] %0d beats accepted, %0d TAP steps", cycle, beats_accepted, tap_steps);
      $display("[%0d] ch_tready checked between packets in %0d cycles", cycle, ready_checks);
