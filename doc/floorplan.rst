@@ -500,31 +500,58 @@ RTL is synthesized with the release's script and settings, and ``eco/netlist_pat
 every register input of both syntheses on the same random register and port values through the
 cells' Liberty functions. Synthesis maps unchanged logic differently from run to run, so the
 netlists are compared by function and not by structure. The comparison finds the 82 new
-registers and the two inputs of ``chosen_rank`` and nothing else. The fan-in cones of those 84
-inputs are copied from the new synthesis into the routed database down to the registers, ports
-and macros where they start, which exist in both under the same names. The cells of the old
-``chosen_rank`` cone that then drive nothing are removed, with any buffer on them.
+registers and the two inputs of ``chosen_rank`` of the rank cap, and the registers of the MBIST
+mends below, and nothing else. The fan-in cones of those inputs are copied from the new synthesis
+into the routed database down to the registers, ports and macros where they start, which exist in
+both under the same names. The cells of the old cones that then drive nothing are removed, with
+any buffer on them.
+
+MBIST control mends
+~~~~~~~~~~~~~~~~~~~
+
+The change also carries three mends of the MBIST start and status logic (``eco/mbist.patch``;
+design review rows M1 to M3). They add two registers and change the next state of 33.
+
+=========  ======================================  =====  ==========================================
+Unit       Registers                               Flops  Function
+=========  ======================================  =====  ==========================================
+psu_mbist  ``settle_count[1:0]``                   2      counts three cycles after the core reset,
+                                                          while the start detector's reference
+                                                          stays set
+psu_mbist  ``run_reference``, ``state``,           (9)    next state changes: the reference waits
+           ``bist_active``, ``bist_group``,               for ``settle_count``, and ``test_mode``
+           ``bist_clear``, ``done``                       stops a run and blocks its start
+psu_sram   ``fail`` of each of the 24 wrappers     (24)   next state changes: only ``bist_clear``
+                                                          clears the flag, no longer the core reset
+=========  ======================================  =====  ==========================================
+
+Synthesis names a register after the kind of flop that it infers, and seven of the MBIST registers
+gain a synchronous reset, so their names in the patched synthesis differ from the start layout's
+in that suffix alone. The netlist patch pairs them by the rest of the name and keeps the start
+names. The old cones of the 24 fail flags and of the controller die, 155 cells with their repair
+buffers.
 
 Cells
 ~~~~~
 
 The estimate is the plan's, from the synthesis of the patched RTL and the first trials of the
-change; the goals of the change's sign-off configuration hold the cells added and removed to 1.5
+change, with the MBIST mends counted by the netlist patch on the start layout before any layout
+step; the goals of the change's sign-off configuration hold the cells added and removed to 1.5
 times it. The last column is the layout of run 27 (run record of release 1.2), counted against
 the start layout with fill aside.
 
 ==========================================  ==========  ===========================================
 Item                                        Estimate    Run 27
 ==========================================  ==========  ===========================================
-New registers (``SDFHx1``)                  82          82
-Cells of the copied cones                   597         602
+New registers (``SDFHx1``)                  84          82
+Cells of the copied cones                   751         602
 Branch buffers on start nets                (none)      72
 Scan link buffers                           (none)      74
 Clock taps and leaf buffers                 (none)      9 (4 taps, 5 leaf buffers)
 Repair, slew and hold buffers               about 150   73: 69 slew and setup, 4 hold
-**Cells added**                             **830**     **912**; goal at most 1,245
-Cells removed                               197         197, the old ``chosen_rank`` cone of the
-                                                        start layout; goal at most 295
+**Cells added**                             **986**     **912**; goal at most 1,479
+Cells removed                               352         197, the old ``chosen_rank`` cone of the
+                                                        start layout; goal at most 528
 Cells moved                                 0           0, every start cell locked; goal 0
 Start cells swapped to a lower threshold    (none)      410 (245 RVT to LVT, 165 LVT to SLVT)
 ==========================================  ==========  ===========================================

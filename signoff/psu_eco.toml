@@ -11,14 +11,15 @@ synth = "build/eco/1_synth.v"
 def = "build/eco/9_final.def"
 gds = "build/eco/9_final.gds"
 
-# Change against the plan of the floorplan and clocking guide
+# Change against the plan of the floorplan and clocking guide, 1.5 times its estimates of 986 cells
+# added and 352 removed, the MBIST mends included
 [[goal]]
 figure = "cells_added"
-max = 1245
+max = 1479
 
 [[goal]]
 figure = "cells_removed"
-max = 295
+max = 528
 
 [[goal]]
 figure = "cells_moved"
