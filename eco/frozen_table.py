@@ -38,9 +38,10 @@ def main():
     lines = [HEADER.rstrip('\n'), '[frozen]', 'start = "build/psu/9_final.def"',
              'keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]',
              'layers = ["M8", "V8", "M9"]',
-             f'reason = "the {len(sinks)} rank cap registers are new sinks of the release 1.1 tree, '
-             f'the {len(tree)} eco_cap_clock tap and leaf buffers are the new branches of it that they need, '
-             f'and the {len(removed)} other cells are the old rank choice logic that the change removes"',
+             f'reason = "the {len(sinks)} new registers of the rank cap and the MBIST mends are new sinks of '
+             f'the release 1.1 tree, the {len(tree)} eco_cap_clock tap and leaf buffers are the new branches '
+             f'of it that they need, and the {len(removed)} other cells are the old logic of the rank choice, '
+             f'the MBIST controller and the fail flags that the change removes"',
              'except = [']
     lines += quoted(sinks)
     lines += quoted(tree)

@@ -8,7 +8,7 @@
 start = "build/psu/9_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-reason = "the 82 rank cap registers are new sinks of the release 1.1 tree, the 9 eco_cap_clock tap and leaf buffers are the new branches of it that they need, and the 197 other cells are the old rank choice logic that the change removes"
+reason = "the 84 new registers of the rank cap and the MBIST mends are new sinks of the release 1.1 tree, the 13 eco_cap_clock tap and leaf buffers are the new branches of it that they need, and the 352 other cells are the old logic of the rank choice, the MBIST controller and the fail flags that the change removes"
 except = [
   "u_in.cap_table[0][0]$_DFFE_PP_",
   "u_in.cap_table[0][1]$_DFFE_PP_",
@@ -82,6 +82,8 @@ except = [
   "u_in.queue_cap[2][1]$_DFFE_PP_",
   "u_in.queue_cap[3][0]$_DFFE_PP_",
   "u_in.queue_cap[3][1]$_DFFE_PP_",
+  "u_mbist.settle_count[0]$_DFFE_PP_",
+  "u_mbist.settle_count[1]$_DFFE_PP_",
   "u_sel.entry_cap[0][0]$_DFFE_PP_",
   "u_sel.entry_cap[0][1]$_DFFE_PP_",
   "u_sel.entry_cap[1][0]$_DFFE_PP_",
@@ -93,14 +95,18 @@ except = [
   "u_seq.ctx_cap[0]$_DFFE_PP_",
   "u_seq.ctx_cap[1]$_DFFE_PP_",
   "eco_cap_clock_leaf_1",
+  "eco_cap_clock_leaf_10",
+  "eco_cap_clock_leaf_12",
   "eco_cap_clock_leaf_3",
   "eco_cap_clock_leaf_5",
   "eco_cap_clock_leaf_7",
   "eco_cap_clock_leaf_8",
   "eco_cap_clock_tap_0",
+  "eco_cap_clock_tap_11",
   "eco_cap_clock_tap_2",
   "eco_cap_clock_tap_4",
   "eco_cap_clock_tap_6",
+  "eco_cap_clock_tap_9",
   "_096231_",
   "_096244_",
   "_096258_",
@@ -153,6 +159,52 @@ except = [
   "_098123_",
   "_098124_",
   "_098125_",
+  "_110988_",
+  "_111674_",
+  "_119151_",
+  "_119152_",
+  "_119153_",
+  "_119154_",
+  "_119155_",
+  "_119156_",
+  "_119157_",
+  "_119158_",
+  "_119159_",
+  "_119160_",
+  "_119161_",
+  "_119162_",
+  "_119163_",
+  "_119164_",
+  "_119165_",
+  "_119166_",
+  "_119167_",
+  "_119168_",
+  "_119169_",
+  "_119170_",
+  "_119171_",
+  "_119172_",
+  "_119173_",
+  "_119174_",
+  "_119175_",
+  "_119176_",
+  "_119177_",
+  "_119178_",
+  "_119179_",
+  "_119180_",
+  "_119181_",
+  "_119182_",
+  "_119183_",
+  "_119185_",
+  "_119186_",
+  "_119187_",
+  "_119188_",
+  "_119189_",
+  "_119190_",
+  "_119191_",
+  "_119192_",
+  "_119193_",
+  "_119194_",
+  "_119195_",
   "_121200_",
   "_121201_",
   "_121202_",
@@ -200,6 +252,55 @@ except = [
   "_122082_",
   "_128657_",
   "_128658_",
+  "_129507_",
+  "_129532_",
+  "_131115_",
+  "_132150_",
+  "_132160_",
+  "_132161_",
+  "_132162_",
+  "_132163_",
+  "_132164_",
+  "_132166_",
+  "_132167_",
+  "_132168_",
+  "_132169_",
+  "_132170_",
+  "_132171_",
+  "_132172_",
+  "_132173_",
+  "_132174_",
+  "_132175_",
+  "_132176_",
+  "_132177_",
+  "_132178_",
+  "_132179_",
+  "_132180_",
+  "_132181_",
+  "_132182_",
+  "_132183_",
+  "_132184_",
+  "_132185_",
+  "_132186_",
+  "_132187_",
+  "_132188_",
+  "_132189_",
+  "_132190_",
+  "_132191_",
+  "_132192_",
+  "_132193_",
+  "_132194_",
+  "_132195_",
+  "_132196_",
+  "_132197_",
+  "_132198_",
+  "_132199_",
+  "_132200_",
+  "_132201_",
+  "_132202_",
+  "_132203_",
+  "_132204_",
+  "_132205_",
   "_136935_",
   "_136936_",
   "_136937_",
@@ -250,10 +351,22 @@ except = [
   "_136983_",
   "_136984_",
   "_136985_",
+  "_143481_",
+  "_143482_",
+  "_143483_",
+  "_143484_",
+  "_143485_",
+  "_143486_",
+  "_143683_",
+  "_143684_",
+  "_143800_",
+  "_143801_",
+  "_144467_",
   "_150610_",
   "_150611_",
   "_150612_",
   "_150613_",
+  "_151381_",
   "_152655_",
   "_152656_",
   "_152659_",
@@ -261,6 +374,11 @@ except = [
   "_152661_",
   "_152662_",
   "_152664_",
+  "_154986_",
+  "_154987_",
+  "_154988_",
+  "_154989_",
+  "load_slew19713",
   "rebuffer1000",
   "rebuffer1004",
   "rebuffer1008",
@@ -272,13 +390,50 @@ except = [
   "rebuffer13770",
   "rebuffer13771",
   "rebuffer13772",
+  "rebuffer14664",
+  "rebuffer15542",
+  "rebuffer15543",
   "rebuffer17065",
   "rebuffer17066",
+  "rebuffer17445",
+  "rebuffer20856",
+  "rebuffer20857",
+  "rebuffer20858",
+  "rebuffer20859",
   "rebuffer21835",
+  "rebuffer22748",
+  "rebuffer22793",
+  "rebuffer23771",
+  "rebuffer23774",
+  "rebuffer23777",
+  "rebuffer23779",
+  "rebuffer23780",
+  "rebuffer23784",
+  "rebuffer23787",
+  "rebuffer26728",
+  "rebuffer27489",
+  "rebuffer27490",
+  "rebuffer27491",
+  "rebuffer27492",
+  "rebuffer2779",
+  "rebuffer2780",
+  "rebuffer2783",
+  "rebuffer2784",
+  "rebuffer2795",
+  "rebuffer2796",
+  "rebuffer28022",
   "rebuffer28399",
   "rebuffer28400",
+  "rebuffer29262",
+  "rebuffer3851",
+  "rebuffer3852",
+  "rebuffer6426",
+  "rebuffer6427",
   "rebuffer6429",
   "rebuffer6431",
+  "rebuffer6888",
+  "rebuffer6891",
+  "rebuffer6892",
   "rebuffer908",
   "rebuffer910",
   "rebuffer939",
@@ -289,8 +444,14 @@ except = [
   "rebuffer994",
   "rebuffer996",
   "rebuffer999",
+  "remap23011",
+  "remap23034",
+  "remap23042",
+  "remap23055",
   "remap26919",
   "remap28542",
+  "remap28617",
+  "remap28618",
   "remap28784",
   "remap29738",
   "remap29739",
