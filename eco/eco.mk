@@ -33,6 +33,7 @@ export PSU_LEAF_SINKS ?= 24
 
 # Make of the change
 ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=12_repair \
+  EQUIV_HINTS=$(ECO_DIR)/equiv_hints \
   RTL_SOURCES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" VIEWS_SCRATCH=$(ECO_DIR)/views_scratch \
   CLOCK_ROW_DIR=$(ECO_DIR)/views_scratch/clock CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
   POWER_RUN=$(ECO_SIGNOFF_DIR) MBIST_GATE_DIR=build/gates/mbist_gate/eco RESET_X_DIR=build/gates/reset_x_eco \
@@ -86,6 +87,14 @@ eco-frozen-table: $(ECO_DIR)/10_change.odb
 	python3 eco/frozen_table.py --edits $(ECO_DIR)/edits.json --tree $(ECO_DIR)/new_tree_cells.txt --out signoff/psu_eco_frozen.toml
 eco-frozen-check: $(ECO_DIR)/10_change.odb
 	python3 eco/frozen_table.py --edits $(ECO_DIR)/edits.json --tree $(ECO_DIR)/new_tree_cells.txt --out signoff/psu_eco_frozen.toml --check
+
+# Hints of the patched synthesis for the equivalence check, with the start names of the registers
+# that the change keeps under them
+$(ECO_DIR)/equiv_hints/hints.lec: $(ECO_DIR)/edits.tcl eco/rename_hints.py
+	python3 eco/rename_hints.py --hints $(ECO_DIR)/reports/synth/hints --edits $(ECO_DIR)/edits.json --out $(dir $@)
+ifeq ($(EQUIV_HINTS),$(ECO_DIR)/equiv_hints)
+equiv: $(ECO_DIR)/equiv_hints/hints.lec
+endif
 
 # Change, placement of the new cells, hookups, repair and routing
 $(ECO_STAMPS)/change: $(ECO_DIR)/edits.tcl FORCE
