@@ -90,10 +90,12 @@ eco-frozen-check: $(ECO_DIR)/10_change.odb
 
 # Hints of the patched synthesis for the equivalence check, with the start names of the registers
 # that the change keeps under them
-$(ECO_DIR)/equiv_hints/hints.lec: $(ECO_DIR)/edits.tcl eco/rename_hints.py
-	python3 eco/rename_hints.py --hints $(ECO_DIR)/reports/synth/hints --edits $(ECO_DIR)/edits.json --out $(dir $@)
+$(ECO_STAMPS)/equiv_hints: $(ECO_DIR)/edits.tcl tools/rename_hints.py
+	@mkdir -p $(ECO_STAMPS)
+	$(EQUIV_HINTS_RENAME) --hints $(ECO_DIR)/reports/synth/hints --edits $(ECO_DIR)/edits.json --out $(ECO_DIR)/equiv_hints
+	touch $@
 ifeq ($(EQUIV_HINTS),$(ECO_DIR)/equiv_hints)
-equiv: $(ECO_DIR)/equiv_hints/hints.lec
+equiv: $(ECO_STAMPS)/equiv_hints
 endif
 
 # Change, placement of the new cells, hookups, repair and routing
