@@ -20,7 +20,9 @@ ECO_SIGNOFF_DIR ?= build/signoff/psu_eco
 # Their timing reads sign-off's extraction of the start layout for the nets that the change leaves
 # alone and the flow's for the others, while the flow gate reads the flow's for all: at 5 ps the
 # repairs' view read +5.4 ps and the gate -3.0 ps on the same layout, at 10 ps the gate read +0.6.
-export PSU_CHANGE_SETUP_MARGIN ?= 10
+# With the MBIST mends, 10 ps left the gate at +1.6 ps and sign-off at -2.3 ps on a start path whose
+# core reset net feeds new cones through a branch buffer, so the repairs aim at 20 ps.
+export PSU_CHANGE_SETUP_MARGIN ?= 20
 
 # Longest scan link in um from a start flop to a new flop without a buffer of its own, and longest
 # wire from a start net's driver to a single new load without a branch buffer
@@ -92,7 +94,7 @@ eco-frozen-check: $(ECO_DIR)/10_change.odb
 # that the change keeps under them
 $(ECO_STAMPS)/equiv_hints: $(ECO_DIR)/edits.tcl tools/rename_hints.py
 	@mkdir -p $(ECO_STAMPS)
-	$(EQUIV_HINTS_RENAME) --hints $(ECO_DIR)/reports/synth/hints --edits $(ECO_DIR)/edits.json --out $(ECO_DIR)/equiv_hints
+	python3 tools/rename_hints.py --hints $(ECO_DIR)/reports/synth/hints --edits $(ECO_DIR)/edits.json --out $(ECO_DIR)/equiv_hints
 	touch $@
 ifeq ($(EQUIV_HINTS),$(ECO_DIR)/equiv_hints)
 equiv: $(ECO_STAMPS)/equiv_hints

@@ -21,8 +21,6 @@ EQUIV_BUDGET_S ?= 1800
 EQUIV_REF_CMD = $(SYNTH_TOOL) ref --top $(DESIGN_TOP) -G LANES=$(LANES) $(addprefix --lib ,$(SLOW_LIBS)) \
   $(addprefix --remove-port ,$(SCAN_OUTPUTS)) --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 EQUIV_HINTS = $(REPORT_DIR)/synth/hints
-# Copy of a synthesis's hints with registers renamed as a summary of the rank cap change lists them
-EQUIV_HINTS_RENAME = python3 tools/rename_hints.py
 EQUIV_JOB_CMD = sed -e 's|@TOP@|$(DESIGN_TOP)|' -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
   -e "s|@LIBERTY@|$$(echo $(SLOW_LIBS) | sed 's/ /, /g')|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 EQUIV_CMD = cd "$$(realpath $(EQUIV_DIR))" && rm -f report.json check.log \
