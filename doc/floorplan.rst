@@ -639,6 +639,21 @@ round's extraction. The margin of 10 ps covers the gap between the repairs' view
 gate's, which reads the flow's extraction for every net: at 5 ps the repairs read +5.4 ps and the
 gate -3.0 ps on the same layout.
 
+With the MBIST mends, the last repair round left the flow gate at +1.6 ps and sign-off at
+-2.3 ps, on a start path from the core reset synchronizer into an SRAM wrapper's request register
+whose reset net now feeds new cones through a branch buffer. The gap is in the timing engine and
+not in the wires: with sign-off's own extraction, the router's engine put the slew at the output
+of that net's AOI21 driver at 33 ps where OpenROAD and sign-off put it at 84 ps, and read the path
+21.5 ps faster. A higher margin does not serve: at 20 ps the repairs swapped 2,350 start cells and
+the gate read -6.8 ps on a pass-through output and -1.4 ps of hold at SS on a scan link.
+
+Sign-off therefore extracts the layout of the last repair round (a copy of the change's
+configuration names it), and a last step times that extraction in OpenROAD and swaps the data
+cells of every path within 3 ps of a miss (``PSU_SIGNOFF_SWAP_MARGIN``) one threshold step lower,
+in rounds, taking back any swap on a path that then misses hold at either corner
+(``eco/signoff_swap.tcl``). The router applies the list to its database (``eco/apply_swaps.tcl``).
+The twins share their layout, so the final layout keeps the routed wires of the repair round.
+
 Frozen layout
 ~~~~~~~~~~~~~
 

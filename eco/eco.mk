@@ -20,9 +20,7 @@ ECO_SIGNOFF_DIR ?= build/signoff/psu_eco
 # Their timing reads sign-off's extraction of the start layout for the nets that the change leaves
 # alone and the flow's for the others, while the flow gate reads the flow's for all: at 5 ps the
 # repairs' view read +5.4 ps and the gate -3.0 ps on the same layout, at 10 ps the gate read +0.6.
-# With the MBIST mends, 10 ps left the gate at +1.6 ps and sign-off at -2.3 ps on a start path whose
-# core reset net feeds new cones through a branch buffer, so the repairs aim at 20 ps.
-export PSU_CHANGE_SETUP_MARGIN ?= 20
+export PSU_CHANGE_SETUP_MARGIN ?= 10
 
 # Longest scan link in um from a start flop to a new flop without a buffer of its own, and longest
 # wire from a start net's driver to a single new load without a branch buffer
@@ -34,7 +32,7 @@ export PSU_LEAF_NEW_SINKS ?= 4
 export PSU_LEAF_SINKS ?= 24
 
 # Make of the change
-ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=12_repair \
+ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=13_swap \
   EQUIV_HINTS=$(ECO_DIR)/equiv_hints \
   RTL_SOURCES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" VIEWS_SCRATCH=$(ECO_DIR)/views_scratch \
   CLOCK_ROW_DIR=$(ECO_DIR)/views_scratch/clock CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
@@ -129,6 +127,32 @@ $(ECO_DIR)/12_repair.odb: $(ECO_STAMPS)/repair2
 	ECO_FROM=11_repair ECO_TO=12_repair ECO_OUT=$(ECO_DIR) ECO_START_DEF=$(ECO_START).def ECO_SPEF_DIR=$(ECO_SPEF_DIR) \
 	  ECO_START_NETS=$(ECO_DIR)/start_nets.txt ECO_START_SPEF=$(ECO_START).spef ECO_TOUCHED="$(ECO_DIR)/touched_nets.txt $(ECO_DIR)/11_repair_touched_nets.txt" \
 	  $(PNR_CMD) -log $(ECO_DIR)/reports/12_repair.log eco/repair.tcl
+
+# Sign-off's extraction of the repaired change
+# A copy of the change's configuration names the layout of the last repair round, so that sign-off
+# extracts it as it will extract the final layout, whose wires are the same.
+ECO_SIGNOFF_SPEF_DIR := $(ECO_DIR)/signoff_repair/parasitics
+$(ECO_DIR)/psu_eco_repair.toml: $(ECO_CONFIG)
+	sed -e 's|build/eco/9_final|$(ECO_DIR)/12_repair|g' $(ECO_CONFIG) > $@
+$(ECO_SIGNOFF_SPEF_DIR)/SS.spef: $(ECO_DIR)/12_repair.odb $(ECO_DIR)/psu_eco_repair.toml
+	$(SIGNOFF) run $(ECO_DIR)/psu_eco_repair.toml --only parasitics -j 8 --out $(ECO_DIR)/signoff_repair
+
+# Threshold swaps on paths within a few ps of a miss in sign-off's view, with no new wire
+# OpenROAD finds them on sign-off's extraction, and the router applies them to its database.
+export PSU_SIGNOFF_SWAP_MARGIN ?= 3
+$(ECO_STAMPS)/swap: $(ECO_SIGNOFF_SPEF_DIR)/SS.spef FORCE
+	@mkdir -p $(ECO_STAMPS)
+	$(call content_stamp,$(ECO_DIR)/12_repair.def $(ECO_SIGNOFF_SPEF_DIR)/SS.spef $(ECO_SIGNOFF_SPEF_DIR)/FF.spef eco/signoff_swap.tcl $(SDC_FILES),$(PSU_SIGNOFF_SWAP_MARGIN))
+$(ECO_DIR)/13_swap_list.txt: $(ECO_STAMPS)/swap
+	rm -f $@
+	ECO_FROM=12_repair ECO_OUT=$(ECO_DIR) ECO_SIGNOFF_SPEF_DIR=$(ECO_SIGNOFF_SPEF_DIR) ECO_SWAP_LIST=$@ \
+	  openroad -no_splash -exit eco/signoff_swap.tcl > $(ECO_DIR)/reports/13_swap_list.log 2>&1
+	@grep '^swap:' $(ECO_DIR)/reports/13_swap_list.log
+	@grep -q '^swap: wrote' $(ECO_DIR)/reports/13_swap_list.log || { echo "swap: FAIL (see $(ECO_DIR)/reports/13_swap_list.log)"; exit 1; }
+$(ECO_DIR)/13_swap.odb: THREADS := 8
+$(ECO_DIR)/13_swap.odb: $(ECO_DIR)/13_swap_list.txt eco/apply_swaps.tcl
+	ECO_FROM=12_repair ECO_TO=13_swap ECO_OUT=$(ECO_DIR) ECO_SWAP_LIST=$< \
+	  $(PNR_CMD) -log $(ECO_DIR)/reports/13_swap.log eco/apply_swaps.tcl
 
 # Flow gate of the change: constraints, placement, supplies, routing and slack of its final layout
 # in every mode, and the markers of its last router call
