@@ -20,21 +20,26 @@ sounding takes it with its noise variance when its last beat is accepted (interf
 specification, Configuration packets). Software that leaves those bits at 0 sees release 1.1's
 behaviour. The record's format does not change.
 
-Nothing changes at the boundary: the outline, every pin and its shapes, the supply pins and the
-bump map are release 1.1's (``make abstract-compare`` and the bump map compared in run 27), so
-your floorplan and grid need no change. The cells inside changed, so take the new netlist, SPEF,
-GDS and timing models of the change (``build/eco/views/``). The scan chains changed: each holds
-802 flops and none inverts (the chain table further down is release 1.0's). The figures of
-release 1.2 are in the run record of release 1.2 (run 27); the tables further down that name run
-26 describe release 1.1.
+Release 1.2 also changes the MBIST control in three ways that a test program can see (Daegu-PSU
+design for test, sections Modes, MBIST_STATUS and Resets). A run bit set within six ``clk`` cycles
+of the release of ``rst_n`` may or may not start a run, and a run bit left at 1 across ``rst_n``
+never does. ``rst_n`` clears done but no longer the fail bits, so MBIST_STATUS reads 0 after it
+as before. ``test_mode`` high stops a run and blocks its start, so run MBIST with ``test_mode``
+low, as before.
 
-On the change's layout of run 27 (trial 27e), by the project's own reports: the mean clock
-insertion delay to the registers is 350.0 ps at SS (349.7 ps in release 1.1), the register skew
-80.3 ps at SS, 62.8 ps at TT and 54.2 ps at FF, and the worst clock-pin slew 62.9 ps at SS,
-48.3 ps at TT and 43.6 ps at FF (``make clock-report``); the port registers' insertion delays lie
-from 334.1 to 373.5 ps at SS. ``make scan-shift`` traced 32 chains of 802 flops, none inverting,
-and shifted a pattern through each. The tables further down give release 1.1's figures and were
-not measured again, except where they name run 27.
+Nothing changes at the boundary: the outline, every pin and its shapes, the supply pins and the
+bump map are release 1.1's, so your floorplan and grid need no change. The cells inside changed,
+so take the new netlist, SPEF, GDS and timing models of the change (``build/eco/views/``). The
+scan chains changed: 30 hold 802 flops and 2 hold 803, and none inverts (the chain table further
+down is release 1.0's). The figures of release 1.2 are in its run record (run 28); the tables
+further down that name run 26 describe release 1.1.
+
+On the change's layout of run 28 (28c), by the project's own reports: the mean clock insertion
+delay to the registers is 351.3 ps at SS (349.7 ps in release 1.1), the register skew 79.3 ps at
+SS, 61.7 ps at TT and 53.5 ps at FF, and the worst clock-pin slew 64.2 ps at SS, 48.3 ps at TT
+and 43.6 ps at FF (``make clock-report``); the port registers' insertion delays lie from 336.4 to
+374.3 ps at SS. ``make scan-shift`` traced the 32 chains, none inverting, and shifted a pattern
+through each. The tables further down give release 1.1's figures and were not measured again.
 
 Changes in release 1.1
 ----------------------

@@ -99,3 +99,7 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 27c,2026-12-25,e7c3019,eco,10.4,,,,0,,,wns is the repairs' view; 27b with a 10 ps aim: flow gate +0.6 ps SS +1.0 ps FF; first recording attempt failed sign-off equiv on 64 cap-table registers (a start net reused by value alone); stopped
 27d,2026-12-26,ee4a5ce,signoff,10.7,,-1.2,,0,,,wns is the repairs' view; start nets reused only over the same inputs: eqcheck EQUIVALENT; second recording attempt: every check reached passed but slack (hold -1.2 ps at FF at one SRAM input)
 27e,2026-12-26,c622b65,eco,3.1,,0.6,,0,,,wns and hold by sign-off; 27d and a hold repair of the start nets into ends that still miss hold (4 hold buffers): sign-off slack 84/84 (+3.1 ps SS; +0.6 ps FF); equiv and frozen PASS; flow gate +1.2 ps SS +1.0 ps FF; 912 cells added 197 removed 0 moved
+28_start,2026-12-26,7de2ed2,final,,,,,0,17696.8,,release 1.1 rebuilt from committed files in an empty build folder by make final: final DEF byte for byte run 26's (SHA-256 158b9a94b4e25d84...); sign-off's extraction 901 s at 8 jobs
+28a,2026-12-26,2c68c33,eco,-2.3,,0.8,,0,,,wns and hold by sign-off; rank cap and MBIST mends with run 27's scripts and a 10 ps aim: flow gate +1.6 ps SS +2.3 ps FF; sign-off slack failed on one start path from the core reset synchronizer into an SRAM wrapper request register (func and mbist); equiv frozen crossings PASS; eqcheck INCONCLUSIVE until the hints took the start names
+28b,2026-12-26,bbe7190,eco,-6.8,,-1.4,,0,,,wns and hold by the flow gate (hold at SS); repairs aiming at 20 ps swapped 2350 start cells; gate missed on ant_out_data[178] and a scan link; not kept
+28c,2026-12-26,86df8f8,eco,13.5,,0.8,,0,,,wns and hold by sign-off; 28a and a last step of threshold swaps on sign-off's extraction timed in OpenROAD (12 cells): sign-off slack 84/84 equiv frozen PASS; flow gate +1.6 ps SS +2.3 ps FF; 1282 cells added 352 removed 599 resized 0 moved; 4886 nets rerouted

@@ -10,54 +10,63 @@ rank cap and the SRS resources with the most energy, and reports them on a
 64-bit AXI4-Stream. A 520-bit antenna-data bus passes through in two cycles.
 It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 
-![Layout of the rank cap change (run 27): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
+![Layout of release 1.2 (run 28): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
 
-## Release 1.2: the per-UE rank cap, as an ECO
+## Release 1.2: the per-UE rank cap and the MBIST control mends, as an ECO
 
 Release 1.2 adds a rank cap code to each UE (bits 34:33 of a configuration
 packet's first beat; 0 is no cap): a sounding takes its UE's code with its
 noise variance, and the rank is chosen among 1 to the cap (specification,
-section Configuration packets and section Capacity). It is built the way a
-block team makes a late change: as an engineering change on release 1.1's
-signed-off routed database. The release 1.1 RTL, testbench, cases and
-layout scripts are unchanged, so `make` still rebuilds release 1.1 exactly
-(its final DEF was byte for byte run 26's in run 27); the change is a patch
-in `eco/` (RTL, model, testbench) applied to a copy under `build/eco/`, its
+section Configuration packets and section Capacity). It also mends three
+faults of the MBIST control (design review, rows M1 to M3; DFT guide,
+sections Modes, MBIST_STATUS and Resets): a run bit left at 1 no longer
+starts a run after `rst_n` alone when the run synchronizer leaves its clear
+an edge late, `rst_n` no longer clears the fail flags (MBIST_STATUS still
+reads 0 after it, since done is cleared), and `test_mode` high stops MBIST,
+so no run is reported in a scan mode.
+
+It is built the way a block team makes a late change: as an engineering
+change on release 1.1's signed-off routed database. The release 1.1 RTL,
+testbench, cases and layout scripts are unchanged, so `make` still rebuilds
+release 1.1 exactly (its final DEF was byte for byte run 26's in run 28);
+the change is a set of patches in `eco/` (RTL, MBIST mends, model,
+testbench, MBIST unit tests) applied to a copy under `build/eco/`, its
 layout is computed and placed on the locked start layout by the scripts in
 `eco/` (floorplan and clocking guide, Rank cap change), and its sign-off
 configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
 is release 1.1's final layout. Nothing changes at the pins.
 
-**Status at commit c622b65 (run 27; later commits change documents only): not signed off.** The change's
-layout of run 27 (trial 27e) passes sign-off's `slack` in all 84 items
-(setup +3.1 ps at SS, hold +0.6 ps at FF, every mode), `equiv` and `frozen`,
-and the flow gate, and eqcheck proves its netlist equal to the patched RTL.
-The whole sign-off command and the own checks have not yet run on that
-layout: the last recording attempt (trial 27d, which lacked 4 hold buffers)
-passed every check of the command that it reached but `slack`, which one
-SRAM input missed by 1.2 ps of hold at FF, and that miss is what 27e mends.
-Still to do for release 1.2: the `--record` run of `make eco-signoff` on
-27e, which writes the change's rows of `runs/signoff.csv`, and then the
-release run of `make signoff` from a fresh clone under `--release`, for
-`psu` and for the change. Until then the signed-off release is 1.1, whose
-figures follow the table below. The run record is `runs/27_release_1_2.rst`.
+**Status at commit 86df8f8 (run 28, layout 28c): not signed off yet.** The
+change's final layout passes sign-off's `slack` in all 84 items (setup
++13.5 ps at SS, hold +0.8 ps at FF, every mode), `equiv` and `frozen`, the
+flow gate, eqcheck (EQUIVALENT to the patched RTL) and every own check that
+has run on it (floorplan, clock and hold reports, scan shift, four-state
+reset, MBIST through the TAP). On the patched RTL the bench's twelve runs,
+`coverage` and `mutants` pass. The release run of the change's sign-off
+(`make signoff` in a fresh clone, under the release bars, recording the
+change's first rows of `runs/signoff.csv`) has not ended yet. Until it
+passes, the signed-off release is 1.1, whose figures follow the table
+below. The run record is `runs/28_mbist_mends.rst`.
 
 To rebuild release 1.1, run `make signoff` here: it builds and signs off
 release 1.1 first, exactly as at eb916b0, then the change (or check out
 eb916b0). To rebuild release 1.0, check out 133b9f8 and run `make signoff`
-there. The hand-off views of release 1.2 are the change's, in
-`build/eco/views/` (`make eco-signoff` writes them); the integration notes
-say what changed for the SoC.
+there. The layout of release 1.2 without the MBIST mends (run 27) is built
+by `make eco-layout` at commit c622b65. The hand-off views of release 1.2
+are the change's, in `build/eco/views/` (`make eco-signoff` writes them);
+the integration notes say what changed for the SoC.
 
-| Target | Limit or goal | Release 1.2 change (run 27) | Layout |
+| Target | Limit or goal | Release 1.2 (run 28) | Layout |
 |---|---|---|---|
-| Setup at SS, every mode | slack >= 0 | +3.1 ps by sign-off (release 1.1: +3.8 ps); flow gate +1.2 ps | 27e |
-| Hold at FF, every mode | slack >= 0 | +0.6 ps by sign-off (release 1.1: +1.6 ps); flow gate +1.0 ps | 27e |
-| Equivalence | final netlist equal to the patched RTL | sign-off `equiv` PASS; eqcheck EQUIVALENT | 27e |
-| Frozen layout | pins, pin order, outline, placement, clock tree and the M8/M9 grid of release 1.1 | sign-off `frozen` PASS (9 of 9) | 27e |
-| Cells added, removed, moved | at most 1,245 and 295 (1.5 times the plan); 0 moved | 912 added, 197 removed, 0 moved; 410 start cells swapped to a lower threshold in place; 2,782 nets rerouted | 27e |
-| Scan chains | 32 chains within one flop | 802 flops in each | 27e |
-| Bench, coverage, crossings, LVS, power, IR, routing and the other checks of the command | as for release 1.1 | passed on 27d (see the run record); not yet run on 27e | 27d |
+| Setup at SS, every mode | slack >= 0 | +13.5 ps by sign-off (release 1.1: +3.8 ps); flow gate +1.6 ps | 28c |
+| Hold at FF, every mode | slack >= 0 | +0.8 ps by sign-off (release 1.1: +1.6 ps); flow gate +2.3 ps | 28c |
+| Equivalence | final netlist equal to the patched RTL | sign-off `equiv` PASS; eqcheck EQUIVALENT | 28c |
+| Frozen layout | pins, pin order, outline, placement, clock tree and the M8/M9 grid of release 1.1 | sign-off `frozen` PASS (9 of 9) | 28c |
+| Cells added, removed, moved | at most 1,479 and 528 (1.5 times the plan); 0 moved | 1,282 added, 352 removed, 0 moved; 599 cells swapped to a lower threshold in place; 4,886 nets rerouted | 28c |
+| Scan chains | 32 chains within one flop | 30 of 802 flops, 2 of 803 | 28c |
+| Utilization and SLVT share | 63%; at most 25% | 62.0%; 2.4% of 119,355 cells (`make check_final`) | 28c |
+| Clock tree | 70 ps clock-pin slew at SS and FF, 60 ps at TT | 64.2 / 48.3 / 43.6 ps at SS / TT / FF; register skew 79.3 ps at SS (`make clock-report`) | 28c |
+| MBIST, four-state reset and scan shift on the final netlist | pass | 32 MBIST simulations pass; no control output unknown; 32 chains shift | 28c |
 
 ## Release 1.1
 
@@ -129,35 +138,41 @@ detailed routing, two ECO rounds and the GDS merge at 2 lanes. Release 1.0
 bumps and constraints, and adds no timing exception. The record of each
 release is in `runs/` (Release 1.0, Release 1.1).
 
-Release 1.2 (the rank cap change): closed are the specification and
-interface text, the RTL, model and testbench patches in `eco/` (the bench's
-twelve runs pass on the patched RTL with the nine cap cases and 12,288
-cycles a UE, and fail on release 1.1's RTL), the ECO plan and its review
-(design review, rows E1 to E8), and the change's layout scripts through
-routing, repair, GDS and views. On the patched RTL, sign-off's `coverage`
-and `mutants` pass with the same five survivors as release 1.1 (3, 9, 14,
-28, 101), and `make eco-mutant-units` catches all five on the patched RTL.
+Release 1.2 (the rank cap and the MBIST mends): closed are the
+specification, interface and DFT text, the RTL, MBIST, model, testbench and
+unit-test patches in `eco/` (the bench's twelve runs pass on the patched
+RTL with the nine cap cases and 12,288 cycles a UE; the MBIST tests fail
+without the mends and pass with them), the ECO plan and its review (design
+review, rows E1 to E8 and M1 to M3), and the change's layout scripts
+through routing, repair, the sign-off-view threshold swaps, GDS and views.
+On the patched RTL, sign-off's `coverage` and `mutants` pass with survivors
+3, 9, 28 and 101, and `make eco-mutant-units` runs the MBIST unit tests and
+catches the survivors of `tests/mutants/unit.csv`.
 
 Open in `signoff/pending`: nothing.
 
 Not done:
 
-- Release 1.2 is not signed off: the recording run of the change's
-  sign-off on its final layout (27e) and the release run of `make signoff`
-  from a fresh clone have not been made (run 27 record). The whole
-  sign-off command, the own checks (clock, hold, power and views reports,
-  scan shift, four-state reset, MBIST through the TAP, abstract and bump
-  map against release 1.1) and `make test` with the change's CI target have
-  not run on 27e. The time of the change's part of `make test` (about 30
-  minutes asked) has not been measured from an empty build folder; its
-  steps took about 25 minutes for sign-off's extraction of the start
-  layout (at 4 jobs; the rule now passes 8), 12 minutes for the change,
-  4 for its gate, 1 for eqcheck and 1 for the bench on this machine.
-- The change's repairs read sign-off's extraction of the start layout for
-  untouched nets and the flow's for the others; the flow gate read 8.4 ps
-  worse than the repairs on one layout, so the repairs aim at 10 ps. The
-  router wires about 12,500 start nets again beside the new wires, and the
-  hold at FF keeps only 0.6 ps by sign-off.
+- Release 1.2 is not signed off until its release run ends with SIGNOFF
+  PASS (see the status above). The power report (`make power-report`),
+  the views check and the abstract and bump-map comparison run inside
+  `make eco-signoff` and have not run on layout 28c outside it. The time of
+  the change's part of `make test` from an empty build folder has not been
+  measured; on this machine its steps took about 15 minutes for sign-off's
+  extraction of the start layout, 15 for sign-off's extraction of the
+  repaired change, 6 for the change, 2 for the swaps, 1 for its gate,
+  under 1 for eqcheck and 1 for the bench, against about 30 minutes asked.
+- The router's timing engine reads some resistive nets faster than
+  sign-off and OpenROAD do (a driver slew of 33 ps against 84 ps on the
+  worst start path of 28a), so the flow gate and the repairs can pass a
+  path that sign-off fails. The change's last step therefore times
+  sign-off's extraction in OpenROAD; release 1.1's flow has no such step,
+  and its release run passed sign-off. Hold at FF keeps only 0.8 ps by
+  sign-off.
+- The bench checks that `ch_tready` falls within 8 cycles of the start of
+  MBIST, while the DFT guide gives the fourth `clk` edge after Update-DR;
+  it does not test a status capture more than two `tck` edges after a fall
+  of `rst_n` (done 0), nor that `test_mode` leaves a done of 1 as it was.
 
 - Three goals of release 1.1 are missed (the run-26 record gives the
   trials):
@@ -255,9 +270,9 @@ file.
 | `make picture` | the layout picture `runs/psu_layout.png` from the final DEF; `make density-map` draws the cell density |
 | `make mutant-units` | each survivor of `tests/mutants/unit.csv` applied to a copy; its unit test must fail |
 | `make mutant-proofs` | each survivor of `tests/mutants/proofs.csv` against the frozen RTL in the equivalence check; rows 9 and 101 fail as listed misses |
-| `make eco-layout` | the rank cap change of release 1.2 on release 1.1's final layout (`eco/eco.mk`): patched sources, their synthesis, the edits, placement, clock and scan hook-up, routing, two repair rounds, GDS and SPEF in `build/eco/` |
+| `make eco-layout` | release 1.2's change on release 1.1's final layout (`eco/eco.mk`): patched sources, their synthesis, the edits, placement, clock and scan hook-up, routing, two repair rounds, threshold swaps timed on sign-off's extraction of the repaired layout, GDS and SPEF in `build/eco/` |
 | `make eco-gate` | the flow gate on the change's final layout, with the router markers of its last round |
-| `make eco-bench`, `make eco-mutant-units`, `make eco-cases` | the patched bench as sign-off runs it; the survivors' unit tests on the patched RTL; the cap cases from the patched model |
+| `make eco-bench`, `make eco-mutant-units`, `make eco-cases` | the patched bench as sign-off runs it; the unit tests, MBIST ones included, and the survivors' unit tests on the patched RTL; the cap cases from the patched model |
 | `make eco-frozen-table` | writes `signoff/psu_eco_frozen.toml` from the change's edits and new tree cells; the change's sign-off fails where the committed table differs |
 | `make eco-signoff` | the change's views, the sign-off command on `signoff/psu_eco.toml`, and the own checks on the change's layout, its abstract and bump map against release 1.1's |
 | `make eco-picture` | the picture `runs/psu_eco_layout.png`, the change's cells in orange |
