@@ -32,8 +32,11 @@ export PSU_LEAF_NEW_SINKS ?= 4
 export PSU_LEAF_SINKS ?= 24
 
 # Make of the change
+# Folders that the flow derives from RESULT_DIR with ?= and exports are named here too, since the
+# change's make would otherwise take release 1.1's from the environment: without VIEWS_DIR the
+# change's views were written over release 1.1's, and its abstract was compared with itself.
 ECO_MAKE = $(MAKE) RESULT_DIR=$(ECO_DIR) REPORT_DIR=$(ECO_DIR)/reports FINAL_FROM=13_swap \
-  EQUIV_HINTS=$(ECO_DIR)/equiv_hints \
+  VIEWS_DIR=$(ECO_DIR)/views VIEWS_CHECK_BUMPS=$(ECO_DIR)/bumps.txt EQUIV_HINTS=$(ECO_DIR)/equiv_hints \
   RTL_SOURCES="$$(ls $(ECO_SRC)/rtl/*.sv | sort | tr '\n' ' ')" VIEWS_SCRATCH=$(ECO_DIR)/views_scratch \
   CLOCK_ROW_DIR=$(ECO_DIR)/views_scratch/clock CONFIG=$(ECO_CONFIG) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
   POWER_RUN=$(ECO_SIGNOFF_DIR) MBIST_GATE_DIR=build/gates/mbist_gate/eco RESET_X_DIR=build/gates/reset_x_eco \
@@ -191,7 +194,8 @@ eco-signoff: eco-layout
 	  $(ECO_MAKE) $$target RESET_X_NETLIST=$(ECO_DIR)/9_final.v SCAN_NETLIST=$(ECO_DIR)/9_final.v \
 	    MBIST_GATE_NETLIST=$(ECO_DIR)/9_final.v || failed="$$failed $$target"; \
 	done; \
-	$(ECO_MAKE) abstract-compare ABSTRACT_REFERENCE=$(RELEASE_DIR)/views/psu.lef || failed="$$failed abstract-compare"; \
+	$(ECO_MAKE) abstract-compare ABSTRACT_REFERENCE=$(RELEASE_DIR)/views/psu.lef ABSTRACT_CANDIDATE=$(ECO_DIR)/views/psu.lef \
+	  || failed="$$failed abstract-compare"; \
 	cmp $(RELEASE_DIR)/bumps.txt $(ECO_DIR)/bumps.txt || failed="$$failed bump-map"; \
 	if [ -n "$$failed" ]; then echo "eco-signoff: failed:$$failed"; exit 1; fi; \
 	echo "eco-signoff: the command and every own check passed"
