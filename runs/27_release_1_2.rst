@@ -194,7 +194,10 @@ and ``abstract-compare`` against release 1.1's abstract), all passed:
 * ``mbist-gate``: MBIST through the TAP on the final netlist, 32 simulations in 165 s, each
   faulty macro's bit set and no other.
 * ``abstract-compare``: outline, 1,450 pins, 1,568 pin shapes and the supply pins the same as
-  release 1.1's; the bump map (``bumps.txt``) byte for byte the same.
+  release 1.1's; the bump map (``bumps.txt``) byte for byte the same. Correction, found in
+  run 28: the change's make took release 1.1's views folder from the environment, so the
+  change's views were written over release 1.1's and this comparison read the change's abstract
+  against itself. It proved nothing here; run 28 compares the two abstracts.
 
 ``make power-report`` reads a sign-off run with the ``power`` and ``ir`` checks, which has not
 been made on 27e.

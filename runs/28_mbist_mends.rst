@@ -112,3 +112,40 @@ Scan chains                     32 of 802          30 of 802, 2 of 803
 The 1,282 cells are 84 registers, 756 cone cells, 261 branch buffers, 72 scan link buffers,
 13 clock taps and leaf buffers, 90 slew and setup buffers, 5 hold buffers and one inverter. The
 599 resized cells are threshold swaps (371 RVT to LVT, 224 LVT to SLVT, 4 RVT to SLVT).
+
+Sign-off runs
+-------------
+
+The sign-off runs were made in a clone of the repository under ``/var/cache`` with HOME unset and
+an empty build folder. The clone was made at commit 236b7f1 and brought forward by ``git pull``
+between runs, and make redid only the stages whose inputs changed in content. Its ``make signoff
+SIGNOFF_JOBS=8`` rebuilt release 1.1 (final DEF again ``158b9a94b4e25d84...``) and its part for
+release 1.1 passed under ``--release`` in 91.5 minutes, with every own check passing::
+
+   signoff-run: SIGNOFF PASS psu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable outside the project's workspace; ``signoff lock`` in the working
+checkout gives ``LOCK PASS``. The change's part of that make stopped at once, since sign-off
+refuses ``--record`` under ``--release``::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+The recording run followed in the same clone at commit 95ea98e (``make eco-signoff
+SIGNOFF_FLAGS=--record``, 94 minutes with its own checks) on layout 28c, whose final DEF there was
+byte for byte the working checkout's (SHA-256 ``ccd0d6b4fc6f0b83...``)::
+
+   SIGNOFF PASS psu_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   figures: bench_ue_cycles=12288 synth_cells=91828 die_area_um2=66824 core_area_um2=66074
+   cell_area_um2=17792 wire_length_um=1.7195e+06 power_mw=68.954 period_ns=0.8138
+   setup_slack_ns=0.013486 hold_slack_ns=0.000795 timed_endpoints=2.4852e+05 exceptions=19
+   excepted_endpoints=816 max_delays_ns=12.358
+
+Its own checks passed: the frozen table matched the edits, ``check_final`` (utilization 62.0%,
+SLVT 2.4% of 119,355 cells), ``clock-report``, ``hold-report`` (2,240 hold buffers),
+``power-report`` (68.95 mW; worst drop VDD 1.03% at (238.8, 179.6) um and VSS 1.02% at
+(274.3, 182.5) um, 1.29% and 1.28% at 1.25 times), ``views-check``, ``equiv-final``, the flow
+gate, ``reset-x``, ``scan-shift`` and ``mbist-gate``. The abstract comparison in that run read
+the change's abstract against itself: the flow exports its views folder with ``?=``, so the
+change's make took release 1.1's folder from the environment and wrote the change's views over
+release 1.1's. The change's make now names its own views folder and bump map, and the release
+run below rebuilt release 1.1's views first.

@@ -103,3 +103,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 28a,2026-12-26,2c68c33,eco,-2.3,,0.8,,0,,,wns and hold by sign-off; rank cap and MBIST mends with run 27's scripts and a 10 ps aim: flow gate +1.6 ps SS +2.3 ps FF; sign-off slack failed on one start path from the core reset synchronizer into an SRAM wrapper request register (func and mbist); equiv frozen crossings PASS; eqcheck INCONCLUSIVE until the hints took the start names
 28b,2026-12-26,bbe7190,eco,-6.8,,-1.4,,0,,,wns and hold by the flow gate (hold at SS); repairs aiming at 20 ps swapped 2350 start cells; gate missed on ant_out_data[178] and a scan link; not kept
 28c,2026-12-26,86df8f8,eco,13.5,,0.8,,0,,,wns and hold by sign-off; 28a and a last step of threshold swaps on sign-off's extraction timed in OpenROAD (12 cells): sign-off slack 84/84 equiv frozen PASS; flow gate +1.6 ps SS +2.3 ps FF; 1282 cells added 352 removed 599 resized 0 moved; 4886 nets rerouted
+28_release_1_1,2026-12-26,236b7f1,signoff,3.8,,1.6,,0,17696.8,90254,make signoff SIGNOFF_JOBS=8 from a fresh clone with HOME unset and an empty build folder: release 1.1 rebuilt (final DEF 158b9a94b4e25d84...) and its part passed under --release (SIGNOFF PASS psu: 28 passed; lock not applicable outside the workspace) with every own check in 91.5 min; the change's part stopped (sign-off refuses --record under --release)
+28_record,2026-12-26,95ea98e,signoff,13.5,,0.8,,0,17792.5,91828,make eco-signoff SIGNOFF_FLAGS=--record in the same clone on layout 28c (final DEF ccd0d6b4fc6f0b83... as in the working checkout): SIGNOFF PASS psu_eco (28 passed) and every own check passed in 94 min; power 68.95 mW; drop VDD 1.03% VSS 1.02%; 2240 hold buffers; its abstract comparison read the change's abstract against itself (views folder taken from the environment)

@@ -36,17 +36,18 @@ layout is computed and placed on the locked start layout by the scripts in
 configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
 is release 1.1's final layout. Nothing changes at the pins.
 
-**Status at commit 86df8f8 (run 28, layout 28c): not signed off yet.** The
-change's final layout passes sign-off's `slack` in all 84 items (setup
-+13.5 ps at SS, hold +0.8 ps at FF, every mode), `equiv` and `frozen`, the
-flow gate, eqcheck (EQUIVALENT to the patched RTL) and every own check that
-has run on it (floorplan, clock and hold reports, scan shift, four-state
-reset, MBIST through the TAP). On the patched RTL the bench's twelve runs,
-`coverage` and `mutants` pass. The release run of the change's sign-off
-(`make signoff` in a fresh clone, under the release bars, recording the
-change's first rows of `runs/signoff.csv`) has not ended yet. Until it
-passes, the signed-off release is 1.1, whose figures follow the table
-below. The run record is `runs/28_mbist_mends.rst`.
+**Status at commit f6112f2 (run 28, layout 28c): recorded, release run
+in progress.** In a fresh clone with HOME unset and an empty build folder,
+`make signoff` rebuilt release 1.1 and passed its part under `--release`
+(`SIGNOFF PASS psu: 28 passed`), and `make eco-signoff
+SIGNOFF_FLAGS=--record` then ended `SIGNOFF PASS psu_eco: 28 passed; not
+applicable: lock, antenna, rebuilt, levels, faults, record` on the change's
+layout with every own check passing, writing the change's rows of
+`runs/signoff.csv` (setup +13.5 ps at SS, hold +0.8 ps at FF, 68.95 mW,
+drop VDD 1.03% and VSS 1.02%). That run's abstract comparison read the
+change's abstract against itself (run 28 record), so the comparison with
+release 1.1's abstract is part of the release run under `--release`, which
+has not ended yet. The run record is `runs/28_mbist_mends.rst`.
 
 To rebuild release 1.1, run `make signoff` here: it builds and signs off
 release 1.1 first, exactly as at eb916b0, then the change (or check out
