@@ -68,6 +68,8 @@ the integration notes say what changed for the SoC.
 | Utilization and SLVT share | 63%; at most 25% | 62.0%; 2.4% of 119,355 cells (`make check_final`) | 28c |
 | Clock tree | 70 ps clock-pin slew at SS and FF, 60 ps at TT | 64.2 / 48.3 / 43.6 ps at SS / TT / FF; register skew 79.3 ps at SS (`make clock-report`) | 28c |
 | MBIST, four-state reset and scan shift on the final netlist | pass | 32 MBIST simulations pass; no control output unknown; 32 chains shift | 28c |
+| Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 68.95 mW (release 1.1: 68.67 mW); VDD 1.03%, VSS 1.02%; 1.29% and 1.28% at 1.25 times (`make power-report` on the recording run) | 28c |
+| Cell area and hold buffers | as recorded | 17,792.5 um2 (release 1.1: 17,696.8 um2); 2,240 hold buffers, 1,448 at macro inputs | 28c |
 
 ## Release 1.1
 
