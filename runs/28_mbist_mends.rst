@@ -4,7 +4,8 @@ Release 1.2 with the MBIST mends
 Run 28 lays out release 1.2 again, now with three mends of the MBIST start and status logic on
 top of the rank cap (design review, rows M1 to M3; ``eco/mbist.patch``). The start layout is
 release 1.1 as before, and every layout here was made at 8 threads. This record replaces run 27
-as the layout of release 1.2; the scripts of run 27 run unchanged inside it.
+as the layout of release 1.2; the scripts of run 27 run unchanged inside it. Release 1.2 is
+signed off at commit f6112f2 by the release run at the end of this record.
 
 Start layout
 ------------
@@ -149,3 +150,22 @@ the change's abstract against itself: the flow exports its views folder with ``?
 change's make took release 1.1's folder from the environment and wrote the change's views over
 release 1.1's. The change's make now names its own views folder and bump map, and the release
 run below rebuilt release 1.1's views first.
+
+Release run (commit f6112f2, in the same clone): release 1.1's views were rebuilt with ``make
+views``, then ``make eco-signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` ran in 88 minutes::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS psu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   abstract-compare: reference build/psu/views/psu.lef: MACRO psu, 1450 pins, 1568 pin shapes
+   abstract-compare: candidate build/eco/views/psu.lef: MACRO psu, 1450 pins, 1568 pin shapes
+   abstract-compare: PASS, outline and pins as in the reference
+   eco-signoff: the command and every own check passed
+
+The figures equal the recording run's (setup +13.5 ps at SS, hold +0.8 ps at FF, 68.95 mW,
+17,792.5 um2), and every own check passed again: frozen table, ``check_final``, ``clock-report``,
+``hold-report`` (2,240), ``power-report``, ``views-check`` on the change's own views,
+``equiv-final``, the flow gate, ``reset-x``, ``scan-shift``, ``mbist-gate``, the abstract against
+release 1.1's and the bump map.
+
+Not checked in this run: ``make test`` from an empty build folder, and with it the time of the
+change's part of CI.

@@ -105,3 +105,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 28c,2026-12-26,86df8f8,eco,13.5,,0.8,,0,,,wns and hold by sign-off; 28a and a last step of threshold swaps on sign-off's extraction timed in OpenROAD (12 cells): sign-off slack 84/84 equiv frozen PASS; flow gate +1.6 ps SS +2.3 ps FF; 1282 cells added 352 removed 599 resized 0 moved; 4886 nets rerouted
 28_release_1_1,2026-12-26,236b7f1,signoff,3.8,,1.6,,0,17696.8,90254,make signoff SIGNOFF_JOBS=8 from a fresh clone with HOME unset and an empty build folder: release 1.1 rebuilt (final DEF 158b9a94b4e25d84...) and its part passed under --release (SIGNOFF PASS psu: 28 passed; lock not applicable outside the workspace) with every own check in 91.5 min; the change's part stopped (sign-off refuses --record under --release)
 28_record,2026-12-26,95ea98e,signoff,13.5,,0.8,,0,17792.5,91828,make eco-signoff SIGNOFF_FLAGS=--record in the same clone on layout 28c (final DEF ccd0d6b4fc6f0b83... as in the working checkout): SIGNOFF PASS psu_eco (28 passed) and every own check passed in 94 min; power 68.95 mW; drop VDD 1.03% VSS 1.02%; 2240 hold buffers; its abstract comparison read the change's abstract against itself (views folder taken from the environment)
+28_release,2026-12-26,f6112f2,signoff,13.5,,0.8,,0,17792.5,91828,release 1.2: make eco-signoff SIGNOFF_FLAGS=--release in the same clone after release 1.1's views were rebuilt: SIGNOFF PASS psu_eco (29 passed; record within 2% of runs/signoff.csv) and every own check passed (abstract and bump map as release 1.1's) in 88 min

@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 (in progress, not signed off).** Daegu-PSU is the uplink
+**Release 1.2 (signed off at commit f6112f2, run 28).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -36,18 +36,27 @@ layout is computed and placed on the locked start layout by the scripts in
 configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
 is release 1.1's final layout. Nothing changes at the pins.
 
-**Status at commit f6112f2 (run 28, layout 28c): recorded, release run
-in progress.** In a fresh clone with HOME unset and an empty build folder,
-`make signoff` rebuilt release 1.1 and passed its part under `--release`
-(`SIGNOFF PASS psu: 28 passed`), and `make eco-signoff
-SIGNOFF_FLAGS=--record` then ended `SIGNOFF PASS psu_eco: 28 passed; not
-applicable: lock, antenna, rebuilt, levels, faults, record` on the change's
-layout with every own check passing, writing the change's rows of
-`runs/signoff.csv` (setup +13.5 ps at SS, hold +0.8 ps at FF, 68.95 mW,
-drop VDD 1.03% and VSS 1.02%). That run's abstract comparison read the
-change's abstract against itself (run 28 record), so the comparison with
-release 1.1's abstract is part of the release run under `--release`, which
-has not ended yet. The run record is `runs/28_mbist_mends.rst`.
+**Released as 1.2 at commit f6112f2 (run 28, layout 28c).** In a fresh
+clone with HOME unset and an empty build folder, `make signoff
+SIGNOFF_JOBS=8` rebuilt release 1.1 and passed its part under `--release`
+(`SIGNOFF PASS psu: 28 passed`, every own check passing). The change's
+first figures were then written by `make eco-signoff SIGNOFF_FLAGS=--record`
+(`SIGNOFF PASS psu_eco: 28 passed`), since sign-off refuses `--record`
+under `--release`, and the release run `make eco-signoff
+SIGNOFF_FLAGS=--release` at f6112f2, with release 1.1's views rebuilt first,
+ended:
+
+    SIGNOFF PASS psu_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    eco-signoff: the command and every own check passed
+
+The `record` check found the figures within 2% of `runs/signoff.csv`, and
+every own check passed, the comparison of the change's abstract and bump map
+with release 1.1's included (88 minutes). The clone was made at 236b7f1 and
+brought forward by `git pull` between the runs; make redid only the stages
+whose inputs changed in content, and the change's final DEF there was byte
+for byte the working checkout's. `lock` is not applicable outside the
+project's workspace; `signoff lock` here gives LOCK PASS. The run record is
+`runs/28_mbist_mends.rst`.
 
 To rebuild release 1.1, run `make signoff` here: it builds and signs off
 release 1.1 first, exactly as at eb916b0, then the change (or check out
@@ -156,15 +165,12 @@ Open in `signoff/pending`: nothing.
 
 Not done:
 
-- Release 1.2 is not signed off until its release run ends with SIGNOFF
-  PASS (see the status above). The power report (`make power-report`),
-  the views check and the abstract and bump-map comparison run inside
-  `make eco-signoff` and have not run on layout 28c outside it. The time of
-  the change's part of `make test` from an empty build folder has not been
-  measured; on this machine its steps took about 15 minutes for sign-off's
-  extraction of the start layout, 15 for sign-off's extraction of the
-  repaired change, 6 for the change, 2 for the swaps, 1 for its gate,
-  under 1 for eqcheck and 1 for the bench, against about 30 minutes asked.
+- The time of the change's part of `make test` from an empty build folder
+  has not been measured; on this machine its steps took about 15 minutes
+  for sign-off's extraction of the start layout, 15 for sign-off's
+  extraction of the repaired change, 6 for the change, 2 for the swaps, 1
+  for its gate, under 1 for eqcheck and 1 for the bench, against about 30
+  minutes asked for the whole of CI.
 - The router's timing engine reads some resistive nets faster than
   sign-off and OpenROAD do (a driver slew of 33 ps against 84 ps on the
   worst start path of 28a), so the flow gate and the repairs can pass a
