@@ -189,13 +189,15 @@ proc spread {values} {
 set register_mean [lindex [spread $register_arrivals] 1]
 
 # Find the worst slew on the clock trees
-# Every pin that carries a clock counts: the ports, tree buffers, clock gates, muxes and sink pins.
+# Every pin that a clock reaches counts, inputs and outputs alike: the ports, tree buffers, clock
+# gates, muxes and sink pins. The timer's is_clock marks only the sink pins, so the clocks that
+# reach a pin decide.
 set clock_pins 0
 set slow_pins {}
 set worst_slew -1.0
 set worst_pin ""
 foreach pin [concat [get_ports {clk tck}] [get_pins -hierarchical *]] {
-  if {![get_property $pin is_clock]} {
+  if {[llength [get_property $pin clocks]] == 0} {
     continue
   }
   incr clock_pins
