@@ -48,10 +48,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 
 # Hang the SRAM clocks back on their gates
-# Each gate drives one macro pin through a wire along the channel, which an ICGx1 takes about 190 ps
-# to charge at the slow corner. The gate becomes an ICGx5, since an ICGx4 beside its macro still
-# gave up to 68 ps at the pin at SS against the 70 ps limit.
-set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+# A macro's clock pin loads its gate with 25 fF and a wire along the channel. Even an ICGx5, the
+# largest gate that the tree may use, drove it at 69 to 71 ps at SS against the 70 ps limit, so a
+# BUFx16f beside the gate drives the macro pin, and the gate, now an ICGx2, drives only the buffer.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
 set sram_gates {}
 foreach entry $sram_clocks {
   lassign $entry inst net
@@ -62,8 +62,13 @@ foreach entry $sram_clocks {
     }
   }
   $gate swapMaster $gate_master
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -load_pins [get_pins [string map {\\ \\\\} [$inst getName]]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name sram_clock_driver -net_name sram_clock_pin
   lappend sram_gates [list $inst $gate]
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # Worst hold slack at a macro's inputs, fast corner
@@ -264,6 +269,20 @@ if {$twins > 0} {
 }
 estimate_parasitics -placement
 puts "cts: $twins tree buffers got a twin for their macro clocks"
+
+# Mend the clock pins whose slew is over the aim
+# The moves and twins above leave long macro branches: on the layout of run 28 one twin drove nine
+# repeaters up to 120 um away, whose inputs read 116 ps at SS once routed. Estimates of the routed
+# tree nets read up to 24 ps low, so the tree aims at PSU_CTS_CLOCK_SLEW at SS, and the routed
+# repair rounds at the limit less 7%.
+source flow/clock_slew.tcl
+proc estimate_clock_parasitics {} {
+  estimate_parasitics -placement
+}
+repair_clock_slew $::env(PSU_CTS_CLOCK_SLEW) 4 cts 0
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 foreach entry $sram_gates {
   lassign $entry inst gate

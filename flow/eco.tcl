@@ -1,7 +1,8 @@
 # Repair on the routed database
 
 # A second round starts from the first one's route with its own extraction, since the wires of
-# the nets that a round changes are only estimated while it repairs.
+# the nets that a round changes are only estimated while it repairs. A third round repairs what the
+# second one's extraction still shows, without the recovery of hold buffers, area and leakage.
 
 source flow/common.tcl
 
@@ -159,6 +160,14 @@ foreach {name inst} $hold_buffers {
     incr spare_chains
   }
 }
+
+# The last round recovers nothing
+# Its changes are the repairs alone, so that no hold chain, smaller cell or slower flavour that the
+# extraction has not seen goes into the final layout.
+set recover [expr {$::env(ECO_RECOVER) != 0}]
+if {!$recover} {
+  set spare_buffers {}
+}
 set freed_nets {}
 foreach name $spare_buffers {
   foreach iterm [signal_pins [dict get $hold_buffers $name]] {
@@ -228,6 +237,9 @@ foreach inst [$block getInsts] {
   set pin [get_pins "[string map {\\ \\\\} [$inst getName]]/[[$output getMTerm] getName]"]
   lappend size_candidates [list [get_property $pin slack_max] $inst $pin]
 }
+if {!$recover} {
+  set size_candidates {}
+}
 set downsized {}
 foreach candidate [lsort -real -decreasing -index 0 $size_candidates] {
   lassign $candidate slack inst pin
@@ -254,64 +266,16 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(PSU_ECO_SETUP_MARGIN)
 
 # Sharpen the clock edges near the limit
-# The tree is built on estimated wires, and later repair sizes up clock gates, which loads their
-# tree nets. On the routed layout of run 25's first try a register clock gate read 71.9 ps at SS
-# against the constraints' 70 ps, behind a BUFx12f that drove ten buffers and the gate over
-# 50 x 70 um. Each tree net with a load pin above 93% of the limit at SS has its driver taken one
-# size up, for up to three rounds.
+# The tree is built on estimated wires, which read some routed tree nets up to 24 ps low, and later
+# repair sizes up clock gates, which loads their tree nets. Every pin that the clock reaches, tree
+# buffers, gates and sinks, is held to 93% of the limit at SS by the repair of the tree stage, on
+# the routed wires here. New buffers and new sizes are only estimated until the next extraction,
+# so the second round checks this one's.
 set clock_aim [expr {0.93 * $::clock_slew_limit}]
-set clock_sizes {
-  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+source flow/clock_slew.tcl
+proc estimate_clock_parasitics {} {
 }
-proc next_size {master} {
-  foreach chain $::clock_sizes {
-    regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_L} base
-    set index [lsearch -exact $chain $base]
-    if {$index >= 0 && $index < [llength $chain] - 1} {
-      return [lindex $chain [expr {$index + 1}]]
-    }
-  }
-  return ""
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set drivers {}
-  set worst 0.0
-  foreach pin [get_pins -hierarchical *] {
-    if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    set worst [expr {max($worst, $slew)}]
-    if {$slew <= $clock_aim} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  puts "eco: clock round $round, worst clock-pin slew [format %.1f $worst] ps at SS, [dict size $drivers] drivers of pins over [format %.1f $clock_aim] ps"
-  set sized 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $name in the database"
-    }
-    set bigger [next_size [[$inst getMaster] getName]]
-    if {$bigger eq ""} {
-      puts "eco: no larger size for $name ([[$inst getMaster] getName])"
-      continue
-    }
-    $inst swapMaster [[ord::get_db] findMaster $bigger]
-    incr sized
-  }
-  if {$sized == 0} {
-    break
-  }
-}
+repair_clock_slew $clock_aim 3 eco 1
 
 # Repair hold after the clock edges are sized, since larger clock drivers move the capture times
 repair_timing -hold -hold_margin $::env(PSU_ECO_HOLD_MARGIN)
@@ -377,8 +341,10 @@ proc swap_flavour {from to margin} {
   puts "eco: swapped [dict size $swapped] of [llength $candidates] cells from _$from to _$to with $margin ps of setup slack kept ($restored taken back on the worst paths), [slack_line]"
 }
 puts "eco: before the threshold swaps, [slack_line]"
-swap_flavour SL L $::env(PSU_VT_SWAP_MARGIN)
-swap_flavour L R $::env(PSU_RVT_SWAP_MARGIN)
+if {$recover} {
+  swap_flavour SL L $::env(PSU_VT_SWAP_MARGIN)
+  swap_flavour L R $::env(PSU_RVT_SWAP_MARGIN)
+}
 
 # Repair slew again after the sizes and flavours changed
 # A slower flavour also gives a slower edge: on the first recording layout of release 1.1 one pin

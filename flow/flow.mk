@@ -81,6 +81,10 @@ export PSU_SRAM_HOLD_MARGIN ?= 15
 export PSU_HOLD_MARGIN_EARLY ?= -1
 # Longest wire from a tree buffer to a macro's clock gate without a buffer of its own, in um
 export PSU_CLOCK_REACH ?= 20
+# Clock-pin slew that the tree stage aims at on estimated wires at SS, in ps, and the reach in um
+# within which far clock loads share one new buffer
+export PSU_CTS_CLOCK_SLEW ?= 55
+export PSU_CLOCK_GROUP ?= 30
 # Largest distance of a port register's clock arrival from the mean that the tree stage leaves, and
 # how far a port register may be moved to another leaf for it, in ps and um
 export PSU_PORT_SKEW_AIM ?= 20
@@ -159,7 +163,7 @@ $(RESULT_DIR)/4_place.odb: $(STAMPS)/place
 
 # The tree and the route trial run at 8 threads whatever the caller sets.
 $(STAMPS)/cts: $(RESULT_DIR)/4_place.odb FORCE
-	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_HOLD_MARGIN_EARLY) $(PSU_CLOCK_REACH) $(PSU_PORT_SKEW_AIM) $(PSU_PORT_REACH))
+	$(call content_stamp,$(RESULT_DIR)/4_place.def flow/cts.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_CTS_SKEW) $(PSU_SRAM_HOLD_MARGIN) $(PSU_HOLD_MARGIN_EARLY) $(PSU_CLOCK_REACH) $(PSU_CTS_CLOCK_SLEW) $(PSU_CLOCK_GROUP) $(PSU_PORT_SKEW_AIM) $(PSU_PORT_REACH))
 $(RESULT_DIR)/5_cts.odb: THREADS := 8
 $(RESULT_DIR)/5_cts.odb: $(STAMPS)/cts
 	$(PNR_CMD) -log $(REPORT_DIR)/5_cts.log flow/cts.tcl
@@ -182,22 +186,32 @@ $(RESULT_DIR)/7_route.spef: $(RESULT_DIR)/7_route.odb flow/extract.tcl
 	EXTRACT_STAGE=7_route $(PNR_CMD) -log $(REPORT_DIR)/7_route_extract.log flow/extract.tcl
 
 $(STAMPS)/eco: $(RESULT_DIR)/7_route.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
+	$(call content_stamp,$(RESULT_DIR)/7_route.def $(RESULT_DIR)/7_route.spef flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW) $(PSU_CLOCK_GROUP))
 $(RESULT_DIR)/8_eco.odb: THREADS := 8
 $(RESULT_DIR)/8_eco.odb: $(STAMPS)/eco
-	ECO_FROM=7_route ECO_TO=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
+	ECO_FROM=7_route ECO_TO=8_eco ECO_RECOVER=1 $(PNR_CMD) -log $(REPORT_DIR)/8_eco.log flow/eco.tcl
 
 $(RESULT_DIR)/8_eco.spef: $(RESULT_DIR)/8_eco.odb flow/extract.tcl
 	EXTRACT_STAGE=8_eco $(PNR_CMD) -log $(REPORT_DIR)/8_eco_extract.log flow/extract.tcl
 
 $(STAMPS)/eco2: $(RESULT_DIR)/8_eco.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW))
+	$(call content_stamp,$(RESULT_DIR)/8_eco.def $(RESULT_DIR)/8_eco.spef flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_VT_SWAP_MARGIN) $(PSU_RVT_SWAP_MARGIN) $(PSU_DOWNSIZE_MARGIN) $(PSU_DOWNSIZE_SLEW) $(PSU_CLOCK_GROUP))
 $(RESULT_DIR)/8_eco2.odb: THREADS := 8
 $(RESULT_DIR)/8_eco2.odb: $(STAMPS)/eco2
-	ECO_FROM=8_eco ECO_TO=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl
+	ECO_FROM=8_eco ECO_TO=8_eco2 ECO_RECOVER=1 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2.log flow/eco.tcl
 
-# Final database and netlist, from the second ECO round unless FINAL_FROM names another routed stage
-export FINAL_FROM ?= 8_eco2
+$(RESULT_DIR)/8_eco2.spef: $(RESULT_DIR)/8_eco2.odb flow/extract.tcl
+	EXTRACT_STAGE=8_eco2 $(PNR_CMD) -log $(REPORT_DIR)/8_eco2_extract.log flow/extract.tcl
+
+# Third round: repairs only
+$(STAMPS)/eco3: $(RESULT_DIR)/8_eco2.spef FORCE
+	$(call content_stamp,$(RESULT_DIR)/8_eco2.def $(RESULT_DIR)/8_eco2.spef flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_CLOCK_GROUP))
+$(RESULT_DIR)/8_eco3.odb: THREADS := 8
+$(RESULT_DIR)/8_eco3.odb: $(STAMPS)/eco3
+	ECO_FROM=8_eco2 ECO_TO=8_eco3 ECO_RECOVER=0 $(PNR_CMD) -log $(REPORT_DIR)/8_eco3.log flow/eco.tcl
+
+# Final database and netlist, from the third ECO round unless FINAL_FROM names another routed stage
+export FINAL_FROM ?= 8_eco3
 $(STAMPS)/final: $(RESULT_DIR)/$(FINAL_FROM).odb FORCE
 	$(call content_stamp,$(RESULT_DIR)/$(FINAL_FROM).def flow/final.tcl,$(FINAL_FROM))
 $(RESULT_DIR)/9_final.odb: $(STAMPS)/final
@@ -236,7 +250,7 @@ place: $(RESULT_DIR)/4_place.odb
 cts: $(RESULT_DIR)/5_cts.odb
 groute: $(RESULT_DIR)/6_groute.odb
 route: $(RESULT_DIR)/7_route.odb
-eco: $(RESULT_DIR)/8_eco2.odb
+eco: $(RESULT_DIR)/8_eco3.odb
 final: $(RESULT_DIR)/9_final.odb $(RESULT_DIR)/9_final.gds
 ir_trial: $(REPORT_DIR)/ir_trial.rpt
 
