@@ -80,9 +80,11 @@ proc is_macro_clock_cell {name} {
 # within PSU_CLOCK_GROUP um of each other. The wire of a group is then about half as long, with a
 # quarter of its delay and slew. The loads behind it come one stage later, which hold repair
 # covers. Macro branches always take the new buffer, since they are early on purpose and have no
-# balance to keep. Tree nets take it only where tree_split is set: on estimated wires a new stage
-# in the upper tree moved the port registers up to 34.5 ps from the mean, so the tree stage gives
-# tree nets twins alone, and the routed rounds split the few wires that are still slow.
+# balance to keep. Tree nets take it only where tree_split is set, and only for leaf buffers and
+# sinks: a new stage in the upper tree moved the port registers up to 34.5 ps from the mean on
+# estimated wires, and on the route it made a channel input register miss hold by 1.6 ps at FF. So
+# the tree stage gives tree nets twins alone, and the routed rounds split the slow wires to the
+# leaves. A twin gets no twin of its own.
 proc repair_clock_slew {aim rounds tag tree_split} {
   set wire_slew 10.0
   set block [ord::get_db_block]
@@ -131,8 +133,10 @@ proc repair_clock_slew {aim rounds tag tree_split} {
       set output_slew [get_property $output slew_max]
       foreach pin_name $far {
         set pin [get_pins $pin_name]
-        if {$branch || [is_macro_clock_cell [get_full_name [get_cells -of_objects $pin]]]
-            || ($tree_split && [get_property $pin slew_max] > $output_slew + $wire_slew)} {
+        set load_name [get_full_name [get_cells -of_objects $pin]]
+        set leaf [expr {![string match clkbuf_* $load_name] || [string match clkbuf_leaf_* $load_name]}]
+        set slow_wire [expr {[get_property $pin slew_max] > $output_slew + $wire_slew}]
+        if {$branch || [is_macro_clock_cell $load_name] || ($tree_split && $leaf && $slow_wire)} {
           lappend branch_loads $pin_name
         } else {
           lappend tree_loads $pin_name
@@ -144,7 +148,9 @@ proc repair_clock_slew {aim rounds tag tree_split} {
       }
 
       # Give a tree buffer a twin for its tree loads
-      if {[llength $tree_loads] > 0} {
+      if {[llength $tree_loads] > 0 && [string match *_twin* $name]} {
+        puts "$tag: $name is a twin already, and [llength $tree_loads] of its loads stay over the aim"
+      } elseif {[llength $tree_loads] > 0} {
         set index 1
         while {[$block findInst "[$inst getName]_twin$index"] ne "NULL"} {
           incr index

@@ -101,6 +101,9 @@ export PSU_ECO_SETUP_MARGIN ?= 0
 # buffers must keep to be taken out, in ps. Any margin of 0 or more also pads the ends that meet
 # hold narrowly, which put 1,420 buffers on ends that met hold in a trial; just under 0 pads none.
 export PSU_ECO_HOLD_MARGIN ?= -0.01
+# Hold slack that the third, repair-only round pads to, in ps. Sign-off's extraction of layout 29f
+# read a scan link 2.1 ps worse than the flow's (-0.4 ps against +1.7 ps at FF).
+export PSU_ECO_LAST_HOLD_MARGIN ?= 2.5
 export PSU_ECO_HOLD_KEEP ?= 5
 # Hold uncertainty in ps that the ECO repairs add at the macro clock pins to the constraints' 8 ps
 export PSU_ECO_MACRO_HOLD_MARGIN ?= 10
@@ -205,10 +208,11 @@ $(RESULT_DIR)/8_eco2.spef: $(RESULT_DIR)/8_eco2.odb flow/extract.tcl
 
 # Third round: repairs only
 $(STAMPS)/eco3: $(RESULT_DIR)/8_eco2.spef FORCE
-	$(call content_stamp,$(RESULT_DIR)/8_eco2.def $(RESULT_DIR)/8_eco2.spef flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_CLOCK_GROUP))
+	$(call content_stamp,$(RESULT_DIR)/8_eco2.def $(RESULT_DIR)/8_eco2.spef flow/eco.tcl flow/clock_slew.tcl flow/common.tcl $(SDC_FILES),$(PSU_ECO_SETUP_MARGIN) $(PSU_ECO_LAST_HOLD_MARGIN) $(PSU_ECO_MACRO_HOLD_MARGIN) $(PSU_ECO_HOLD_KEEP) $(PSU_CLOCK_GROUP))
 $(RESULT_DIR)/8_eco3.odb: THREADS := 8
 $(RESULT_DIR)/8_eco3.odb: $(STAMPS)/eco3
-	ECO_FROM=8_eco2 ECO_TO=8_eco3 ECO_RECOVER=0 $(PNR_CMD) -log $(REPORT_DIR)/8_eco3.log flow/eco.tcl
+	ECO_FROM=8_eco2 ECO_TO=8_eco3 ECO_RECOVER=0 PSU_ECO_HOLD_MARGIN=$(PSU_ECO_LAST_HOLD_MARGIN) \
+	  $(PNR_CMD) -log $(REPORT_DIR)/8_eco3.log flow/eco.tcl
 
 # Final database and netlist, from the third ECO round unless FINAL_FROM names another routed stage
 export FINAL_FROM ?= 8_eco3
