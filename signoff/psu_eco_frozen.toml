@@ -8,7 +8,7 @@
 start = "build/psu/9_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "V8", "M9"]
-reason = "the 84 new registers of the rank cap and the MBIST mends are new sinks of the release 1.1 tree, the 13 eco_cap_clock tap and leaf buffers are the new branches of it that they need, and the 352 other cells are the old logic of the rank choice, the MBIST controller and the fail flags that the change removes"
+reason = "the 84 new registers of the rank cap and the MBIST mends are new sinks of the release 1.1 tree, the 13 eco_cap_clock tap and leaf buffers are the new branches of it that they need, and the 349 other cells are the old logic of the rank choice, the MBIST controller and the fail flags that the change removes"
 except = [
   "u_in.cap_table[0][0]$_DFFE_PP_",
   "u_in.cap_table[0][1]$_DFFE_PP_",
@@ -98,16 +98,15 @@ except = [
   "eco_cap_clock_leaf_10",
   "eco_cap_clock_leaf_12",
   "eco_cap_clock_leaf_3",
-  "eco_cap_clock_leaf_5",
-  "eco_cap_clock_leaf_7",
+  "eco_cap_clock_leaf_4",
+  "eco_cap_clock_leaf_6",
   "eco_cap_clock_leaf_8",
   "eco_cap_clock_tap_0",
   "eco_cap_clock_tap_11",
   "eco_cap_clock_tap_2",
-  "eco_cap_clock_tap_4",
-  "eco_cap_clock_tap_6",
+  "eco_cap_clock_tap_5",
+  "eco_cap_clock_tap_7",
   "eco_cap_clock_tap_9",
-  "_096231_",
   "_096244_",
   "_096258_",
   "_096262_",
@@ -116,7 +115,6 @@ except = [
   "_096266_",
   "_096268_",
   "_097531_",
-  "_097542_",
   "_097557_",
   "_097558_",
   "_097559_",
@@ -256,7 +254,6 @@ except = [
   "_129532_",
   "_131115_",
   "_132150_",
-  "_132160_",
   "_132161_",
   "_132162_",
   "_132163_",
@@ -307,6 +304,7 @@ except = [
   "_136938_",
   "_136939_",
   "_136940_",
+  "_136941_",
   "_136942_",
   "_136943_",
   "_136944_",
@@ -380,12 +378,14 @@ except = [
   "_154989_",
   "load_slew19713",
   "rebuffer1000",
+  "rebuffer1001",
   "rebuffer1004",
   "rebuffer1008",
   "rebuffer1012",
   "rebuffer1020",
   "rebuffer1034",
   "rebuffer11953",
+  "rebuffer11955",
   "rebuffer11974",
   "rebuffer13770",
   "rebuffer13771",
@@ -404,28 +404,26 @@ except = [
   "rebuffer22748",
   "rebuffer22793",
   "rebuffer23771",
-  "rebuffer23774",
   "rebuffer23777",
   "rebuffer23779",
   "rebuffer23780",
   "rebuffer23784",
   "rebuffer23787",
   "rebuffer26728",
-  "rebuffer27489",
-  "rebuffer27490",
-  "rebuffer27491",
-  "rebuffer27492",
+  "rebuffer27541",
+  "rebuffer27542",
+  "rebuffer2769",
   "rebuffer2779",
   "rebuffer2780",
   "rebuffer2783",
   "rebuffer2784",
+  "rebuffer27942",
   "rebuffer2795",
   "rebuffer2796",
-  "rebuffer28022",
-  "rebuffer28399",
-  "rebuffer28400",
-  "rebuffer29262",
-  "rebuffer3851",
+  "rebuffer28058",
+  "rebuffer28435",
+  "rebuffer28436",
+  "rebuffer29111",
   "rebuffer3852",
   "rebuffer6426",
   "rebuffer6427",
@@ -449,14 +447,13 @@ except = [
   "remap23042",
   "remap23055",
   "remap26919",
-  "remap28542",
-  "remap28617",
-  "remap28618",
-  "remap28784",
-  "remap29738",
-  "remap29739",
-  "remap33259",
-  "remap33260",
-  "remap33263",
-  "remap33264"
+  "remap28574",
+  "remap28594",
+  "remap28667",
+  "remap28668",
+  "remap28808",
+  "remap28965",
+  "remap28966",
+  "remap36719",
+  "remap36720"
 ]
