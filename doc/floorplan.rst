@@ -187,20 +187,25 @@ Clocks
 branches west along the mid-height gap into the corner-turn channels and east into the
 basis-store channels. The tree is built after placement with a skew bound of 30 ps
 (``PSU_CTS_SKEW``), and the port budgets and ``rst_n`` bounds are read again on the built tree.
-On the final layout (``make clock-report``, run 26, release 1.1):
+On the final layout of release 1.1 (``make clock-report``, run 29, layout 29g):
 
-=======  ==================================  ====================  ====================================
+=======  ==================================  ====================  ==========================================
 Corner   Register arrival, min / mean / max  Register skew         Worst clock-pin slew (limit)
-=======  ==================================  ====================  ====================================
-SS       318.4 / 349.7 / 398.5 ps            80.2 ps               60.1 ps (70), ``clockgate$_217/CLK``
-TT       241.1 / 263.9 / 303.8 ps            62.7 ps               48.3 ps (60), ``clockgate$_217/CLK``
-FF       195.8 / 215.4 / 249.8 ps            54.1 ps               43.6 ps (70), ``clockgate$_217/CLK``
-=======  ==================================  ====================  ====================================
+=======  ==================================  ====================  ==========================================
+SS       325.7 / 354.1 / 434.4 ps            108.6 ps              64.6 ps (70), ``clkbuf_leaf_0__029019_/A``
+TT       248.2 / 269.3 / 328.2 ps            80.0 ps               60.6 ps (60), ``clkbuf_4_3__f_clk/A``
+FF       201.1 / 221.0 / 268.1 ps            67.0 ps               59.9 ps (70), ``clkbuf_4_3__f_clk/A``
+=======  ==================================  ====================  ==========================================
 
-Run 25 (release 1.0) read 70.6, 47.6 and 43.1 ps of skew and a mean arrival of 340.3 ps at SS.
-The report also splits the arrivals by group. The SRAM clock pins arrive 69.2 ps before the mean
-at SS on average, on purpose, for the macros' input hold. The port registers lie within 23.8 ps
-of the mean at SS (334.2 to 373.5 ps).
+The pin ``clkbuf_4_3__f_clk/A`` misses the 60 ps bar at TT by 0.6 ps, a miss that the README
+lists. It hangs on a long wire of the upper tree, whose slew is nearly the same at every corner,
+and the routed rounds give such nets a twin beside the driver only (Clock transition, below).
+Run 26 read 80.2, 62.7 and 54.1 ps of skew and a mean arrival of 349.7 ps at SS, but it had not
+read the slew at the pins of the tree buffers, and 28 of them were over 70 ps at SS (run 29). The
+buffers that mend slow leaf wires clock their leaves one stage later, which raised the skew. The
+report also splits the arrivals by group. The SRAM clock pins arrive 53.5 ps before the mean at SS
+on average, on purpose, for the macros' input hold. The port registers lie within 18.5 ps of the
+mean at SS (337.9 to 372.6 ps).
 
 The skew is the spread of every register's arrival, gated and ungated.
 
@@ -210,7 +215,7 @@ Clock transition
 Sign-off's clock check holds the register clock pins to 60 ps of slew at TT, the kit's bar for a
 clock edge. The tree is built to that figure at every pin, buffers, gates and macro clock pins
 included. The constraints carry it to the slow corner as a clock-path limit
-(``set_max_transition -clock_path``), which sign-off's electrical check applies at SS and FF.
+(``set_max_transition -clock_path``).
 On the layout of run 24 the slew at SS was 1.16 to 1.52 times that at TT over the 56 pins above
 40 ps at TT. The ratio is lowest on long leaf wires, whose RC is the same at every corner, and
 highest next to a driver, whose cell delay scales fully. A pin at 60 ps on a long wire at TT
@@ -219,17 +224,27 @@ SS, and the 60 ps bar binds the pins next to their drivers at TT. ``make clock-r
 slew at every pin of the ``clk`` and ``tck`` trees at SS, TT and FF in each of the four modes and
 fails where a pin is over its corner's limit.
 
-Three changes brought the tree within these limits. In run 24 one BUFx16f drove four SRAM clock
-repeaters, one macro gate, four register clock gates and four tree buffers over 48 x 67 um, and
-the register clock gate ``clockgate$_287`` on it read 76.1 ps at SS and 63.0 ps at TT. Where a
-tree net carries two or more macro clock loads (gates or repeaters) and other loads too, a twin
-of its driver, fed from the same input net and placed beside it, now takes the macro loads. The
-macro clocks keep the same number of stages, so their early arrival for the input hold stays.
-The macro clock pins themselves read up to 68.3 ps at SS behind an ``ICGx4``, so the macro gates
-are now ``ICGx5``. With these two, trial 25c4 still read 71.9 ps at SS on ``clockgate$_318/CLK``,
-behind a BUFx12f that drove ten BUFx8 and an ``ICGx5`` over 50 x 70 um. The ECO stage therefore
-times every clock pin at SS and upsizes by one step the driver of each pin above 93% of the limit
-(65.1 ps), in up to three rounds, after its data repair.
+Every pin that the clock reaches counts: tree buffers, twins, repeaters and gates, their inputs
+and their outputs, and the sink pins. The tree is held to the limits in three places:
+
+* Each SRAM gate drives its macro through a BUFx16f beside it (``sram_clock_driver*``). The
+  macro's clock pin is 25 fF, and even an ``ICGx5`` drove it at 69 to 71 ps at SS (run 28), so the
+  gate, now an ``ICGx2``, drives only the buffer.
+* After the macro branches are built, the tree stage repairs every clock pin over 55 ps at SS on
+  estimated wires (``PSU_CTS_CLOCK_SLEW``), since the estimates read some routed tree nets up to
+  24 ps low. A driver that has a larger size takes it. At the largest size the far loads move on:
+  in the balanced tree to a twin of the driver placed beside it, so that every sink keeps its
+  number of stages, and on a macro branch to a new BUFx24 half way to each group of far loads
+  within 30 um of each other (``PSU_CLOCK_GROUP``). In run 28 one twin drove nine repeaters up to
+  120 um away, whose inputs read 116 ps once routed.
+* Each routed ECO round repairs the pins over 93% of the limit (65.1 ps) at SS in the same way on
+  its extraction, and also splits a slow wire to a leaf buffer or sink (a load more than 10 ps
+  slower than its driver's output) with a buffer half way, whose leaves then come one stage
+  later. The upper tree gets twins alone: a buffer there clocked a quarter of the registers one
+  stage later and made a channel input register miss hold at FF by 1.6 ps (run 29, trial 29e). A
+  twin gets no twin of its own. The third round checks what the second one changed, and pads
+  hold to 2.5 ps (``PSU_ECO_LAST_HOLD_MARGIN``), since sign-off's extraction read a scan link
+  2.1 ps worse than the flow's; on the layout of run 29 it put in 2,971 hold buffers.
 
 The constraints set no transition limit on data paths. Liberty's own limits hold them in the
 flow's repair and in sign-off's electrical check, and the ECO stage repairs data slew to 10%
@@ -238,7 +253,7 @@ while a slow clock edge also widens the spread of the capture times that the ske
 macros' hold depend on.
 
 ``clk`` reaches its 36,497 flops directly or through one of 524 clock gates (``ICGx1``, and
-``ICGx5`` at the macros):
+``ICGx2`` with a BUFx16f at the macros):
 
 * 24 gates in the SRAM wrappers (``psu_icg``), one in each macro's channel, which open only in a
   cycle with an access.

@@ -6,7 +6,7 @@ in the SoC, one per 100 MHz carrier. This page lists what the SoC must
 provide and what it can rely on. Port timing, reset behaviour and the result
 record are in the interface specification, and the floorplan and power grid
 are in the floorplan and clocking guide. The figures below come from the
-layout of run 26 (release 1.1), and each table names its run. Tables that
+layouts of run 26 and run 29 (release 1.1), and each table names its run. Tables that
 name run 25 (release 1.0) describe the block's boundary, scan and test
 access, which release 1.1 keeps, and were not measured again.
 
@@ -31,15 +31,16 @@ Nothing changes at the boundary: the outline, every pin and its shapes, the supp
 bump map are release 1.1's, so your floorplan and grid need no change. The cells inside changed,
 so take the new netlist, SPEF, GDS and timing models of the change (``build/eco/views/``). The
 scan chains changed: 30 hold 802 flops and 2 hold 803, and none inverts (the chain table further
-down is release 1.0's). The figures of release 1.2 are in its run record (run 28); the tables
+down is release 1.0's). The figures of release 1.2 are in its run records (runs 28 and 29); the tables
 further down that name run 26 describe release 1.1.
 
-On the change's layout of run 28 (28c), by the project's own reports: the mean clock insertion
-delay to the registers is 351.3 ps at SS (349.7 ps in release 1.1), the register skew 79.3 ps at
-SS, 61.7 ps at TT and 53.5 ps at FF, and the worst clock-pin slew 64.2 ps at SS, 48.3 ps at TT
-and 43.6 ps at FF (``make clock-report``); the port registers' insertion delays lie from 336.4 to
-374.3 ps at SS. ``make scan-shift`` traced the 32 chains, none inverting, and shifted a pattern
-through each. The tables further down give release 1.1's figures and were not measured again.
+On the change's layout of run 29, by the project's own reports: the mean clock insertion delay
+to the registers is 355.1 ps at SS (354.1 ps in release 1.1 on the same tree), the register skew
+108.1 ps at SS, 79.8 ps at TT and 67.0 ps at FF, and the port registers' insertion delays lie
+from 339.3 to 373.3 ps at SS (``make clock-report``). The worst clock-pin slew is 73.7 ps at SS
+(23 pins over the 70 ps limit, at the change's two registers behind ``clockgate$_32`` and their
+siblings), 60.6 ps at TT and 59.9 ps at FF; the README lists the miss. The tables further down
+give release 1.1's figures.
 
 Changes in release 1.1
 ----------------------
@@ -70,15 +71,15 @@ tree builder as the insertion delay behind the pin. The timing models
 already carry the delay in their arcs, so do not add it again when you time
 with them.
 
-.. table:: Insertion delay from the ``clk`` pin in ps, run 26
+.. table:: Insertion delay from the ``clk`` pin in ps, release 1.1 layout of run 29
 
    ======  =========================  =========================
    Corner  Registers (25,586 pins)    SRAM clock pins (24)
            min / mean / max           min / mean / max
    ======  =========================  =========================
-   SS      318.4 / 349.7 / 398.5      235.2 / 280.5 / 317.6
-   TT      241.1 / 263.9 / 303.8      177.6 / 214.9 / 247.5
-   FF      195.8 / 215.4 / 249.8      144.7 / 178.0 / 209.7
+   SS      325.7 / 354.1 / 434.4      254.7 / 300.6 / 360.3
+   TT      248.2 / 269.3 / 328.2      192.9 / 231.1 / 278.2
+   FF      201.1 / 221.0 / 268.1      158.1 / 191.5 / 230.9
    ======  =========================  =========================
 
 The figures are late rising arrivals with the functional constraints'

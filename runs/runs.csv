@@ -106,3 +106,11 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 28_release_1_1,2026-12-26,236b7f1,signoff,3.8,,1.6,,0,17696.8,90254,make signoff SIGNOFF_JOBS=8 from a fresh clone with HOME unset and an empty build folder: release 1.1 rebuilt (final DEF 158b9a94b4e25d84...) and its part passed under --release (SIGNOFF PASS psu: 28 passed; lock not applicable outside the workspace) with every own check in 91.5 min; the change's part stopped (sign-off refuses --record under --release)
 28_record,2026-12-26,95ea98e,signoff,13.5,,0.8,,0,17792.5,91828,make eco-signoff SIGNOFF_FLAGS=--record in the same clone on layout 28c (final DEF ccd0d6b4fc6f0b83... as in the working checkout): SIGNOFF PASS psu_eco (28 passed) and every own check passed in 94 min; power 68.95 mW; drop VDD 1.03% VSS 1.02%; 2240 hold buffers; its abstract comparison read the change's abstract against itself (views folder taken from the environment)
 28_release,2026-12-26,f6112f2,signoff,13.5,,0.8,,0,17792.5,91828,release 1.2: make eco-signoff SIGNOFF_FLAGS=--release in the same clone after release 1.1's views were rebuilt: SIGNOFF PASS psu_eco (29 passed; record within 2% of runs/signoff.csv) and every own check passed (abstract and bump map as release 1.1's) in 88 min
+29_start,2026-12-27,a4951f7,final,,,,,0,,,machine new: make final rebuilt release 1.1 from committed files (final DEF 158b9a94b4e25d84... as run 26); the clock report reading every pin that a clock reaches failed on it: 28 pins over 70 ps at SS (116.1 ps at sram_clock_repeater27091/A) 27 over 60 ps at TT 7 over 70 ps at FF; OpenROAD on sign-off's extraction 116.5 ps and 33 pins at SS
+29a,2026-12-27,uncommitted,cts,12.0,0,-45.2,,,,,trial: SRAM gate drivers and split buffers anywhere in the tree at the tree stage: upper tree split; port registers 34.5 ps from the mean and hold -45.2 ps after the tree stage; stopped
+29b,2026-12-27,uncommitted,final,,,,,0,,,trial: twins alone for tree nets at the tree stage and in the routed rounds: twins stacked on the gated net _028918_ (75.5 ps at SS on the final layout); not kept
+29c,2026-12-27,uncommitted,cts,12.0,0,-45.2,,,,,trial: split buffers for slow wires in both stages: same upper-tree split as 29a; stopped
+29d,2026-12-27,uncommitted,final,-44.2,,2.0,,0,,,wns and hold by the flow gate; twins at the tree stage and split wires in the routed rounds: every clock pin within 70 ps; setup -44.2 ps at SS on ch_tvalid to u_in.wr_data[179] after the second round's swaps; not kept
+29e,2026-12-27,e91b58c,final,0.1,0,2.0,,0,,,wns and hold by the flow gate; 29d and a third repair-only round: clock report PASS (64.7 / 59.7 / 57.7 ps); sign-off slack 84/84 on release 1.1; an upper-tree split left register skew 111.7 ps and the change's swap step read -1.6 ps of hold at FF on ch_tdata[111]; not kept
+29f,2026-12-27,uncommitted,final,0.7,0,1.7,,0,,,wns and hold by the flow gate; 29e with routed splits only on wires to leaf buffers and sinks: clock report 64.6 / 60.6 / 59.9 ps (one pin over the 60 ps bar at TT); sign-off slack failed on hold -0.4 ps at FF on a direct scan link in every mode; not kept
+29g,2026-12-27,a50e1b0,final,0.8,0,3.2,,0,,,wns and hold by the flow gate; 29f with the third round padding hold to 2.5 ps (2971 hold buffers): clock report 64.6 / 60.6 / 59.9 ps with one pin over the 60 ps bar at TT; utilization 63.3%; SLVT 2.1% of 124419 cells; final DEF ea96c15c91bfb93d...
