@@ -1,18 +1,18 @@
 name,figure,value
 psu,bench_ue_cycles,12288
-psu,cell_area_um2,17696.8
+psu,cell_area_um2,18183.3
 psu,core_area_um2,66074.2
 psu,die_area_um2,66824.4
 psu,excepted_endpoints,816
 psu,exceptions,19
-psu,hold_slack_ns,0.00159
-psu,max_delays_ns,12.3569
+psu,hold_slack_ns,0.001574
+psu,max_delays_ns,12.3612
 psu,period_ns,0.8138
-psu,power_mw,68.6694
-psu,setup_slack_ns,0.003762
+psu,power_mw,69.2903
+psu,setup_slack_ns,0.012921
 psu,synth_cells,90254
 psu,timed_endpoints,247783
-psu,wire_length_um,1.68458e+06
+psu,wire_length_um,1.69758e+06
 psu_eco,bench_ue_cycles,12288
 psu_eco,cell_area_um2,17792.5
 psu_eco,core_area_um2,66074.2
