@@ -128,3 +128,52 @@ Worst clock-pin slew SS / TT / FF  116.1 / 112.6 /      64.6 / 60.6 / 59.9
 Register skew at SS                80.2 ps              108.6 ps
 Port registers from the mean, SS   within 23.8 ps       within 18.5 ps
 =================================  ===================  ===================
+
+Sign-off of release 1.1
+-----------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record`` on layout 29g (8 jobs, 86 minutes; the constraint
+audits took most of it)::
+
+   PASS  electrical   25 of 25 items passed, 1325 s
+   PASS  slack        84 of 84 items passed, 1334 s
+   PASS  clocks       32 of 32 items passed, 5143 s
+   figures: ... cell_area_um2=18183 ... power_mw=69.29 period_ns=0.8138 setup_slack_ns=0.012921 hold_slack_ns=0.001574 ...
+   SIGNOFF PASS psu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Own checks on the same layout: ``check_final``, ``gate``, ``hold-report``, ``power-report``
+(VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times), ``views``, ``views-check``,
+``equiv-final`` (EQUIVALENT), ``reset-x``, ``scan-shift`` and ``mbist-gate`` pass;
+``clock-report`` fails on the TT bar as above.
+
+==========================  ===================  ===================
+Figure by sign-off          Run 26 (release      Run 29 (29g)
+                            1.1)
+==========================  ===================  ===================
+Setup at SS                 +3.8 ps              +12.9 ps
+Hold at FF                  +1.6 ps              +1.6 ps
+Workload power              68.67 mW             69.29 mW
+Cell area                   17,696.8 um2         18,183.3 um2
+Hold buffers                2,235                8,183 (5,963 at
+                                                 macro inputs)
+==========================  ===================  ===================
+
+Release 1.2 on layout 29g
+-------------------------
+
+The change ran unchanged on the new start layout (``make eco-layout``). Its repaired layout read
++15.0 ps of setup and +1.9 ps of hold on sign-off's extraction in the swap step, which swapped no
+cell. Flow gate +1.1 ps SS, +2.8 ps FF; frozen table regenerated (84 sinks, 13 tree cells, 349
+removed cells); ``eco-frozen-check``, ``check_final`` (utilization 63.7%), ``hold-report``,
+``views``, ``views-check``, ``equiv-final``, ``abstract-compare`` against release 1.1's views, the
+bump map, ``reset-x``, ``scan-shift`` and ``mbist-gate`` pass. ``make clock-report`` fails::
+
+   slow     slew   func    worst 73.7 ps at u_in.queue_cap[2][1]$_DFFE_PP_/CLK, 23 of 30121 clock pins over 70.0 ps
+   typical  slew   func    worst 60.6 ps at clkbuf_4_3__f_clk/A, 2 of 30121 clock pins over 60.0 ps
+   fast     slew   func    worst 59.9 ps at clkbuf_4_3__f_clk/A, 0 of 30121 clock pins over 70.0 ps
+
+The change hangs two new rank cap registers of queue entry 2 on the gated net of
+``clockgate$_32`` (an ``ICGx4`` that drives its registers directly), whose output then reads
+71.8 ps at SS, and 20 of its start registers and the two new ones 71.9 to 73.7 ps. The
+change's scripts have no clock slew repair, and sizing that gate or giving it a twin would change
+release 1.1's clock tree, which the frozen table keeps; it was not tried in this run.

@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 (signed off at commit f6112f2, run 28).** Daegu-PSU is the uplink
+**Release 1.2 on the clock tree of run 29 (sign-off status below).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -10,7 +10,49 @@ rank cap and the SRS resources with the most energy, and reports them on a
 64-bit AXI4-Stream. A 520-bit antenna-data bus passes through in two cycles.
 It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 
-![Layout of release 1.2 (run 28): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
+![Layout of release 1.2 (run 29): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
+
+## Run 29: clock slew at every pin of the tree
+
+The layouts of release 1.1 and release 1.2 signed off in runs 26 and 28
+broke the constraints' clock-path slew limit (70 ps,
+`set_max_transition -clock_path`) at up to 33 pins of the clock tree at
+SS and 7 at TT and FF, worst 116.5 ps at `sram_clock_repeater27091/A`.
+`make clock-report` had passed them, since it read only the sink pins.
+It now reads every pin that a clock reaches, and the tree is built and
+repaired to the limit at every pin: the SRAM gates drive their macros
+through a buffer, and the tree stage and the routed repair rounds size,
+twin or split the clock nets whose pins are slow (floorplan and clocking
+guide, Clocks, Clock transition). The RTL, constraints, outline, pins and
+bumps are unchanged, and the ECO of release 1.2 runs unchanged on the new
+release 1.1 layout. The record is `runs/29_clock_slew.rst`.
+
+Sign-off of run 29, in the working checkout at commit a50e1b0's scripts
+(layout 29g), with recording runs, since the figures moved:
+
+- Release 1.1: `signoff run signoff/psu.toml --record` (`make signoff-run
+  SIGNOFF_FLAGS=--record`, 86 minutes at 8 jobs) ended `SIGNOFF PASS psu:
+  28 passed`, and wrote the psu rows of `runs/signoff.csv`. Every own check
+  passed but `make clock-report`, which misses the project's 60 ps bar at
+  TT by 0.6 ps at one pin (listed in `signoff/pending`).
+- Release 1.2: the change ran unchanged on the new layout; its flow gate
+  and every own check pass but `make clock-report` (known issues below).
+  Its sign-off recording run has not ended in this record.
+
+No run under the release bars (`--release`) was made on these layouts, and
+no run from a fresh clone, so run 29 is not released.
+
+| Target | Limit or goal | Release 1.1, run 29 | Release 1.2, run 29 |
+|---|---|---|---|
+| Clock-pin slew, every pin of the tree | 70 ps at SS and FF (constraints' clock-path limit); the project's 60 ps at TT | 64.6 / 60.6 / 59.9 ps at SS / TT / FF; one pin over 60 ps at TT | 73.7 / 60.6 / 59.9 ps; 23 pins over 70 ps at SS (known issue) |
+| Setup at SS, every mode | slack >= 0 | +12.9 ps by sign-off; flow gate +0.8 ps | flow gate +1.1 ps; +15.0 ps on sign-off's extraction in the swap step |
+| Hold at FF, every mode | slack >= 0 | +1.6 ps by sign-off; flow gate +3.2 ps | flow gate +2.8 ps; +1.9 ps on sign-off's extraction in the swap step |
+| Utilization and SLVT share | 63%; at most 25% | 63.3%; 2.1% of 124,419 cells | 63.7% (`make check_final`) |
+| Register skew at SS | as measured | 108.6 ps (80.2 ps in run 26) | 108.1 ps |
+| Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 69.29 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times | not measured |
+| Cell area and hold buffers | as recorded | 18,183.3 um2; 8,183 hold buffers, 5,963 at macro inputs | 8,185 hold buffers, 5,963 at macro inputs |
+| MBIST, four-state reset and scan shift on the final netlist | pass | pass | pass |
+| Equivalence | final netlist equal to the RTL | eqcheck EQUIVALENT; sign-off `equiv` PASS | eqcheck EQUIVALENT |
 
 ## Release 1.2: the per-UE rank cap and the MBIST control mends, as an ECO
 
@@ -36,7 +78,8 @@ layout is computed and placed on the locked start layout by the scripts in
 configuration is `signoff/psu_eco.toml`, with a `[frozen]` table whose start
 is release 1.1's final layout. Nothing changes at the pins.
 
-**Released as 1.2 at commit f6112f2 (run 28, layout 28c).** In a fresh
+**Released as 1.2 at commit f6112f2 (run 28, layout 28c); its clock tree
+breaks the clock-path slew limit, which run 29 mends.** In a fresh
 clone with HOME unset and an empty build folder, `make signoff
 SIGNOFF_JOBS=8` rebuilt release 1.1 and passed its part under `--release`
 (`SIGNOFF PASS psu: 28 passed`, every own check passing). The change's
@@ -58,13 +101,17 @@ for byte the working checkout's. `lock` is not applicable outside the
 project's workspace; `signoff lock` here gives LOCK PASS. The run record is
 `runs/28_mbist_mends.rst`.
 
-To rebuild release 1.1, run `make signoff` here: it builds and signs off
-release 1.1 first, exactly as at eb916b0, then the change (or check out
-eb916b0). To rebuild release 1.0, check out 133b9f8 and run `make signoff`
-there. The layout of release 1.2 without the MBIST mends (run 27) is built
+`make signoff` here builds and signs off release 1.1 on the clock tree of
+run 29 first, then the change on that layout. To rebuild release 1.1 as
+signed off in run 26, check out eb916b0; release 1.2 as signed off in run
+28, check out f6112f2; release 1.0, check out 133b9f8; and run `make
+signoff` there. The layouts of those commits break the clock-path slew
+limit at tree-buffer pins (run 29). The layout of release 1.2 without the MBIST mends (run 27) is built
 by `make eco-layout` at commit c622b65. The hand-off views of release 1.2
 are the change's, in `build/eco/views/` (`make eco-signoff` writes them);
 the integration notes say what changed for the SoC.
+
+Release 1.2 as signed off in run 28, on the clock tree that run 29 replaced:
 
 | Target | Limit or goal | Release 1.2 (run 28) | Layout |
 |---|---|---|---|
@@ -75,7 +122,7 @@ the integration notes say what changed for the SoC.
 | Cells added, removed, moved | at most 1,479 and 528 (1.5 times the plan); 0 moved | 1,282 added, 352 removed, 0 moved; 599 cells swapped to a lower threshold in place; 4,886 nets rerouted | 28c |
 | Scan chains | 32 chains within one flop | 30 of 802 flops, 2 of 803 | 28c |
 | Utilization and SLVT share | 63%; at most 25% | 62.0%; 2.4% of 119,355 cells (`make check_final`) | 28c |
-| Clock tree | 70 ps clock-pin slew at SS and FF, 60 ps at TT | 64.2 / 48.3 / 43.6 ps at SS / TT / FF; register skew 79.3 ps at SS (`make clock-report`) | 28c |
+| Clock tree | 70 ps clock-pin slew at SS and FF, 60 ps at TT | 64.2 / 48.3 / 43.6 ps at SS / TT / FF at the sink pins, the only pins that the report then read; run 29 found up to 116 ps at tree-buffer pins of this tree; register skew 79.3 ps at SS (`make clock-report`) | 28c |
 | MBIST, four-state reset and scan shift on the final netlist | pass | 32 MBIST simulations pass; no control output unknown; 32 chains shift | 28c |
 | Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 68.95 mW (release 1.1: 68.67 mW); VDD 1.03%, VSS 1.02%; 1.29% and 1.28% at 1.25 times (`make power-report` on the recording run) | 28c |
 | Cell area and hold buffers | as recorded | 17,792.5 um2 (release 1.1: 17,696.8 um2); 2,240 hold buffers, 1,448 at macro inputs | 28c |
@@ -132,7 +179,7 @@ commit of every run.
 | Coverage and mutants | 90% of lines and branches; 85% of all mutants, 70% of control | 99.2% of lines, 99.1% of branches; 86.7% (26 of 30) of all mutants, 95% (19 of 20) of control | 26 |
 | Workload power and static IR drop | per rail; <= 3% at 1.25 times the peak workload (2.4% at it) | 68.67 mW; VDD 1.04% at (238.8, 179.6) um, VSS 1.02% at (274.3, 182.5) um; 1.30% and 1.28% at 1.25 times; SRAMs 1.251 mW by the specification's count against 4.338 mW by Liberty | 26 |
 | MBIST, four-state reset and scan shift on the final netlist | pass | MBIST through the TAP passes with good macros and sets exactly the faulty macro's bit (32 simulations); no control output unknown after reset; 32 chains of 799 or 800 flops shift | 26 |
-| Clock tree | 60 ps clock slew at TT; the constraints' 70 ps clock-path limit at SS and FF | every pin of the `clk` and `tck` trees within its limit in every mode by `make clock-report`: worst 60.1 ps at SS, 48.3 ps at TT, 43.6 ps at FF; sign-off `clocks` and `electrical` PASS; register skew 80.2 ps at SS, 62.7 at TT, 54.1 at FF; the SRAM clocks lead their wrapper registers by design | 26 |
+| Clock tree | 60 ps clock slew at TT; the constraints' 70 ps clock-path limit at SS and FF | every sink pin of the `clk` and `tck` trees within its limit in every mode by `make clock-report`, which then read no other pin (run 29 found 28 tree-buffer pins over 70 ps at SS on this layout): worst 60.1 ps at SS, 48.3 ps at TT, 43.6 ps at FF; sign-off `clocks` and `electrical` PASS; register skew 80.2 ps at SS, 62.7 at TT, 54.1 at FF; the SRAM clocks lead their wrapper registers by design | 26 |
 | Hold buffers (release 1.1 goal) | at most 2,400, at most 600 at macro inputs | 2,235: 1,446 at macro inputs (goal missed), 578 on scan links, 142 at ports, 69 others | 26 |
 | Workload power (release 1.1 goal) | at most 67.5 mW | 68.67 mW (goal missed; 69.64 mW in run 25) | 26 |
 | Cell area (release 1.1 goal) | at most 17,600 um2 | 17,696.8 um2 (goal missed; 17,958.4 um2 in run 25) | 26 |
@@ -145,7 +192,7 @@ model, the RTL of every unit at full size with 2 lanes (frozen), the
 self-checking testbench (twelve runs at 2 lanes, throughput 12,288 cycles),
 coverage, the constraints of the four modes, and the flow from synthesis
 through floorplan, scan, power grid, placement, clock tree, global and
-detailed routing, two ECO rounds and the GDS merge at 2 lanes. Release 1.0
+detailed routing, three ECO rounds (the third since run 29) and the GDS merge at 2 lanes. Release 1.0
 (run 25, commit 133b9f8) signed off; release 1.1 keeps its outline, pins,
 bumps and constraints, and adds no timing exception. The record of each
 release is in `runs/` (Release 1.0, Release 1.1).
@@ -161,7 +208,43 @@ On the patched RTL, sign-off's `coverage` and `mutants` pass with survivors
 3, 9, 28 and 101, and `make eco-mutant-units` runs the MBIST unit tests and
 catches the survivors of `tests/mutants/unit.csv`.
 
-Open in `signoff/pending`: nothing.
+Run 29 (clock slew at every pin of the tree): closed are the clock report,
+which now reads every pin that a clock reaches and fails on the layouts of
+runs 26 and 28, and the tree scripts that hold release 1.1's layout within
+the constraints' 70 ps clock-path limit at every pin, mode and corner.
+
+Open in `signoff/pending`: `clock-report`, the project's 60 ps bar at TT
+(see the known issues below).
+
+Known issues of run 29:
+
+- `psu:electrical:slew/MODE/CORNER` (the constraints' 70 ps clock-path
+  limit on release 1.1's layout) is met in every mode at SS, TT and FF:
+  worst 64.6 ps at SS, 59.9 ps at FF (`make clock-report`); OpenROAD on
+  sign-off's extraction read 65.2 ps at SS.
+- `psu_eco:electrical:slew/func/SS`, and the same in shift, capture and
+  mbist: 23 pins over 70 ps at SS on release 1.2's layout, worst
+  `u_in.queue_cap[2][1]$_DFFE_PP_/CLK` at 73.7 ps. The change hangs its two
+  new registers on the gated net of `clockgate$_32` (an `ICGx4`), whose
+  output then reads 71.8 ps, and the change's scripts have no clock slew
+  repair: sizing the gate or giving it a twin changes release 1.1's clock
+  tree, which the change's frozen table keeps. TT and FF are within 70 ps
+  (60.6 and 59.9 ps).
+- The project's 60 ps bar at TT, which `make clock-report` holds at every
+  clock-tree pin, is missed by 0.6 ps at `clkbuf_4_3__f_clk/A` (60.6 ps) on
+  both layouts, and at one more pin on release 1.2's; on sign-off's
+  extraction also `clkbuf_leaf_0__029019_/A` reads 60.6 ps. The pin hangs
+  on a long wire of the upper tree, whose slew is nearly the same at every
+  corner; the routed rounds aim at SS and give the upper tree twins only,
+  since a buffer there clocked a quarter of the registers a stage later
+  (run 29, trial 29e).
+- Hold buffers rose from 2,235 (run 26) to 8,183, 5,963 of them at macro
+  inputs: the buffer behind each SRAM gate makes the macro branches longer,
+  and the west corner-turn macros lost their clock lead. The third ECO round
+  adds 2,971 of them to pad hold to 2.5 ps. Utilization rose from 61.7% to
+  63.3% of the area free of macros and halos.
+- The flow's ECO rounds are three now, and the time of `make test` grows by
+  the third round (about 6 minutes on this machine).
 
 Not done:
 
@@ -239,7 +322,7 @@ The test command, which continuous integration runs, is:
 It runs the model tests, the unit benches, the survivors' unit tests
 (`make mutant-units`, about 2.5 minutes), the sign-off function checks
 (lock, design, bench, coverage and mutants), the layout flow at full size
-through detailed routing, both ECO rounds and the GDS, the early sign-off on
+through detailed routing, the three ECO rounds and the GDS, the early sign-off on
 the placed design, the floorplan check on the placed and the final layout,
 the flow gate (`make gate`: unconstrained endpoints, constraints that match
 nothing, illegal placement or macros, unconnected supplies, unrouted nets,
