@@ -176,4 +176,7 @@ The change hangs two new rank cap registers of queue entry 2 on the gated net of
 ``clockgate$_32`` (an ``ICGx4`` that drives its registers directly), whose output then reads
 71.8 ps at SS, and 20 of its start registers and the two new ones 71.9 to 73.7 ps. The
 change's scripts have no clock slew repair, and sizing that gate or giving it a twin would change
-release 1.1's clock tree, which the frozen table keeps; it was not tried in this run.
+release 1.1's clock tree, which the frozen table keeps; no layout of it was made in this run.
+Timed in OpenROAD on the change's own extraction with the gate swapped to an ``ICGx5`` and the
+wires unchanged, its output read 60.7 ps and ``u_in.queue_cap[2][1]$_DFFE_PP_/CLK`` 63.0 ps at
+SS.

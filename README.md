@@ -229,7 +229,11 @@ Known issues of run 29:
   output then reads 71.8 ps, and the change's scripts have no clock slew
   repair: sizing the gate or giving it a twin changes release 1.1's clock
   tree, which the change's frozen table keeps. TT and FF are within 70 ps
-  (60.6 and 59.9 ps).
+  (60.6 and 59.9 ps). Timed with the gate as an `ICGx5` on the same wires
+  (OpenROAD, not laid out), its output reads 60.7 ps and the worst register
+  63.0 ps at SS; the change would then move or resize a cell of the start
+  tree, which its frozen table and its goal of no moved cell do not yet
+  allow for.
 - The project's 60 ps bar at TT, which `make clock-report` holds at every
   clock-tree pin, is missed by 0.6 ps at `clkbuf_4_3__f_clk/A` (60.6 ps) on
   both layouts, and at one more pin on release 1.2's; on sign-off's
