@@ -27,8 +27,9 @@ guide, Clocks, Clock transition). The RTL, constraints, outline, pins and
 bumps are unchanged, and the ECO of release 1.2 runs unchanged on the new
 release 1.1 layout. The record is `runs/29_clock_slew.rst`.
 
-Sign-off of run 29, in the working checkout at commit a50e1b0's scripts
-(layout 29g), with recording runs, since the figures moved:
+The figures below come from layout 29g, built by the scripts of commit
+a50e1b0 in the working checkout. Its sign-off runs were recording runs,
+since the figures moved:
 
 - Release 1.1: `signoff run signoff/psu.toml --record` (`make signoff-run
   SIGNOFF_FLAGS=--record`, 86 minutes at 8 jobs) ended `SIGNOFF PASS psu:
