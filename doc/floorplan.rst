@@ -310,7 +310,7 @@ repeater to half way along the new wire. A macro gate without a repeater is move
 the reach only. Release 1.0 had the first pass alone: 11 of its 24 macros still missed hold on
 estimated wires after the tree stage, and hold repair put 2,402 buffers on the macro inputs.
 Since run 29 each macro branch also holds the gate's BUFx16f driver, and the west corner-turn
-macros, whose branches are the longest, lead their wrapper registers by as little as 1.5 ps at
+macros, whose branches are the longest, lead their wrapper registers by as little as 1.6 ps at
 SS: the final layout has 5,963 hold buffers at macro inputs, against 1,446 in run 26.
 
 A lead costs the write paths into the macro its own size in setup slack, and gives it to the
