@@ -38,7 +38,10 @@ since the figures moved:
   TT by 0.6 ps at one pin (listed in `signoff/pending`).
 - Release 1.2: the change ran unchanged on the new layout; its flow gate
   and every own check pass but `make clock-report` (known issues below).
-  Its sign-off recording run has not ended in this record.
+  Its sign-off recording run (`make signoff-run SIGNOFF_FLAGS=--record`
+  under the change's make) failed `electrical` on 6 data pins at SS (see
+  the open items below); `slack` passed 84 of 84 and `frozen` 9 of 9.
+  ECO_VERDICT_PLACEHOLDER
 
 No run under the release bars (`--release`) was made on these layouts, and
 no run from a fresh clone, so run 29 is not released.
@@ -215,7 +218,14 @@ runs 26 and 28, and the tree scripts that hold release 1.1's layout within
 the constraints' 70 ps clock-path limit at every pin, mode and corner.
 
 Open in `signoff/pending`: `clock-report`, the project's 60 ps bar at TT
-(see the known issues below).
+(see the known issues below), and `psu_eco:electrical:slew/MODE/SS` in the
+four modes: on release 1.2's layout of run 29, sign-off reads 6 data pins
+over Liberty's 320 ps at SS, worst `eco_cap_652/C` at 351.5 ps. They are
+the loads of the change's branch buffer `eco_cap_branch_261` (a BUFx2),
+which the change places beside the `rst_n` port buffer on the south edge,
+about 160 um from them. The change's slew repair runs on the router's
+timing, which reads resistive nets fast (run 28), and its last step, timed
+on sign-off's extraction, only swaps thresholds.
 
 Known issues of run 29:
 
@@ -354,7 +364,7 @@ file.
 | `make views` | hand-off views in `build/psu/views/`: LEF abstract, netlist, SPEF, SDC and Liberty at SS, FF and TT (GDS is `build/psu/9_final.gds`) |
 | `make gate` | the flow gate of continuous integration on the final layout |
 | `make check_final` | floorplan, pin, orientation, routing-layer, scan, utilization and SLVT rules on the final layout |
-| `make clock-report` | insertion delay and skew by register group, and worst clock-pin slew, at SS, TT and FF |
+| `make clock-report` | insertion delay and skew by register group at SS, TT and FF, and the slew at every pin that a clock reaches in each mode, against 70 ps at SS and FF and 60 ps at TT |
 | `make macro-report` | each SRAM's clock lead over the register of its worst hold path, that path's launch delay and hold slack at FF, and the worst setup slack into and out of the macro at SS |
 | `make hold-report` | hold buffers of the final layout by the endpoint class that they serve, and a table of every hold buffer with its class (`hold_buffers.tsv`) |
 | `make views-check` | reads the views in a small top, places and routes the block's pins and times a path into and out of it at each corner |
