@@ -41,7 +41,6 @@ since the figures moved:
   Its sign-off recording run (`make signoff-run SIGNOFF_FLAGS=--record`
   under the change's make) failed `electrical` on 6 data pins at SS (see
   the open items below); `slack` passed 84 of 84 and `frozen` 9 of 9.
-  ECO_VERDICT_PLACEHOLDER
 
 No run under the release bars (`--release`) was made on these layouts, and
 no run from a fresh clone, so run 29 is not released.
