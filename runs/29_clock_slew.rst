@@ -180,3 +180,25 @@ release 1.1's clock tree, which the frozen table keeps; no layout of it was made
 Timed in OpenROAD on the change's own extraction with the gate swapped to an ``ICGx5`` and the
 wires unchanged, its output read 60.7 ps and ``u_in.queue_cap[2][1]$_DFFE_PP_/CLK`` 63.0 ps at
 SS.
+
+Sign-off of release 1.2
+-----------------------
+
+``make signoff-run SIGNOFF_FLAGS=--record`` under the change's make (8 jobs, 85 minutes)::
+
+   FAIL  electrical   21 of 25 items passed, 1716 s
+         fail slew/func/SS: 6 pins over; worst eco_cap_652/C 0.3515 ns (at most 0.32), eco_cap_inverse_0/A 0.3511 ns (at most 0.32)
+   PASS  slack        84 of 84 items passed, 1728 s
+   PASS  frozen       9 of 9 items passed, 376 s
+   figures: ... cell_area_um2=18280 ... power_mw=69.56 ... setup_slack_ns=0.014987 hold_slack_ns=0.001878 ...
+   SIGNOFF FAIL psu_eco (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The same six pins fail in shift, capture and mbist. They are the loads of the change's branch
+buffer ``eco_cap_branch_261`` (a BUFx2 at 181.1, 1.6 um), which the change puts beside the
+``rst_n`` port buffer on the south edge, about 160 um from its loads near (213, 134) um. The
+change's slew repair times that net on the router's engine, which reads resistive nets fast (run
+28), and its last step, timed on sign-off's extraction, swaps thresholds only, so neither saw it.
+Run 28 passed the same check on the old start layout. The run wrote the psu_eco rows of
+``runs/signoff.csv``; they come from this failing run. ``make power-report`` on it: 69.56 mW, VDD
+1.04% and VSS 1.03% (1.30% and 1.29% at 1.25 times). No further layout of the change was made in
+this run.

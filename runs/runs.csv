@@ -114,3 +114,5 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 29e,2026-12-27,e91b58c,final,0.1,0,2.0,,0,,,wns and hold by the flow gate; 29d and a third repair-only round: clock report PASS (64.7 / 59.7 / 57.7 ps); sign-off slack 84/84 on release 1.1; an upper-tree split left register skew 111.7 ps and the change's swap step read -1.6 ps of hold at FF on ch_tdata[111]; not kept
 29f,2026-12-27,uncommitted,final,0.7,0,1.7,,0,,,wns and hold by the flow gate; 29e with routed splits only on wires to leaf buffers and sinks: clock report 64.6 / 60.6 / 59.9 ps (one pin over the 60 ps bar at TT); sign-off slack failed on hold -0.4 ps at FF on a direct scan link in every mode; not kept
 29g,2026-12-27,a50e1b0,final,0.8,0,3.2,,0,,,wns and hold by the flow gate; 29f with the third round padding hold to 2.5 ps (2971 hold buffers): clock report 64.6 / 60.6 / 59.9 ps with one pin over the 60 ps bar at TT; utilization 63.3%; SLVT 2.1% of 124419 cells; final DEF ea96c15c91bfb93d...
+29_record_1_1,2026-12-27,a50e1b0,signoff,12.9,,1.6,,0,18183.3,90254,release 1.1 on layout 29g: make signoff-run SIGNOFF_FLAGS=--record in the working checkout: SIGNOFF PASS psu (28 passed) in 86 min at 8 jobs; power 69.29 mW; drop VDD 1.04% VSS 1.03%; own checks pass but clock-report (60.6 ps at TT against the project's 60 ps bar)
+29_record,2026-12-27,a50e1b0,signoff,15.0,,1.9,,0,18280,91828,release 1.2 on layout 29g: the change's make signoff-run SIGNOFF_FLAGS=--record: SIGNOFF FAIL psu_eco (28 passed; electrical failed on 6 data pins at SS behind eco_cap_branch_261 up to 351.5 ps against 320 ps) in 85 min; slack 84/84 frozen 9/9; power 69.56 mW; own checks pass but clock-report (73.7 ps at SS behind clockgate$_32)

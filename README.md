@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 on the clock tree of run 29 (sign-off status below).** Daegu-PSU is the uplink
+**Release 1.2 on the clock tree of run 29: release 1.1's layout passes the sign-off command, release 1.2's fails it on data slew, and neither is released (status below).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -40,7 +40,10 @@ since the figures moved:
   and every own check pass but `make clock-report` (known issues below).
   Its sign-off recording run (`make signoff-run SIGNOFF_FLAGS=--record`
   under the change's make) failed `electrical` on 6 data pins at SS (see
-  the open items below); `slack` passed 84 of 84 and `frozen` 9 of 9.
+  the open items below); `slack` passed 84 of 84 and `frozen` 9 of 9. It
+  ended `SIGNOFF FAIL psu_eco (not signed off): 28 passed; failed:
+  electrical` (85 minutes at 8 jobs) and wrote the psu_eco rows of
+  `runs/signoff.csv` from that failing run.
 
 No run under the release bars (`--release`) was made on these layouts, and
 no run from a fresh clone, so run 29 is not released.
@@ -48,12 +51,13 @@ no run from a fresh clone, so run 29 is not released.
 | Target | Limit or goal | Release 1.1, run 29 | Release 1.2, run 29 |
 |---|---|---|---|
 | Clock-pin slew, every pin of the tree | 70 ps at SS and FF (constraints' clock-path limit); the project's 60 ps at TT | 64.6 / 60.6 / 59.9 ps at SS / TT / FF; one pin over 60 ps at TT | 73.7 / 60.6 / 59.9 ps; 23 pins over 70 ps at SS (known issue) |
-| Setup at SS, every mode | slack >= 0 | +12.9 ps by sign-off; flow gate +0.8 ps | flow gate +1.1 ps; +15.0 ps on sign-off's extraction in the swap step |
-| Hold at FF, every mode | slack >= 0 | +1.6 ps by sign-off; flow gate +3.2 ps | flow gate +2.8 ps; +1.9 ps on sign-off's extraction in the swap step |
+| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | 6 pins over at SS, worst 351.5 ps (sign-off `electrical` FAIL) |
+| Setup at SS, every mode | slack >= 0 | +12.9 ps by sign-off; flow gate +0.8 ps | +15.0 ps by sign-off; flow gate +1.1 ps |
+| Hold at FF, every mode | slack >= 0 | +1.6 ps by sign-off; flow gate +3.2 ps | +1.9 ps by sign-off; flow gate +2.8 ps |
 | Utilization and SLVT share | 63%; at most 25% | 63.3%; 2.1% of 124,419 cells | 63.7% (`make check_final`) |
 | Register skew at SS | as measured | 108.6 ps (80.2 ps in run 26) | 108.1 ps |
-| Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 69.29 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times | not measured |
-| Cell area and hold buffers | as recorded | 18,183.3 um2; 8,183 hold buffers, 5,963 at macro inputs | 8,185 hold buffers, 5,963 at macro inputs |
+| Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 69.29 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times | 69.56 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times |
+| Cell area and hold buffers | as recorded | 18,183.3 um2; 8,183 hold buffers, 5,963 at macro inputs | 18,280 um2; 8,185 hold buffers, 5,963 at macro inputs |
 | MBIST, four-state reset and scan shift on the final netlist | pass | pass | pass |
 | Equivalence | final netlist equal to the RTL | eqcheck EQUIVALENT; sign-off `equiv` PASS | eqcheck EQUIVALENT |
 
@@ -118,6 +122,7 @@ Release 1.2 as signed off in run 28, on the clock tree that run 29 replaced:
 
 | Target | Limit or goal | Release 1.2 (run 28) | Layout |
 |---|---|---|---|
+| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | 6 pins over at SS, worst 351.5 ps (sign-off `electrical` FAIL) |
 | Setup at SS, every mode | slack >= 0 | +13.5 ps by sign-off (release 1.1: +3.8 ps); flow gate +1.6 ps | 28c |
 | Hold at FF, every mode | slack >= 0 | +0.8 ps by sign-off (release 1.1: +1.6 ps); flow gate +2.3 ps | 28c |
 | Equivalence | final netlist equal to the patched RTL | sign-off `equiv` PASS; eqcheck EQUIVALENT | 28c |
