@@ -137,7 +137,8 @@ Release 1.2 as signed off in run 28, on the clock tree that run 29 replaced:
 
 ## Release 1.1
 
-**Released as 1.1 at commit eb916b0 (run 26).** `make signoff`
+**Released as 1.1 at commit eb916b0 (run 26); its clock tree breaks the
+clock-path slew limit at tree-buffer pins, which run 29 mends.** `make signoff`
 from a fresh clone of eb916b0, with an empty build folder, HOME unset and the
 layout stages at 8 threads, rebuilt the block from RTL to GDS and the
 hand-off views, ran the whole sign-off command under `--release` and then
