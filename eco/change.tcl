@@ -31,10 +31,17 @@ foreach inst [$block getInsts] {
     dict set kept_cells [$inst getName] 1
   }
 }
+# Note each start net's pins, so that a net that only gains pins keeps its wires
+set start_pins {}
 set handle [open $out/start_nets.txt w]
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     puts $handle [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+    dict set start_pins [$net getName] $pins
   }
 }
 close $handle
@@ -269,10 +276,12 @@ dict for {name hook} $clock_hooks {
 }
 spread_new_cells $pinned
 
-# Feed the new loads of a start net through a buffer of their own beside its driver
+# Feed the new loads of a start net through a buffer of their own
 # A start net that takes more than three new loads, or one beyond PSU_BRANCH_REACH of its driver,
-# feeds them from a new buffer placed at the driver, so the start paths through it see one short
-# new load and the new wire belongs to a new net.
+# feeds them from a new buffer, so the start paths through it see one small new load and the new
+# wire belongs to a new net. The buffer sits at the cell of the start net, driver or load, that
+# lies nearest the mean place of the new loads, where the start wire already runs, so that the
+# buffer's own wire to them stays short.
 proc cell_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -310,8 +319,31 @@ foreach name [lsort [dict keys $touched]] {
   if {[llength $loads] <= 3 && !$far} {
     continue
   }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set anchor $driver
+  set anchor_distance ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $new_names [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+    if {$anchor_distance eq "" || $d < $anchor_distance} {
+      set anchor $inst
+      set anchor_distance $d
+    }
+  }
   set buffer [eco_add_cell "eco_cap_branch_$branches" BUFx2_ASAP7_75t_R]
-  $buffer setLocation {*}[$driver getLocation]
+  $buffer setLocation {*}[$anchor getLocation]
   $buffer setPlacementStatus PLACED
   set branch [odb::dbNet_create $block "eco_cap_branch_net_$branches"]
   [$buffer findITerm Y] connect $branch
@@ -653,8 +685,10 @@ foreach flop $new_flops {
 # PSU_LEAF_SINKS to a buffer, placed among its registers. The new leaf buffers under one tree net
 # share one small tap buffer beside the nearest start leaf driver on that net, so the tree net
 # takes one small input and a short stub instead of the wires to the new registers, and the start
-# registers below it keep their clock arrival. A gated register that joins its gate's leaf itself
-# adds one clock pin and its wire there.
+# registers below it keep their clock arrival. A gated register within PSU_LEAF_REACH of its
+# gate's leaf driver joins that leaf itself and adds one clock pin and its wire there; the gated
+# registers beyond it share one new leaf buffer beside the leaf driver, so the leaf takes one small
+# input on a short stub instead of the long wires to them.
 set tree_cells {}
 set pools {}
 dict for {name flops} $leaf_groups {
@@ -662,9 +696,30 @@ dict for {name flops} $leaf_groups {
   set driver [leaf_driver $leaf]
   set kind [lindex [dict get $clock_hooks [[lindex $flops 0] getName]] 0]
   if {$kind ne "root" && [llength $flops] <= $::env(PSU_LEAF_NEW_SINKS)} {
+    set far {}
     foreach flop $flops {
+      if {[distance $driver $flop] > $::env(PSU_LEAF_REACH) * 1000} {
+        lappend far $flop
+        continue
+      }
       [$flop findITerm CLK] connect $leaf
       lappend sinks_report "[$flop getName] [$leaf getName] [$driver getName] [format %.1f [expr {[distance $driver $flop] / 1000.0}]]"
+    }
+    if {[llength $far] > 0} {
+      set index [llength $tree_cells]
+      set buffer [eco_add_cell "eco_cap_clock_leaf_$index" BUFx4_ASAP7_75t_L]
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $leaf
+      set net [odb::dbNet_create $block "eco_cap_clock_leaf_net_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm Y] connect $net
+      foreach flop $far {
+        [$flop findITerm CLK] connect $net
+        lappend sinks_report "[$flop getName] [$net getName] [$buffer getName] [format %.1f [expr {[distance $buffer $flop] / 1000.0}]]"
+      }
+      touch $net
+      lappend tree_cells [$buffer getName]
     }
     touch $leaf
     continue
@@ -830,20 +885,49 @@ check_placement
 check_start_places "the placement of the repair cells"
 
 # Route the touched nets again
+# A start net that keeps every pin of the start layout and only gains new ones keeps its wires, and
+# the router joins the new pins to them, so its start paths keep their wire and layers; the
+# others lose their wires and are routed anew.
+proc keeps_start_pins {net} {
+  if {![dict exists $::start_pins [$net getName]]} {
+    return 0
+  }
+  foreach pin [dict get $::start_pins [$net getName]] {
+    lassign $pin inst_name mterm_name
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      return 0
+    }
+    set iterm [$inst findITerm $mterm_name]
+    if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+      return 0
+    }
+    if {[dict get $::start_cells $inst_name] ne [$inst getLocation]} {
+      return 0
+    }
+  }
+  return 1
+}
 touch_new_cells
 set freed 0
+set kept 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
+  if {$wire eq "NULL"} {
+    continue
+  }
+  if {[keeps_start_pins $net]} {
+    incr kept
+  } else {
     odb::dbWire_destroy $wire
     incr freed
   }
 }
-puts "change: [dict size $touched] nets touched, $freed of them had wires"
+puts "change: [dict size $touched] nets touched; $kept start nets that only gain pins keep their wires, $freed others lose them"
 set handle [open $out/touched_nets.txt w]
 puts $handle [join [lsort [dict keys $touched]] "\n"]
 close $handle

@@ -30,6 +30,8 @@ export PSU_BRANCH_REACH ?= 10
 # New registers that an existing clock leaf may take, and sinks of a new leaf buffer
 export PSU_LEAF_NEW_SINKS ?= 4
 export PSU_LEAF_SINKS ?= 24
+# Farthest in um from its gate's leaf driver that a new gated register joins that leaf itself
+export PSU_LEAF_REACH ?= 12
 
 # Make of the change
 # Folders that the flow derives from RESULT_DIR with ?= and exports are named here too, since the
@@ -104,7 +106,7 @@ endif
 # Change, placement of the new cells, hookups, repair and routing
 $(ECO_STAMPS)/change: $(ECO_DIR)/edits.tcl FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call content_stamp,$(ECO_START).def $(ECO_DIR)/edits.tcl $(ECO_SPEF_DIR)/SS.spef eco/change.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(PSU_CHANGE_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_CHAINS) $(PSU_SCAN_REACH) $(PSU_BRANCH_REACH) $(PSU_LEAF_NEW_SINKS) $(PSU_LEAF_SINKS))
+	$(call content_stamp,$(ECO_START).def $(ECO_DIR)/edits.tcl $(ECO_SPEF_DIR)/SS.spef eco/change.tcl eco/filter_spef.py flow/common.tcl $(SDC_FILES),$(PSU_CHANGE_SETUP_MARGIN) $(PSU_ECO_HOLD_MARGIN) $(PSU_CHAINS) $(PSU_SCAN_REACH) $(PSU_BRANCH_REACH) $(PSU_LEAF_NEW_SINKS) $(PSU_LEAF_SINKS) $(PSU_LEAF_REACH))
 $(ECO_DIR)/10_change.odb: THREADS := 8
 $(ECO_DIR)/10_change.odb: $(ECO_STAMPS)/change
 	ECO_START=$(ECO_START).odb ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_SPEF_DIR=$(ECO_SPEF_DIR) ECO_OUT=$(ECO_DIR) \

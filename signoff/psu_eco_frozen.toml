@@ -98,14 +98,14 @@ except = [
   "eco_cap_clock_leaf_10",
   "eco_cap_clock_leaf_12",
   "eco_cap_clock_leaf_3",
-  "eco_cap_clock_leaf_4",
-  "eco_cap_clock_leaf_6",
+  "eco_cap_clock_leaf_5",
+  "eco_cap_clock_leaf_7",
   "eco_cap_clock_leaf_8",
   "eco_cap_clock_tap_0",
   "eco_cap_clock_tap_11",
   "eco_cap_clock_tap_2",
-  "eco_cap_clock_tap_5",
-  "eco_cap_clock_tap_7",
+  "eco_cap_clock_tap_4",
+  "eco_cap_clock_tap_6",
   "eco_cap_clock_tap_9",
   "_096244_",
   "_096258_",
