@@ -14,12 +14,12 @@ S1 to S3 were each worked through the design as built. Row S4 comes from
 the clock plan of release 1.1, worked through the release 1.0 layout.
 
 Rows E1 to E6 come from one review of the release 1.2 rank cap change and
-its plan (floorplan and clocking guide, Rank cap change), by a reviewer who
-had no part in either, worked through the RTL patch, the change's scripts
-and the trial layouts of the change, with its own lint, netlist traces and
-timing sessions. The review found no fault in the RTL patch. Rows E7 and E8 come
-from the trial layouts of the change itself. Each of these rows names the
-run 27 check that covers it (run record of release 1.2).
+its plan (floorplan and clocking guide, Rank cap change), worked through
+the RTL patch, the change's scripts and the trial layouts of the change,
+with its own lint, netlist traces and timing sessions. The review found no
+fault in the RTL patch. Rows E7 and E8 come from the trial layouts of the
+change itself, and rows E9 and E10 from the change on the clock tree of run
+29. Each of these rows names the check that covers it.
 
 Rows M1 to M3 come from a review of the MBIST start and status logic of
 release 1.2, worked through the RTL with unit-level simulations. Their mends
@@ -308,6 +308,32 @@ before the mend and passes after it.
        repairs aim at 10 ps (floorplan and clocking guide, Rank cap change).
      - Run 27: sign-off ``slack`` and ``frozen`` of the change, and the
        change's flow gate
+   * - E9
+     - serious
+     - On the layout of run 29, the branch buffer that feeds the new loads
+       of the ``rst_n`` port net stood beside the port buffer and drove
+       five new cells 160 um away, and the router wired the start net
+       again on M5 (172 um) where the start layout had it on M7 (159 um).
+       Sign-off read 351.5 ps of slew at SS on the new loads and 323.7 ps
+       at a start pin of that net, against Liberty's 320 ps. The repairs
+       read the branch net within the limit.
+     - The branch buffer sits at the start net's cell nearest the new
+       loads, and a touched start net that keeps every start pin keeps its
+       wires (floorplan and clocking guide, Rank cap change).
+     - Run 30: sign-off ``electrical`` of the change
+   * - E10
+     - serious
+     - On the layout of run 29, two new registers 20 and 22 um from the
+       queue gate ``clockgate$_32``, which drives its 20 registers with no
+       buffer below it and cannot grow in place, added 23 um of wire to its
+       net; its clock pins read up to 73.7 ps at SS against the
+       constraints' 70 ps clock-path limit (``make clock-report``).
+     - A gated register beyond ``PSU_LEAF_REACH`` (12 um) of its gate's
+       leaf driver hangs on a new leaf buffer beside the driver.
+     - Run 30: ``make clock-report`` of the change (65.0 ps at SS). In run
+       30 every gated register landed within 12 um of its gate, so the
+       rule added no buffer there; trial 30t ran the change stage with a
+       reach of 5 um to exercise it (run record)
    * - M1
      - serious
      - A run has finished, so the run bit is 1, and ``rst_n`` is held low

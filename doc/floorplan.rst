@@ -594,6 +594,14 @@ on the nearest free site. The cells therefore land where the data flows:
 * the new ``chosen_rank`` cone beside the selector's capacity registers (x 245 to 256 um, y 18 to
   45 um), which it reads.
 
+A start net that takes more than three new loads, or one more than ``PSU_BRANCH_REACH`` (10 um)
+from its driver, feeds them through a branch buffer of its own (``BUFx2``), so that its start paths
+see one small new load. The buffer sits at the cell of the start net, driver or load, that lies
+nearest the mean place of the new loads, where the start wire already runs, so that its own wire to
+them is short; the new loads, placed at the mean of their neighbours, then follow it. On the
+``rst_n`` port net, whose start wire runs 160 um on M7 from the port buffer to the reset logic, a
+buffer at the driver would drive a second wire of that length.
+
 The logic centre is full near the input stage, so the legalizer moved 345 new cells more than
 12 rows from their first place in run 27, the farthest (a cap-table register) 36.1 um. The repairs after placement and after
 routing bring those paths back (section Timing of the change).
@@ -617,7 +625,13 @@ below it and no start sink moves to another leaf.
 * Each of the 18 gated registers joins the clock net below the gate that its sibling registers of
   the same enable use in the start layout (the queue gates, the context gate and the record store
   gates), up to ``PSU_LEAF_NEW_SINKS`` (4) on one net; more would get a tap and leaf buffer as
-  above.
+  above. A gated register that lies more than ``PSU_LEAF_REACH`` (12 um) from that net's driver
+  hangs instead on a new leaf buffer (``BUFx4``) beside the driver, shared by the far registers of
+  that net, so the net takes one small input on a short stub. The queue gates drive their 20
+  registers each directly, with no buffer below the gate, and are abutted on both sides, so they
+  cannot grow in place, and their slew grows with every micron of new wire on their nets: about
+  0.8 ps a micron at SS for ``clockgate$_32`` (``ICGx4``) in release 1.2 of run 29. In run 30 every gated register landed
+  within 12 um of its gate (the farthest 11.9 um), so the rule added no buffer.
 
 Each new register is the scan twin ``SDFHx1`` of the synthesized ``DFFHQNx1``, with its test
 enable on the ``scan_en`` net of the nearest start scan flop. It is stitched into one of the
@@ -637,9 +651,14 @@ Timing of the change
 The change is timed with sign-off's own extraction of the start layout for every net that it
 leaves alone, and with an estimate (before routing) or the flow's own extraction (after routing)
 for the nets that it touches and for the start nets that the router wired again (those whose
-extracted capacitance moved by more than 0.5%). The router takes up and rewires start nets beside
-the new wires even where they are marked to stay: about 12,500 of 115,000 nets in the runs of the
-change. The flow's extraction sets no resistance on the vias, and sign-off's does, which is the
+extracted capacitance moved by more than 0.5%). A start net that the change touches but that keeps
+every pin of the start layout, and only gains new ones (a branch buffer, a tap, a new clock sink),
+keeps its wires, and the router joins the new pins to them, so its start paths keep their wire and
+layers; the other touched nets lose their wires and are routed anew. A start net routed anew can
+come back on lower, more resistive layers: the ``rst_n`` port net, 159 um on M7 in the start
+layout, came back 172 um on M5 in run 29, and its far pin read 323.7 ps of slew at SS against
+Liberty's 320 ps. The router also rewires and moves start nets beside the new wires even where
+they are marked to stay: about 12,500 of 115,000 nets in the runs of the change. The flow's extraction sets no resistance on the vias, and sign-off's does, which is the
 likely cause of the up to 7.3 ps of macro input hold by which release 1.1's flow read kinder than
 sign-off.
 

@@ -31,16 +31,16 @@ Nothing changes at the boundary: the outline, every pin and its shapes, the supp
 bump map are release 1.1's, so your floorplan and grid need no change. The cells inside changed,
 so take the new netlist, SPEF, GDS and timing models of the change (``build/eco/views/``). The
 scan chains changed: 30 hold 802 flops and 2 hold 803, and none inverts (the chain table further
-down is release 1.0's). The figures of release 1.2 are in its run records (runs 28 and 29); the tables
+down is release 1.0's). The figures of release 1.2 are in its run records (runs 28 to 30); the tables
 further down that name run 26 describe release 1.1.
 
-On the change's layout of run 29, by the project's own reports: the mean clock insertion delay
-to the registers is 355.1 ps at SS (354.1 ps in release 1.1 on the same tree), the register skew
-108.1 ps at SS, 79.8 ps at TT and 67.0 ps at FF, and the port registers' insertion delays lie
-from 339.3 to 373.3 ps at SS (``make clock-report``). The worst clock-pin slew is 73.7 ps at SS
-(23 pins over the 70 ps limit, at the change's two registers behind ``clockgate$_32`` and their
-siblings), 60.6 ps at TT and 59.9 ps at FF; the README lists the miss. The tables further down
-give release 1.1's figures.
+On the change's layout of run 30, by the project's own reports: the mean clock insertion delay
+to the registers is 354.8 ps at SS (354.1 ps in release 1.1 on the same tree), the register skew
+108.7 ps at SS, 80.0 ps at TT and 67.1 ps at FF, and the port registers' insertion delays lie
+from 338.5 to 373.2 ps at SS (``make clock-report``). The worst clock-pin slew is 65.0 ps at SS,
+61.4 ps at TT and 60.8 ps at FF, within the constraints' 70 ps clock-path limit at every pin; at TT
+two pins of release 1.1's upper tree are over the project's own 60 ps bar, which the README lists.
+The tables further down give release 1.1's figures.
 
 Changes in release 1.1
 ----------------------

@@ -116,3 +116,6 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 29g,2026-12-27,a50e1b0,final,0.8,0,3.2,,0,,,wns and hold by the flow gate; 29f with the third round padding hold to 2.5 ps (2971 hold buffers): clock report 64.6 / 60.6 / 59.9 ps with one pin over the 60 ps bar at TT; utilization 63.3%; SLVT 2.1% of 124419 cells; final DEF ea96c15c91bfb93d...
 29_record_1_1,2026-12-27,a50e1b0,signoff,12.9,,1.6,,0,18183.3,90254,release 1.1 on layout 29g: make signoff-run SIGNOFF_FLAGS=--record in the working checkout: SIGNOFF PASS psu (28 passed) in 86 min at 8 jobs; power 69.29 mW; drop VDD 1.04% VSS 1.03%; own checks pass but clock-report (60.6 ps at TT against the project's 60 ps bar)
 29_record,2026-12-27,a50e1b0,signoff,15.0,,1.9,,0,18280,91828,release 1.2 on layout 29g: the change's make signoff-run SIGNOFF_FLAGS=--record: SIGNOFF FAIL psu_eco (28 passed; electrical failed on 6 data pins at SS behind eco_cap_branch_261 up to 351.5 ps against 320 ps) in 85 min; slack 84/84 frozen 9/9; power 69.56 mW; own checks pass but clock-report (73.7 ps at SS behind clockgate$_32)
+30t,2026-12-27,636f433,change,,,,,0,,,the change stage alone with PSU_LEAF_REACH=5: 7 leaf buffers below gates (20 tree cells against 13) placed and routed with no marker; not repaired; not kept
+30,2026-12-27,636f433,final,-2.9,,3.5,,0,,,wns and hold by the change's flow gate (start port path to ant_out_data[123]; reference register with 8.4 ps of reconvergence credit against 25.9); branch buffers at the start net's cell nearest the new loads; 138 touched start nets keep their wires; clock report 65.0 / 61.4 / 60.8 ps (two pins over the 60 ps bar at TT); utilization 63.7%; SLVT 2.3% of 125355 cells
+30_record,2026-12-27,636f433,signoff,15.3,,1.8,,0,18280.1,91828,release 1.2 on layout 30: make eco-signoff ECO_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8: SIGNOFF PASS psu_eco (29 passed) in 78 min; frozen 9/9; 1285 added 349 removed 0 moved; power 69.56 mW; drop VDD 1.04% VSS 1.03%; own checks pass but clock-report (TT bar) and eco-gate (-2.9 ps; listed as route_slack)

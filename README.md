@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 on the clock tree of run 29: release 1.1's layout passes the sign-off command, release 1.2's fails it on data slew, and neither is released (status below).** Daegu-PSU is the uplink
+**Release 1.2 on the clock tree of run 29 with the change's slew mends of run 30: both layouts pass the sign-off command in recording runs, and neither is released (status below).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -10,56 +10,59 @@ rank cap and the SRS resources with the most energy, and reports them on a
 64-bit AXI4-Stream. A 520-bit antenna-data bus passes through in two cycles.
 It is one flat block in ASAP7 at 1228.8 MHz with 24 SRAM macros.
 
-![Layout of release 1.2 (run 29): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
+![Layout of release 1.2 (run 30): SRAM macros in tan, release 1.1's cells in blue, the change's cells in orange, pins in red; north is up](runs/psu_eco_layout.png)
 
-## Run 29: clock slew at every pin of the tree
+## Runs 29 and 30: slew at every pin of the clock tree, and the change's slew
 
 The layouts of release 1.1 and release 1.2 signed off in runs 26 and 28
 broke the constraints' clock-path slew limit (70 ps,
 `set_max_transition -clock_path`) at up to 33 pins of the clock tree at
 SS and 7 at TT and FF, worst 116.5 ps at `sram_clock_repeater27091/A`.
-`make clock-report` had passed them, since it read only the sink pins.
-It now reads every pin that a clock reaches, and the tree is built and
-repaired to the limit at every pin: the SRAM gates drive their macros
-through a buffer, and the tree stage and the routed repair rounds size,
-twin or split the clock nets whose pins are slow (floorplan and clocking
-guide, Clocks, Clock transition). The RTL, constraints, outline, pins and
-bumps are unchanged, and the ECO of release 1.2 runs unchanged on the new
-release 1.1 layout. The record is `runs/29_clock_slew.rst`.
+`make clock-report` reads every pin that a clock reaches, and the tree is
+built and repaired to the limit at every pin: the SRAM gates drive their
+macros through a buffer, and the tree stage and the routed repair rounds
+size, twin or split the clock nets whose pins are slow (floorplan and
+clocking guide, Clocks, Clock transition). The RTL, constraints, outline,
+pins and bumps are unchanged. The record is `runs/29_clock_slew.rst`.
 
-The figures below come from layout 29g, built by the scripts of commit
-a50e1b0 in the working checkout. Its sign-off runs were recording runs,
-since the figures moved:
+Release 1.2 on that layout (run 30) feeds the new loads of a start net
+from a branch buffer at the start net's cell nearest them, keeps the wires
+of every touched start net that keeps its start pins, and hangs a new gated
+register more than 12 um from its gate's leaf driver on a leaf buffer of
+its own (floorplan and clocking guide, Rank cap change). Release 1.1's
+layout and scripts are unchanged. The record is `runs/30_eco_slew.rst`.
+
+The figures below come from layout 29g (release 1.1, built by the scripts
+of commit a50e1b0, which are unchanged since) and layout 30 (release 1.2,
+built by the scripts of commit 636f433), both in the working checkout. Their
+sign-off runs were recording runs, since the figures moved:
 
 - Release 1.1: `signoff run signoff/psu.toml --record` (`make signoff-run
   SIGNOFF_FLAGS=--record`, 86 minutes at 8 jobs) ended `SIGNOFF PASS psu:
   28 passed`, and wrote the psu rows of `runs/signoff.csv`. Every own check
   passed but `make clock-report`, which misses the project's 60 ps bar at
   TT by 0.6 ps at one pin (listed in `signoff/pending`).
-- Release 1.2: the change ran unchanged on the new layout; its flow gate
-  and every own check pass but `make clock-report` (known issues below).
-  Its sign-off recording run (`make signoff-run SIGNOFF_FLAGS=--record`
-  under the change's make) failed `electrical` on 6 data pins at SS (see
-  the open items below); `slack` passed 84 of 84 and `frozen` 9 of 9. It
-  ended `SIGNOFF FAIL psu_eco (not signed off): 28 passed; failed:
-  electrical` (85 minutes at 8 jobs) and wrote the psu_eco rows of
-  `runs/signoff.csv` from that failing run.
+- Release 1.2: `make eco-signoff ECO_SIGNOFF_FLAGS=--record
+  SIGNOFF_JOBS=8` ended `SIGNOFF PASS psu_eco: 29 passed` (78 minutes for
+  the command), and wrote the psu_eco rows of `runs/signoff.csv`. Every own check passed but two: `make clock-report`, which misses the project's 60 ps bar at TT at two pins (61.4 ps), and the change's flow gate, which reads -2.9 ps of setup on a start path to a pass-through output that the change leaves alone (both listed in `signoff/pending`; see the open items).
 
-No run under the release bars (`--release`) was made on these layouts, and
-no run from a fresh clone, so run 29 is not released.
+No run under the release bars (`--release`) was made on release 1.1's
+layout 29g, and no run from a fresh clone on either layout, so neither is
+released.
 
-| Target | Limit or goal | Release 1.1, run 29 | Release 1.2, run 29 |
+| Target | Limit or goal | Release 1.1, run 29 (29g) | Release 1.2, run 30 |
 |---|---|---|---|
-| Clock-pin slew, every pin of the tree | 70 ps at SS and FF (constraints' clock-path limit); the project's 60 ps at TT | 64.6 / 60.6 / 59.9 ps at SS / TT / FF; one pin over 60 ps at TT | 73.7 / 60.6 / 59.9 ps; 23 pins over 70 ps at SS (known issue) |
-| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | 6 pins over at SS, worst 351.5 ps (sign-off `electrical` FAIL) |
-| Setup at SS, every mode | slack >= 0 | +12.9 ps by sign-off; flow gate +0.8 ps | +15.0 ps by sign-off; flow gate +1.1 ps |
-| Hold at FF, every mode | slack >= 0 | +1.6 ps by sign-off; flow gate +3.2 ps | +1.9 ps by sign-off; flow gate +2.8 ps |
-| Utilization and SLVT share | 63%; at most 25% | 63.3%; 2.1% of 124,419 cells | 63.7% (`make check_final`) |
-| Register skew at SS | as measured | 108.6 ps (80.2 ps in run 26) | 108.1 ps |
+| Clock-pin slew, every pin of the tree | 70 ps at SS and FF (constraints' clock-path limit); the project's 60 ps at TT | 64.6 / 60.6 / 59.9 ps at SS / TT / FF; one pin over 60 ps at TT | 65.0 / 61.4 / 60.8 ps; two pins over 60 ps at TT |
+| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | sign-off `electrical` PASS |
+| Setup at SS, every mode | slack >= 0 | +12.9 ps by sign-off; flow gate +0.8 ps | +15.3 ps by sign-off; flow gate -2.9 ps (listed in `signoff/pending`) |
+| Hold at FF, every mode | slack >= 0 | +1.6 ps by sign-off; flow gate +3.2 ps | +1.8 ps by sign-off; flow gate +3.5 ps |
+| Frozen layout and change size | release 1.1's pins, outline, placement, clock tree and M8/M9 grid; at most 1,479 cells added and 528 removed, 0 moved | (start layout) | sign-off `frozen` PASS (9 of 9); 1,285 added, 349 removed, 0 moved, 236 resized in place; 4,581 nets rerouted |
+| Utilization and SLVT share | 63%; at most 25% | 63.3%; 2.1% of 124,419 cells | 63.7%; 2.3% of 125,355 cells (`make check_final`) |
+| Register skew at SS | as measured | 108.6 ps (80.2 ps in run 26) | 108.7 ps |
 | Workload power and static IR drop | <= 3% per rail at 1.25 times the peak workload | 69.29 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times | 69.56 mW; VDD 1.04%, VSS 1.03%; 1.30% and 1.29% at 1.25 times |
-| Cell area and hold buffers | as recorded | 18,183.3 um2; 8,183 hold buffers, 5,963 at macro inputs | 18,280 um2; 8,185 hold buffers, 5,963 at macro inputs |
-| MBIST, four-state reset and scan shift on the final netlist | pass | pass | pass |
-| Equivalence | final netlist equal to the RTL | eqcheck EQUIVALENT; sign-off `equiv` PASS | eqcheck EQUIVALENT |
+| Cell area and hold buffers | as recorded | 18,183.3 um2; 8,183 hold buffers, 5,963 at macro inputs | 18,280.1 um2; 8,185 hold buffers, 5,963 at macro inputs |
+| MBIST, four-state reset and scan shift on the final netlist | pass | pass | pass (32 MBIST simulations, four-state reset, 32 chains of 802 or 803 flops) |
+| Equivalence | final netlist equal to the RTL | eqcheck EQUIVALENT; sign-off `equiv` PASS | eqcheck EQUIVALENT; sign-off `equiv` PASS |
 
 ## Release 1.2: the per-UE rank cap and the MBIST control mends, as an ECO
 
@@ -122,7 +125,7 @@ Release 1.2 as signed off in run 28, on the clock tree that run 29 replaced:
 
 | Target | Limit or goal | Release 1.2 (run 28) | Layout |
 |---|---|---|---|
-| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | 6 pins over at SS, worst 351.5 ps (sign-off `electrical` FAIL) |
+| Data slew | Liberty's limit (320 ps at SS) | sign-off `electrical` PASS | 28c |
 | Setup at SS, every mode | slack >= 0 | +13.5 ps by sign-off (release 1.1: +3.8 ps); flow gate +1.6 ps | 28c |
 | Hold at FF, every mode | slack >= 0 | +0.8 ps by sign-off (release 1.1: +1.6 ps); flow gate +2.3 ps | 28c |
 | Equivalence | final netlist equal to the patched RTL | sign-off `equiv` PASS; eqcheck EQUIVALENT | 28c |
@@ -211,53 +214,57 @@ specification, interface and DFT text, the RTL, MBIST, model, testbench and
 unit-test patches in `eco/` (the bench's twelve runs pass on the patched
 RTL with the nine cap cases and 12,288 cycles a UE; the MBIST tests fail
 without the mends and pass with them), the ECO plan and its review (design
-review, rows E1 to E8 and M1 to M3), and the change's layout scripts
+review, rows E1 to E10 and M1 to M3), and the change's layout scripts
 through routing, repair, the sign-off-view threshold swaps, GDS and views.
 On the patched RTL, sign-off's `coverage` and `mutants` pass with survivors
 3, 9, 28 and 101, and `make eco-mutant-units` runs the MBIST unit tests and
 catches the survivors of `tests/mutants/unit.csv`.
 
 Run 29 (clock slew at every pin of the tree): closed are the clock report,
-which now reads every pin that a clock reaches and fails on the layouts of
-runs 26 and 28, and the tree scripts that hold release 1.1's layout within
-the constraints' 70 ps clock-path limit at every pin, mode and corner.
+which reads every pin that a clock reaches and fails on the layouts of runs
+26 and 28, and the tree scripts that hold release 1.1's layout within the
+constraints' 70 ps clock-path limit at every pin, mode and corner. Run 30
+(the change's slew): closed are the change's branch buffers, kept start
+wires and gated leaf rule, with which release 1.2's layout passes sign-off's
+`electrical` and keeps the 70 ps clock-path limit at every pin (design
+review, rows E9 and E10).
 
 Open in `signoff/pending`: `clock-report`, the project's 60 ps bar at TT
-(see the known issues below), and `psu_eco:electrical:slew/MODE/SS` in the
-four modes: on release 1.2's layout of run 29, sign-off reads 6 data pins
-over Liberty's 320 ps at SS, worst `eco_cap_652/C` at 351.5 ps. They are
-the loads of the change's branch buffer `eco_cap_branch_261` (a BUFx2),
-which the change places beside the `rst_n` port buffer on the south edge,
-about 160 um from them. The change's slew repair runs on the router's
-timing, which reads resistive nets fast (run 28), and its last step, timed
-on sign-off's extraction, only swaps thresholds.
+(see the known issues below), and `route_slack`: release 1.2's flow gate
+reads -2.9 ps of setup at SS on the start path from
+`u_ant.stage2_data[123]` to `ant_out_data[123]`, which the change leaves
+alone, while sign-off reads +15.3 ps in every mode. The port budgets count
+from the register that the constraints' helper picks nearest the mean clock
+arrival. The change's new registers move that mean, and in the gate's
+session, which loads both corners, the helper then picks a register that
+arrives 0.2 ps earlier but shares less of its clock path with the launch
+register, so the clock reconvergence credit of that path falls from 25.9
+to 8.4 ps. Port paths near their budget can thus move by some 17 ps with the
+choice of reference register; sign-off makes its own choice one corner a
+session.
 
-Known issues of run 29:
+Known issues of runs 29 and 30:
 
-- `psu:electrical:slew/MODE/CORNER` (the constraints' 70 ps clock-path
-  limit on release 1.1's layout) is met in every mode at SS, TT and FF:
-  worst 64.6 ps at SS, 59.9 ps at FF (`make clock-report`); OpenROAD on
-  sign-off's extraction read 65.2 ps at SS.
-- `psu_eco:electrical:slew/func/SS`, and the same in shift, capture and
-  mbist: 23 pins over 70 ps at SS on release 1.2's layout, worst
-  `u_in.queue_cap[2][1]$_DFFE_PP_/CLK` at 73.7 ps. The change hangs its two
-  new registers on the gated net of `clockgate$_32` (an `ICGx4`), whose
-  output then reads 71.8 ps, and the change's scripts have no clock slew
-  repair: sizing the gate or giving it a twin changes release 1.1's clock
-  tree, which the change's frozen table keeps. TT and FF are within 70 ps
-  (60.6 and 59.9 ps). Timed with the gate as an `ICGx5` on the same wires
-  (OpenROAD, not laid out), its output reads 60.7 ps and the worst register
-  63.0 ps at SS; the change would then move or resize a cell of the start
-  tree, which its frozen table and its goal of no moved cell do not yet
-  allow for.
+- `psu:electrical:slew/MODE/CORNER` and `psu_eco:electrical:slew/MODE/CORNER`
+  (the constraints' 70 ps clock-path limit) are met in every mode at SS,
+  TT and FF by `make clock-report`: worst 64.6 / 60.6 / 59.9 ps at SS / TT
+  / FF on release 1.1's layout, and 65.0 / 61.4 / 60.8 ps on release 1.2's.
+  OpenROAD on sign-off's extraction read 65.2 ps at SS on release 1.1's.
 - The project's 60 ps bar at TT, which `make clock-report` holds at every
-  clock-tree pin, is missed by 0.6 ps at `clkbuf_4_3__f_clk/A` (60.6 ps) on
-  both layouts, and at one more pin on release 1.2's; on sign-off's
-  extraction also `clkbuf_leaf_0__029019_/A` reads 60.6 ps. The pin hangs
-  on a long wire of the upper tree, whose slew is nearly the same at every
-  corner; the routed rounds aim at SS and give the upper tree twins only,
-  since a buffer there clocked a quarter of the registers a stage later
-  (run 29, trial 29e).
+  clock-tree pin, is missed at `clkbuf_4_3__f_clk/A`: 60.6 ps on release
+  1.1's layout, and 61.4 ps on release 1.2's, where
+  `clkbuf_leaf_0__029019_/A` reads 60.0 ps too (on sign-off's extraction
+  of release 1.1's layout it reads 60.6 ps there). The pin hangs on a long
+  wire of the upper tree, whose slew is nearly the same at every corner;
+  the routed rounds aim at SS and give the upper tree twins only, since a
+  buffer there clocked a quarter of the registers a stage later (run 29,
+  trial 29e). The change keeps that tree and its route; the new wires
+  beside it add coupling.
+- The change's rule for gated registers far from their gate (a leaf buffer
+  beside the gate) added no buffer in run 30, where every gated register
+  landed within 12 um of its gate; trial 30t, with a reach of 5 um, shows
+  that it places and routes such buffers, but no repaired or signed-off
+  layout has one.
 - Hold buffers rose from 2,235 (run 26) to 8,183, 5,963 of them at macro
   inputs: the buffer behind each SRAM gate makes the macro branches longer,
   and the west corner-turn macros lost their clock lead. The third ECO round
