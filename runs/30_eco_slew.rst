@@ -118,3 +118,15 @@ the clock reconvergence credit falls from 25.9 to 8.4 ps and the slack from +14.
 same session on each layout). Sign-off, one corner a session on its own extraction, reads +15.3
 ps. The gate's miss is listed as ``route_slack`` in ``signoff/pending``, with which the gate
 passes.
+
+Release bars
+------------
+
+``make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` under the change's make, in the working
+checkout at commit 64062d6 on the same layout (80 minutes)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... cell_area_um2=18280 ... power_mw=69.556 period_ns=0.8138 setup_slack_ns=0.015287 hold_slack_ns=0.001823 ...
+   SIGNOFF PASS psu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+No run from a fresh clone was made on this layout.

@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 on the clock tree of run 29 with the change's slew mends of run 30: both layouts pass the sign-off command in recording runs, and neither is released (status below).** Daegu-PSU is the uplink
+**Release 1.2 on the clock tree of run 29 with the change's slew mends of run 30: both layouts pass the sign-off command, release 1.2's part also under the release bars in the working checkout; no run from a fresh clone was made, so neither is released (status below).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -46,9 +46,13 @@ sign-off runs were recording runs, since the figures moved:
   SIGNOFF_JOBS=8` ended `SIGNOFF PASS psu_eco: 29 passed` (78 minutes for
   the command), and wrote the psu_eco rows of `runs/signoff.csv`. Every own check passed but two: `make clock-report`, which misses the project's 60 ps bar at TT at two pins (61.4 ps), and the change's flow gate, which reads -2.9 ps of setup on a start path to a pass-through output that the change leaves alone (both listed in `signoff/pending`; see the open items).
 
-No run under the release bars (`--release`) was made on release 1.1's
-layout 29g, and no run from a fresh clone on either layout, so neither is
-released.
+Release 1.2's part then passed under the release bars in the working
+checkout at commit 64062d6 (`make signoff-run SIGNOFF_FLAGS=--release
+SIGNOFF_JOBS=8` under the change's make, 80 minutes): `SIGNOFF PASS
+psu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the
+`record` check finding its figures within 2% of the recording run's. No run
+under the release bars was made on release 1.1's layout 29g, and no run
+from a fresh clone on either layout, so neither is released.
 
 | Target | Limit or goal | Release 1.1, run 29 (29g) | Release 1.2, run 30 |
 |---|---|---|---|
