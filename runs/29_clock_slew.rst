@@ -202,3 +202,14 @@ Run 28 passed the same check on the old start layout. The run wrote the psu_eco 
 ``runs/signoff.csv``; they come from this failing run. ``make power-report`` on it: 69.56 mW, VDD
 1.04% and VSS 1.03% (1.30% and 1.29% at 1.25 times). No further layout of the change was made in
 this run.
+
+Release bars
+------------
+
+``make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`` on release 1.1's layout 29g, in the
+working checkout at commit 4c4e64a (83 minutes)::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+No run from a fresh clone was made on this layout. Release 1.2 on it is in the run-30 record.

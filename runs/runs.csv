@@ -120,3 +120,4 @@ run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 30,2026-12-27,636f433,final,-2.9,,3.5,,0,,,wns and hold by the change's flow gate (start port path to ant_out_data[123]; reference register with 8.4 ps of reconvergence credit against 25.9); branch buffers at the start net's cell nearest the new loads; 138 touched start nets keep their wires; clock report 65.0 / 61.4 / 60.8 ps (two pins over the 60 ps bar at TT); utilization 63.7%; SLVT 2.3% of 125355 cells
 30_record,2026-12-27,636f433,signoff,15.3,,1.8,,0,18280.1,91828,release 1.2 on layout 30: make eco-signoff ECO_SIGNOFF_FLAGS=--record SIGNOFF_JOBS=8: SIGNOFF PASS psu_eco (29 passed) in 78 min; frozen 9/9; 1285 added 349 removed 0 moved; power 69.56 mW; drop VDD 1.04% VSS 1.03%; own checks pass but clock-report (TT bar) and eco-gate (-2.9 ps; listed as route_slack)
 30_release,2026-12-27,64062d6,signoff,15.3,,1.8,,0,18280.1,91828,release 1.2 on layout 30: the change's make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 in the working checkout: SIGNOFF PASS psu_eco (30 passed; record 16/16) in 80 min; not from a fresh clone
+29_release_1_1,2026-12-28,4c4e64a,signoff,12.9,,1.6,,0,18183.3,90254,release 1.1 on layout 29g: make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8 in the working checkout: SIGNOFF PASS psu (29 passed; record 16/16) in 83 min; not from a fresh clone

@@ -1,6 +1,6 @@
 # Daegu-PSU
 
-**Release 1.2 on the clock tree of run 29 with the change's slew mends of run 30: both layouts pass the sign-off command, release 1.2's part also under the release bars in the working checkout; no run from a fresh clone was made, so neither is released (status below).** Daegu-PSU is the uplink
+**Release 1.2 on the clock tree of run 29 with the change's slew mends of run 30: both layouts pass the sign-off command, also under the release bars in the working checkout; no run from a fresh clone was made, so neither is released (status below).** Daegu-PSU is the uplink
 non-codebook precoder selector of a massive-MIMO baseband SoC, one block per
 100 MHz carrier. It takes sounding channel estimates on a 256-bit
 AXI4-Stream, refines each UE's four-dimensional signal subspace by one step
@@ -50,9 +50,12 @@ Release 1.2's part then passed under the release bars in the working
 checkout at commit 64062d6 (`make signoff-run SIGNOFF_FLAGS=--release
 SIGNOFF_JOBS=8` under the change's make, 80 minutes): `SIGNOFF PASS
 psu_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`, the
-`record` check finding its figures within 2% of the recording run's. No run
-under the release bars was made on release 1.1's layout 29g, and no run
-from a fresh clone on either layout, so neither is released.
+`record` check finding its figures within 2% of the recording run's.
+Release 1.1's part passed under the release bars in the same checkout at
+commit 4c4e64a (`make signoff-run SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8`,
+83 minutes): `SIGNOFF PASS psu: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`, `record` 16 of 16. No run from a fresh clone was
+made on either layout, so neither is released.
 
 | Target | Limit or goal | Release 1.1, run 29 (29g) | Release 1.2, run 30 |
 |---|---|---|---|
